@@ -1,0 +1,134 @@
+Moraine-MRG integration notes
+=============================
+
+``moraine_mrg`` is a hard block with a 2:1 outline, long edges north and south. The NIC places four
+instances, each beside the PCS hard macros of its pair of 25GbE ports, which sit against the block's
+west edge. The outline, pin positions and the figures of the delivered layout are recorded under
+runs/. The function and the ports are given in the specification and the interface specification.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 16 44
+
+   * - Pin
+     - Source
+     - Frequency
+     - Notes
+   * - core_clk
+     - NIC clock generator
+     - 1.03125 GHz
+     - South edge. The block's tree has at most 350 ps of insertion and 80 ps of skew.
+   * - rxclk_a
+     - PCS port A
+     - 781.25 MHz
+     - West edge, north of the keep-out, in the middle of its lanes. Data on both edges.
+   * - rxclk_b
+     - PCS port B
+     - 781.25 MHz
+     - West edge, south of the keep-out, in the middle of its lanes. Data on both edges.
+   * - scan_clk
+     - test pin
+     - 100 MHz
+     - South edge. Shift only.
+
+The three functional clocks are asynchronous to each other, and the block has no generated clocks.
+The forwarded clocks must reach the block's pins with the same delay as their lanes, because the
+block matches each lane to its clock only from its pins on.
+
+
+Resets
+------
+
+core_rst_n, rxa_rst_n and rxb_rst_n are active low and asynchronous, and may be asserted and
+released in any order. The block synchronizes each release into each domain that uses it. An rx
+reset alone leaves the other port, replay, the host stream and the merged output running. The effect
+of each reset is given in the interface specification, section Resets.
+
+
+Ports and budgets
+-----------------
+
+The block's constraints assume the external delays below, counted from the mean clock arrival at its
+port registers. The top must meet them with its own routing and the neighbours' timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 38 32
+
+   * - Edge
+     - Interface
+     - Ports
+     - Assumed at the pins
+   * - west
+     - PCS A and B
+     - rxclk_a, rxa_lane[17:0], rxclk_b, rxb_lane[17:0]
+     - data valid 160 ps before and after each clock edge
+   * - north
+     - host stream
+     - host_in_*, host_out_*
+     - input delay 533 ps, output delay 485 ps
+   * - east
+     - merged output
+     - out_*
+     - input delay 388 ps, output delay 388 ps
+   * - south
+     - clocks, resets, test
+     - core_clk, scan_clk, core_rst_n, rxa_rst_n, rxb_rst_n, scan_mode, scan_en, scan_in[47:0],
+       scan_out[47:0]
+     - scan ports timed to scan_clk in shift
+
+scan_mode and scan_en must be 0 in functional mode. In shift, scan_mode = 1 selects scan_clk for all
+clock trees. The 48 chains hold at most 400 flops each. The scan flops have inverted outputs only. A
+chain of an odd number of flops inverts the data shifted through it.
+
+
+Keep-out
+--------
+
+A keep-out of 25 x 25 um is centered 20 um inside the midpoint of the west edge, for the die's
+thermal and process monitor beside the SerDes. The block places no cells there and leaves M1 to M4
+free. M5 to M7 may cross it.
+
+
+Power
+-----
+
+The block's supply pins are its M7 straps. M8 and M9 carry the top's grid, which must connect to all
+M7 straps, and the block routes no signal above M7.
+
+The block limits its static IR drop to 2.5% of the supply on each rail, measured from its M7 pins
+with each SRAM counted at 3 mW. The drop of the top's grid adds to this. The top must keep its drop
+to the block's pins within the share of the chip budget that is left.
+
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Content
+   * - GDS
+     - layout with the SRAM macros merged
+   * - LEF
+     - abstract with pins, obstructions and the keep-out
+   * - Liberty
+     - timing model at SS (0.63 V, 100 C) and at FF
+   * - netlist
+     - routed Verilog netlist with the scan chains stitched
+   * - SPEF
+     - parasitics of the routed block at each corner
+   * - SDC
+     - constraints of the functional and scan shift modes
+   * - pin order
+     - pins of each edge in placement order
+   * - lane table
+     - setup and hold margin and data-to-clock mismatch of all 36 lanes at SS and FF
+
+The Makefile builds all views from the routed database of a clean checkout.

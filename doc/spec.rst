@@ -1,0 +1,905 @@
+Moraine-MRG specification
+=========================
+
+Moraine-MRG merges one exchange's market data feed for the trading NIC. It receives the A and B
+multicast lines from two 25GbE PCS receive interfaces, adds the messages that up to eight TCP replay
+sessions recover, and delivers one stream of messages in sequence order to the strategy engine.
+Copies that arrive twice are dropped, missing sequences are timed out and reported, and the host
+configures the block and reads its counters over an in-band packet stream. The NIC carries four
+instances, one for each pair of ports.
+
+The block is one flat level, ``moraine_mrg``, in ASAP7 at 1.03125 GHz. It contains 17 SRAM macros
+and about 60,000 standard cells by the estimate below. A single level was chosen because the two
+hard timing problems of the block, the capture lanes and the window decision, would each cross any
+partition boundary drawn through them, and because the whole block fits one sign-off run.
+
+What is seen at each port and register is given in the interface specification. This document
+describes how the block is built and derives its sizes and margins.
+
+
+Data flow
+---------
+
+Each port's 18 lanes are captured on both edges of the port's forwarded clock into a 36-bit column.
+The column is written into an 8-entry dual-clock FIFO at the next rising edge and read on the core
+side one column a cycle. rx_frame finds each frame between its Start and Terminate characters,
+checks it and strips the FCS. hdr_decode parses the headers, makes one lookup per frame in
+group_filter (UDP) or session_table (TCP), and shifts the payload by two bytes so that payload byte
+0 sits in byte 0 of a word. UDP payloads of frames that hit the filter go to that port's lane of
+mcast_reparser, and TCP payloads of enabled sessions go to tcp_reassembly. Other frames are counted
+and dropped. No frame is forwarded to the host.
+
+mcast_reparser splits each datagram into messages and places each message at byte 0 of a 512-bit
+slot word, with its sequence and length. A message is written into the window before its frame's
+check result is known, and the result follows the frame's last message down the lane as an
+end-of-frame token. merge_window decides each request in one cycle, holds the messages of a frame as
+pending until the token commits or cancels them, and drains committed slots in sequence order to
+out_stage, which sends each message as 64-bit words to the east port. This keeps store-and-forward
+buffers off the multicast path, which is what holds the latency bound.
+
+tcp_reassembly writes each session's segment payload into a 2 KB ring and keeps the committed end of
+each session's byte stream. replay_reparser reads committed bytes back from the ring, splits them
+into messages and presents them to the window, which writes them as committed at once.
+
+host_if parses host requests, drives the internal register bus, keeps the counters and sends replies
+and events on the host stream.
+
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 14 10 10 32
+
+   * - Clock
+     - Source
+     - Frequency
+     - Period
+     - Edges
+     - Drives
+   * - core_clk
+     - NIC clock generator
+     - 1.03125 GHz
+     - 969.7 ps
+     - rising
+     - all logic after the rx FIFOs
+   * - rxclk_a
+     - forwarded by PCS port A
+     - 781.25 MHz
+     - 1280 ps
+     - both
+     - port A capture and FIFO write side
+   * - rxclk_b
+     - forwarded by PCS port B
+     - 781.25 MHz
+     - 1280 ps
+     - both
+     - port B capture and FIFO write side
+   * - scan_clk
+     - test pin
+     - 100 MHz
+     - 10 ns
+     - rising
+     - all scan flops, shift only
+
+The functional clocks are asynchronous to each other, and there are no generated or divided clocks.
+core_clk is the 25.78125 Gb/s line rate divided by 25. Each functional clock root has a
+``clock_mux`` that selects scan_clk while scan_mode is high. Clock gates are ``clock_gate``
+instances of the kit cell ICGx1_ASAP7_75t_R, with their test enable tied to scan_en.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 36 36
+
+   * - Mode
+     - SDC name
+     - Case analysis
+     - Clocks
+   * - functional
+     - func
+     - scan_mode = 0, scan_en = 0
+     - core_clk, rxclk_a, rxclk_b
+   * - scan shift
+     - shift
+     - scan_mode = 1, scan_en = 1
+     - scan_clk
+
+
+Resets
+------
+
+Each domain has an active-low asynchronous reset pin: core_rst_n, rxa_rst_n and rxb_rst_n. Each pin
+is released through a ``reset_sync`` in its own domain, which asserts at once and releases after two
+clock edges. The rx resets are also synchronized into core_clk (``rxa_rst_core_n``,
+``rxb_rst_core_n``), and the core reset into each rx domain. The flops of the reset synchronizers
+are the only flops with an asynchronous reset. All other flops have a synchronous active-low reset
+of its own domain, because no ASAP7 scan flop has an asynchronous one.
+
+An rx domain is in reset while its own pin reset or the core reset is asserted. The core-domain part
+of a port (FIFO read side, rx_frame, hdr_decode and the port's lane of mcast_reparser) is in reset
+while core_rst_n or the synchronized rx reset of that port is asserted. What a reset of each domain
+alone does, and what a transfer in the first cycle after release does, is given in the interface
+specification, section Resets.
+
+
+Ports
+-----
+
+The port names are fixed, because the locked limits match them by name. Widths, clocks and protocols
+are given in the interface specification, section Ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 40 32
+
+   * - Edge
+     - Interface
+     - Ports
+     - Budget at the pins
+   * - west
+     - PCS A
+     - rxclk_a, rxa_lane[17:0]
+     - data valid 160 ps before and after each edge
+   * - west
+     - PCS B
+     - rxclk_b, rxb_lane[17:0]
+     - as PCS A
+   * - north
+     - host stream
+     - host_in_valid, host_in_data[63:0], host_in_last, host_in_ready, host_out_valid,
+       host_out_data[63:0], host_out_last, host_out_ready
+     - input delay 533 ps, output delay 485 ps
+   * - east
+     - merged output
+     - out_valid, out_first, out_last, out_gap, out_data[63:0], out_len[6:0], out_seq[63:0],
+       out_ready
+     - input and output delay 388 ps
+   * - south
+     - clocks, resets, test
+     - core_clk, scan_clk, core_rst_n, rxa_rst_n, rxb_rst_n, scan_mode, scan_en, scan_in[47:0],
+       scan_out[47:0]
+     - scan ports timed to scan_clk in shift
+
+Each output is driven by a flop, and each input enters a flop before any logic that reaches an
+output. No path runs from an input to an output without a register.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 10 40 10 10
+
+   * - Module
+     - Inst.
+     - Domain
+     - Function
+     - Flops each
+     - Cells each
+   * - rx_capture
+     - 2
+     - rx
+     - DDR capture of 18 lanes into a 36-bit column
+     - 36
+     - 150
+   * - rx_fifo
+     - 2
+     - rx, core
+     - dual-clock FIFO of 8 columns, Gray pointers
+     - 330
+     - 700
+   * - rx_frame
+     - 2
+     - core
+     - frame delineation, CRC-32, runt, giant, control, overflow and stall checks
+     - 300
+     - 2,500
+   * - hdr_decode
+     - 2
+     - core
+     - Ethernet II, one VLAN tag, IPv4, UDP, TCP, payload alignment
+     - 500
+     - 2,000
+   * - group_filter
+     - 1
+     - core
+     - N_FILTER entries, two match ports
+     - 1,700
+     - 7,500
+   * - session_table
+     - 1
+     - core
+     - 8 sessions, two match ports
+     - 900
+     - 2,500
+   * - tcp_reassembly
+     - 1
+     - core
+     - expected sequence and two held ranges per session, segment rings
+     - 1,500
+     - 6,500
+   * - mcast_reparser
+     - 1
+     - core
+     - datagram parse, one lane per port, 512-bit slot assembly
+     - 1,600
+     - 6,000
+   * - replay_reparser
+     - 1
+     - core
+     - datagram parse over 8 committed byte streams
+     - 1,700
+     - 6,000
+   * - merge_window
+     - 1
+     - core
+     - slot state, decision, commit and cancel, second copies, write queue, gap timer, drain
+     - 4,050
+     - 14,500
+   * - out_stage
+     - 1
+     - core
+     - slot to 64-bit words, two slot buffers, latency record
+     - 1,200
+     - 2,500
+   * - host_if
+     - 1
+     - core
+     - request parse, register bus, counters, event queue, replies
+     - 1,500
+     - 4,000
+   * - total
+     -
+     -
+     -
+     - 16,500
+     - 60,200
+
+The figures are estimates for N_FILTER = 32 and count each instance. merge_window carries about
+1,150 flops more than a single write register and a plain slot state would need, for its second
+write register (about 560), the second-copy state of the slots (512) and the tentative head (about
+80). replay_reparser needs no per-port parse checkpoints, because it reads only committed bytes.
+
+N_FILTER (32 planned, 16 to 48 accepted) moves about 230 cells per entry, and throughput does not
+depend on it. It is set after the first synthesis, within its range, to bring the synthesized
+instance count nearest the planned 50,000. Because the estimate lies above that figure, N_FILTER may
+end at its lower bound. If the count is still off there, the planned size is corrected rather than
+the function cut. The synthesized count and the placed figures are recorded under runs/.
+
+
+Receive path
+------------
+
+A column is {ctrl[3:0], data[31:0]}. Lane i carries column bit i on the rising edge and column bit
+18 + i on the falling edge. A column starts at a rising edge and is complete at the falling edge.
+rx_capture has 18 rising-edge and 18 falling-edge capture flops per port, placed in a fenced region
+beside the port's pins. The FIFO is written at each rising edge with the column completed by the
+falling edge just before it, idle or not. The falling-edge half therefore crosses to the rising edge
+in half a period (640 ps). A FIFO entry is 37 bits, {overflow_before, column}. When the FIFO is full
+the column is dropped and the next column written is marked with overflow_before.
+
+core_clk runs 1.03125 / 0.78125 = 1.32 times as fast as the rx clocks. Reading one column a cycle,
+the core side needs only 76% of its cycles to keep up and the FIFO stays near empty while the reader
+runs. The write side sees an entry as freed only after the read pointer has crossed back through its
+synchronizer. At the worst clock phases this round trip covers about 6 columns of the 8, which
+leaves about 2 columns of slack. The chain behind the FIFO may therefore stall for at most two
+consecutive cycles at a time, and must then catch up with its spare 24%. The window's arbitration
+stays within this, as it delays a multicast lane by one cycle for the other lane and by one more for
+a full write queue.
+
+rx_frame aborts a frame whose FIFO stays empty for more than four consecutive core cycles in
+mid-frame, to keep a stopped rx clock from leaving a frame without a result. A running port does not
+leave the FIFO empty that long, because a column arrives every 1.32 cycles.
+
+
+DDR capture timing
+~~~~~~~~~~~~~~~~~~
+
+The PCS forwards a center-aligned clock. At the pins each lane's data is valid from 160 ps before to
+160 ps after each clock edge, and the half period is 640 ps. Counted from the opposite, launching
+edge, the lane input delays are therefore 480 ps late (640 - 160) and 160 ps early, on both edges,
+measured against the clock pin. Setup is checked against the next edge and hold against the same
+edge.
+
+Each lane's pin-to-capture delay must lie within +/-50 ps of its port's forwarded-clock insertion at
+SS and at FF, and the insertion must be at most 350 ps. The lanes are matched by placement and delay
+cells inside the capture region, not by the core tree. At the limits the margin at a capture flop
+is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Setup (ps)
+     - Hold (ps)
+   * - data valid at the pins before (setup) or after (hold) the capturing edge
+     - 160
+     - 160
+   * - lane-to-clock mismatch, limit
+     - -50
+     - -50
+   * - clock uncertainty
+     - -30
+     - -8
+   * - 5% OCV on a 350 ps clock path and a 350 ps data path
+     - -35
+     - -35
+   * - left for the capture flop's setup or hold
+     - 45
+     - 67
+
+The margin grows as the insertion shrinks, because the OCV term scales with it. Lane and clock slews
+at the capture flops must be kept short so that the flops' own setup and hold fit the last row. The
+per-lane table of setup and hold margin and data-to-clock mismatch for all 36 lanes at SS and FF is
+a hand-off item and is recorded under runs/.
+
+
+Window
+------
+
+The window has 256 slots of 64 bytes, indexed by sequence bits 7:0. Bank k (u_win_bank[k]) holds
+bytes 8k to 8k + 7 of all slots, and u_win_meta holds {arrival[22:0], src[1:0], len[6:0]} at the
+same address. A slot is thus written or read whole in one cycle. head is the next sequence to
+deliver. Sequences are compared as unsigned 64-bit numbers.
+
+Each slot has a state, kept in flops so that it can be read and updated in the decision cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - State
+     - Meaning
+   * - free
+     - no message
+   * - pending
+     - written by a frame of line A or B (the tag), waiting for that frame's end-of-frame token
+   * - full
+     - committed, waiting to be drained
+
+Each slot also keeps a lap bit, which is bit 8 of the sequence that the slot expects next, and the
+second-copy state described below.
+
+Requests
+~~~~~~~~
+
+merge_window has three request ports: multicast lane A, multicast lane B and replay. It grants one
+request a cycle. The multicast lanes have fixed priority over replay, because the ports cannot be
+held back for long (see Receive path), and between the two lanes the grant goes round robin.
+replay_reparser takes the cycles that are left and stalls without loss.
+
+A granted request passes an index stage, which computes the slot index, sequence bit 8 and whether
+sequence - head lies in 0 to 255, and then the decision stage. The decision is made in one cycle
+from these and the slot's state, and the state is updated in the same cycle. A request to the same
+slot in the next cycle sees the new state. The lap bit makes a flag computed against an older head
+safe, because head flips the bit of each slot it passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Condition, in order
+     - Outcome
+     - Counter
+   * - sequence below head, or sequence bit 8 differs from the slot's lap bit
+     - dropped as late
+     - msg_late
+   * - sequence at head + 256 or beyond
+     - dropped as beyond the window
+     - msg_beyond
+   * - slot free
+     - written, pending under the frame's tag (multicast) or full (replay)
+     - msg_accepted
+   * - slot pending for the other line's frame with no second copy, and both copies at most
+       32 bytes long
+     - written as a second copy
+     - msg_accepted
+   * - any other case
+     - dropped as a duplicate
+     - msg_duplicate
+
+Replay messages are written as full at once, because their bytes have already passed the frame
+check. An accepted write reaches all nine macros through the write queue.
+
+Commit and cancel
+~~~~~~~~~~~~~~~~~
+
+A frame's tag is its line. Each multicast lane has at most one frame with pending slots, because a
+lane sends the token behind its frame's last message and the next frame's messages behind the token.
+The token commits all slots pending with its tag (frame passed) or cancels them (frame failed) in
+one cycle. While the synchronized reset of port P is asserted, all slots pending with tag P are
+cancelled, and lane P is flushed.
+
+Second copies
+~~~~~~~~~~~~~
+
+When a copy from one line finds its slot pending for the other line's frame, and both copies are at
+most 32 bytes long, it is written into the upper half of the slot (banks 4 to 7) as a second copy,
+pending under its own tag. The first copy uses only banks 0 to 3 in that case. A per-slot half bit
+records which half holds the data that will be delivered, and the drain shifts an upper half down to
+byte 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Slot
+     - Token of the first frame, passed
+     - Token of the first frame, failed
+   * - pending, second copy still pending
+     - full, second copy discarded
+     - pending under the second copy's tag, upper half
+   * - pending, second copy's frame already passed
+     - full, second copy discarded
+     - full, upper half
+   * - pending, no second copy
+     - full
+     - free
+
+While the first frame is pending, a failed token of the second copy's frame discards the second
+copy, and a passed one marks it as passed. Once the first frame has failed, the second copy is the
+slot's only copy, and its own token makes the slot full (upper half) or free. A slot that becomes
+full from its upper half counts in shadow_promoted.
+
+A copy that meets a pending slot and cannot be written as a second copy (longer than 32 bytes, a
+second copy already present, or a replay message) is dropped as a duplicate, and the slot remembers
+the drop. If a cancel then frees such a slot, the message is missing although another copy was
+received. The cancel counts in cancel_loss and sends a cancel-loss event naming the lowest such
+sequence and the number of such slots, so that replay can be started before the gap timer ends.
+
+Bank schedule and write queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An accepted write enters a queue of two 512-bit write registers. In each cycle the banks do one
+drain read or the oldest queued write. A drain read of a newly committed head takes the banks ahead
+of a queued write while the queue can still take the next accepted write. When both registers are
+full, the oldest write goes first and no request is granted in that cycle. Other drain reads wait
+behind queued writes. A drain read of a slot that either register holds takes the data from the
+register. No write can therefore be displaced and then lost, and the latency-critical read waits at
+most one cycle.
+
+Drain
+~~~~~
+
+When state[head] is full and out_stage has one of its two slot buffers free, the slot is read,
+freed, its lap bit flips and head advances by one. out_stage starts with two credits, uses one for
+each slot or gap record it receives and returns one when a buffer empties. It records the largest
+window residence (drain cycle minus the arrival cycle in u_win_meta, modulo 2^23) in LATENCY_MAX.
+
+Gap timer and skip
+~~~~~~~~~~~~~~~~~~
+
+The gap timer counts while state[head] is free and either some slot is occupied or a message has
+been dropped as beyond the window since head last moved. It is cleared whenever this condition fails
+or head moves. It does not run while the head slot is pending, which keeps head from moving past a
+pending slot. After GAP_TIMEOUT cycles (0 counts as 1) the window stops granting requests and waits
+until the index and decision stages are empty. Then:
+
+* If state[head] has become occupied meanwhile, the timeout is abandoned and the timer starts again
+  under its rule.
+* If some slot is occupied, the window finds the next occupied sequence, sends a gap record (first
+  missing = head, count = next occupied sequence - head) to out_stage and a gap event to the host,
+  and moves head to that sequence, flipping the lap bits of the skipped slots.
+* If no slot is occupied, the window enters resync.
+
+Granting then resumes. No write can land in a skipped slot, because none is in flight during the
+search.
+
+Resync
+~~~~~~
+
+The window is in resync after core reset and after a gap timeout that found no occupied slot.
+Messages within the window are decided as usual. A message that arrives in resync with a sequence at
+head + 256 or beyond (after core reset, any sequence) sets a tentative head equal to its sequence,
+and the old head is kept. All requests are then decided against the tentative head until that
+message's frame ends.
+
+* If the frame passes, the tentative head stands and resync ends. After a gap timeout a gap record
+  and a gap event follow with first missing = old head and count = new head - old head. After core
+  reset there is no record.
+* If the frame fails, all slots are freed, head returns to the old value with the lap bits
+  recomputed from it, and resync continues.
+* A replay message that sets a tentative head confirms it at once, because replay bytes have passed
+  their frame check.
+
+Only one tentative head is pending at a time. A host write of HEAD sets head, frees all slots and
+ends resync at once. A corrupt or stale first sequence therefore costs at most one frame and cannot
+move head backwards.
+
+
+TCP reassembly and replay
+-------------------------
+
+Each session s keeps its expected sequence (the committed end of its byte stream) and up to two held
+byte ranges beyond it. replay_reparser reports base, the oldest byte it still needs for the session,
+which is the start of its unfinished datagram header or message. The ring u_seg_mem[s] holds byte q
+of the stream at word q[10:3], byte q[2:0].
+
+A payload byte of a segment of session s is written into the ring when its sequence lies in
+[expected, base + 2048) and no held range covers it. Bytes below expected are not written. A corrupt
+retransmission cannot change committed data, and unparsed bytes are not overwritten. Partial first
+and last words are merged by read-modify-write, because the macros have no byte mask. Bytes are
+written as the segment streams in, before its frame check result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Segment, frame passed
+     - Effect
+   * - covers expected
+     - expected moves to the segment end, limited to base + 2048, then over each held range that
+       it now reaches
+   * - starts beyond expected
+     - becomes or extends a held range, limited to base + 2048
+   * - needs a third held range, or has bytes at base + 2048 or beyond
+     - those bytes are dropped, a replay-drop event names the session and the first dropped
+       byte, and replay_dropped counts the segment
+   * - lies wholly below expected
+     - no change
+
+When the frame fails, no session state changes. A segment of a session whose EXPECTED register is
+written while the segment is in progress is discarded.
+
+replay_reparser keeps for each session the parse position, the current message sequence and the
+messages left in the datagram. It reads all its bytes from the ring, and only bytes below expected.
+It reads a datagram header or a message only once the whole unit lies below expected. A failed
+segment does not reach it, and it needs no checkpoint or restore. It can stall at the window without
+loss, since everything it has not parsed stays in the ring. Because a unit is at most 66 bytes, the
+ring always has room for the unit at base, and reassembly cannot block the parser.
+
+A session name that differs from SESSION_NAME, or a message length of 0 or more than 64, stops the
+session with a replay error. The session stays stopped until the host writes its EXPECTED register,
+which sets expected and base to the value written, clears the held ranges and the parse state and
+clears the error.
+
+The cost of reading only committed bytes is latency and ring bandwidth. A replay message leaves only
+after the frame check of the segment that completes it, and each byte is read back from the ring.
+Replay reads get at least half of a session's ring cycles, because a segment writes at most one ring
+word in two cycles.
+
+
+Throughput
+----------
+
+One port at 25 Gb/s delivers 3.03 bytes a core cycle. A 1518-byte frame occupies 1538 bytes of line
+time (with preamble and inter-frame gap), or 507.5 cycles. Its UDP payload of 1472 bytes holds a
+20-byte datagram header and 145 messages of 8 bytes, each with its 2-byte length. The table gives
+the load with both ports at full rate and 1518-byte frames. A decision is one granted request
+(message or end-of-frame token), and a bank cycle is one write or drain read of the window banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 22 24
+
+   * - Message size
+     - Messages per frame
+     - Decisions per cycle
+     - Bank cycles per cycle, lines close
+     - Bank cycles per cycle, lines a frame or more apart
+   * - 4 bytes
+     - 242
+     - 0.96
+     - 1.43
+     - 0.95
+   * - 7 bytes
+     - 161
+     - 0.64
+     - 0.95
+     - 0.63
+   * - 8 bytes
+     - 145
+     - 0.58
+     - 0.86
+     - 0.57
+   * - 32 bytes
+     - 42
+     - 0.17
+     - 0.25
+     - 0.17
+   * - 64 bytes
+     - 22
+     - 0.09
+     - 0.09
+     - 0.09
+
+When the two lines are close, most second copies arrive while the first frame is pending and are
+written as second copies (up to 32 bytes). Each unique message then costs two writes and one read.
+When they are far apart, the second copy finds its slot full and costs nothing. Full rate is
+specified for messages of 8 bytes and more, which leaves at least 0.42 decisions and 0.14 bank
+cycles a cycle for replay.
+
+After a frame of 145 messages commits, its slots drain at one a cycle whenever no write is queued.
+With writes taking at most 0.57 bank cycles, the drain gets at least 0.43, and the backlog clears
+within 340 cycles, before the next frame commits. The output carries one word a cycle. At full rate
+it needs at most 0.52 words a cycle for messages of 8 to 64 bytes, the most for 9-byte messages,
+which take two words each.
+
+At 8-byte messages one line fills the 256 slots in about 900 cycles (0.87 us). A gap that neither
+line fills therefore fills the window before the reset value of GAP_TIMEOUT (4096 cycles) ends, and
+later messages are dropped as beyond the window until head moves, to be recovered by replay.
+
+
+Latency
+-------
+
+The first in-order multicast message of a frame must reach the output within 20 core cycles of the
+frame's last byte at the pins. It is measured from the rxclk edge at the pins that carries the last
+FCS byte to the core_clk edge that launches the message's first word, with out_ready high and no
+earlier message waiting at the output. The worst case is a frame whose length is a multiple of 4
+(64-byte frames among them), where the FCS ends a column and the Terminate character falls in the
+next column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 20 22
+
+   * - Step
+     - Budget
+     - Worst case
+   * - last FCS byte captured, Terminate column completed and written to the FIFO
+     - 1920 ps
+     -
+   * - rx clock insertion (limit) and clock to Q of the write pointer
+     - 400 ps
+     - 2320 ps
+   * - write pointer caught by the first synchronizer flop
+     - up to 1 cycle
+     - cycle 1, 3290 ps
+   * - second synchronizer flop
+     - 1 cycle
+     - cycle 2
+   * - FIFO read register, column read by rx_frame
+     - 1 cycle
+     - cycle 3
+   * - rx_frame, end-of-frame word with the check result
+     - 3 cycles
+     - cycle 6
+   * - hdr_decode, end of the UDP payload
+     - 3 cycles
+     - cycle 9
+   * - mcast_reparser, end-of-frame token presented
+     - 2 cycles
+     - cycle 11
+   * - grant, at most one cycle lost to the other lane
+     - 1 cycle
+     - cycle 12
+   * - index stage in the grant cycle, decision and commit of the head slot
+     - 1 cycle
+     - cycle 13
+   * - bank read, read data, dr_valid
+     - 3 cycles
+     - cycle 16
+   * - out_stage output register, first word launched
+     - 1 cycle
+     - cycle 17
+
+Cycle 17 starts 16 periods after cycle 1. The total is 3290 + 16 x 969.7 = 18,805 ps, or 19.4
+cycles. This leaves 0.6 cycles (590 ps) in the worst case. When the Terminate shares the FCS's
+column, the first row is 640 ps or 1280 ps instead. The bound leaves no room for another stage on
+this path, and the window must take a token into its decision in the cycle after its grant. The
+testbench asserts the bound on each frame, with the rx clock phase swept against core_clk in the
+latency run.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 16 42
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Use
+   * - u_win_bank[0..7]
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - window bank k, address = slot
+   * - u_win_meta
+     - fakeram7_256x32
+     - 8.36 x 42.0
+     - arrival, source and length of each slot
+   * - u_seg_mem[0..7]
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - ring of session s, address = sequence bits 10:3
+
+Each macro stands behind a wrapper (``sram_256x64``, ``sram_256x32``) with a model written for the
+project. On a clock edge with ce = 1 the word at addr is read into rdata, which then holds until the
+next access. With we = 1 the word is replaced whole. A read in the same cycle as a write to the same
+address returns the old word, and no unit relies on it. The Liberty views are typical only (access
+218 ps, setup and hold 50 ps). SRAM path figures are therefore estimates and carry a 10% derate.
+Pins are on the west edge of each macro on M4, and each input needs about 50 ps of hold at all
+corners.
+
+
+Floorplan
+---------
+
+Area
+~~~~
+
+Scan flops are counted at 0.36 um2 (SDFHx1) and other cells at an average of 0.087 um2. The 16,500
+flops and 43,700 other cells of the estimate give about 9,800 um2 of cells. The 16 fakeram_256x64
+macros (702 um2 each) and the fakeram7_256x32 (351 um2) give 11,590 um2. At the starting utilization
+of 52%, counting macros, the core is (9,800 + 11,590) / 0.52 = 41,200 um2. With the outline at 2:1
+and its long edges north and south, the core is about 287 x 144 um. The first synthesis fixes the
+figure, and the floorplan script derives the outline from the synthesized area. Three 42 um macros
+stacked in a column take 126 um of the 144 um height.
+
+Placement
+~~~~~~~~~
+
+::
+
+              north: host_in_*, host_out_*
+   +-------------------------------------------------------------------+
+   | cap A  | host_if           | mcast_reparser         | bank  |     |
+   |        | front end A       | replay_reparser        | bank  | out |
+   | [keep- | group_filter      | merge_window logic     | bank  | _   |
+   |  out]  | session_table     +------------------------+ (3x3) | stg |
+   |        | front end B       | seg  seg  seg  seg     |       |     |
+   | cap B  | tcp_reassembly    | seg  seg  seg  seg     |       |     |
+   +-------------------------------------------------------------------+
+              south: core_clk, scan_clk, resets, scan_*        east: out_*
+
+The keep-out is 25 x 25 um, centered 20 um inside the midpoint of the west edge, for the die's
+thermal and process monitor. It holds no cells and blocks M1 to M4, and M5 to M7 may cross it. The
+PCS A pins enter just north of it and the PCS B pins just south, each clock pin in the middle of its
+18 lanes, so that the two ports mirror each other about the west midline. Each port's capture flops
+sit in a fenced region beside its pins with their own small clock tree.
+
+The nine window macros stand in three columns of three in the east, pins facing west towards the
+reparsers, with a channel of about 9 um on each pin side for hold buffers. out_stage sits in a strip
+between the last column and the east pins. The eight rings stand in two rows of four in the south of
+the middle, pins facing west towards tcp_reassembly. The multicast path runs from the front ends to
+the window through the northern strip above the rings and crosses no macro. group_filter and
+session_table sit beside the two hdr_decode instances, and host_if at the north end of the front-end
+column, under its pins.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Edge
+     - Pins
+     - Content
+   * - west
+     - 38
+     - two forwarded clocks, 36 lanes
+   * - north
+     - 134
+     - host stream in and out
+   * - east
+     - 140
+     - merged output
+   * - south
+     - 103
+     - core_clk, scan_clk, three resets, scan_mode, scan_en, 48 scan inputs, 48 scan outputs
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Signals use M1 to M7, and M8 and M9 are left to the top's grid. The block's grid has M1 and M2
+rails, M5 and M6 straps, and M7 straps that are the block's supply pins. Macros are strapped on M5
+over their M4 supply stripes.
+
+The static drop is limited to 2.5% of the supply on each rail, which is the block's share of the
+chip's budget. At the typical corner (0.70 V) used for the analysis this is 17.5 mV on VDD and on
+VSS, measured from the M7 pins. At 3 mW each, the 17 macros draw 51 mW (73 mA at 0.70 V), of which
+27 mW sits in the window columns in the east and 24 mW in the rings. The cells' power comes from the
+activity of the sustained workload run.
+
+
+Clock trees
+-----------
+
+core_clk is one tree with its root near the middle of the die. Its insertion must be at most 350 ps
+and its skew at most 80 ps over all core_clk sinks, macros included, which a project script
+measures. The SRAM clock pins are taken off the macro tree and hung on the register tree, so that
+the macros and the flops that they talk to share one tree and need fewer hold buffers. The rx trees
+are local to their capture regions and FIFO write sides, with insertion of at most 350 ps. At most
+35% of cells may be SLVT.
+
+Port budgets count from the mean clock arrival at the port registers, so the insertion cancels
+except for the OCV on it. The north outputs therefore keep their margin with RVT flops.
+
+
+Scan
+----
+
+All flops except those of the reset synchronizers are mux-D scan flops (SDFH, or SDFL for the
+falling-edge capture flops). These cells have inverted outputs only. Each stage inverts the shifted
+data, and the scan shift simulation allows for it. At about 16,500 flops and at most 400 flops a
+chain, at least 42 chains are needed. The block has 48 (SCAN_CHAINS), which gives about 345 flops a
+chain at the estimate and leaves room for 19,200.
+
+Chains stay within one clock tree, which gives each rx domain separate chains, and falling-edge
+flops lead their chains. No chain ends on the first stage of a synchronizer. Chains are stitched by
+location after global placement. In the RTL scan_out is tied to 0 until the chains are stitched.
+scan_en reaches the scan flops and clock gates through a buffer tree.
+
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - From
+     - To
+     - Signal
+     - Scheme
+   * - rxclk_a, rxclk_b
+     - core_clk
+     - FIFO write pointer, Gray
+     - sync_2ff
+   * - rxclk_a, rxclk_b
+     - core_clk
+     - FIFO entries
+     - qualified by the synchronized write pointer
+   * - core_clk
+     - rxclk_a, rxclk_b
+     - FIFO read pointer, Gray
+     - sync_2ff
+   * - rx reset pins
+     - core_clk
+     - rxa_rst_core_n, rxb_rst_core_n
+     - reset_sync
+   * - core reset pin
+     - rxclk_a, rxclk_b
+     - core reset of each rx domain
+     - reset_sync
+
+Crossings are bounded by set_max_delay -ignore_clock_latency with set_false_path -hold, not by clock
+groups, so that two bits of a Gray pointer cannot arrive more than one period apart. No
+configuration reaches an rx domain.
+
+
+Sign-off and own checks
+-----------------------
+
+The sign-off command runs on the one level, ``moraine_mrg``, in both modes at SS and FF with 5% OCV,
+and covers the testbench on RTL and netlists, coverage, mutants, equivalence, crossings, timing,
+electrical rules, layout and IR drop. The project's own scripts cover what it does not measure:
+
+* core_clk insertion and skew, and the SLVT share,
+* the per-lane table of setup and hold margin and data-to-clock mismatch for all 36 lanes at SS and
+  FF, every lane inside +/-50 ps,
+* the floorplan and scan rules on the placed design and the flow's settings (utilization, keep-out,
+  pin sides, macro orientation, routing layers, chain count and length),
+* a scan shift simulation that flushes each chain,
+* a short four-state simulation in which no control output is unknown after reset.
+
+The merge protocol and the window pipeline are model-checked in Murphi, at the smallest sizes at
+which requests collide, and each counterexample becomes a testbench run. The testbench asserts the
+20-cycle latency bound in all runs, and its sustained workload run measures the throughput and gives
+the activity for power.
+
+
+Known limitations
+-----------------
+
+* A copy longer than 32 bytes that meets a slot pending for the other line's frame is dropped. If
+  that frame is then cancelled, the message is missing although the other line delivered it. The
+  cancel-loss event names the range so that replay can recover it before the gap timer ends.
+* Full line rate on both ports is specified for messages of 8 bytes and more. When the lines are
+  close, 7-byte messages leave almost no bank cycles for replay (0.95 a cycle used), and 6-byte
+  messages need more than one a cycle (1.07). Below 4 bytes the decisions alone exceed one a cycle.
+  The ports then back up into the rx FIFOs and frames can be lost.
+* A replay message that meets a pending slot is dropped, like a long copy, and is reported the same
+  way if that frame is cancelled.
+* A frame that fails its check after setting a tentative head in resync frees all slots, including
+  copies that the other line wrote meanwhile.
+* A replay message dropped as beyond the window is not read again. The host must restart the session
+  to recover it.
+* LATENCY_MAX counts modulo 2^23 cycles (8.1 ms).
