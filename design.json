@@ -13,6 +13,7 @@
     "rtl/hdr_decode.sv",
     "rtl/group_filter.sv",
     "rtl/session_table.sv",
+    "rtl/mcast_lane.sv",
     "rtl/mcast_reparser.sv",
     "rtl/replay_reparser.sv",
     "rtl/tcp_reassembly.sv",
@@ -23,33 +24,86 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.9697, "target_ns": 0.9697},
-    {"port": "rxclk_a", "period_ns": 1.28, "target_ns": 1.28},
-    {"port": "rxclk_b", "period_ns": 1.28, "target_ns": 1.28}
+    {
+      "port": "core_clk",
+      "period_ns": 0.9697,
+      "target_ns": 0.9697
+    },
+    {
+      "port": "rxclk_a",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "rxclk_b",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rxa_rst_n", "active": "low", "sync": false},
-    {"port": "rxb_rst_n", "active": "low", "sync": false}
+    {
+      "port": "rxa_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rxb_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tb_moraine_mrg",
-    "files": ["model/mrg_model_pkg.sv", "tb/tb_moraine_mrg.sv"],
+    "files": [
+      "model/mrg_model_pkg.sv",
+      "tb/mrg_bench_if.sv",
+      "tb/mrg_bench_pkg.sv",
+      "tb/mrg_env_pkg.sv",
+      "tb/tb_moraine_mrg.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload", "+test=copies", "+test=fcs_error", "+test=replay",
-      "+test=resets", "+test=rx_stop", "+test=stalls", "+test=gap",
-      "+test=outage", "+test=malformed", "+test=host", "+test=latency"
+      "+test=workload",
+      "+test=copies",
+      "+test=fcs_error",
+      "+test=replay",
+      "+test=resets",
+      "+test=rx_stop",
+      "+test=stalls",
+      "+test=gap",
+      "+test=outage",
+      "+test=malformed",
+      "+test=host",
+      "+test=latency"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/mrg_model_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,2151 @@
+`timescale 1ns / 1ps
+
+package mrg_env_pkg;
+
+  import mrg_model_pkg::*;
+  import mrg_bench_pkg::*;
+
+  localparam realtime RX_QUARTER = 0.32;
+  localparam int LATENCY_LIMIT = 20;
+  localparam bit [79:0] FEED_NAME = "MRGFEED001";
+  localparam bit [31:0] GROUP_A = 32'hEF0A_0001;
+  localparam bit [31:0] GROUP_B = 32'hEF0A_0002;
+  localparam bit [15:0] PORT_A = 16'd30001;
+  localparam bit [15:0] PORT_B = 16'd30002;
+  localparam bit [31:0] CLIENT_IP = 32'h0A02_0001;
+  localparam bit [15:0] CLIENT_PORT = 16'd40000;
+
+
+  class mrg_bench;
+
+    virtual mrg_bench_if vif;
+    string test_name;
+    mrg_model model;
+    mrg_scoreboard board;
+    mrg_random rng;
+    int n_filter;
+
+    mrg_packet packets[int];
+    int next_packet_id;
+    lane_words_t rx_queue[2];
+    bit rx_stopped[2];
+    realtime rx_stretch[2];
+    realtime rx_phase[2];
+    int current_frame[2];
+    int recent_frames[2][$];
+    int frames_ended;
+    int frames_cut;
+
+    realtime core_half;
+    longint core_cycles;
+    bit monitor_on;
+    int core_reset_cycles;
+    realtime core_release_time;
+    realtime rx_release_time[2];
+
+    bit [63:0] host_packet[$];
+    bit [63:0] reply_packet[$];
+    bit reply_ready;
+    bit [63:0] agent_words[$];
+    bit agent_go;
+    bit host_busy;
+    bit [7:0] host_tag;
+    int host_gap_percent;
+    int host_out_mode;
+    int events_received;
+    int cancel_loss_unpredicted;
+    bit allow_cancel_loss;
+
+    int out_mode;
+    int out_ready_percent;
+    bit out_in_message;
+    longint unsigned out_msg_seq;
+    int out_msg_len;
+    int out_msg_words;
+    octets_t out_msg_data;
+    logic prev_out_valid;
+    logic prev_out_ready;
+    logic [63:0] prev_out_data;
+    logic [63:0] prev_out_seq;
+    logic [6:0] prev_out_len;
+    logic [3:0] prev_out_flags;
+    logic prev_host_valid;
+    logic prev_host_ready;
+    logic [64:0] prev_host_word;
+    longint output_words;
+
+    longint unsigned latency_seq[$];
+    longint latency_start[$];
+    int latency_frame[$];
+    int latency_checked;
+    int latency_max;
+    int latency_dropped;
+
+    bit drain_armed;
+    longint unsigned drain_first_seq;
+    longint unsigned drain_last_seq;
+    longint drain_first_cycle;
+    longint drain_last_cycle;
+    longint drain_words;
+
+
+    function new(virtual mrg_bench_if vif, string test_name, real core_half);
+      bit [63:0] seed;
+      this.vif = vif;
+      this.test_name = test_name;
+      this.core_half = core_half;
+      seed = 64'h4D52_4700;
+      foreach (test_name[i])
+        seed = seed * 31 + 64'(test_name[i]);
+      rng = new(seed);
+      model = new(32);
+      board = new();
+      rx_phase[0] = 0.011 * real'(seed % 64'd113);
+      rx_phase[1] = 0.013 * real'((seed >> 8) % 64'd97);
+      next_packet_id = 0;
+      frames_ended = 0;
+      frames_cut = 0;
+      core_cycles = 0;
+      for (int port = 0; port < 2; port++) begin
+        current_frame[port] = -1;
+        rx_stopped[port] = 0;
+        rx_stretch[port] = 0;
+        rx_release_time[port] = 0;
+      end
+      monitor_on = 0;
+      core_reset_cycles = 0;
+      core_release_time = 0;
+      reply_ready = 0;
+      agent_go = 0;
+      host_busy = 0;
+      host_tag = 0;
+      host_gap_percent = 0;
+      host_out_mode = 0;
+      events_received = 0;
+      cancel_loss_unpredicted = 0;
+      allow_cancel_loss = 0;
+      out_mode = 0;
+      out_ready_percent = 50;
+      out_in_message = 0;
+      output_words = 0;
+      latency_checked = 0;
+      latency_max = 0;
+      latency_dropped = 0;
+      drain_armed = 0;
+      drain_first_cycle = -1;
+      drain_last_cycle = -1;
+      drain_words = 0;
+      prev_out_valid = 0;
+      prev_host_valid = 0;
+      traffic_pause = 0;
+      traffic_stop = 0;
+    endfunction
+
+    task count_cycles();
+      forever begin
+        @(posedge vif.core_clk);
+        core_cycles++;
+      end
+    endtask
+
+    // receive lanes
+
+    task set_rx(int port, logic clock, logic [17:0] lanes, bit set_clock, bit set_lanes);
+      if (port == 0) begin
+        if (set_clock)
+          vif.rxclk_a = clock;
+        if (set_lanes)
+          vif.rxa_lane = lanes;
+      end
+      else begin
+        if (set_clock)
+          vif.rxclk_b = clock;
+        if (set_lanes)
+          vif.rxb_lane = lanes;
+      end
+    endtask
+
+    task lane_driver(int port);
+      lane_word_t word;
+      set_rx(port, 0, 18'h0, 1, 1);
+      while (rng == null)
+        #(RX_QUARTER);
+      #(rx_phase[port]);
+      forever begin
+        while (rx_stopped[port])
+          #(RX_QUARTER);
+        if (rx_queue[port].size() > 0)
+          word = rx_queue[port].pop_front();
+        else begin
+          word = '0;
+          word.column = IDLE_COLUMN;
+        end
+        set_rx(port, 0, word.column[17:0], 0, 1);
+        if (word.start)
+          frame_started(port, int'(word.frame));
+        #(RX_QUARTER);
+        set_rx(port, 1, 18'h0, 1, 0);
+        if (word.stop && word.end_byte < 2)
+          frame_ended(port, int'(word.frame));
+        #(RX_QUARTER);
+        set_rx(port, 0, word.column[35:18], 0, 1);
+        #(RX_QUARTER);
+        set_rx(port, 0, 18'h0, 1, 0);
+        if (word.stop && word.end_byte >= 2)
+          frame_ended(port, int'(word.frame));
+        #(RX_QUARTER + rx_stretch[port]);
+        rx_stretch[port] = 0;
+      end
+    endtask
+
+
+    function bit port_reset(int port);
+      return (port == 0) ? !vif.rxa_rst_n : !vif.rxb_rst_n;
+    endfunction
+
+    function void frame_started(int port, int id);
+      mrg_packet p = packets[id];
+      p.started = 1;
+      p.start_time = $realtime;
+      p.start_cycle = core_cycles;
+      current_frame[port] = id;
+      if (!vif.core_rst_n || port_reset(port))
+        p.cut = 1;
+      else if ($realtime - core_release_time < 25.0 || $realtime - rx_release_time[port] < 15.0)
+        p.uncertain = 1;
+      p.result = model.decode(port, p.bytes, p.error_pos >= 0 || p.no_terminate, 0);
+      p.content = model.decode(port, p.bytes, 0, 1);
+    endfunction
+
+    function void frame_ended(int port, int id);
+      mrg_packet p = packets[id];
+      p.ended = 1;
+      p.end_time = $realtime;
+      p.end_cycle = core_cycles;
+      current_frame[port] = -1;
+      recent_frames[port].push_back(id);
+      if (recent_frames[port].size() > 8)
+        void'(recent_frames[port].pop_front());
+      if (p.cut) begin
+        frames_cut++;
+        return;
+      end
+      frames_ended++;
+      if (p.aborted) begin
+        mrg_frame_result r = new();
+        r.kind = FRAME_ERROR;
+        r.line = port;
+        p.result = r;
+      end
+      model.take_frame(p.result, p.bytes, !p.uncertain);
+      while (model.replay_out.size() > 0) begin
+        mrg_message m = model.replay_out.pop_front();
+        if (!board.truth.exists(m.seq) || board.truth[m.seq] != m.data)
+          bench_fail($sformatf("bench: replay stream carries message %0d that the test did not define", m.seq));
+      end
+      if (p.result.kind == FRAME_UDP)
+        foreach (p.result.messages[i])
+          if (!board.truth.exists(p.result.messages[i].seq) || board.truth[p.result.messages[i].seq] != p.result.messages[i].data)
+            bench_fail($sformatf("bench: frame %0d carries message %0d that the test did not define", id, p.result.messages[i].seq));
+      latency_arm(p);
+    endfunction
+
+    // the first message of a frame must reach the output within the bound when it is at head at commit
+    function void latency_arm(mrg_packet p);
+      longint unsigned seq;
+      int other;
+      if (!p.good() || p.uncertain || p.result.kind != FRAME_UDP || p.result.messages.size() == 0)
+        return;
+      seq = p.result.messages[0].seq;
+      if (!board.have_next || board.next_seq != seq || out_in_message || board.delivered.exists(seq))
+        return;
+      if (out_mode != 0 || !vif.core_rst_n)
+        return;
+      other = 1 - p.line;
+      if (current_frame[other] >= 0 && packets[current_frame[other]].carries(seq))
+        return;
+      foreach (recent_frames[other][i]) begin
+        mrg_packet q = packets[recent_frames[other][i]];
+        if (q.carries(seq) && q.end_time > p.start_time && !q.good())
+          return;
+      end
+      latency_seq.push_back(seq);
+      latency_start.push_back(p.end_cycle);
+      latency_frame.push_back(p.id);
+    endfunction
+
+    function void latency_clear();
+      latency_dropped += latency_seq.size();
+      latency_seq.delete();
+      latency_start.delete();
+      latency_frame.delete();
+    endfunction
+
+    function void send(int port, mrg_packet p);
+      lane_words_t words;
+      p.id = next_packet_id++;
+      p.line = port;
+      packets[p.id] = p;
+      words = encode_frame(p.bytes, p.id, p.error_pos, p.no_terminate);
+      foreach (words[i])
+        rx_queue[port].push_back(words[i]);
+    endfunction
+
+    // output port
+
+    task drive_out_ready();
+      vif.out_ready = 0;
+      forever begin
+        @(negedge vif.core_clk);
+        if (out_mode == 0)
+          vif.out_ready = 1;
+        else if (out_mode == 1)
+          vif.out_ready = 0;
+        else
+          vif.out_ready = (rng.range(0, 99) < out_ready_percent);
+      end
+    endtask
+
+    function void output_word();
+      longint cycle = core_cycles + 1;
+      output_words++;
+      if (drain_armed && drain_first_cycle < 0 && vif.out_first && !vif.out_gap && vif.out_seq == drain_first_seq)
+        drain_first_cycle = cycle;
+      if (drain_armed && drain_first_cycle >= 0 && drain_last_cycle < 0)
+        drain_words++;
+
+      if (!out_in_message) begin
+        if (!vif.out_first) begin
+          bench_fail("output: word without out_first outside a message");
+          return;
+        end
+        if (vif.out_gap) begin
+          if (!vif.out_last || vif.out_len != 0)
+            bench_fail($sformatf("output: gap record with out_last %0b out_len %0d", vif.out_last, vif.out_len));
+          board.gap(vif.out_seq, vif.out_data);
+          model.count(CNT_GAP_RECORDS);
+          latency_clear();
+          return;
+        end
+        if (vif.out_len == 0 || vif.out_len > 64) begin
+          bench_fail($sformatf("output: message %0d with length %0d", vif.out_seq, vif.out_len));
+          return;
+        end
+        out_msg_seq = vif.out_seq;
+        out_msg_len = vif.out_len;
+        out_msg_words = 0;
+        out_msg_data.delete();
+        out_in_message = 1;
+        for (int i = 0; i < latency_seq.size(); i++)
+          if (latency_seq[i] == vif.out_seq) begin
+            int latency = int'(cycle - latency_start[i]);
+            latency_checked++;
+            if (latency > latency_max)
+              latency_max = latency;
+            if (latency > LATENCY_LIMIT)
+              bench_fail($sformatf("latency: message %0d of frame %0d out %0d cycles after the last byte", vif.out_seq, latency_frame[i], latency));
+            latency_seq.delete(i);
+            latency_start.delete(i);
+            latency_frame.delete(i);
+            break;
+          end
+      end
+      else if (vif.out_first || vif.out_gap || vif.out_seq != 0 || vif.out_len != 0)
+        bench_fail($sformatf("output: word %0d of message %0d with first %0b gap %0b seq %0d len %0d", out_msg_words, out_msg_seq, vif.out_first, vif.out_gap, vif.out_seq, vif.out_len));
+
+      for (int k = 0; k < 8; k++) begin
+        int index = 8 * out_msg_words + k;
+        if (index < out_msg_len)
+          out_msg_data.push_back(vif.out_data[8 * k +: 8]);
+        else if (vif.out_data[8 * k +: 8] != 8'h00)
+          bench_fail($sformatf("output: message %0d unused byte %0d is %02x", out_msg_seq, index, vif.out_data[8 * k +: 8]));
+      end
+      out_msg_words++;
+      if (out_msg_words == (out_msg_len + 7) / 8) begin
+        if (!vif.out_last)
+          bench_fail($sformatf("output: message %0d of %0d bytes without out_last on word %0d", out_msg_seq, out_msg_len, out_msg_words - 1));
+        board.message(out_msg_seq, out_msg_data);
+        model.count(CNT_MSG_DELIVERED);
+        if (drain_armed && out_msg_seq == drain_last_seq && drain_first_cycle >= 0)
+          drain_last_cycle = cycle;
+        out_in_message = 0;
+      end
+      else if (vif.out_last) begin
+        bench_fail($sformatf("output: message %0d ends after %0d words", out_msg_seq, out_msg_words));
+        out_in_message = 0;
+      end
+    endfunction
+
+    task monitor();
+      forever begin
+      @(negedge vif.core_clk);
+      if (monitor_on) begin
+        if (!vif.core_rst_n) begin
+          core_reset_cycles++;
+          if (core_reset_cycles > 3 && vif.out_valid !== 1'b0)
+            bench_fail("output: out_valid not low during core reset");
+          if (core_reset_cycles > 3 && vif.host_in_ready !== 1'b0)
+            bench_fail("host: host_in_ready not low during core reset");
+          out_in_message = 0;
+          host_packet.delete();
+        end
+        else begin
+          core_reset_cycles = 0;
+          if (prev_out_valid === 1'b1 && prev_out_ready === 1'b0 &&
+              (vif.out_valid !== 1'b1 || vif.out_data !== prev_out_data || vif.out_seq !== prev_out_seq || vif.out_len !== prev_out_len ||
+               {vif.out_first, vif.out_last, vif.out_gap} !== prev_out_flags[2:0]))
+            bench_fail("output: a field changed while out_valid was high and out_ready low");
+          if (prev_host_valid === 1'b1 && prev_host_ready === 1'b0 &&
+              (vif.host_out_valid !== 1'b1 || {vif.host_out_last, vif.host_out_data} !== prev_host_word))
+            bench_fail("host: host_out changed while host_out_valid was high and host_out_ready low");
+          if (vif.out_valid === 1'b1 && vif.out_ready)
+            output_word();
+          else if (vif.out_valid !== 1'b0 && vif.out_valid !== 1'b1)
+            bench_fail("output: out_valid unknown after reset");
+          if (vif.host_out_valid === 1'b1 && vif.host_out_ready) begin
+            host_packet.push_back(vif.host_out_data);
+            if (vif.host_out_last) begin
+              host_packet_done(host_packet);
+              host_packet.delete();
+            end
+          end
+          if (!vif.out_ready && latency_seq.size() > 0)
+            latency_clear();
+          for (int i = 0; i < latency_seq.size(); i++)
+            if (core_cycles + 1 - latency_start[i] >= LATENCY_LIMIT) begin
+              bench_fail($sformatf("latency: message %0d of frame %0d not out within %0d cycles of the last byte", latency_seq[i], latency_frame[i], LATENCY_LIMIT));
+              latency_seq.delete(i);
+              latency_start.delete(i);
+              latency_frame.delete(i);
+              break;
+            end
+        end
+      end
+      prev_out_valid = vif.out_valid;
+      prev_out_ready = vif.out_ready;
+      prev_out_data = vif.out_data;
+      prev_out_seq = vif.out_seq;
+      prev_out_len = vif.out_len;
+      prev_out_flags = {1'b0, vif.out_first, vif.out_last, vif.out_gap};
+      prev_host_valid = vif.host_out_valid;
+      prev_host_ready = vif.host_out_ready;
+      prev_host_word = {vif.host_out_last, vif.host_out_data};
+      end
+    endtask
+
+    // host stream
+
+    task drive_host_out_ready();
+      vif.host_out_ready = 0;
+      forever begin
+        @(negedge vif.core_clk);
+        if (host_out_mode == 0)
+          vif.host_out_ready = 1;
+        else if (host_out_mode == 1)
+          vif.host_out_ready = 0;
+        else
+          vif.host_out_ready = rng.range(0, 2) != 0;
+      end
+    endtask
+
+    function void take_event(bit [7:0] kind, bit [31:0] info, bit [63:0] seq);
+      mrg_event e = new(kind, info, 32'hFFFF_FFFF, seq);
+      bit matched = 0;
+      events_received++;
+      if (kind == EVT_GAP) begin
+        board.gap_event(e);
+        return;
+      end
+      foreach (model.events[i]) begin
+        mrg_event x = model.events[i];
+        if (!matched && !x.matched && x.kind == kind && x.seq == seq && (x.info & x.info_mask) == (info & x.info_mask)) begin
+          x.matched = 1;
+          matched = 1;
+        end
+      end
+      if (!matched) begin
+        if (kind == EVT_CANCEL_LOSS && allow_cancel_loss)
+          cancel_loss_unpredicted++;
+        else
+          bench_fail($sformatf("host: unexpected event %s", e.image()));
+      end
+    endfunction
+
+    function void host_packet_done(bit [63:0] words[$]);
+      bit [7:0] opcode = words[0][63:56];
+      if (opcode == 8'h80 || opcode == 8'h81 || opcode == 8'h82) begin
+        if (reply_ready || !host_busy)
+          bench_fail("host: reply with no request outstanding");
+        reply_packet = words;
+        reply_ready = 1;
+      end
+      else if (opcode >= EVT_GAP && opcode <= EVT_REPLAY_ERROR) begin
+        if (words.size() != 2 || words[0][55:32] != 24'h0)
+          bench_fail($sformatf("host: event packet of %0d words, word 0 %016x", words.size(), words[0]));
+        else
+          take_event(opcode, words[0][31:0], words[1]);
+      end
+      else
+        bench_fail($sformatf("host: packet with opcode %02x", opcode));
+    endfunction
+
+    task host_agent();
+      bit ready_now;
+      vif.host_in_valid = 0;
+      vif.host_in_last = 0;
+      vif.host_in_data = 0;
+      agent_go = 0;
+      forever begin
+        @(negedge vif.core_clk);
+        if (agent_go) begin
+          foreach (agent_words[i]) begin
+            while (host_gap_percent > 0 && rng.range(0, 99) < host_gap_percent) begin
+              vif.host_in_valid = 0;
+              @(negedge vif.core_clk);
+            end
+            vif.host_in_valid = 1;
+            vif.host_in_data = agent_words[i];
+            vif.host_in_last = (i == agent_words.size() - 1);
+            forever begin
+              ready_now = (vif.host_in_ready === 1'b1);
+              @(negedge vif.core_clk);
+              if (ready_now)
+                break;
+            end
+          end
+          vif.host_in_valid = 0;
+          vif.host_in_last = 0;
+          vif.host_in_data = 0;
+          while (!reply_ready)
+            @(negedge vif.core_clk);
+          agent_go = 0;
+        end
+      end
+    endtask
+
+    task host_request(input bit [63:0] words[$], output bit [63:0] reply[$]);
+      while (host_busy)
+        @(negedge vif.core_clk);
+      host_busy = 1;
+      agent_words = words;
+      agent_go = 1;
+      while (agent_go)
+        @(negedge vif.core_clk);
+      reply = reply_packet;
+      reply_ready = 0;
+      host_busy = 0;
+    endtask
+
+    function void read_reply(bit [15:0] addr, bit [7:0] tag, bit [63:0] reply[$], output bit [63:0] data, output bit [15:0] status);
+      status = 16'hFFFF;
+      data = 0;
+      if (reply.size() != 2 || reply[0][63:56] != 8'h81 || reply[0][55:48] != tag || reply[0][31:16] != 16'h0 || reply[0][15:0] != addr)
+        bench_fail($sformatf("host: read of %03x got a reply of %0d words, word 0 %016x", addr, reply.size(), reply[0]));
+      else begin
+        status = reply[0][47:32];
+        data = reply[1];
+      end
+    endfunction
+
+    function void write_reply(bit [15:0] addr, bit [7:0] tag, bit [63:0] data, bit [63:0] reply[$], output bit [15:0] status);
+      status = 16'hFFFF;
+      if (reply.size() != 1 || reply[0][63:56] != 8'h82 || reply[0][55:48] != tag || reply[0][31:16] != 16'h0 || reply[0][15:0] != addr)
+        bench_fail($sformatf("host: write of %03x got a reply of %0d words, word 0 %016x", addr, reply.size(), reply[0]));
+      else
+        status = reply[0][47:32];
+      if (status == 0) begin
+        model.write_register(addr, data);
+        if (addr == REG_HEAD) begin
+          board.set_head(data);
+          latency_clear();
+        end
+      end
+    endfunction
+
+    function void expect_status(string what, bit [15:0] addr, bit [15:0] status);
+      if (status != 0)
+        bench_fail($sformatf("host: %s of %03x returned status %0d", what, addr, status));
+    endfunction
+
+    task reg_read(input bit [15:0] addr, output bit [63:0] data, output bit [15:0] status);
+      bit [63:0] words[$];
+      bit [63:0] reply[$];
+      bit [7:0] tag;
+      tag = host_tag++;
+      words.push_back({8'h01, tag, 32'h0, addr});
+      host_request(words, reply);
+      read_reply(addr, tag, reply, data, status);
+    endtask
+
+    task reg_write(input bit [15:0] addr, input bit [63:0] data, output bit [15:0] status);
+      bit [63:0] words[$];
+      bit [63:0] reply[$];
+      bit [7:0] tag;
+      tag = host_tag++;
+      words.push_back({8'h02, tag, 32'h0, addr});
+      words.push_back(data);
+      host_request(words, reply);
+      write_reply(addr, tag, data, reply, status);
+    endtask
+
+    task write(input bit [15:0] addr, input bit [63:0] data);
+      bit [15:0] status;
+      reg_write(addr, data, status);
+      expect_status("write", addr, status);
+    endtask
+
+    task read(input bit [15:0] addr, output bit [63:0] data);
+      bit [15:0] status;
+      reg_read(addr, data, status);
+      expect_status("read", addr, status);
+    endtask
+
+    // a read whose value the model knows
+    function void compare_read(bit [15:0] addr, bit [63:0] data, bit [15:0] status);
+      bit [63:0] expected;
+      if (!model.predict_register(addr, expected))
+        return;
+      if (!model.address_known(addr)) begin
+        if (status != 1 || data != 0)
+          bench_fail($sformatf("host: read of unknown address %03x gave status %0d data %016x", addr, status, data));
+      end
+      else if (status != 0 || data != expected)
+        bench_fail($sformatf("host: read of %03x gave status %0d data %016x, expected %016x", addr, status, data, expected));
+    endfunction
+
+    task read_check(input bit [15:0] addr);
+      bit [63:0] data;
+      bit [15:0] status;
+      reg_read(addr, data, status);
+      compare_read(addr, data, status);
+    endtask
+
+    function longint counter_value(int c, bit [63:0] data);
+      if (data[63:32] != 0)
+        bench_fail($sformatf("host: counter %s has upper bits %08x", counter_name(c), data[63:32]));
+      return longint'(data[31:0]);
+    endfunction
+
+    task read_counter(input int c, output longint value);
+      bit [63:0] data;
+      read(REG_COUNTER + 16'(c), data);
+      value = counter_value(c, data);
+    endtask
+
+    task check_counters();
+      longint value[COUNTERS];
+      for (int c = 0; c < COUNTERS; c++)
+        read_counter(c, value[c]);
+      compare_counters(value);
+    endtask
+
+    function void compare_counters(longint value[COUNTERS]);
+      longint decided;
+      for (int c = 0; c < COUNTERS; c++) begin
+        if (c >= CNT_MSG_ACCEPTED && c <= CNT_MSG_BEYOND) begin
+          if (model.decided_valid && value[c] > model.decided_hi)
+            bench_fail($sformatf("counter %s is %0d, more than the %0d messages decided", counter_name(c), value[c], model.decided_hi));
+        end
+        else if (c != CNT_EVENT_LOST && (value[c] < model.lo[c] || value[c] > model.hi[c]))
+          bench_fail($sformatf("counter %s is %0d, expected %0d to %0d", counter_name(c), value[c], model.lo[c], model.hi[c]));
+      end
+      decided = value[CNT_MSG_ACCEPTED] + value[CNT_MSG_DUPLICATE] + value[CNT_MSG_LATE] + value[CNT_MSG_BEYOND];
+      if (model.decided_valid && (decided < model.decided_lo || decided > model.decided_hi))
+        bench_fail($sformatf("counters: accepted %0d + duplicate %0d + late %0d + beyond %0d = %0d, expected %0d to %0d",
+                             value[CNT_MSG_ACCEPTED], value[CNT_MSG_DUPLICATE], value[CNT_MSG_LATE], value[CNT_MSG_BEYOND],
+                             decided, model.decided_lo, model.decided_hi));
+      check_events(value[CNT_EVENT_LOST]);
+      for (int c = 0; c < COUNTERS; c++)
+        $display("counter %-16s %0d", counter_name(c), value[c]);
+    endfunction
+
+    function void check_events(longint lost);
+      int missing;
+      missing = board.gap_events_missing();
+      foreach (board.unmatched_gap_events[i])
+        bench_fail($sformatf("host: gap event %s without a gap record", board.unmatched_gap_events[i].image()));
+      foreach (model.events[i])
+        if (!model.events[i].matched) begin
+          missing++;
+          if (lost == 0)
+            bench_fail($sformatf("host: expected event %s not received", model.events[i].image()));
+        end
+      if (lost != missing)
+        bench_fail($sformatf("host: %0d events missing but event_lost is %0d", missing, lost));
+    endfunction
+
+    // waits
+
+    task cycles(int n);
+      repeat (n) @(negedge vif.core_clk);
+    endtask
+
+    task wait_lines_idle();
+      while (rx_queue[0].size() > 0 || rx_queue[1].size() > 0 || current_frame[0] >= 0 || current_frame[1] >= 0)
+        @(negedge vif.core_clk);
+    endtask
+
+    task wait_end(mrg_packet p);
+      while (!p.ended && !p.cut)
+        @(negedge vif.core_clk);
+    endtask
+
+    task wait_quiet(int n);
+      int quiet = 0;
+      wait_lines_idle();
+      while (quiet < n) begin
+        @(negedge vif.core_clk);
+        if (vif.out_valid === 1'b1 || vif.host_out_valid === 1'b1)
+          quiet = 0;
+        else
+          quiet++;
+      end
+    endtask
+
+    task wait_columns(mrg_packet p, int n);
+      while (!p.started)
+        @(negedge vif.core_clk);
+      repeat (n) begin
+        if (p.line == 0)
+          @(posedge vif.rxclk_a);
+        else
+          @(posedge vif.rxclk_b);
+      end
+    endtask
+
+    // stimulus
+
+    function octets_t make_message(longint unsigned seq, int length);
+      octets_t data;
+      if (board.truth.exists(seq))
+        return board.truth[seq];
+      data = rng.fill(length);
+      board.set_truth(seq, data);
+      return data;
+    endfunction
+
+    function void make_messages(longint unsigned first, int count, int low, int high);
+      for (int i = 0; i < count; i++)
+        void'(make_message(first + longint'(i), rng.range(low, high)));
+    endfunction
+
+    function octets_t units(longint unsigned first, int count, bit corrupt);
+      octets_t body;
+      for (int i = 0; i < count; i++) begin
+        octets_t m;
+        m = board.truth[first + longint'(i)];
+        if (corrupt)
+          m[0] = ~m[0];
+        body = {body, message_unit(m)};
+      end
+      return body;
+    endfunction
+
+    function mrg_frame_spec mcast_spec(int line);
+      mrg_frame_spec spec = new();
+      spec.protocol = 8'd17;
+      spec.dst_ip = line ? GROUP_B : GROUP_A;
+      spec.dst_port = line ? PORT_B : PORT_A;
+      spec.src_ip = line ? 32'h0A00_0102 : 32'h0A00_0101;
+      spec.dst_mac = line ? 48'h0100_5E0A_0002 : 48'h0100_5E0A_0001;
+      return spec;
+    endfunction
+
+    function mrg_packet mcast_frame(int line, longint unsigned first, int count, int filler = 0, bit bad = 0);
+      mrg_frame_spec spec = mcast_spec(line);
+      mrg_packet p;
+      spec.payload = datagram(FEED_NAME, first, count, units(first, count, bad));
+      for (int i = 0; i < filler; i++)
+        spec.payload.push_back(8'(i));
+      spec.bad_fcs = bad;
+      p = new(line, spec.build());
+      return p;
+    endfunction
+
+    // unsubscribed group, padded to the minimum frame
+    function mrg_packet filler_frame(int line);
+      mrg_frame_spec spec = mcast_spec(line);
+      mrg_packet p;
+      spec.dst_ip = 32'hEF63_0001;
+      spec.payload = rng.fill(18);
+      p = new(line, spec.build());
+      return p;
+    endfunction
+
+    function bit [31:0] server_ip(int s);
+      return 32'h0A01_0001 + 32'(s);
+    endfunction
+
+    function mrg_packet tcp_frame(int s, bit [31:0] seq, octets_t data, bit bad = 0);
+      mrg_frame_spec spec = new();
+      mrg_packet p;
+      spec.protocol = 8'd6;
+      spec.dst_mac = 48'h0200_0000_00AA;
+      spec.src_ip = server_ip(s);
+      spec.dst_ip = CLIENT_IP;
+      spec.src_port = 16'd5000 + 16'(s);
+      spec.dst_port = CLIENT_PORT;
+      spec.tcp_seq = seq;
+      spec.payload = data;
+      spec.bad_fcs = bad;
+      p = new(int'(model.session[s].port_word[62]), spec.build());
+      return p;
+    endfunction
+
+    function octets_t replay_stream(longint unsigned first, int count);
+      return datagram(FEED_NAME, first, count, units(first, count, 0));
+    endfunction
+
+    function octets_t slice(octets_t data, int first, int stop);
+      octets_t part;
+      for (int i = first; i < stop && i < data.size(); i++)
+        part.push_back(data[i]);
+      return part;
+    endfunction
+
+    function octets_t corrupt_bytes(octets_t data);
+      octets_t bad = data;
+      foreach (bad[i])
+        bad[i] = bad[i] ^ 8'h5A;
+      return bad;
+    endfunction
+
+    task send_segment(int s, bit [31:0] origin, octets_t stream, int first, int stop, bit bad = 0);
+      octets_t data = slice(stream, first, stop);
+      mrg_packet p;
+      if (bad)
+        data = corrupt_bytes(data);
+      p = tcp_frame(s, origin + 32'(first), data, bad);
+      send(p.line, p);
+      wait_end(p);
+    endtask
+
+    // reset and configuration
+
+    task power_on();
+      bit [63:0] id;
+      vif.core_rst_n = 0;
+      vif.rxa_rst_n = 0;
+      vif.rxb_rst_n = 0;
+      repeat (4) @(negedge vif.core_clk);
+      monitor_on = 1;
+      repeat (8) @(negedge vif.core_clk);
+      vif.rxa_rst_n = 1;
+      vif.rxb_rst_n = 1;
+      rx_release_time[0] = $realtime;
+      rx_release_time[1] = $realtime;
+      repeat (3) @(negedge vif.core_clk);
+      vif.core_rst_n = 1;
+      core_release_time = $realtime;
+      read(REG_ID, id);
+      if (id[63:8] != 56'h4D52_4700_0000_00 || id[7:0] < 16 || id[7:0] > 48)
+        bench_fail($sformatf("host: ID reads %016x", id));
+      n_filter = int'(id[7:0]);
+      model.n_filter = n_filter;
+    endtask
+
+    task configure(longint unsigned head, longint gap_timeout);
+      write(REG_NAME_LO, FEED_NAME[79:16]);
+      write(REG_NAME_HI, {FEED_NAME[15:0], 48'h0});
+      write(REG_FILTER + 0, {1'b1, 1'b0, 14'h0, PORT_A, GROUP_A});
+      write(REG_FILTER + 1, {1'b1, 1'b1, 14'h0, PORT_B, GROUP_B});
+      write(REG_GAP_TIMEOUT, 64'(gap_timeout));
+      write(REG_HEAD, head);
+    endtask
+
+    task configure_session(int s, int line, bit [31:0] expected);
+      write(REG_SESSION + 16'(4 * s), {server_ip(s), CLIENT_IP});
+      write(REG_SESSION + 16'(4 * s + 1), {1'b1, line[0], 30'h0, 16'd5000 + 16'(s), CLIENT_PORT});
+      write(REG_SESSION + 16'(4 * s + 2), 64'(expected));
+    endtask
+
+    // the reparser reads the ring at about one word a cycle, so give it time before reading state
+    task check_session(int s);
+      wait_quiet(60);
+      cycles(400);
+      read_check(REG_SESSION + 16'(4 * s + 2));
+      read_check(REG_SESSION + 16'(4 * s + 3));
+    endtask
+
+    task finish_test();
+      wait_quiet(400);
+      if (latency_seq.size() > 0)
+        bench_fail($sformatf("latency: %0d checks still open at the end", latency_seq.size()));
+      check_counters();
+      $display("latency: %0d frames checked, largest %0d cycles, %0d checks dropped by stalls or resets", latency_checked, latency_max, latency_dropped);
+      $display("frames: %0d taken, %0d cut; output: %0d messages, %0d gap records, %0d words", frames_ended, frames_cut, board.messages, board.gaps, output_words);
+      $display("FIGURE cycles %0d", core_cycles);
+      if (failures == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL");
+      $finish;
+    endtask
+
+    // runs
+
+    longint unsigned feed_seq;
+    bit traffic_pause;
+    bit traffic_stop;
+
+    // replay fills through session 0
+    bit [31:0] fill_origin;
+    octets_t fill_stream;
+
+    task replay_fill(longint unsigned first, int count);
+      int start = fill_stream.size();
+      fill_stream = {fill_stream, replay_stream(first, count)};
+      send_segment(0, fill_origin, fill_stream, start, fill_stream.size());
+    endtask
+
+    function int datagram_span(longint unsigned first, int count);
+      int size = 8 + 42 + 20;
+      for (int i = 0; i < count; i++)
+        size += 2 + board.truth[first + longint'(i)].size();
+      return size;
+    endfunction
+
+    // number of messages from first that fit a frame of about the given size
+    function int fill_count(longint unsigned first, longint unsigned last, int size);
+      int total = 62;
+      int count = 0;
+      while (first + longint'(count) <= last && total + 2 + board.truth[first + longint'(count)].size() <= size) begin
+        total += 2 + board.truth[first + longint'(count)].size();
+        count++;
+      end
+      return count;
+    endfunction
+
+    task run_workload();
+      longint unsigned head = 64'h0000_0001_FFFF_FF00;
+      longint unsigned hole;
+      longint unsigned next;
+      longint value_a;
+      longint value_b;
+      bit [31:0] origin = 32'h1000_0000;
+      octets_t stream;
+      mrg_packet held;
+      mrg_packet first;
+      feed_seq = head;
+      configure(head, 200000);
+      configure_session(0, 1, origin);
+
+      // both ports back to back with minimum gaps
+      for (int k = 0; k < 96; k++) begin
+        if (k % 4 == 3) begin
+          send(0, filler_frame(0));
+          send(1, filler_frame(1));
+        end
+        else begin
+          void'(make_message(feed_seq, 1));
+          send(0, mcast_frame(0, feed_seq, 1));
+          send(1, mcast_frame(1, feed_seq, 1));
+          feed_seq++;
+        end
+      end
+      wait_lines_idle();
+      cycles(40);
+
+      // backlog of 240 messages held behind one missing sequence
+      hole = feed_seq;
+      make_messages(hole, 241, 1, 64);
+      next = hole + 1;
+      while (next <= hole + 240) begin
+        int count = fill_count(next, hole + 240, 1400);
+        send(0, mcast_frame(0, next, count));
+        next += count;
+      end
+      for (int k = 0; k < 40; k++)
+        send(1, filler_frame(1));
+      wait_lines_idle();
+      cycles(60);
+
+      // the replay fills the hole while both ports run at full rate
+      drain_armed = 1;
+      drain_first_seq = hole;
+      drain_last_seq = hole + 240;
+      stream = {replay_stream(hole, 1), replay_stream(hole + 1, 2)};
+      for (int k = 0; k < 60; k++)
+        send(0, filler_frame(0));
+      held = tcp_frame(0, origin + 32'd10, slice(stream, 10, stream.size()));
+      first = tcp_frame(0, origin, slice(stream, 0, 10));
+      send(1, held);
+      send(1, first);
+      for (int k = 0; k < 50; k++)
+        send(1, filler_frame(1));
+      feed_seq = hole + 241;
+      wait_quiet(200);
+      board.require(head, feed_seq - 1);
+
+      read_counter(CNT_RX_A_FRAMES, value_a);
+      read_counter(CNT_RX_B_FRAMES, value_b);
+      if (model.lo[CNT_RX_A_FRAMES] + model.lo[CNT_RX_B_FRAMES] != frames_ended)
+        bench_fail($sformatf("bench: %0d frames offered but the model expects %0d taken", frames_ended, model.lo[CNT_RX_A_FRAMES] + model.lo[CNT_RX_B_FRAMES]));
+      $display("FIGURE rx_lost_frames %0d", longint'(frames_ended) - value_a - value_b);
+      if (drain_first_cycle < 0 || drain_last_cycle < 0)
+        bench_fail("workload: the backlog was not seen draining");
+      else
+        $display("FIGURE drain_words_per_kcycle %0d", 1000 * drain_words / (drain_last_cycle - drain_first_cycle + 1));
+    endtask
+
+    task run_copies();
+      longint unsigned head = 64'd5000;
+      feed_seq = head;
+      configure(head, 100000);
+
+      // copies near each other, line B from 40 ns early to 40 ns late
+      for (int k = 0; k < 48; k++) begin
+        int count = rng.range(1, 3);
+        realtime offset = -40.0 + 1.7 * real'(k);
+        mrg_packet a;
+        mrg_packet b;
+        make_messages(feed_seq, count, 1, 64);
+        a = mcast_frame(0, feed_seq, count);
+        b = mcast_frame(1, feed_seq, count);
+        fork
+          begin
+            if (offset < 0)
+              #(-offset);
+            send(0, a);
+          end
+          begin
+            if (offset > 0)
+              #(offset);
+            send(1, b);
+          end
+        join
+        wait_end(a);
+        wait_end(b);
+        feed_seq += count;
+      end
+      wait_quiet(50);
+
+      // copies far apart: line B about 100 and then about 256 messages behind
+      for (int pass = 0; pass < 2; pass++) begin
+        int frames = pass ? 72 : 40;
+        int lag = pass ? 64 : 25;
+        mrg_packet a[$];
+        mrg_packet b[$];
+        for (int f = 0; f < frames; f++) begin
+          make_messages(feed_seq, 4, 1, 16);
+          a.push_back(mcast_frame(0, feed_seq, 4));
+          b.push_back(mcast_frame(1, feed_seq, 4));
+          feed_seq += 4;
+        end
+        foreach (a[f])
+          send(0, a[f]);
+        wait_end(a[lag - 1]);
+        foreach (b[f])
+          send(1, b[f]);
+        wait_quiet(50);
+      end
+      board.require(head, feed_seq - 1);
+    endtask
+
+    // a bad frame on one line with the other line's copy arriving while it is pending
+    task overlap_case(int first_line, int lengths[$], bit first_bad, bit second_bad, bit second_long);
+      longint unsigned first = feed_seq;
+      int n = lengths.size();
+      int short_count = 0;
+      int long_count = 0;
+      longint unsigned first_long = 0;
+      mrg_packet one;
+      mrg_packet two;
+      foreach (lengths[i]) begin
+        void'(make_message(first + longint'(i), lengths[i]));
+        if (lengths[i] <= 31)
+          short_count++;
+        else begin
+          if (long_count == 0)
+            first_long = first + longint'(i);
+          long_count++;
+        end
+      end
+      if (first_bad && !second_bad) begin
+        model.count(CNT_SHADOW_PROMOTED, short_count);
+        if (long_count > 0) begin
+          mrg_event e = new(EVT_CANCEL_LOSS, 32'(long_count), 32'hFFFF_FFFF, first_long);
+          model.events.push_back(e);
+          model.count_range(CNT_CANCEL_LOSS, 1, long_count);
+        end
+      end
+      one = mcast_frame(first_line, first, n, 1200, first_bad);
+      two = mcast_frame(1 - first_line, first, n, second_long ? 1300 : 0, second_bad);
+      send(first_line, one);
+      wait_columns(one, datagram_span(first, n) / 4 + 24);
+      send(1 - first_line, two);
+      wait_end(one);
+      wait_end(two);
+      cycles(60);
+      feed_seq += n;
+
+      // the refill is late for every copy that arrived, and fills any that a fault lost
+      if (first_bad)
+        replay_fill(first, n);
+      wait_quiet(40);
+      board.require(first, feed_seq - 1);
+    endtask
+
+    task run_fcs_error();
+      longint unsigned head = 64'd20000;
+      int lengths[$];
+      feed_seq = head;
+      fill_origin = 32'h0020_0000;
+      configure(head, 30000);
+      configure_session(0, 0, fill_origin);
+      make_messages(feed_seq, 2, 1, 64);
+      send(0, mcast_frame(0, feed_seq, 2));
+      feed_seq += 2;
+      wait_quiet(20);
+
+      lengths = '{8, 16, 24, 32};
+      overlap_case(0, lengths, 1, 0, 0);
+      lengths = '{40, 48, 56, 64};
+      overlap_case(0, lengths, 1, 0, 0);
+      lengths = '{10, 50, 20, 60, 33};
+      overlap_case(1, lengths, 1, 0, 0);
+      lengths = '{12, 30, 1};
+      overlap_case(0, lengths, 1, 0, 1);
+      lengths = '{5, 45, 25, 64};
+      overlap_case(1, lengths, 0, 1, 0);
+      lengths = '{3, 31, 17};
+      overlap_case(0, lengths, 1, 1, 0);
+      lengths = '{64, 2};
+      overlap_case(1, lengths, 1, 0, 1);
+      lengths = '{31, 32, 33};
+      overlap_case(0, lengths, 1, 0, 0);
+      board.require(head, feed_seq - 1);
+    endtask
+
+    task run_replay();
+      longint unsigned head = 64'd40000;
+      octets_t stream;
+      bit [31:0] origin;
+      int cut[$];
+      mrg_packet p;
+      feed_seq = head;
+      configure(head, 50000);
+
+      // session 0: segments cut at every offset of a datagram with one 64-byte message
+      origin = 32'h0100_0000;
+      configure_session(0, 0, origin);
+      make_messages(feed_seq, 86, 64, 64);
+      stream.delete();
+      for (int j = 0; j < 86; j++)
+        stream = {stream, replay_stream(feed_seq + longint'(j), 1)};
+      for (int j = 0; j < 86; j++)
+        cut.push_back(86 * j + j);
+      cut.push_back(stream.size());
+      for (int j = 0; j < 86; j++) begin
+        p = tcp_frame(0, origin + 32'(cut[j]), slice(stream, cut[j], cut[j + 1]));
+        send(0, p);
+      end
+      wait_end(p);
+      feed_seq += 86;
+      wait_quiet(40);
+      check_session(0);
+
+      // session 1: holes, held ranges, overlap and retransmission
+      origin = 32'h0200_0000;
+      configure_session(1, 1, origin);
+      make_messages(feed_seq, 40, 1, 64);
+      stream = {replay_stream(feed_seq, 25), replay_stream(feed_seq + 25, 15)};
+      feed_seq += 40;
+      send_segment(1, origin, stream, 0, 100);
+      send_segment(1, origin, stream, 300, 400);
+      send_segment(1, origin, stream, 600, 700);
+      send_segment(1, origin, stream, 900, 1000);
+      cycles(60);
+      check_session(1);
+      send_segment(1, origin, stream, 250, 450, 1);
+      cycles(60);
+      check_session(1);
+      send_segment(1, origin, stream, 100, 300);
+      send_segment(1, origin, stream, 350, 650);
+      cycles(60);
+      check_session(1);
+      send_segment(1, origin, stream, 700, 777, 1);
+      send_segment(1, origin, stream, 700, 777);
+      send_segment(1, origin, stream, 600, 900);
+      send_segment(1, origin, stream, 777, 1200);
+      send_segment(1, origin, stream, 1150, stream.size());
+      wait_quiet(40);
+      check_session(1);
+
+      // sessions 2, 3 and 4 interleaved on both lines
+      begin
+        octets_t streams[3];
+        bit [31:0] origins[3];
+        int position[3];
+        int busy;
+        for (int i = 0; i < 3; i++) begin
+          origins[i] = 32'h0300_0000 + 32'h0010_0000 * 32'(i);
+          configure_session(2 + i, (i == 1) ? 1 : 0, origins[i]);
+          make_messages(feed_seq, 10, 1, 64);
+          streams[i] = {replay_stream(feed_seq, 4), replay_stream(feed_seq + 4, 6)};
+          position[i] = 0;
+          feed_seq += 10;
+        end
+        do begin
+          busy = 0;
+          for (int i = 0; i < 3; i++)
+            if (position[i] < streams[i].size()) begin
+              int size = rng.range(20, 60);
+              p = tcp_frame(2 + i, origins[i] + 32'(position[i]), slice(streams[i], position[i], position[i] + size));
+              send(p.line, p);
+              position[i] += size;
+              busy = 1;
+            end
+        end while (busy);
+        wait_quiet(40);
+        for (int i = 0; i < 3; i++)
+          check_session(2 + i);
+      end
+
+      // session 5: bytes beyond the ring limit
+      origin = 32'h0600_0000;
+      configure_session(5, 1, origin);
+      make_messages(feed_seq, 34, 64, 64);
+      stream = replay_stream(feed_seq, 34);
+      feed_seq += 34;
+      send_segment(5, origin, stream, 2100, 2200);
+      send_segment(5, origin, stream, 2000, 2100);
+      cycles(60);
+      check_session(5);
+      send_segment(5, origin, stream, 0, 1400);
+      send_segment(5, origin, stream, 1400, 2000);
+      cycles(100);
+      check_session(5);
+      send_segment(5, origin, stream, 2048, stream.size());
+      wait_quiet(40);
+      check_session(5);
+
+      // session 6: a wrong session name, then a zero length
+      begin
+        octets_t good_a;
+        octets_t wrong;
+        octets_t good_c;
+        octets_t broken;
+        octets_t good_e;
+        longint unsigned first_c;
+        origin = 32'h0700_0000;
+        configure_session(6, 0, origin);
+        make_messages(feed_seq, 3, 1, 64);
+        good_a = replay_stream(feed_seq, 3);
+        feed_seq += 3;
+        first_c = feed_seq;
+        make_messages(feed_seq, 3, 1, 64);
+        wrong = datagram("MRGFEED999", first_c, 3, units(first_c, 3, 1));
+        good_c = replay_stream(first_c, 3);
+        feed_seq += 3;
+        make_messages(feed_seq, 1, 5, 5);
+        broken = datagram(FEED_NAME, feed_seq, 2, {units(feed_seq, 1, 0), 8'h00, 8'h00, 8'h11, 8'h22});
+        feed_seq += 1;
+        make_messages(feed_seq, 2, 1, 64);
+        good_e = replay_stream(feed_seq, 2);
+        feed_seq += 2;
+        stream = {good_a, wrong};
+        send_segment(6, origin, stream, 0, stream.size());
+        cycles(80);
+        check_session(6);
+        write(REG_SESSION + 16'(4 * 6 + 2), 64'(origin + 32'(stream.size())));
+        origin = origin + 32'(stream.size());
+        stream = {good_c, broken};
+        send_segment(6, origin, stream, 0, stream.size());
+        cycles(80);
+        check_session(6);
+        write(REG_SESSION + 16'(4 * 6 + 2), 64'(origin + 32'(stream.size())));
+        origin = origin + 32'(stream.size());
+        send_segment(6, origin, good_e, 0, good_e.size());
+        wait_quiet(40);
+        check_session(6);
+      end
+
+      // session 7: sequence numbers wrap, the later half arrives first
+      origin = 32'hFFFF_FF80;
+      configure_session(7, 1, origin);
+      make_messages(feed_seq, 8, 20, 40);
+      stream = replay_stream(feed_seq, 8);
+      feed_seq += 8;
+      send_segment(7, origin, stream, 150, stream.size());
+      send_segment(7, origin, stream, 0, 150);
+      wait_quiet(40);
+      check_session(7);
+      board.require(head, feed_seq - 1);
+    endtask
+
+    // a port reset in mid-frame while the other line runs one frame behind
+    task port_reset_case(int port);
+      mrg_packet lead[$];
+      mrg_packet lag[$];
+      longint unsigned first = feed_seq;
+      for (int f = 0; f < 7; f++) begin
+        make_messages(feed_seq, 5, 20, 64);
+        lead.push_back(mcast_frame(port, feed_seq, 5));
+        lag.push_back(mcast_frame(1 - port, feed_seq, 5));
+        feed_seq += 5;
+      end
+      fork
+        begin
+          for (int f = 0; f < 7; f++) begin
+            if (f == 4)
+              continue;
+            send(port, lead[f]);
+            if (f == 3) begin
+              bit [63:0] status;
+              wait_columns(lead[f], 40);
+              if (port == 0)
+                vif.rxa_rst_n = 0;
+              else
+                vif.rxb_rst_n = 0;
+              lead[f].cut = 1;
+              rx_queue[port].delete();
+              current_frame[port] = -1;
+              cycles(20);
+              read(REG_STATUS, status);
+              if (status[1 + port] != 1'b1)
+                bench_fail($sformatf("host: STATUS %016x during the reset of port %0d", status, port));
+              cycles(10);
+
+              // the first rising edge after the release carries a Start
+              if (port == 0)
+                @(negedge vif.rxclk_a);
+              else
+                @(negedge vif.rxclk_b);
+              if (port == 0)
+                vif.rxa_rst_n = 1;
+              else
+                vif.rxb_rst_n = 1;
+              rx_release_time[port] = $realtime;
+              send(port, lead[4]);
+            end
+            wait_end(lead[f]);
+          end
+        end
+        begin
+          wait_end(lead[0]);
+          foreach (lag[f])
+            send(1 - port, lag[f]);
+        end
+      join
+      wait_quiet(40);
+      begin
+        bit [63:0] status;
+        read(REG_STATUS, status);
+        if (status != 0)
+          bench_fail($sformatf("host: STATUS %016x after the reset of port %0d", status, port));
+      end
+      board.require(first, feed_seq - 1);
+    endtask
+
+    task run_resets();
+      longint unsigned head = 64'd30000;
+      longint unsigned required_from;
+      bit [63:0] reply[$];
+      bit [63:0] request[$];
+      feed_seq = head;
+      allow_cancel_loss = 1;
+      model.count_range(CNT_CANCEL_LOSS, 0, 1000);
+      model.count_range(CNT_SHADOW_PROMOTED, 0, 1000);
+      configure(head, 100000);
+      port_reset_case(0);
+      port_reset_case(1);
+
+      // core reset in mid-traffic, with a request waiting for the release
+      traffic_pause = 0;
+      traffic_stop = 0;
+      fork
+        begin
+          while (!traffic_stop) begin
+            mrg_packet a;
+            mrg_packet b;
+            while (traffic_pause)
+              @(negedge vif.core_clk);
+            make_messages(feed_seq, 3, 1, 64);
+            a = mcast_frame(0, feed_seq, 3);
+            b = mcast_frame(1, feed_seq, 3);
+            send(0, a);
+            #(7.0);
+            send(1, b);
+            feed_seq += 3;
+            wait_end(a);
+            wait_end(b);
+          end
+        end
+        begin
+          cycles(700 + rng.range(0, 40));
+          vif.core_rst_n = 0;
+          model.core_reset();
+          board.lose_order();
+          latency_clear();
+          for (int port = 0; port < 2; port++)
+            if (current_frame[port] >= 0)
+              packets[current_frame[port]].cut = 1;
+          fork
+            begin
+              request.push_back({8'h01, 8'hA5, 32'h0, REG_ID});
+              host_request(request, reply);
+              if (reply.size() != 2 || reply[0] != {8'h81, 8'hA5, 32'h0, REG_ID} || reply[1][63:8] != 56'h4D52_4700_0000_00)
+                bench_fail($sformatf("host: request across the core reset answered %016x %016x", reply[0], reply[1]));
+            end
+            begin
+              cycles(30);
+              vif.core_rst_n = 1;
+              core_release_time = $realtime;
+            end
+          join
+          read_check(REG_CONTROL);
+          read_check(REG_GAP_TIMEOUT);
+          read_check(REG_FILTER);
+          read_check(REG_COUNTER + CNT_MSG_DELIVERED);
+          traffic_pause = 1;
+          wait_lines_idle();
+          write(REG_NAME_LO, FEED_NAME[79:16]);
+          write(REG_NAME_HI, {FEED_NAME[15:0], 48'h0});
+          write(REG_FILTER + 0, {1'b1, 1'b0, 14'h0, PORT_A, GROUP_A});
+          write(REG_FILTER + 1, {1'b1, 1'b1, 14'h0, PORT_B, GROUP_B});
+          required_from = feed_seq;
+          traffic_pause = 0;
+          cycles(1500);
+          traffic_stop = 1;
+        end
+      join
+      wait_quiet(40);
+      if (!board.have_next)
+        bench_fail("output: nothing delivered after the core reset");
+      board.require(required_from, feed_seq - 1);
+    endtask
+
+    task run_rx_stop();
+      longint unsigned head = 64'd50000;
+      mrg_packet lead[$];
+      mrg_packet lag[$];
+      feed_seq = head;
+      configure(head, 100000);
+      for (int f = 0; f < 7; f++) begin
+        make_messages(feed_seq, 5, 1, 64);
+        lead.push_back(mcast_frame(0, feed_seq, 5, 500));
+        lag.push_back(mcast_frame(1, feed_seq, 5, 500));
+        feed_seq += 5;
+      end
+      fork
+        begin
+          foreach (lead[f]) begin
+            send(0, lead[f]);
+            if (f == 2) begin
+              wait_columns(lead[f], 60);
+              rx_stopped[0] = 1;
+              lead[f].aborted = 1;
+              #(300.0);
+              rx_stopped[0] = 0;
+            end
+            wait_end(lead[f]);
+            if (f == 2) begin
+              cycles(40);
+              read_check(REG_COUNTER + CNT_RX_A_ERRORS);
+            end
+            if (f == 4) begin
+              rx_stopped[0] = 1;
+              #(200.0);
+              rx_stopped[0] = 0;
+              cycles(40);
+              read_check(REG_COUNTER + CNT_RX_A_ERRORS);
+            end
+          end
+        end
+        begin
+          wait_end(lead[0]);
+          foreach (lag[f])
+            send(1, lag[f]);
+        end
+      join
+      wait_quiet(40);
+
+      // both lines in step again
+      for (int f = 0; f < 6; f++) begin
+        mrg_packet a;
+        mrg_packet b;
+        make_messages(feed_seq, 2, 1, 64);
+        a = mcast_frame(0, feed_seq, 2);
+        b = mcast_frame(1, feed_seq, 2);
+        send(0, a);
+        send(1, b);
+        feed_seq += 2;
+      end
+      wait_quiet(40);
+      board.require(head, feed_seq - 1);
+    endtask
+
+    task run_stalls();
+      longint unsigned head = 64'd60000;
+      longint value;
+      mrg_packet p;
+      feed_seq = head;
+      configure(head, 100000);
+
+      // the window fills behind a stalled output
+      out_mode = 1;
+      make_messages(feed_seq, 300, 1, 64);
+      for (int f = 0; f < 50; f++) begin
+        send(0, mcast_frame(0, feed_seq, 6));
+        send(1, mcast_frame(1, feed_seq, 6));
+        feed_seq += 6;
+      end
+      wait_lines_idle();
+      cycles(200);
+      if (vif.out_valid !== 1'b1 || vif.out_seq !== head)
+        bench_fail("output: message at head not offered while the output is stalled");
+      // out_stage may hold a few messages, so head can be slightly past the first one
+      read_counter(CNT_MSG_BEYOND, value);
+      if (value < 72 || value > 88)
+        bench_fail($sformatf("counter msg_beyond is %0d with the window full, expected 72 to 88", value));
+      out_mode = 2;
+      out_ready_percent = 30;
+      cycles(2000);
+      out_mode = 0;
+      wait_quiet(40);
+      board.require(head, head + 255);
+
+      // the next messages start the gap timer for the range dropped beyond the window
+      write(REG_GAP_TIMEOUT, 300);
+      make_messages(feed_seq, 10, 1, 64);
+      p = mcast_frame(0, feed_seq, 10);
+      send(0, p);
+      feed_seq += 10;
+      wait_quiet(400);
+      if (board.gap_first.size() != 1 || board.gap_first[0] < head + 256 || board.gap_first[0] + board.gap_count[0] != head + 300)
+        bench_fail($sformatf("output: expected one gap record from %0d or a little later up to %0d", head + 256, head + 300));
+      else
+        board.require(head, board.gap_first[0] - 1);
+      board.require(head + 300, feed_seq - 1);
+
+      // random backpressure on multi-word messages
+      out_mode = 2;
+      out_ready_percent = 50;
+      for (int f = 0; f < 24; f++) begin
+        make_messages(feed_seq, 4, 17, 64);
+        send(0, mcast_frame(0, feed_seq, 4));
+        send(1, mcast_frame(1, feed_seq, 4));
+        feed_seq += 4;
+      end
+      wait_lines_idle();
+      cycles(300);
+      out_mode = 0;
+      wait_quiet(40);
+      board.require(head + 300, feed_seq - 1);
+    endtask
+
+    task run_gap();
+      longint unsigned head = 64'd70000;
+      longint unsigned g;
+      bit [63:0] value;
+      bit [31:0] origin = 32'h0800_0000;
+      octets_t stream;
+      int delivered_count = 0;
+      int gapped_count = 0;
+      mrg_packet p;
+      mrg_packet q;
+      feed_seq = head;
+      configure(head, 300);
+      configure_session(0, 1, origin);
+      make_messages(feed_seq, 2, 1, 64);
+      send(0, mcast_frame(0, feed_seq, 2));
+      feed_seq += 2;
+      wait_quiet(20);
+
+      // one missing sequence, reported after the timeout
+      g = feed_seq;
+      make_messages(g, 5, 1, 64);
+      send(0, mcast_frame(0, g + 1, 4));
+      feed_seq += 5;
+      wait_quiet(500);
+      if (board.gaps != 1 || board.gap_first[0] != g || board.gap_count[0] != 1)
+        bench_fail($sformatf("output: expected a gap record for %0d", g));
+      board.require(g + 1, g + 4);
+
+      // the missing message arrives late, around the end of the timeout
+      for (int i = 0; i < 16; i++) begin
+        int gaps_before = board.gaps;
+        int offset = -240 + 16 * i;
+        g = feed_seq;
+        make_messages(g, 3, 1, 64);
+        p = mcast_frame(0, g + 1, 2);
+        send(0, p);
+        wait_end(p);
+        cycles(300 + offset);
+        if (i % 2 == 0) begin
+          q = mcast_frame(1, g, 3);
+          send(1, q);
+          wait_end(q);
+        end
+        else begin
+          int start = stream.size();
+          stream = {stream, replay_stream(g, 1)};
+          send_segment(0, origin, stream, start, stream.size());
+        end
+        feed_seq += 3;
+        wait_quiet(400);
+        if (board.delivered.exists(g))
+          delivered_count++;
+        else if (board.gaps == gaps_before + 1 && board.gap_first[gaps_before] == g && board.gap_count[gaps_before] == 1)
+          gapped_count++;
+        else
+          bench_fail($sformatf("output: sequence %0d neither delivered nor reported", g));
+        board.require(g + 1, g + 2);
+      end
+      $display("gap race: %0d delivered, %0d reported missing", delivered_count, gapped_count);
+
+      // head pending in a long frame outlasts a short timeout
+      write(REG_GAP_TIMEOUT, 50);
+      g = feed_seq;
+      make_messages(g, 4, 1, 64);
+      begin
+        int gaps_before = board.gaps;
+        send(0, mcast_frame(0, g, 4, 1300));
+        feed_seq += 4;
+        wait_quiet(100);
+        if (board.gaps != gaps_before)
+          bench_fail("output: gap record while the head slot was pending");
+        board.require(g, g + 3);
+      end
+
+      // resync: a beyond-window drop times out with nothing held
+      write(REG_GAP_TIMEOUT, 300);
+      g = feed_seq;
+      make_messages(g + 400, 1, 1, 64);
+      send(0, mcast_frame(0, g + 400, 1));
+      wait_quiet(600);
+      read(REG_STATUS, value);
+      if (value[0] != 1'b1)
+        bench_fail($sformatf("host: STATUS %016x after a timeout with no slot held, expected resync", value));
+
+      // a tentative head from a frame that fails its check
+      make_messages(g + 1000, 2, 1, 64);
+      send(1, mcast_frame(1, g + 1000, 2, 0, 1));
+      wait_quiet(100);
+      read(REG_HEAD, value);
+      if (value != g)
+        bench_fail($sformatf("host: HEAD %0d after a cancelled tentative head, expected %0d", value, g));
+      make_messages(g - 3, 1, 1, 64);
+      send(0, mcast_frame(0, g - 3, 1));
+      wait_quiet(100);
+
+      // then one that passes
+      begin
+        int gaps_before = board.gaps;
+        make_messages(g + 2000, 4, 1, 64);
+        send(0, mcast_frame(0, g + 2000, 4));
+        feed_seq = g + 2004;
+        wait_quiet(100);
+        if (board.gaps != gaps_before + 1 || board.gap_first[gaps_before] != g || board.gap_count[gaps_before] != 2000)
+          bench_fail($sformatf("output: expected a gap record for %0d count 2000", g));
+        board.require(g + 2000, g + 2003);
+        read(REG_STATUS, value);
+        if (value[0] != 1'b0)
+          bench_fail($sformatf("host: STATUS %016x after the tentative head committed", value));
+      end
+    endtask
+
+    task run_outage();
+      longint unsigned head = 64'd80000;
+      longint unsigned resumed;
+      feed_seq = head;
+      configure(head, 400);
+      make_messages(feed_seq, 80, 1, 16);
+      for (int i = 0; i < 80; i++) begin
+        send(0, mcast_frame(0, feed_seq, 1));
+        send(1, mcast_frame(1, feed_seq, 1));
+        feed_seq++;
+      end
+
+      // 300 messages lost on both lines, then full rate again
+      feed_seq += 300;
+      resumed = feed_seq;
+      make_messages(feed_seq, 140, 1, 16);
+      for (int i = 0; i < 140; i++) begin
+        send(0, mcast_frame(0, feed_seq, 1));
+        send(1, mcast_frame(1, feed_seq, 1));
+        feed_seq++;
+      end
+      wait_quiet(100);
+      board.require(head, head + 79);
+      if (board.gaps != 1 || board.gap_first[0] != head + 80 || board.gap_count[0] < 300 || board.gap_count[0] > 380)
+        bench_fail($sformatf("output: expected one gap record from %0d ending between %0d and %0d", head + 80, resumed, resumed + 80));
+      else
+        board.require(head + 80 + board.gap_count[0], feed_seq - 1);
+    endtask
+
+    // a frame that must be dropped, carrying a wrong copy of the next message
+    task drop_case(int line, mrg_frame_spec spec, int error_pos = -1, bit no_terminate = 0);
+      mrg_packet p;
+      if (spec.payload.size() == 0)
+        spec.payload = datagram(FEED_NAME, feed_seq, 1, units(feed_seq, 1, 1));
+      p = new(line, spec.build());
+      p.error_pos = error_pos;
+      p.no_terminate = no_terminate;
+      send(line, p);
+      if (!no_terminate)
+        wait_end(p);
+    endtask
+
+    task good_case(int line, int count);
+      mrg_packet p;
+      p = mcast_frame(line, feed_seq, count);
+      send(line, p);
+      wait_end(p);
+      feed_seq += count;
+    endtask
+
+    task run_malformed();
+      longint unsigned head = 64'd90000;
+      mrg_frame_spec spec;
+      octets_t body;
+      feed_seq = head;
+      configure(head, 100000);
+      configure_session(0, 0, 32'h0900_0000);
+      make_messages(feed_seq, 80, 1, 64);
+      good_case(0, 2);
+
+      // frame check failures
+      spec = mcast_spec(0);
+      spec.payload = rng.fill(4);
+      spec.pad_to = 0;
+      drop_case(0, spec);
+      spec = mcast_spec(0);
+      spec.payload = datagram(FEED_NAME, feed_seq, 1, units(feed_seq, 1, 1));
+      for (int i = spec.payload.size(); i < 1488; i++)
+        spec.payload.push_back(8'h00);
+      drop_case(0, spec);
+      spec = mcast_spec(0);
+      spec.bad_fcs = 1;
+      drop_case(0, spec);
+      spec = mcast_spec(1);
+      spec.bad_fcs = 1;
+      drop_case(1, spec);
+      spec = mcast_spec(0);
+      drop_case(0, spec, 40);
+      spec = mcast_spec(0);
+      drop_case(0, spec, -1, 1);
+      good_case(0, 1);
+
+      // largest frames that pass, with and without a tag
+      spec = mcast_spec(0);
+      spec.payload = datagram(FEED_NAME, feed_seq, 1, units(feed_seq, 1, 0));
+      for (int i = spec.payload.size(); i < 1472; i++)
+        spec.payload.push_back(8'h00);
+      spec.vlan_tags = 1;
+      begin
+        mrg_packet p = new(0, spec.build());
+        if (p.bytes.size() != 1522)
+          bench_fail($sformatf("bench: largest frame is %0d bytes", p.bytes.size()));
+        send(0, p);
+        wait_end(p);
+        feed_seq++;
+      end
+      spec = mcast_spec(1);
+      spec.payload = datagram(FEED_NAME, feed_seq, 1, units(feed_seq, 1, 0));
+      spec.vlan_tags = 1;
+      begin
+        mrg_packet p = new(1, spec.build());
+        send(1, p);
+        wait_end(p);
+        feed_seq++;
+      end
+
+      // frames that decode to nothing
+      spec = mcast_spec(0);
+      spec.version_ihl = 8'h46;
+      drop_case(0, spec);
+      spec = mcast_spec(0);
+      spec.more_fragments = 1;
+      drop_case(0, spec);
+      spec = mcast_spec(0);
+      spec.fragment_offset = 13'd1;
+      drop_case(0, spec);
+      spec = mcast_spec(0);
+      spec.ethertype = 16'h0806;
+      spec.payload = rng.fill(28);
+      drop_case(0, spec);
+      spec = mcast_spec(0);
+      spec.ethertype = 16'h86DD;
+      spec.payload = rng.fill(60);
+      drop_case(0, spec);
+      spec = mcast_spec(0);
+      spec.protocol = 8'd1;
+      spec.payload = rng.fill(40);
+      drop_case(0, spec);
+      spec = mcast_spec(0);
+      spec.version_ihl = 8'h65;
+      drop_case(0, spec);
+      spec = mcast_spec(0);
+      spec.bad_ip_checksum = 1;
+      drop_case(0, spec);
+      spec = mcast_spec(0);
+      spec.vlan_tags = 2;
+      drop_case(0, spec);
+      spec = mcast_spec(0);
+      spec.total_length_extra = 200;
+      drop_case(0, spec);
+      spec = mcast_spec(0);
+      spec.dst_port = PORT_A + 1;
+      drop_case(0, spec);
+      spec = mcast_spec(0);
+      spec.dst_ip = GROUP_A + 1;
+      drop_case(0, spec);
+      spec = mcast_spec(1);
+      spec.dst_ip = GROUP_A;
+      spec.dst_port = PORT_A;
+      drop_case(1, spec);
+      begin
+        octets_t data = datagram(FEED_NAME, feed_seq, 1, units(feed_seq, 1, 1));
+        spec = new();
+        spec.protocol = 8'd6;
+        spec.src_ip = server_ip(0);
+        spec.dst_ip = CLIENT_IP;
+        spec.src_port = 16'd5000;
+        spec.dst_port = CLIENT_PORT;
+        spec.tcp_seq = 32'h0900_0000;
+        spec.payload = data;
+        spec.tcp_flags = 8'h02;
+        drop_case(0, spec);
+        spec.tcp_flags = 8'h14;
+        drop_case(0, spec);
+        spec.tcp_flags = 8'h18;
+        spec.data_offset = 4;
+        drop_case(0, spec);
+        spec.data_offset = 5;
+        spec.dst_port = CLIENT_PORT + 1;
+        drop_case(0, spec);
+        spec.dst_port = CLIENT_PORT;
+        drop_case(1, spec);
+      end
+      good_case(1, 2);
+
+      // datagrams that break part way
+      spec = mcast_spec(0);
+      spec.payload = datagram("MRGFEED002", feed_seq, 1, units(feed_seq, 1, 1));
+      drop_case(0, spec);
+      spec = mcast_spec(0);
+      spec.payload = datagram(FEED_NAME, feed_seq, 3, {units(feed_seq, 1, 0), 8'h00, 8'h00, 8'h55});
+      drop_case(0, spec);
+      feed_seq++;
+      spec = mcast_spec(0);
+      spec.payload = datagram(FEED_NAME, feed_seq, 2, {8'h00, 8'd65, rng.fill(65)});
+      drop_case(0, spec);
+      spec = mcast_spec(0);
+      body = units(feed_seq, 2, 0);
+      for (int i = 0; i < 3; i++)
+        void'(body.pop_back());
+      spec.payload = datagram(FEED_NAME, feed_seq, 2, body);
+      drop_case(0, spec);
+      feed_seq++;
+      spec = mcast_spec(0);
+      spec.payload = datagram(FEED_NAME, feed_seq, 3, units(feed_seq, 2, 0));
+      drop_case(0, spec);
+      feed_seq += 2;
+      spec = mcast_spec(0);
+      spec.payload = slice(datagram(FEED_NAME, feed_seq, 1, units(feed_seq, 1, 1)), 0, 12);
+      drop_case(0, spec);
+      spec = mcast_spec(0);
+      spec.payload = datagram(FEED_NAME, feed_seq, 0, body);
+      spec.payload = slice(spec.payload, 0, 20);
+      drop_case(0, spec);
+      spec = mcast_spec(1);
+      spec.payload = datagram(FEED_NAME, feed_seq, 16'hFFFF, body);
+      spec.payload = slice(spec.payload, 0, 20);
+      drop_case(1, spec);
+      spec = mcast_spec(1);
+      spec.payload = {datagram(FEED_NAME, feed_seq, 2, units(feed_seq, 2, 0)), rng.fill(30)};
+      drop_case(1, spec);
+      feed_seq += 2;
+      good_case(0, 3);
+      wait_quiet(40);
+      board.require(head, feed_seq - 1);
+    endtask
+
+    task run_host();
+      longint unsigned head = 64'd100000;
+      bit [63:0] value;
+      bit [63:0] request[$];
+      bit [63:0] reply[$];
+      bit [15:0] status;
+      longint count;
+      feed_seq = head;
+      host_gap_percent = 30;
+      host_out_mode = 2;
+      configure(head, 100000);
+
+      // every register written and read back
+      write(REG_CONTROL, 64'h5);
+      read_check(REG_CONTROL);
+      write(REG_CONTROL, 64'h7);
+      read_check(REG_ID);
+      read_check(REG_GAP_TIMEOUT);
+      read_check(REG_NAME_LO);
+      read_check(REG_NAME_HI);
+      write(REG_LATENCY_MAX, 64'h0);
+      read(REG_LATENCY_MAX, value);
+      if (value != 0)
+        bench_fail($sformatf("host: LATENCY_MAX %0d after a clear", value));
+      read(REG_HEAD, value);
+      if (value != head)
+        bench_fail($sformatf("host: HEAD %0d, expected %0d", value, head));
+      read(REG_STATUS, value);
+      if (value != 0)
+        bench_fail($sformatf("host: STATUS %016x in normal operation", value));
+      for (int i = 2; i < n_filter; i += 7) begin
+        write(REG_FILTER + 16'(i), {1'b0, i[0], 14'h0, 16'(1000 + i), 32'hE000_0000 + 32'(i)});
+        read_check(REG_FILTER + 16'(i));
+      end
+      write(REG_FILTER + 16'(n_filter - 1), {1'b1, 1'b1, 14'h0, 16'hFFFF, 32'hFFFF_FFFF});
+      read_check(REG_FILTER + 16'(n_filter - 1));
+      for (int s = 0; s < SESSIONS; s++) begin
+        write(REG_SESSION + 16'(4 * s), {32'h0A0B_0000 + 32'(s), 32'h0A0C_0000 + 32'(s)});
+        write(REG_SESSION + 16'(4 * s + 1), {1'b0, s[0], 30'h0, 16'(s), 16'(s + 100)});
+        write(REG_SESSION + 16'(4 * s + 2), 64'(32'h1234_0000 + 32'(s)));
+        read_check(REG_SESSION + 16'(4 * s));
+        read_check(REG_SESSION + 16'(4 * s + 1));
+        read_check(REG_SESSION + 16'(4 * s + 2));
+        read_check(REG_SESSION + 16'(4 * s + 3));
+      end
+      write(REG_COUNTER + CNT_GAP_RECORDS, 0);
+      read_check(REG_COUNTER + CNT_GAP_RECORDS);
+
+      // unknown addresses
+      read_check(16'h008);
+      read_check(16'h0FF);
+      read_check(REG_FILTER + 16'(n_filter));
+      read_check(16'h220);
+      read_check(REG_COUNTER + COUNTERS);
+      read_check(16'h400);
+      read_check(16'hFFFF);
+      reg_write(16'h009, 64'h1, status);
+      if (status != 1)
+        bench_fail($sformatf("host: write of an unknown address returned status %0d", status));
+      reg_write(REG_FILTER + 16'(n_filter), 64'h1, status);
+      if (status != 1)
+        bench_fail($sformatf("host: write beyond the filter table returned status %0d", status));
+
+      // bad opcode and bad lengths
+      request = '{{8'h05, 8'h31, 32'h0, 16'h0001}};
+      host_request(request, reply);
+      if (reply.size() != 1 || reply[0] != {8'h80, 8'h31, 16'h2, 16'h0, 16'h0001})
+        bench_fail($sformatf("host: unknown opcode answered %016x (%0d words)", reply[0], reply.size()));
+      request = '{{8'h01, 8'h32, 32'h0, 16'h0001}, 64'h0};
+      host_request(request, reply);
+      if (reply.size() != 1 || reply[0] != {8'h80, 8'h32, 16'h3, 16'h0, 16'h0001})
+        bench_fail($sformatf("host: read of two words answered %016x (%0d words)", reply[0], reply.size()));
+      request = '{{8'h02, 8'h33, 32'h0, 16'h0002}};
+      host_request(request, reply);
+      if (reply.size() != 1 || reply[0] != {8'h80, 8'h33, 16'h3, 16'h0, 16'h0002})
+        bench_fail($sformatf("host: write of one word answered %016x (%0d words)", reply[0], reply.size()));
+      request = '{{8'h02, 8'h34, 32'h0, 16'h0002}, 64'd777, 64'd888};
+      host_request(request, reply);
+      if (reply.size() != 1 || reply[0] != {8'h80, 8'h34, 16'h3, 16'h0, 16'h0002})
+        bench_fail($sformatf("host: write of three words answered %016x (%0d words)", reply[0], reply.size()));
+      read_check(REG_GAP_TIMEOUT);
+
+      // configuration and counter reads during traffic
+      configure_session(0, 0, 32'h0A00_0000);
+      make_messages(feed_seq, 200, 1, 64);
+      fork
+        begin
+          for (int f = 0; f < 16; f++) begin
+            mrg_packet a;
+            mrg_packet b;
+            a = mcast_frame(0, feed_seq, 3, 200);
+            b = mcast_frame(1, feed_seq, 3, 200);
+            send(0, a);
+            send(1, b);
+            feed_seq += 3;
+            wait_end(a);
+            wait_end(b);
+          end
+        end
+        begin
+          longint last = 0;
+          repeat (12) begin
+            int ended_before = frames_ended;
+            read_counter(CNT_RX_A_FRAMES, count);
+            if (count < last)
+              bench_fail($sformatf("counter rx_a_frames went from %0d to %0d", last, count));
+            if (count > frames_ended)
+              bench_fail($sformatf("counter rx_a_frames %0d ahead of %0d frames sent", count, frames_ended));
+            last = count;
+            cycles(rng.range(20, 90));
+          end
+        end
+      join
+      wait_quiet(40);
+
+      // a filter entry rewritten while a frame that uses it is on the line
+      begin
+        mrg_packet a;
+        mrg_packet b;
+        a = mcast_frame(0, feed_seq, 2, 1200);
+        send(0, a);
+        wait_columns(a, 150);
+        write(REG_FILTER + 0, {1'b0, 1'b0, 14'h0, PORT_A, GROUP_A});
+        wait_end(a);
+        feed_seq += 2;
+        b = mcast_frame(0, feed_seq, 1);
+        send(0, b);
+        wait_end(b);
+        b = mcast_frame(1, feed_seq, 1);
+        send(1, b);
+        wait_end(b);
+        feed_seq += 1;
+        write(REG_FILTER + 0, {1'b1, 1'b0, 14'h0, PORT_A, GROUP_A});
+        good_case(0, 2);
+      end
+
+      // a session rewritten while one of its segments is on the line
+      begin
+        octets_t stream;
+        bit [31:0] origin = 32'h0A00_0000;
+        mrg_packet p;
+        make_messages(feed_seq, 30, 20, 40);
+        stream = replay_stream(feed_seq, 30);
+        p = tcp_frame(0, origin, slice(stream, 0, 600));
+        send(0, p);
+        wait_columns(p, 120);
+        write(REG_SESSION + 1, {1'b0, 1'b0, 30'h0, 16'd5000, CLIENT_PORT});
+        wait_end(p);
+        p = tcp_frame(0, origin + 32'd600, slice(stream, 600, stream.size()));
+        send(0, p);
+        wait_end(p);
+        write(REG_SESSION + 1, {1'b1, 1'b0, 30'h0, 16'd5000, CLIENT_PORT});
+        p = tcp_frame(0, origin + 32'd600, slice(stream, 600, stream.size()));
+        send(0, p);
+        wait_end(p);
+        feed_seq += 30;
+        check_session(0);
+      end
+
+      // a write then a read of one register while frames arrive
+      fork
+        begin
+          for (int f = 0; f < 6; f++)
+            good_case(f % 2, 2);
+        end
+        begin
+          write(REG_SESSION + 16'(4 * 3 + 2), 64'h00C0_FFEE);
+          read_check(REG_SESSION + 16'(4 * 3 + 2));
+          write(REG_COUNTER + CNT_RX_B_FRAMES, 0);
+          read(REG_COUNTER + CNT_RX_B_FRAMES, value);
+          if (value > 2)
+            bench_fail($sformatf("host: rx_b_frames %0d just after a clear", value));
+          model.count_range(CNT_RX_B_FRAMES, -1, 1);
+          write(REG_SESSION + 16'(4 * 3 + 1), {1'b0, 1'b1, 30'h0, 16'd1, 16'd2});
+          read_check(REG_SESSION + 16'(4 * 3 + 1));
+        end
+      join
+      wait_quiet(40);
+      read(REG_LATENCY_MAX, value);
+      if (value == 0 || value > 2000)
+        bench_fail($sformatf("host: LATENCY_MAX %0d after traffic", value));
+
+      // events beyond the queue while host_out is held
+      write(REG_GAP_TIMEOUT, 100);
+      host_out_mode = 1;
+      for (int i = 0; i < 6; i++) begin
+        void'(make_message(feed_seq, 8));
+        void'(make_message(feed_seq + 1, 8));
+        send(0, mcast_frame(0, feed_seq + 1, 1));
+        feed_seq += 2;
+        wait_lines_idle();
+        cycles(200);
+      end
+      cycles(100);
+      host_out_mode = 0;
+      cycles(100);
+      if (board.gaps != 6)
+        bench_fail($sformatf("output: %0d gap records, expected 6", board.gaps));
+      host_out_mode = 2;
+      host_gap_percent = 0;
+    endtask
+
+    task run_latency();
+      int frames = 0;
+      bit [63:0] value;
+      longint unsigned head = 64'd110000;
+      feed_seq = head;
+      configure(head, 100000);
+      write(REG_LATENCY_MAX, 0);
+      for (int f = 0; f < 100; f++) begin
+        int line = f % 2;
+        int count = rng.range(1, 3);
+        mrg_frame_spec spec;
+        mrg_packet p;
+        make_messages(feed_seq, count, 1, 64);
+        spec = mcast_spec(line);
+        spec.vlan_tags = (f % 5 == 4) ? 1 : 0;
+        spec.payload = datagram(FEED_NAME, feed_seq, count, units(feed_seq, count, 0));
+        for (int i = rng.range(0, 3) * 60; i > 0; i--)
+          spec.payload.push_back(8'hEE);
+        p = new(line, spec.build());
+        rx_stretch[line] = 0.001 * real'(rng.range(0, 1279));
+        repeat (rng.range(0, 12))
+          @(posedge vif.core_clk);
+        send(line, p);
+        wait_end(p);
+        while (!board.delivered.exists(feed_seq + longint'(count - 1)))
+          @(negedge vif.core_clk);
+        feed_seq += count;
+        frames++;
+      end
+      wait_quiet(40);
+      if (latency_checked < frames)
+        bench_fail($sformatf("latency: only %0d of %0d frames checked", latency_checked, frames));
+      $display("FIGURE latency_max_cycles %0d", latency_max);
+      read(REG_LATENCY_MAX, value);
+      if (value == 0 || value > 300)
+        bench_fail($sformatf("host: LATENCY_MAX %0d", value));
+      write(REG_LATENCY_MAX, 0);
+      read(REG_LATENCY_MAX, value);
+      if (value != 0)
+        bench_fail($sformatf("host: LATENCY_MAX %0d after a clear", value));
+      board.require(head, feed_seq - 1);
+    endtask
+
+
+    task run();
+      vif.core_rst_n = 0;
+      vif.rxa_rst_n = 0;
+      vif.rxb_rst_n = 0;
+      vif.scan_clk = 0;
+      vif.scan_mode = 0;
+      vif.scan_en = 0;
+      vif.scan_in = '0;
+      fork
+        count_cycles();
+        lane_driver(0);
+        lane_driver(1);
+        drive_out_ready();
+        drive_host_out_ready();
+        host_agent();
+        monitor();
+      join_none
+      $display("run %s: rx phases %0.3f ns and %0.3f ns, core half period %0.5f ns", test_name, rx_phase[0], rx_phase[1], core_half);
+      power_on();
+      case (test_name)
+        "workload": run_workload();
+        "copies": run_copies();
+        "fcs_error": run_fcs_error();
+        "replay": run_replay();
+        "resets": run_resets();
+        "rx_stop": run_rx_stop();
+        "stalls": run_stalls();
+        "gap": run_gap();
+        "outage": run_outage();
+        "malformed": run_malformed();
+        "host": run_host();
+        "latency": run_latency();
+        default: bench_fail($sformatf("unknown run %s", test_name));
+      endcase
+      finish_test();
+    endtask
+
+  endclass
+
+endpackage
