@@ -1,0 +1,51 @@
+# synthesis
+SYNTH := gatesyn tools/synth.tcl
+SYNTH_REFERENCE := gatesyn ref
+SYNTH_VERSION := gatesyn --version
+
+# place and route; OpenROAD's commands and variables
+PNR := laypnr -exit -no_init -no_splash -threads $(THREADS)
+PNR_VERSION := laypnr --version
+
+# equivalence of the placed netlist with the RTL
+EQUIV := eqcheck
+EQUIV_VERSION := eqcheck --version
+EQUIV_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/equivalence
+EQUIV_CLOCKS := core_clk, rxclk_a, rxclk_b, scan_clk
+
+$(BUILD)/equivalence.pass: $(STITCH_DB) $(SYNTH_NETLIST) tools/strip_scan_outputs.py
+	@echo "== equivalence"
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/in
+	@$(SYNTH_REFERENCE) --top $(DESIGN_NAME) $(addprefix --lib ,$(SLOW_LIB_FILES) $(MACRO_LIBS)) \
+	    --remove-port scan_out -o $(EQUIV_DIR)/in/reference.v --findings $(EQUIV_DIR)/findings.txt \
+	    $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -5 $(EQUIV_DIR)/reference.log; exit 1; }
+	@python3 tools/strip_scan_outputs.py $(BUILD)/stitch/$(DESIGN_NAME).v $(EQUIV_DIR)/in/placed.v
+	@cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	@if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/findings.txt; then \
+	    echo dont_care > $(EQUIV_DIR)/golden_x; else echo free > $(EQUIV_DIR)/golden_x; fi
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/placed.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN_NAME)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_NAME)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIB_FILES) $(MACRO_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $$(cat $(EQUIV_DIR)/golden_x)"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(EQUIV_CLOCKS)]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 600"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(EQUIV_DIR)/job.yaml
+	@cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; \
+	    if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
+	@touch $@
+
+tool-versions:
+	@$(SYNTH_VERSION) 2>&1 | tail -1
+	@$(PNR_VERSION) 2>&1 | tail -1
+	@$(EQUIV_VERSION) 2>&1 | tail -1
