@@ -5,7 +5,21 @@ module clock_mux (
   output logic clk_out
 );
 
-  // a plain mux is enough because scan_mode is static within each mode
-  assign clk_out = scan_mode ? clk_scan : clk_func;
+  logic scan_mode_n;
+
+  // kit cells, so that case analysis on scan_mode blocks the unused clock at a known pin;
+  // a behavioural mux is mapped into a complex gate with no such pin
+  INVx1_ASAP7_75t_R u_select_n (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_mux (
+    .A1 (clk_func),
+    .A2 (scan_mode_n),
+    .B1 (clk_scan),
+    .B2 (scan_mode),
+    .Y  (clk_out)
+  );
 
 endmodule

@@ -1445,6 +1445,9 @@ package mrg_env_pkg;
               read_check(REG_COUNTER + CNT_RX_A_ERRORS);
             end
             if (f == 4) begin
+              // the column holding Terminate is written at the next rising edge, so the
+              // clock must make that edge for the stop to fall between frames
+              @(posedge vif.rxclk_a);
               rx_stopped[0] = 1;
               #(200.0);
               rx_stopped[0] = 0;

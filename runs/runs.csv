@@ -1,0 +1,8 @@
+run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,record
+first synthesis,synthesis,-229,,,,,23021,first-synthesis.rst
+first placement,placement,-194.8,-18890,-6.5,0.099,,25349,first-placement.rst
+placement after the RTL change,placement,-41.5,-241.8,-4.2,0.099,,25044,first-placement.rst
+placement with setup repair,placement,41.5,0,,,,25020,first-placement.rst
+stitched design in the keep-out,global placement,,,,0.099,,,keepout-legalization.rst
+early sign-off of the constraints,global placement,,,,,,,early-signoff.rst
+placement at this RTL,placement,37.7,0,-5.8,0.099,,25015,
