@@ -218,6 +218,7 @@ module merge_window (
   logic         head_full;
   logic         head_upper;
   logic [1:0]   credits;
+  logic         credit_ready;
   logic         drain;
   logic         drain_valid;
   logic         drain_gap;
@@ -631,8 +632,12 @@ module merge_window (
   assign head_full = slot_full[head[7:0]];
   assign head_upper = slot_upper[head[7:0]];
   assign record_busy = record_build || record_ready;
-  assign drain = head_full && credits != 2'd0 && wq_count != 2'd2 && !record_busy && skip_state == SKIP_IDLE;
-  assign record_issue = record_ready && credits != 2'd0;
+
+  // a credit is taken again in the cycle its dr_free arrives, so the loop from a drain read to the freed buffer
+  // is two cycles and the two credits keep up with a run of one-word messages
+  assign credit_ready = credits != 2'd0 || dr_free;
+  assign drain = head_full && credit_ready && wq_count != 2'd2 && !record_busy && skip_state == SKIP_IDLE;
+  assign record_issue = record_ready && credit_ready;
   assign issue = drain || record_issue;
 
   always_ff @(posedge clk) begin
@@ -993,7 +998,7 @@ module merge_window (
 
   // invariants
   assert property (@(posedge clk) disable iff (!rst_n) !(wq_count == 2'd2 && wq_push && !wq_pop));
-  assert property (@(posedge clk) disable iff (!rst_n) !(issue && credits == 2'd0));
+  assert property (@(posedge clk) disable iff (!rst_n) !(issue && credits == 2'd0 && !dr_free));
   assert property (@(posedge clk) disable iff (!rst_n) !(credits == 2'd2 && dr_free));
   assert property (@(posedge clk) disable iff (!rst_n) !(drain && record_issue));
   assert property (@(posedge clk) disable iff (!rst_n) !(record_arm && (record_busy || gap_event_pending)));

@@ -1,5 +1,5 @@
 module moraine_mrg #(
-  parameter int N_FILTER = 32
+  parameter int N_FILTER = 16
 ) (
   input  logic        core_clk,
   input  logic        rxclk_a,

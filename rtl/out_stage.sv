@@ -157,7 +157,7 @@ module out_stage (
         word_index <= 3'd0;
       end else if (from_slot) begin
         word_index <= word_index + 3'd1;
-      end else if (bypass) begin
+      end else if (bypass && !incoming_last) begin
         word_index <= 3'd1;
       end
       dr_free <= slot_done || bypass_done;
