@@ -1,0 +1,69 @@
+RUMUR ?= rumur
+CC ?= cc
+MURPHI_THREADS ?= 2
+MURPHI_BUILD ?= $(abspath ../../build/murphi)
+TIME_LIMIT ?= 300
+
+export RUMUR CC MURPHI_THREADS MURPHI_BUILD
+CHECK = sh ./check.sh
+
+# further sizes
+PROTOCOL_THREE_SLOTS = -e 's/^  SLOTS: 2;/  SLOTS: 3;/' -e 's/^  FRAME_MAX: 2;/  FRAME_MAX: 3;/' \
+    -e 's/^  SEQ_TOP: 5;/  SEQ_TOP: 4;/' -e 's/^  REPLAY_MAX: 1;/  REPLAY_MAX: 0;/' \
+    -e '/cover "tentative head commits after a gap"/d' -e '/cover "replay fills a slot"/d'
+PIPELINE_RESET = -e 's/^  NSEQ: 3;/  NSEQ: 2;/' -e 's/^  REPLAY_MAX: 1;/  REPLAY_MAX: 0;/' \
+    -e 's/^  RX_RESET: false;/  RX_RESET: true;/'
+
+off = -e 's/^  $(1): true;/  $(1): false;/'
+
+.NOTPARALLEL:
+.PHONY: all merge_protocol window_pipeline protocol_sizes pipeline_sizes counterexamples clean
+
+all: merge_protocol window_pipeline
+
+# each model has TIME_LIMIT seconds for all its sizes
+merge_protocol:
+	@timeout $(TIME_LIMIT) $(MAKE) --no-print-directory protocol_sizes; \
+	status=$$?; [ $$status -ne 124 ] || echo "$@: FAIL, not finished within $(TIME_LIMIT) s"; exit $$status
+
+window_pipeline:
+	@timeout $(TIME_LIMIT) $(MAKE) --no-print-directory pipeline_sizes; \
+	status=$$?; [ $$status -ne 124 ] || echo "$@: FAIL, not finished within $(TIME_LIMIT) s"; exit $$status
+
+protocol_sizes:
+	@$(CHECK) merge_protocol merge_protocol pass
+	@$(CHECK) merge_protocol merge_protocol_3slots pass $(PROTOCOL_THREE_SLOTS)
+
+pipeline_sizes:
+	@$(CHECK) window_pipeline window_pipeline pass
+	@$(CHECK) window_pipeline window_pipeline_reset pass $(PIPELINE_RESET)
+
+# each rule change undone must give its counterexample, and a stopped gap timer a deadlock
+counterexamples:
+	@$(CHECK) merge_protocol no_empty_window "tentative head set over an occupied slot" \
+	    $(call off,TENTATIVE_NEEDS_EMPTY_WINDOW)
+	@$(CHECK) merge_protocol no_restore_free "head restored with an occupied slot" \
+	    $(call off,RESTORE_FREES_EVERY_SLOT)
+	@$(CHECK) merge_protocol no_lower_primary "drained data is not the head sequence" \
+	    $(call off,SHADOW_NEEDS_LOWER_PRIMARY)
+	@$(CHECK) merge_protocol no_short_primary "drained data is not the head sequence" \
+	    $(call off,SHADOW_NEEDS_SHORT_PRIMARY)
+	@$(CHECK) merge_protocol no_loss_range "cancel loss event misses a lost slot" \
+	    $(PROTOCOL_THREE_SLOTS) $(call off,LOSS_EVENT_SPANS_RANGE)
+	@$(CHECK) merge_protocol protocol_no_gap_timer "deadlock" \
+	    -e 's/^  head_valid & slot\[index_of(head)\].state = FREE & (occupied() | beyond)$$/  false/'
+	@$(CHECK) window_pipeline no_lap_check "live write lands behind head" \
+	    $(call off,LAP_CHECK)
+	@$(CHECK) window_pipeline no_half_bypass "drained data is not the head sequence" \
+	    -e 's/^  NSEQ: 3;/  NSEQ: 2;/' $(call off,BYPASS_MATCHES_HALF)
+	@$(CHECK) window_pipeline no_skip_recheck "live write lands behind head" \
+	    $(call off,SKIP_RECHECKS_HEAD)
+	@$(CHECK) window_pipeline no_reset_clear "deadlock" \
+	    $(PIPELINE_RESET) $(call off,RESET_CLEARS_PIPELINE)
+	@$(CHECK) window_pipeline only_new_head_first "committed head waits too long for the banks" \
+	    -e 's/^  NSEQ: 3;/  NSEQ: 2;/' $(call off,EVERY_DRAIN_FIRST)
+	@$(CHECK) window_pipeline pipeline_no_gap_timer "deadlock" $(PIPELINE_RESET) \
+	    -e 's/^  return slot\[index_of(head)\].state = FREE & (occupied() | beyond);/  return false;/'
+
+clean:
+	rm -rf $(MURPHI_BUILD)
