@@ -3,8 +3,30 @@ Moraine-MRG integration notes
 
 ``moraine_mrg`` is a hard block with a 2:1 outline, long edges north and south. The NIC places four
 instances, each beside the PCS hard macros of its pair of 25GbE ports, which sit against the block's
-west edge. The outline, pin positions and the figures of the delivered layout are recorded under
-runs/. The function and the ports are given in the specification and the interface specification.
+west edge. The function and the ports are given in the specification and the interface
+specification.
+
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Item
+     - Value
+     - Source
+   * - die
+     - 315.36 x 157.68 um
+     - first placement run
+   * - core
+     - 311.04 x 153.36 um, 2.16 um inside the die on every side
+     - first placement run
+
+The outline is derived from the synthesized cell area, so it can still change with the RTL. The pin
+positions and the figures of the delivered layout will be recorded under runs/. The pins of each
+edge are listed under Ports and budgets.
 
 
 Clocks
@@ -48,6 +70,10 @@ released in any order. The block synchronizes each release into each domain that
 reset alone leaves the other port, replay, the host stream and the merged output running. The effect
 of each reset is given in the interface specification, section Resets.
 
+Each forwarded rx clock must have at least one rising edge while its port is held in reset, by its
+own reset or by core_rst_n, because the write side of the port's receive FIFO is cleared only on
+rxclk edges. A PCS that stops its clock in reset must restart it before the reset is released.
+
 
 Ports and budgets
 -----------------
@@ -57,26 +83,27 @@ port registers. The top must meet them with its own routing and the neighbours' 
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 20 38 32
+   :widths: 10 8 50 32
 
    * - Edge
-     - Interface
+     - Pins
      - Ports
      - Assumed at the pins
    * - west
-     - PCS A and B
-     - rxclk_a, rxa_lane[17:0], rxclk_b, rxb_lane[17:0]
+     - 38
+     - rxclk_a and rxa_lane[17:0] north of the keep-out, rxclk_b and rxb_lane[17:0] south of
+       it
      - data valid 160 ps before and after each clock edge
    * - north
-     - host stream
+     - 134
      - host_in_*, host_out_*
      - input delay 533 ps, output delay 485 ps
    * - east
-     - merged output
+     - 140
      - out_*
      - input delay 388 ps, output delay 388 ps
    * - south
-     - clocks, resets, test
+     - 103
      - core_clk, scan_clk, core_rst_n, rxa_rst_n, rxb_rst_n, scan_mode, scan_en, scan_in[47:0],
        scan_out[47:0]
      - scan ports timed to scan_clk in shift

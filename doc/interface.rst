@@ -190,7 +190,8 @@ or bad. It is bad when any of these holds:
    * - runt
      - frame shorter than 64 bytes
    * - giant
-     - frame longer than 1522 bytes (the frame ends there)
+     - frame longer than 1522 bytes. A frame that fills 381 data columns (1524 bytes) without a
+       Terminate ends there.
    * - control
      - a control character other than the Terminate inside the frame, the Error character included
    * - overflow
@@ -200,10 +201,17 @@ or bad. It is bad when any of these holds:
    * - stall
      - no column for more than 4 consecutive core_clk cycles after the Start (the frame ends)
 
-A frame whose only fault is its FCS counts in rx_X_bad_fcs, and a frame with any other fault in
-rx_X_errors. After a frame ends on a fault, its remaining columns up to the next Start are ignored.
-The FCS is removed before the header decode. A frame whose Start column was itself lost to a full
-FIFO is not seen and is not counted.
+A frame ends at once on an Error or unexpected control character, an overflow, a new Start or its
+381st full data column. After a frame ends on a fault, its remaining columns up to the next Start
+are ignored, and so are the bytes after a Terminate. A frame whose only fault is its FCS counts in
+rx_X_bad_fcs. A frame with any other fault, runts and giants included, counts in rx_X_errors only. A
+frame that ends before its first data column is counted by its fault and forwards nothing. The FCS
+is removed before the header decode. A frame whose Start column was itself lost to a full FIFO is
+not seen and is not counted.
+
+The column that holds the Terminate character enters the receive FIFO at the next rising edge of the
+rx clock. If the rx clock stops before that edge, the frame ends by the stall rule and counts in
+rx_X_errors, although all its bytes were on the pins.
 
 
 Header decode and matching
@@ -211,7 +219,9 @@ Header decode and matching
 
 A frame that passes its check is forwarded when its headers are accepted and it matches a table.
 Otherwise it is dropped and counted in rx_X_other. Offsets are given without a VLAN tag, and a tag
-adds 4 to all later offsets.
+adds 4 to all later offsets. IPv4 addresses are taken with their first byte on the wire in bits
+31:24, and ports and the TCP sequence as big-endian numbers, which is also how the FILTER and
+SESSION registers hold them.
 
 .. list-table::
    :header-rows: 1
@@ -232,10 +242,11 @@ adds 4 to all later offsets.
      - 4 and 5 (no options)
    * - IPv4 total length
      - 16
-     - must fit within the frame, and bytes after it (padding) are ignored
+     - must fit within the frame, and bytes after it (padding) are ignored. A frame that matches
+       and whose total length runs past its end is forwarded and then withdrawn at its end.
    * - IPv4 flags, fragment offset
      - 20
-     - MF = 0 and offset = 0
+     - MF = 0 and offset = 0. The reserved bit is ignored, and DF may be set.
    * - IPv4 protocol
      - 23
      - 17 (UDP) or 6 (TCP)
@@ -275,8 +286,8 @@ In both tables the lowest-numbered matching entry wins.
 * A TCP frame of port P matches session s when enable = 1, line = P, server_ip = the IPv4 source,
   client_ip = the IPv4 destination, server_port = the TCP source port and client_port = the TCP
   destination port. Its payload goes to the reassembly of session s.
-* While CONTROL bit P is 0, frames of port P match nothing. While CONTROL bit 2 is 0, no TCP frame
-  matches a session.
+* While CONTROL bit P is 0, frames of port P match nothing and count in rx_X_other. While CONTROL
+  bit 2 is 0, no TCP frame of either port matches a session.
 
 
 Datagrams
@@ -311,7 +322,9 @@ malformed when its payload ends inside the header, its name differs from SESSION
 length is 0 or above 64, or the payload ends inside a message or before count messages. A name
 mismatch drops the whole datagram. Any other fault drops the rest of the datagram, and the messages
 before it stand. Messages are sent to the window before the frame check result, and a failed frame
-withdraws them.
+withdraws them. The datagram counters count in the same way whatever the frame's check result. A
+payload of fewer than 20 bytes counts as malformed only, and a complete header counts as a datagram
+even when its name does not match, which also counts as malformed.
 
 A replay session's byte stream carries datagrams back to back from the sequence written into its
 EXPECTED register. A name mismatch or a message length of 0 or above 64 stops the session with a
@@ -364,8 +377,8 @@ Host stream
 -----------
 
 A packet is the words up to and including the word with last = 1. Each request is one packet, and
-requests are executed in order, one at a time. A request's reply leaves before the next request is
-executed.
+requests are executed in order, one at a time. host_in_ready is low from a request's last word until
+its reply's last word has left, so a request's reply leaves before the next request is taken.
 
 .. list-table::
    :header-rows: 1
@@ -410,6 +423,9 @@ executed.
      - bad length (READ of more than 1 word, WRITE of other than 2), answered with an error reply,
        the request not executed
 
+An unknown opcode is reported ahead of a bad length. The error reply carries the request's tag and
+address.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 20 40 30
@@ -424,8 +440,8 @@ executed.
      - first missing sequence
    * - 0xE2
      - cancel loss
-     - number of slots lost by the cancel
-     - lowest lost sequence
+     - highest - lowest + 1 of the sequences whose copies were dropped against the cancelled frame
+     - lowest such sequence
    * - 0xE3
      - replay drop
      - session in [31:29], 0 elsewhere
@@ -435,9 +451,15 @@ executed.
      - session in [2:0], 0 elsewhere
      - TCP sequence of the unit that failed (its header or its length field), in [31:0]
 
+A cancel-loss event is sent when a frame is cancelled after copies of the other line or of replay
+were dropped against its pending slots, and names every sequence that the cancel lost. Its range can
+include sequences that were delivered. The window raises its events one a cycle, in the order gap,
+cancel loss of line A, cancel loss of line B.
+
 The event queue holds 4 events. An event raised while the queue holds 4 is lost and counted in
-event_lost. Events raised in the same cycle enter the queue in the order window, reassembly, replay.
-Replies and events are sent as whole packets, not interleaved, and their order is free.
+event_lost, even when an event leaves the queue in that cycle. Events raised in the same cycle enter
+the queue in the order window, reassembly, replay. Replies and events are sent as whole packets, not
+interleaved, and a reply goes ahead of waiting events.
 
 
 Register map
@@ -493,7 +515,8 @@ Addresses are word indices. Unused bits read 0 and are ignored on write.
    * - 0x007
      - LATENCY_MAX
      - RW
-     - read: [22:0] largest window residence in cycles. Write: clear.
+     - read: [22:0] largest window residence in cycles, from a message's decision to its drain
+       read, gap records excluded. Write: clear.
      - 0
    * - 0x100 + i
      - FILTER[i]
@@ -558,7 +581,9 @@ counts after the clear.
      - frames of port A with any other fault
    * - 3
      - rx_a_other
-     - frames of port A that passed the check and were not forwarded
+     - frames of port A that passed the check and were not delivered good: no table hit (a
+       disabled port or replay included), a header that breaks a rule above (SYN or RST
+       included), an empty UDP or TCP payload, or an IPv4 total length beyond the frame
    * - 4 to 7
      - rx_b_frames, rx_b_bad_fcs, rx_b_errors, rx_b_other
      - the same for port B
@@ -568,7 +593,7 @@ counts after the clear.
        whatever the frame's check result
    * - 9
      - mcast_malformed
-     - malformed datagrams, once each
+     - malformed datagrams, once each, whatever the frame's check result
    * - 10
      - msg_accepted
      - messages written into a slot, second copies included
@@ -583,7 +608,7 @@ counts after the clear.
      - messages dropped as beyond the window
    * - 14
      - msg_delivered
-     - messages whose last word was transferred on the merged output
+     - messages whose last word was transferred on the merged output, gap records excluded
    * - 15
      - gap_records
      - gap records issued by the window
@@ -599,18 +624,18 @@ counts after the clear.
      - messages taken by the window from the replay parser
    * - 19
      - cancel_loss
-     - cancels that freed at least one slot on which a copy had been dropped, each with one
-       cancel loss event
+     - cancel-loss events (0xE2), one for each cancelled frame that sends one
    * - 20
      - event_lost
      - events lost because the queue was full
    * - 21
      - shadow_promoted
-     - tokens after which at least one slot became full from its second copy
+     - messages delivered from a second copy, counted at their drain from the window
 
-For each port, frames = bad_fcs + errors + other + forwarded frames. Each message presented to the
-window counts in exactly one of msg_accepted, msg_duplicate, msg_late and msg_beyond. Messages
-withdrawn from a lane by a reset before they reach the window are not counted.
+For each port, frames = bad_fcs + errors + other + frames delivered good. Each message taken by the
+window counts in exactly one of msg_accepted, msg_duplicate, msg_late and msg_beyond, except a
+message that the window discards because its port has entered reset. Messages withdrawn from a lane
+by a reset before they reach the window are not counted either.
 
 
 Resets
@@ -619,6 +644,10 @@ Resets
 A port is out of reset when its rx-domain and core-domain resets have both been released, two edges
 of each clock after its pin reset rises. No port accepts a transfer while the logic behind it is in
 reset.
+
+The write side of each receive FIFO is cleared on rxclk edges only. Each rx clock must therefore
+have at least one rising edge while its port's rx domain is in reset, which is the case during
+rxa_rst_n or rxb_rst_n and during core_rst_n.
 
 .. list-table::
    :header-rows: 1
@@ -629,9 +658,10 @@ reset.
      - After release
    * - rxa_rst_n
      - Port A capture, FIFO, frame check, header decode and multicast lane are cleared. A frame in
-       progress on port A is dropped and not counted, its messages still in the lane are
-       discarded, all slots pending for port A are cancelled, and a TCP segment in progress from
-       port A is discarded. STATUS[1] is 1. Port B, replay, the window, the registers, the
+       progress on port A is dropped and not counted, its messages still in the lane or in the
+       window's stages are discarded, all slots pending for port A are cancelled as by a failed
+       frame (with a cancel-loss event where one applies), and a TCP segment in progress from port
+       A is discarded. STATUS[1] is 1. Port B, replay, the window, the registers, the
        counters and the host stream go on.
      - Columns are ignored up to the next Start. A Start in the first column captured after
        release begins a frame normally.
@@ -643,9 +673,9 @@ reset.
        tables and counters return to their reset values, all slots are free and the window is in
        resync with no head. host_in_ready, host_out_valid and out_valid are low. A host packet in
        progress is discarded.
-     - host_in_ready rises, and the first word taken is the first word of a packet, even when it
-       is offered in the first cycle after release. out_valid stays low until the first message.
-       HEAD reads 0 until a head is set.
+     - host_in_ready rises in the second cycle after release, and the first word taken is the
+       first word of a packet. out_valid stays low until the first message. HEAD reads 0 until a
+       head is set.
 
 
 Requests that meet
@@ -675,6 +705,9 @@ Requests that meet
        the skip sees the new head, and a skipped sequence is late.
    * - an rx reset and the end-of-frame token of the same port in one cycle
      - the reset wins and the port's pending slots are cancelled
+   * - an rx reset asserted while a message of that port is granted or in the window's stages
+     - the message is discarded. A copy of the other line decided in the cycle of the cancel sees
+       the slot as it was before the cancel.
    * - a write of HEAD and a message decided in the same cycle
      - the write wins and frees the slot. Later messages are decided against the new head.
    * - a host write to a FILTER entry, a SESSION entry or CONTROL that a frame is using
@@ -697,6 +730,6 @@ Requests that meet
      - executed in the order received. The read returns the written value unless the block has
        changed the register since (HEAD, counters, LATENCY_MAX).
    * - a reply and an event on host_out
-     - whole packets, in either order
+     - whole packets, the reply first when both are waiting
    * - several events in one cycle
      - queued in the order window, reassembly, replay. Those that find the queue full are lost.

@@ -9,9 +9,10 @@ configures the block and reads its counters over an in-band packet stream. The N
 instances, one for each pair of ports.
 
 The block is one flat level, ``moraine_mrg``, in ASAP7 at 1.03125 GHz. It contains 17 SRAM macros
-and about 60,000 standard cells by the estimate below. A single level was chosen because the two
-hard timing problems of the block, the capture lanes and the window decision, would each cross any
-partition boundary drawn through them, and because the whole block fits one sign-off run.
+and about 80,000 standard cells, which is more than the 50,000 of the requirements' estimate (see
+Units). A single level was chosen because the two hard timing problems of the block, the capture
+lanes and the window decision, would each cross any partition boundary drawn through them, and
+because the whole block fits one sign-off run.
 
 What is seen at each port and register is given in the interface specification. This document
 describes how the block is built and derives its sizes and margins.
@@ -85,8 +86,11 @@ Clocks and modes
 
 The functional clocks are asynchronous to each other, and there are no generated or divided clocks.
 core_clk is the 25.78125 Gb/s line rate divided by 25. Each functional clock root has a
-``clock_mux`` that selects scan_clk while scan_mode is high. Clock gates are ``clock_gate``
-instances of the kit cell ICGx1_ASAP7_75t_R, with their test enable tied to scan_en.
+``clock_mux`` that selects scan_clk while scan_mode is high. The mux is built from kit cells, an
+INVx1 on scan_mode and an AO22x1, so that case analysis on scan_mode blocks the unused clock at a
+known pin. A behavioural mux is mapped into a complex gate in which the unused clock still reaches
+the output. Clock gates are ``clock_gate`` instances of the kit cell ICGx1_ASAP7_75t_R, with their
+test enable tied to scan_en.
 
 .. list-table::
    :header-rows: 1
@@ -118,8 +122,15 @@ of its own domain, because no ASAP7 scan flop has an asynchronous one.
 
 An rx domain is in reset while its own pin reset or the core reset is asserted. The core-domain part
 of a port (FIFO read side, rx_frame, hdr_decode and the port's lane of mcast_reparser) is in reset
-while core_rst_n or the synchronized rx reset of that port is asserted. What a reset of each domain
-alone does, and what a transfer in the first cycle after release does, is given in the interface
+while core_rst_n or the synchronized rx reset of that port is asserted. While it is, the window does
+not grant that port's lane, and the lane's items already in the window's index and decision stages
+are discarded.
+
+The write side of each FIFO is cleared on rxclk edges only, so each rx clock must have at least one
+rising edge while its domain is in reset. Otherwise the read side, which is cleared on core_clk, can
+leave reset facing a write pointer that was never cleared. This holds for a core reset too, which
+reaches the write sides through the synchronized copy. What a reset of each domain alone does, and
+when each interface accepts its first transfer after release, is given in the interface
 specification, section Resets.
 
 
@@ -257,16 +268,19 @@ Units
      - 16,500
      - 60,200
 
-The figures are estimates for N_FILTER = 32 and count each instance. merge_window carries about
-1,150 flops more than a single write register and a plain slot state would need, for its second
-write register (about 560), the second-copy state of the slots (512) and the tentative head (about
-80). replay_reparser needs no per-port parse checkpoints, because it reads only committed bytes.
+The figures are estimates for N_FILTER = 32 and count each instance. Beyond a single write register
+and a plain slot state, merge_window carries a second write register (about 560 flops), four bits of
+second-copy state a slot (1,024) and the tentative head (about 80). It keeps no lap bits, because
+they are computed from head. replay_reparser needs no per-port parse checkpoints, because it reads
+only committed bytes.
 
-N_FILTER (32 planned, 16 to 48 accepted) moves about 230 cells per entry, and throughput does not
-depend on it. It is set after the first synthesis, within its range, to bring the synthesized
-instance count nearest the planned 50,000. Because the estimate lies above that figure, N_FILTER may
-end at its lower bound. If the count is still off there, the planned size is corrected rather than
-the function cut. The synthesized count and the placed figures are recorded under runs/.
+The first synthesis, at N_FILTER = 32, gave 83,308 cells, 17,178 of them registers (run record First
+synthesis of the RTL). That is 38% above the estimate and 67% above the 50,000 instances that the
+requirements give as their estimate. N_FILTER moves about 230 cells per entry, and throughput does
+not depend on it, so it is set to 16, its lower bound. This removes about 3,700 cells and leaves the
+count far above 50,000. The planned size is therefore corrected to the synthesized count, and no
+function is cut. The requirements' figure stays the estimate it was given as, and the floorplan and
+scan figures below are derived from the synthesized netlist.
 
 
 Receive path
@@ -286,13 +300,29 @@ runs. The write side sees an entry as freed only after the read pointer has cros
 synchronizer. At the worst clock phases this round trip covers about 6 columns of the 8, which
 leaves about 2 columns of slack. The chain behind the FIFO may therefore stall for at most two
 consecutive cycles at a time, and must then catch up with its spare 24%. The window's arbitration
-stays within this, as it delays a multicast lane by one cycle for the other lane and by one more for
-a full write queue.
+keeps to this in normal operation, as it delays a multicast lane by one cycle for the other lane and
+by one more for a full write queue. Two rarer pauses are longer. A head jump (a HEAD write, or a
+tentative head set or restored) stops all grants for two cycles, and a gap skip for up to four. They
+occur only after a loss or a host write, and the FIFO margin has not been derived for them.
+
+rx_frame finds each frame between its Start and Terminate characters and ends it early on a fault,
+as the interface specification lists under Frame check. It sends the frame's data words with sop and
+eop, and marks the last word with the check result. A frame that ends on a fault after its first
+data word gets an eop word with keep = 0. A frame that ends before its first data word sends nothing
+downstream but is still counted. For TCP, the session and sequence found by hdr_decode are captured
+with the frame's first word and held until its eop.
 
 rx_frame aborts a frame whose FIFO stays empty for more than four consecutive core cycles in
 mid-frame, to keep a stopped rx clock from leaving a frame without a result. A running port does not
-leave the FIFO empty that long, because a column arrives every 1.32 cycles.
+leave the FIFO empty that long, because a column arrives every 1.32 cycles. Note that the column
+holding the Terminate character is written at the next rising edge of the rx clock. A clock that
+stops before that edge therefore aborts the frame, which counts as an error although all its bytes
+were on the pins.
 
+hdr_decode checks the headers as the frame streams through and makes its table lookup when the keys
+are complete. The IPv4 total length can only be checked against the frame at its end. A frame that
+hits a table but whose total length runs past the frame is forwarded, then ended with a failed
+result, and counted in rx_X_other.
 
 DDR capture timing
 ~~~~~~~~~~~~~~~~~~
@@ -342,8 +372,9 @@ Window
 
 The window has 256 slots of 64 bytes, indexed by sequence bits 7:0. Bank k (u_win_bank[k]) holds
 bytes 8k to 8k + 7 of all slots, and u_win_meta holds {arrival[22:0], src[1:0], len[6:0]} at the
-same address. A slot is thus written or read whole in one cycle. head is the next sequence to
-deliver. Sequences are compared as unsigned 64-bit numbers.
+same address, where arrival is the cycle of the message's decision. A slot is thus written or read
+whole in one cycle. head is the next sequence to deliver. Sequences are compared as unsigned 64-bit
+numbers.
 
 Each slot has a state, kept in flops so that it can be read and updated in the decision cycle:
 
@@ -360,22 +391,52 @@ Each slot has a state, kept in flops so that it can be read and updated in the d
    * - full
      - committed, waiting to be drained
 
-Each slot also keeps a lap bit, which is bit 8 of the sequence that the slot expects next, and the
-second-copy state described below.
+Each slot also has a lap bit, bit 8 of the sequence that the slot expects next. It is not stored. It
+equals head[8] xor (slot < head[7:0]) and is computed from the present head, which gives the same
+result as a stored bit that flips whenever head passes the slot. The second-copy state of a slot is
+described below.
 
-Requests
+Pipeline
 ~~~~~~~~
 
 merge_window has three request ports: multicast lane A, multicast lane B and replay. It grants one
-request a cycle. The multicast lanes have fixed priority over replay, because the ports cannot be
-held back for long (see Receive path), and between the two lanes the grant goes round robin.
-replay_reparser takes the cycles that are left and stalls without loss.
+request a cycle, a message or an end-of-frame token. The multicast lanes have fixed priority over
+replay, because the ports cannot be held back for long (see Receive path). Between the two lanes the
+grant alternates when both request, and a lone requester is granted. replay_reparser takes the
+cycles that are left and stalls without loss.
 
-A granted request passes an index stage, which computes the slot index, sequence bit 8 and whether
-sequence - head lies in 0 to 255, and then the decision stage. The decision is made in one cycle
-from these and the slot's state, and the state is updated in the same cycle. A request to the same
-slot in the next cycle sees the new state. The lap bit makes a flag computed against an older head
-safe, because head flips the bit of each slot it passes.
+A request then passes these stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Stage
+     - Work
+   * - index
+     - the grant cycle. The sequence is classed as below head, in the window (sequence - head in 0
+       to 255) or beyond, against a copy of head that is one cycle old.
+   * - decision
+     - the next cycle. The slot's state, the lap bit and the class give the outcome, and the state
+       is updated at the end of the cycle. A request to the same slot in the next cycle sees the
+       new state.
+   * - write queue
+     - an accepted write enters one of two 512-bit write registers at the end of its decision
+       cycle.
+   * - banks
+     - one drain read or one queued write a cycle
+
+The old copy of head is safe because head moves forward by less than a lap between jumps, and a
+sequence that head has passed meanwhile fails the lap check and is late. No request is granted in a
+cycle in which head can jump (a HEAD write, a tentative head set or restored) nor in the cycle after
+it, so that the copy has caught up. A side effect is that a message at the far end of the window can
+be dropped as beyond right after a drain, because it was classed against the older head.
+
+The decision, the drain condition, the read bypass and the arbitration use the register values at
+the start of the cycle.
+
+Decisions
+~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -384,6 +445,13 @@ safe, because head flips the bit of each slot it passes.
    * - Condition, in order
      - Outcome
      - Counter
+   * - the request's lane is in reset
+     - discarded
+     -
+   * - resync, no tentative head, no slot occupied, and any sequence after core reset or a sequence
+       beyond the window after a gap
+     - written, and sets a tentative head (see Resync)
+     - msg_accepted
    * - sequence below head, or sequence bit 8 differs from the slot's lap bit
      - dropped as late
      - msg_late
@@ -393,34 +461,42 @@ safe, because head flips the bit of each slot it passes.
    * - slot free
      - written, pending under the frame's tag (multicast) or full (replay)
      - msg_accepted
-   * - slot pending for the other line's frame with no second copy, and both copies at most
-       32 bytes long
+   * - slot pending for the other line's frame, and the copy may be written as a second copy
      - written as a second copy
      - msg_accepted
    * - any other case
      - dropped as a duplicate
      - msg_duplicate
 
-Replay messages are written as full at once, because their bytes have already passed the frame
-check. An accepted write reaches all nine macros through the write queue.
+While a tentative head stands, every request from every source is classed against it. Replay
+messages are written as full at once, because their bytes have already passed the frame check.
 
 Commit and cancel
 ~~~~~~~~~~~~~~~~~
 
 A frame's tag is its line. Each multicast lane has at most one frame with pending slots, because a
 lane sends the token behind its frame's last message and the next frame's messages behind the token.
-The token commits all slots pending with its tag (frame passed) or cancels them (frame failed) in
-one cycle. While the synchronized reset of port P is asserted, all slots pending with tag P are
-cancelled, and lane P is flushed.
+A token takes a grant like a message. In its decision cycle it commits all slots pending with its
+tag (frame passed) or cancels them (frame failed).
+
+While the synchronized reset of port P is asserted, every cycle cancels all slots pending with tag
+P, like a failed token, including the cancel-loss event below. The cancel applies after the decision
+of the same cycle, so a copy decided in that cycle sees the slot as it was before the cancel.
 
 Second copies
 ~~~~~~~~~~~~~
 
-When a copy from one line finds its slot pending for the other line's frame, and both copies are at
-most 32 bytes long, it is written into the upper half of the slot (banks 4 to 7) as a second copy,
-pending under its own tag. The first copy uses only banks 0 to 3 in that case. A per-slot half bit
-records which half holds the data that will be delivered, and the drain shifts an upper half down to
-byte 0.
+A copy from one line that finds its slot pending for the other line's frame is written as a second
+copy when all of these hold:
+
+* the pending copy is at most 32 bytes, so that it lies in banks 0 to 3,
+* the slot holds no second copy and has not moved its data to the upper half,
+* the new copy comes from a multicast lane, not from replay, and is at most 31 bytes.
+
+A pending copy of more than 32 bytes sets a per-slot wide bit, which refuses any second copy. The
+second copy's bytes 0 to 30 are written to slot bytes 32 to 62 (banks 4 to 7), and its length to
+byte 63, the last byte of the upper half, because u_win_meta has room for one length only. It is
+pending under its own tag.
 
 .. list-table::
    :header-rows: 1
@@ -441,33 +517,58 @@ byte 0.
 
 While the first frame is pending, a failed token of the second copy's frame discards the second
 copy, and a passed one marks it as passed. Once the first frame has failed, the second copy is the
-slot's only copy, and its own token makes the slot full (upper half) or free. A slot that becomes
-full from its upper half counts in shadow_promoted.
+slot's only copy, and its own token makes the slot full or free. A slot whose data is in the upper
+half takes no further second copy. Its drain takes the data from banks 4 to 7 and moves it down to
+byte 0, takes the length from byte 63, gives the other line as the source and keeps the first copy's
+arrival cycle from u_win_meta.
 
-A copy that meets a pending slot and cannot be written as a second copy (longer than 32 bytes, a
-second copy already present, or a replay message) is dropped as a duplicate, and the slot remembers
-the drop. If a cancel then frees such a slot, the message is missing although another copy was
-received. The cancel counts in cancel_loss and sends a cancel-loss event naming the lowest such
-sequence and the number of such slots, so that replay can be started before the gap timer ends.
+Good copies of one message have one length. Messages of up to 31 bytes are therefore kept when the
+first line's frame fails. Messages of 32 bytes and more are lost in that case, and are reported by
+the cancel-loss event and then by a gap record, unless replay fills them first.
+
+Cancel loss
+~~~~~~~~~~~
+
+A copy that meets a slot pending for the other line's frame and is not written as a second copy is
+dropped as a duplicate. This covers long copies, copies behind a wide first copy and replay copies.
+While the slot holds no second copy, the line of the pending frame records the drop. Each line keeps
+the lowest and highest sequence dropped against its pending slots. When its frame is cancelled, the
+window sends one cancel-loss event with sequence = lowest and count = highest - lowest + 1, so that
+replay can be started before the gap timer ends. The range covers every lost slot and may include
+sequences that were not lost. A commit clears the record. The window sends its events one a cycle,
+in the order gap, cancel loss of line A, cancel loss of line B, and cancel_loss counts events.
 
 Bank schedule and write queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An accepted write enters a queue of two 512-bit write registers. In each cycle the banks do one
-drain read or the oldest queued write. A drain read of a newly committed head takes the banks ahead
-of a queued write while the queue can still take the next accepted write. When both registers are
-full, the oldest write goes first and no request is granted in that cycle. Other drain reads wait
-behind queued writes. A drain read of a slot that either register holds takes the data from the
-register. No write can therefore be displaced and then lost, and the latency-critical read waits at
-most one cycle.
+Each cycle the banks do one drain read or land the oldest queued write. A drain read goes first
+whenever at most one write register is in use. When both are in use, the oldest write lands, no
+drain read is made and no request is granted in that cycle, so the queue never takes a third write.
+A head committed by a token is therefore read in the cycle after the token's decision, and a head
+that another drain or a write has made full waits at most three cycles for the banks while out_stage
+has a credit.
+
+A write to a slot covers only the banks that it writes. A first copy covers the banks of its length
+and u_win_meta, and a second copy covers banks 4 to 7 and not u_win_meta. A drain read of a slot
+whose write is still queued takes each bank that the write covers from the write register and every
+other bank from the macros. No write can be displaced and then lost, and a half that a register does
+not write is never read from it.
 
 Drain
 ~~~~~
 
-When state[head] is full and out_stage has one of its two slot buffers free, the slot is read,
-freed, its lap bit flips and head advances by one. out_stage starts with two credits, uses one for
-each slot or gap record it receives and returns one when a buffer empties. It records the largest
-window residence (drain cycle minus the arrival cycle in u_win_meta, modulo 2^23) in LATENCY_MAX.
+The slot at head is drained when it is full, out_stage has a credit, at most one write register is
+in use, no gap record is waiting and no gap skip is in progress. The slot is read and freed and head
+advances by one. out_stage has two slot buffers, and the window starts with two credits. It uses one
+for each slot or gap record it sends. out_stage returns one (dr_free) when it has sent the last word
+of a buffered item, or has sent a one-word item straight through without buffering it. A returned
+credit can be used again in the same cycle, which closes the loop from drain read to freed buffer in
+two cycles, so a backlog of one-word messages drains at one a cycle.
+
+dr_valid follows the drain read by one cycle. Bytes past the message in dr_data are left as read.
+out_stage sends ceil(L / 8) words and clears the unused bytes of the last one. It records the
+largest window residence in LATENCY_MAX, as the drain cycle minus the decision cycle (arrival in
+u_win_meta), modulo 2^23. Gap records are not counted there.
 
 Gap timer and skip
 ~~~~~~~~~~~~~~~~~~
@@ -475,14 +576,19 @@ Gap timer and skip
 The gap timer counts while state[head] is free and either some slot is occupied or a message has
 been dropped as beyond the window since head last moved. It is cleared whenever this condition fails
 or head moves. It does not run while the head slot is pending, which keeps head from moving past a
-pending slot. After GAP_TIMEOUT cycles (0 counts as 1) the window stops granting requests and waits
-until the index and decision stages are empty. Then:
+pending slot, and it does not run in resync after core reset, while there is no head. The record of
+a drop beyond the window is cleared at every head move, the tentative head jumps included, and at
+the end of every gap search, which covers the entry into resync.
 
-* If state[head] has become occupied meanwhile, the timeout is abandoned and the timer starts again
-  under its rule.
-* If some slot is occupied, the window finds the next occupied sequence, sends a gap record (first
-  missing = head, count = next occupied sequence - head) to out_stage and a gap event to the host,
-  and moves head to that sequence, flipping the lap bits of the skipped slots.
+After GAP_TIMEOUT cycles (0 counts as 1) the window stops granting requests and waits until the
+index and decision stages are empty. It then searches for the next occupied slot, which takes two
+cycles, and no drain is made meanwhile:
+
+* If state[head] has become occupied meanwhile, the timeout is abandoned with no record, and the
+  timer starts again under its rule.
+* If some other slot is occupied, the window sends a gap record (first missing = head, count = next
+  occupied sequence - head) to out_stage and a gap event to the host, and moves head to that
+  sequence.
 * If no slot is occupied, the window enters resync.
 
 Granting then resumes. No write can land in a skipped slot, because none is in flight during the
@@ -491,23 +597,23 @@ search.
 Resync
 ~~~~~~
 
-The window is in resync after core reset and after a gap timeout that found no occupied slot.
-Messages within the window are decided as usual. A message that arrives in resync with a sequence at
-head + 256 or beyond (after core reset, any sequence) sets a tentative head equal to its sequence,
-and the old head is kept. All requests are then decided against the tentative head until that
-message's frame ends.
+The window is in resync after core reset, with no head, and after a gap timeout that found no
+occupied slot. While no slot is occupied and no tentative head stands, a message can set a tentative
+head equal to its sequence. After core reset any sequence does so, and after a gap only a sequence
+at head + 256 or beyond. The old head is kept. Messages within the window are decided as usual, and
+a resync that followed a gap also ends when head moves by a drain or a gap skip.
 
-* If the frame passes, the tentative head stands and resync ends. After a gap timeout a gap record
-  and a gap event follow with first missing = old head and count = new head - old head. After core
-  reset there is no record.
-* If the frame fails, all slots are freed, head returns to the old value with the lap bits
-  recomputed from it, and resync continues.
-* A replay message that sets a tentative head confirms it at once, because replay bytes have passed
-  their frame check.
+* If the tentative head's frame passes, the head stands and resync ends. After a gap timeout a gap
+  record and a gap event follow with first missing = old head and count = new head - old head. After
+  core reset there is no record.
+* If the frame is cancelled, by its token or by an rx reset of its line, head returns to the old
+  value and every slot is freed, as on a HEAD write. Resync continues.
+* A replay message that sets a tentative head commits it at once, with the gap record when the
+  resync followed a gap, because replay bytes have passed their frame check.
 
-Only one tentative head is pending at a time. A host write of HEAD sets head, frees all slots and
-ends resync at once. A corrupt or stale first sequence therefore costs at most one frame and cannot
-move head backwards.
+Only one tentative head stands at a time, and HEAD reads it while it stands. A host write of HEAD
+sets head, frees every slot and ends resync at once. A corrupt or stale first sequence therefore
+costs at most one frame and cannot move head backwards.
 
 
 TCP reassembly and replay
@@ -522,7 +628,11 @@ A payload byte of a segment of session s is written into the ring when its seque
 [expected, base + 2048) and no held range covers it. Bytes below expected are not written. A corrupt
 retransmission cannot change committed data, and unparsed bytes are not overwritten. Partial first
 and last words are merged by read-modify-write, because the macros have no byte mask. Bytes are
-written as the segment streams in, before its frame check result.
+written as the segment streams in, before its frame check result. The limit base + 2048 is taken
+when the segment starts and held for the whole segment, which can only drop bytes that a later base
+would have allowed. For two cycles after a restart of the session, base can still hold the old parse
+position, and the limit is then the written value + 2048. A segment writes nothing from its byte
+4088 on, which no segment that passes the frame check reaches.
 
 .. list-table::
    :header-rows: 1
@@ -536,13 +646,17 @@ written as the segment streams in, before its frame check result.
    * - starts beyond expected
      - becomes or extends a held range, limited to base + 2048
    * - needs a third held range, or has bytes at base + 2048 or beyond
-     - those bytes are dropped, a replay-drop event names the session and the first dropped
-       byte, and replay_dropped counts the segment
+     - those bytes are dropped, and replay_dropped counts the segment. One replay-drop event names
+       the session and a sequence, which is the segment start when the whole segment or a third
+       range is dropped, and base + 2048 otherwise.
    * - lies wholly below expected
      - no change
 
 When the frame fails, no session state changes. A segment of a session whose EXPECTED register is
-written while the segment is in progress is discarded.
+written while the segment is in progress writes nothing more, and its end changes no state. When
+both ports start a segment in the same cycle, port B waits one cycle. A port takes no new segment
+until the end of its previous one has been applied. A ring is not granted to replay_reparser while a
+port holds a write for it that has not yet reached the macro.
 
 replay_reparser keeps for each session the parse position, the current message sequence and the
 messages left in the datagram. It reads all its bytes from the ring, and only bytes below expected.
@@ -551,15 +665,22 @@ segment does not reach it, and it needs no checkpoint or restore. It can stall a
 loss, since everything it has not parsed stays in the ring. Because a unit is at most 66 bytes, the
 ring always has room for the unit at base, and reassembly cannot block the parser.
 
+replay_reparser serves one session at a time. It stays with a session until the session has no
+wholly committed unit left, stops on an error, is restarted, or has delivered 16 units while another
+session is ready, and then moves on in round robin. A restart takes the written expected value in
+the cycle of the write. A message that was already presented to the window before a restart is still
+delivered.
+
 A session name that differs from SESSION_NAME, or a message length of 0 or more than 64, stops the
-session with a replay error. The session stays stopped until the host writes its EXPECTED register,
-which sets expected and base to the value written, clears the held ranges and the parse state and
-clears the error.
+session with a replay error. The error event carries the sequence of the faulty unit's start, its
+datagram header or its length field. The session stays stopped until the host writes its EXPECTED
+register, which sets expected and base to the value written, clears the held ranges and the parse
+state and clears the error.
 
 The cost of reading only committed bytes is latency and ring bandwidth. A replay message leaves only
 after the frame check of the segment that completes it, and each byte is read back from the ring.
 Replay reads get at least half of a session's ring cycles, because a segment writes at most one ring
-word in two cycles.
+word in two cycles. For 64-byte messages replay reads about 0.88 ring words a cycle.
 
 
 Throughput
@@ -598,7 +719,7 @@ the load with both ports at full rate and 1518-byte frames. A decision is one gr
    * - 32 bytes
      - 42
      - 0.17
-     - 0.25
+     - 0.17
      - 0.17
    * - 64 bytes
      - 22
@@ -606,17 +727,17 @@ the load with both ports at full rate and 1518-byte frames. A decision is one gr
      - 0.09
      - 0.09
 
-When the two lines are close, most second copies arrive while the first frame is pending and are
-written as second copies (up to 32 bytes). Each unique message then costs two writes and one read.
-When they are far apart, the second copy finds its slot full and costs nothing. Full rate is
-specified for messages of 8 bytes and more, which leaves at least 0.42 decisions and 0.14 bank
-cycles a cycle for replay.
+When the two lines are close, most second copies arrive while the first frame is pending. Those of
+up to 31 bytes are written as second copies, so each unique message costs two writes and one read.
+Longer ones are dropped as duplicates and cost nothing. When the lines are far apart, the second
+copy finds its slot full and costs nothing. Full rate is specified for messages of 8 bytes and more,
+which leaves at least 0.42 decisions and 0.14 bank cycles a cycle for replay.
 
-After a frame of 145 messages commits, its slots drain at one a cycle whenever no write is queued.
-With writes taking at most 0.57 bank cycles, the drain gets at least 0.43, and the backlog clears
-within 340 cycles, before the next frame commits. The output carries one word a cycle. At full rate
-it needs at most 0.52 words a cycle for messages of 8 to 64 bytes, the most for 9-byte messages,
-which take two words each.
+After a frame of 145 messages commits, its slots drain at one a cycle while at most one write
+register is in use. With writes taking at most 0.57 bank cycles, the drain gets at least 0.43, and
+the backlog clears within 340 cycles, before the next frame commits. The output carries one word a
+cycle. At full rate it needs at most 0.52 words a cycle for messages of 8 to 64 bytes, the most for
+9-byte messages, which take two words each.
 
 At 8-byte messages one line fills the 256 slots in about 900 cycles (0.87 us). A gap that neither
 line fills therefore fills the window before the reset value of GAP_TIMEOUT (4096 cycles) ends, and
@@ -664,14 +785,17 @@ next column.
    * - mcast_reparser, end-of-frame token presented
      - 2 cycles
      - cycle 11
-   * - grant, at most one cycle lost to the other lane
-     - 1 cycle
-     - cycle 12
-   * - index stage in the grant cycle, decision and commit of the head slot
-     - 1 cycle
+   * - grant, at most one cycle lost to the other lane and one to a full write queue
+     - 2 cycles
      - cycle 13
-   * - bank read, read data, dr_valid
-     - 3 cycles
+   * - decision and commit of the head slot (the index stage is the grant cycle)
+     - 1 cycle
+     - cycle 14
+   * - drain read of the head slot
+     - 1 cycle
+     - cycle 15
+   * - read data and dr_valid
+     - 1 cycle
      - cycle 16
    * - out_stage output register, first word launched
      - 1 cycle
@@ -679,10 +803,18 @@ next column.
 
 Cycle 17 starts 16 periods after cycle 1. The total is 3290 + 16 x 969.7 = 18,805 ps, or 19.4
 cycles. This leaves 0.6 cycles (590 ps) in the worst case. When the Terminate shares the FCS's
-column, the first row is 640 ps or 1280 ps instead. The bound leaves no room for another stage on
-this path, and the window must take a token into its decision in the cycle after its grant. The
-testbench asserts the bound on each frame, with the rx clock phase swept against core_clk in the
-latency run.
+column, the first row is 640 ps or 1280 ps instead. Without a lost grant cycle the word leaves two
+cycles earlier. The bound leaves no room for another stage on this path. The window must therefore
+take a token into its decision in the cycle after its grant and read a head committed by a token in
+the next cycle. That the bank read and the read data each fit one cycle rests on the typical-only
+SRAM view and is an estimate (see Memories).
+
+The mcast_reparser row holds when the frame's last data word completes at most one message. The lane
+presents one message a cycle, so each further message that the word completes delays the token by a
+cycle, and so does each further grant that one of them loses to the other lane. The 0.6 cycles left
+cover none of these delays, and the table does not show that such a frame cannot meet the worst
+phase. The testbench asserts the bound on each frame, with the rx clock phase swept against core_clk
+in the latency run.
 
 
 Memories
@@ -703,7 +835,7 @@ Memories
    * - u_win_meta
      - fakeram7_256x32
      - 8.36 x 42.0
-     - arrival, source and length of each slot
+     - decision cycle, source and length of each slot's first copy
    * - u_seg_mem[0..7]
      - fakeram_256x64
      - 16.72 x 42.0
@@ -713,9 +845,9 @@ Each macro stands behind a wrapper (``sram_256x64``, ``sram_256x32``) with a mod
 project. On a clock edge with ce = 1 the word at addr is read into rdata, which then holds until the
 next access. With we = 1 the word is replaced whole. A read in the same cycle as a write to the same
 address returns the old word, and no unit relies on it. The Liberty views are typical only (access
-218 ps, setup and hold 50 ps). SRAM path figures are therefore estimates and carry a 10% derate.
-Pins are on the west edge of each macro on M4, and each input needs about 50 ps of hold at all
-corners.
+218 ps, setup and hold 50 ps). Every figure of a path to or from a macro is therefore an estimate,
+and such paths carry a 10% derate. Pins are on the west edge of each macro on M4, and each input
+needs about 50 ps of hold at all corners.
 
 
 Floorplan
@@ -724,13 +856,45 @@ Floorplan
 Area
 ~~~~
 
-Scan flops are counted at 0.36 um2 (SDFHx1) and other cells at an average of 0.087 um2. The 16,500
-flops and 43,700 other cells of the estimate give about 9,800 um2 of cells. The 16 fakeram_256x64
-macros (702 um2 each) and the fakeram7_256x32 (351 um2) give 11,590 um2. At the starting utilization
-of 52%, counting macros, the core is (9,800 + 11,590) / 0.52 = 41,200 um2. With the outline at 2:1
-and its long edges north and south, the core is about 287 x 144 um. The first synthesis fixes the
-figure, and the floorplan script derives the outline from the synthesized area. Three 42 um macros
-stacked in a column take 126 um of the 144 um height.
+The estimate counts scan flops at 0.36 um2 (SDFHx1) and other cells at an average of 0.087 um2. Its
+16,500 flops and 43,700 other cells give about 9,800 um2 of cells. The 16 fakeram_256x64 macros (702
+um2 each) and the fakeram7_256x32 (351 um2) give 11,590 um2. At the starting utilization of 52%,
+counting macros, the estimate needs a core of (9,800 + 11,590) / 0.52 = 41,200 um2, or about 287 x
+144 um at 2:1 with the long edges north and south.
+
+The first synthesis has 11,434 um2 of standard cells before the scan swap, and its record puts the
+core at about 310 x 155 um (run record First synthesis of the RTL). The floorplan script derives the
+outline from the synthesized netlist rather than from the estimate. It counts each flop at the area
+of its scan cell, adds the macros and the well taps of each row, divides by the utilization and
+makes the die exactly 2:1, with a margin of 2.16 um around the core. The floorplan of the first
+placement run gave the outline below. Three 42 um macros stacked in a column take 126 um of the
+153.36 um core height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Item
+     - Value
+     - Source
+   * - die
+     - 315.36 x 157.68 um
+     - first placement run
+   * - core
+     - 311.04 x 153.36 um, 2.16 um inside the die
+     - first placement run
+   * - utilization
+     - 52%, macros and taps included
+     - flow setting
+   * - standard cells
+     - 83,308, of which 17,178 registers, at N_FILTER = 32
+     - run record First synthesis of the RTL
+   * - scan chains
+     - 48, of 349 to 360 flops
+     - run record First synthesis of the RTL
+   * - keep-out
+     - 25 x 25 um, centered 20 um inside the west edge midpoint
+     - requirement
 
 Placement
 ~~~~~~~~~
@@ -818,12 +982,13 @@ Scan
 
 All flops except those of the reset synchronizers are mux-D scan flops (SDFH, or SDFL for the
 falling-edge capture flops). These cells have inverted outputs only. Each stage inverts the shifted
-data, and the scan shift simulation allows for it. At about 16,500 flops and at most 400 flops a
-chain, at least 42 chains are needed. The block has 48 (SCAN_CHAINS), which gives about 345 flops a
-chain at the estimate and leaves room for 19,200.
+data, and the scan shift simulation allows for it. At most 400 flops are allowed a chain. The block
+has 48 chains (SCAN_CHAINS), which leaves room for 19,200 flops. The first synthesis has 17,168 scan
+flops, stitched as 349 to 360 a chain (run record First synthesis of the RTL). Chains 0 to 45 are on
+the core_clk tree, chain 46 on the rxclk_a tree and chain 47 on the rxclk_b tree.
 
-Chains stay within one clock tree, which gives each rx domain separate chains, and falling-edge
-flops lead their chains. No chain ends on the first stage of a synchronizer. Chains are stitched by
+Chains stay within one clock tree, which gives each rx domain its own chain, and falling-edge flops
+lead their chains. No chain ends on the first stage of a synchronizer. Chains are stitched by
 location after global placement. In the RTL scan_out is tied to 0 until the chains are stitched.
 scan_en reaches the scan flops and clock gates through a buffer tree.
 
@@ -880,18 +1045,205 @@ electrical rules, layout and IR drop. The project's own scripts cover what it do
 * a scan shift simulation that flushes each chain,
 * a short four-state simulation in which no control output is unknown after reset.
 
-The merge protocol and the window pipeline are model-checked in Murphi, at the smallest sizes at
-which requests collide, and each counterexample becomes a testbench run. The testbench asserts the
+The window rules are model-checked as described in the next section. The testbench asserts the
 20-cycle latency bound in all runs, and its sustained workload run measures the throughput and gives
 the activity for power.
+
+
+Model checking
+--------------
+
+The window rules are checked in two explicit-state models, written in Murphi and checked with rumur
+(model/murphi). Each model runs at the smallest sizes at which requests collide.
+
+merge_protocol checks the rules at message level. Each decision, end-of-frame token, drain, gap skip
+and rx reset is one atomic step, so the model covers the rules but not their timing. Lines A and B
+send frames of consecutive messages. A frame passes or fails its check or is lost on the line, and
+an rx reset can cut it at any point. A failed frame carries corrupt data and may carry any sequence,
+while replay sends correct messages of any sequence. The model holds the slot states and tags,
+second copies, commit and cancel, the cancel-loss event, the drain, the gap timer and skip, and
+resync with a tentative head.
+
+window_pipeline checks the pipeline cycle by cycle, one rule firing to a core cycle. It holds the
+arbitration, the index and decision stages, the slot state with its lap and half, the two write
+registers with the read bypass, and the banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - Check
+     - Model
+     - Fails when
+   * - drained data is the head sequence
+     - both
+     - the data delivered for head belongs to another sequence or to a failed frame
+   * - output in order
+     - protocol
+     - a message or gap record does not follow the last output in sequence
+   * - no sequence passed unreported
+     - protocol
+     - head passes a sequence that was neither delivered nor named by a gap record or a cancel-loss
+       event
+   * - slots and lap bits inside the window
+     - both
+     - a slot holds a copy, or a lap bit, that does not belong to the window at head
+   * - every arrival has an outcome
+     - protocol
+     - a copy meets a slot pending for its own frame, or a message arrives with no head that it can
+       set
+   * - long message intact
+     - pipeline
+     - the upper half of a long copy changes before its drain
+   * - no live write behind head
+     - pipeline
+     - a write whose copy is pending or full lands after head has passed its sequence
+   * - committed head read at once
+     - pipeline
+     - the drain read of a head committed by a token does not follow in the next cycle while
+       out_stage is ready
+   * - full head served
+     - pipeline
+     - a full head waits for the banks for more than one cycle while out_stage is ready
+   * - write queue
+     - pipeline
+     - a third write would be queued
+   * - no deadlock
+     - both
+     - no move is left before every line has finished and every slot is free
+
+merge_protocol leaves out the HEAD write, the event queue, out_stage backpressure, the counters and
+all timing. window_pipeline leaves out resync and the tentative head, corrupt sequences, the HEAD
+write, events, counters, u_win_meta and the path of the gap record, and its replay copies are long.
+Neither model covers the receive path, the datagram parsers or reassembly. Both assume that good
+copies of one message have one length. With two slots the pipeline model reaches only one cycle of
+bank wait, so the three-cycle bound for the 256-slot window (see Bank schedule and write queue) is
+derived and not checked.
+
+The figures below are from ``make model``, with rumur 2025.02.02 and two threads. Times are those of
+each check. With translation and compilation, the protocol model took 90 s and the pipeline model
+164 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 12 8 10
+
+   * - Check
+     - Size
+     - States
+     - Time
+     - Result
+   * - merge_protocol
+     - 2 slots, sequences 0 to 3 (corrupt up to 5), frames of 1 or 2, 1 replay message
+     - 2,923,135
+     - 57 s
+     - pass
+   * - merge_protocol, 3 slots
+     - 3 slots, sequences 0 to 3 (corrupt up to 4), frames of 1 to 3, no replay
+     - 987,378
+     - 19 s
+     - pass
+   * - window_pipeline
+     - 2 slots, sequences 0 to 2, frames of 1 or 2, 1 replay message, no rx reset
+     - 7,620,766
+     - 127 s
+     - pass
+   * - window_pipeline, reset
+     - 2 slots, sequences 0 and 1, frames of 1 or 2, no replay, 2 rx resets of one cycle or more
+     - 700,256
+     - 10 s
+     - pass
+
+At three slots the protocol model cannot reach a tentative head that commits after a gap, and that
+cover point is not required at that size.
+
+The first versions of the rules failed in nine cases. Each became a rule of this specification and a
+testbench case, and ``make counterexamples`` in model/murphi undoes each rule and requires its
+counterexample again. H is head.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 30 20
+
+   * - Case
+     - Counterexample
+     - Rule
+     - Testbench
+   * - 1
+     - In resync after a gap at H, replay writes H + 5. A frame on line A then carries H + 261
+       and sets a tentative head, and the slot of H + 5 is delivered as H + 261.
+     - A tentative head is set only while no slot is occupied (Resync).
+     - covered by the outage run
+   * - 2
+     - In resync at H, a failing frame on line A sets a tentative head at H + 256, and line B
+       writes H + 257 as pending. A is cancelled and head returns to H with the slot still
+       pending, and B's data is later delivered as H + 1.
+     - A cancel of the tentative head's frame frees every slot (Resync).
+     - covered by the outage run
+   * - 3
+     - A short second copy from line A takes over a slot when B's frame fails. A later B frame with
+       a bad FCS carries the same sequence and is written over it as a second copy, and its bytes
+       are delivered.
+     - A slot whose data is in the upper half takes no second copy (Second copies).
+     - covered by the fcs_error run
+   * - 4
+     - Line A's long copy of s is pending, and a failed B frame writes a short copy of s into banks
+       4 to 7. A commits, and bytes 32 to 63 of s come from the failed frame.
+     - A second copy is written only behind a first copy of at most 32 bytes (Second copies).
+     - covered by the fcs_error run
+   * - 5
+     - Line A's failing frame holds s and s + 2 long and s + 1 short. B's copies of s and s + 2 are
+       dropped, and s + 1 becomes a second copy. The cancel-loss event names s with a count of 2
+       and misses s + 2.
+     - The event names the range from the lowest to the highest dropped sequence (Cancel loss).
+     - covered by the fcs_error run
+   * - 6
+     - B's short copy of H + 1 and A's second copy of it are both queued behind a drain read. The
+       lower write lands, B commits, and the drain of H + 1 takes the whole slot from the second
+       copy's register, whose lower half was never written.
+     - A drain read takes from a write register only the banks that its write covers (Bank
+       schedule and write queue).
+     - covered by the copies run
+   * - 7
+     - The gap timer ends in the cycle in which A's copy of H is decided as pending. The skip moves
+       head to the next full slot with a gap record for H, and H is later delivered as H + 256.
+     - The skip waits for empty stages and is abandoned if head is no longer free (Gap timer and
+       skip).
+     - covered by the gap run
+   * - 8
+     - A's first message of a frame is granted as A's synchronized reset is asserted. The cancel
+       finds nothing pending, and the message is decided as pending after the reset. No token
+       follows and the output stops.
+     - A lane in reset is not granted and its items in the index and decision stages are
+       discarded (Decisions, Commit and cancel).
+     - covered by the resets run
+   * - 9
+     - Replay fills H, but its queued write lands first and A's write of H + 1 is queued behind it.
+       With back-to-back writes the full head waits without bound.
+     - Every drain read goes ahead of a queued write while at most one write register is in use
+       (Bank schedule and write queue).
+     - covered by the stalls run
+
+The models also settled rules that the first versions left open. They are part of the Window
+section:
+
+* an rx reset cancels like a failed frame, with the cancel-loss event,
+* a resync that followed a gap ends when head moves by a drain or a gap skip,
+* the record of a drop beyond the window is cleared at every head move and on entering resync,
+* every source is decided against a tentative head,
+* a decided write enters the write registers at the end of its cycle,
+* no drain is made while a gap skip moves head,
+* tokens take a grant like messages,
+* a short copy in the lower half writes nothing into the upper half.
 
 
 Known limitations
 -----------------
 
-* A copy longer than 32 bytes that meets a slot pending for the other line's frame is dropped. If
-  that frame is then cancelled, the message is missing although the other line delivered it. The
-  cancel-loss event names the range so that replay can recover it before the gap timer ends.
+* A message of 32 bytes or more whose copy meets a slot pending for the other line's frame is
+  dropped. If that frame is then cancelled, the message is missing although the other line delivered
+  it. The cancel-loss event names the range so that replay can recover it before the gap timer ends,
+  and a gap record follows if it does not.
 * Full line rate on both ports is specified for messages of 8 bytes and more. When the lines are
   close, 7-byte messages leave almost no bank cycles for replay (0.95 a cycle used), and 6-byte
   messages need more than one a cycle (1.07). Below 4 bytes the decisions alone exceed one a cycle.
@@ -902,4 +1254,8 @@ Known limitations
   copies that the other line wrote meanwhile.
 * A replay message dropped as beyond the window is not read again. The host must restart the session
   to recover it.
+* A message at the far end of the window can be dropped as beyond right after a drain, because the
+  index stage compares against a head one cycle old.
+* A frame whose rx clock stops before the Terminate column is written to the FIFO is aborted and
+  counted as an error, although all its bytes were on the pins.
 * LATENCY_MAX counts modulo 2^23 cycles (8.1 ms).
