@@ -483,7 +483,7 @@ package mrg_model_pkg;
           return r;
         dst_port = 16'(get_be(bytes, l4 + 2, 2));
         udp_length = int'(get_be(bytes, l4 + 4, 2));
-        if (udp_length < 8 || udp_length > total - 20)
+        if (udp_length <= 8 || udp_length > total - 20)
           return r;
         for (int i = 0; i < n_filter; i++) begin
           bit [63:0] f = filter[i];
@@ -508,7 +508,7 @@ package mrg_model_pkg;
           return r;
         offset = int'(bytes[l4 + 12][7:4]);
         flags = bytes[l4 + 13];
-        if (offset < 5 || 20 + 4 * offset > total)
+        if (offset < 5 || 20 + 4 * offset >= total)
           return r;
         if (flags[1] || flags[2])
           return r;
@@ -573,6 +573,41 @@ package mrg_model_pkg;
         if (r.payload.size() > 0 && sure)
           take_segment(r.session, r.tcp_seq, r.payload);
       end
+    endfunction
+
+    // window rules for copies that meet a slot pending for the other line
+
+    function bit second_copy_fits(int pending_length, int length);
+      return pending_length <= 32 && length <= 31;
+    endfunction
+
+    // the event covers lowest to highest, including sequences that were not lost
+    function void cancel_loss(longint unsigned lowest, longint unsigned highest);
+      mrg_event e = new(EVT_CANCEL_LOSS, 32'(highest - lowest + 1), 32'hFFFF_FFFF, lowest);
+      events.push_back(e);
+      count(CNT_CANCEL_LOSS);
+    endfunction
+
+    // copies of one frame that find every slot pending for the other line's frame
+    function void meet_pending(longint unsigned first, int pending_lengths[$], bit pending_bad, int lengths[$], bit bad);
+      longint unsigned lowest;
+      longint unsigned highest;
+      bit dropped = 0;
+      foreach (pending_lengths[i]) begin
+        longint unsigned seq = first + longint'(i);
+        if (second_copy_fits(pending_lengths[i], lengths[i])) begin
+          if (pending_bad && !bad)
+            count(CNT_SHADOW_PROMOTED);
+        end
+        else begin
+          if (!dropped)
+            lowest = seq;
+          highest = seq;
+          dropped = 1;
+        end
+      end
+      if (dropped && pending_bad)
+        cancel_loss(lowest, highest);
     endfunction
 
     function void replay_event(bit [7:0] kind, int s, longint unsigned seq);

@@ -73,6 +73,10 @@ package mrg_env_pkg;
     logic prev_host_ready;
     logic [64:0] prev_host_word;
     longint output_words;
+    longint out_msg_cycle;
+    longint delivered_cycle[longint unsigned];
+    bit out_pattern[$];
+    int out_pattern_index;
 
     longint unsigned latency_seq[$];
     longint latency_start[$];
@@ -87,6 +91,12 @@ package mrg_env_pkg;
     longint drain_first_cycle;
     longint drain_last_cycle;
     longint drain_words;
+
+    int follow_id;
+    int follow_port;
+    mrg_packet follow_packet;
+    longint late_seen;
+    longint accepted_seen;
 
 
     function new(virtual mrg_bench_if vif, string test_name, real core_half);
@@ -139,6 +149,8 @@ package mrg_env_pkg;
       prev_host_valid = 0;
       traffic_pause = 0;
       traffic_stop = 0;
+      follow_id = -1;
+      out_pattern_index = 0;
     endfunction
 
     task count_cycles();
@@ -215,6 +227,10 @@ package mrg_env_pkg;
         p.uncertain = 1;
       p.result = model.decode(port, p.bytes, p.error_pos >= 0 || p.no_terminate, 0);
       p.content = model.decode(port, p.bytes, 0, 1);
+      if (id == follow_id) begin
+        follow_id = -1;
+        send(follow_port, follow_packet);
+      end
     endfunction
 
     function void frame_ended(int port, int id);
@@ -291,6 +307,13 @@ package mrg_env_pkg;
         rx_queue[port].push_back(words[i]);
     endfunction
 
+    // p goes onto the port's lane at the first column after lead starts on its own
+    function void send_with(mrg_packet lead, int port, mrg_packet p);
+      follow_id = lead.id;
+      follow_port = port;
+      follow_packet = p;
+    endfunction
+
     // output port
 
     task drive_out_ready();
@@ -301,6 +324,10 @@ package mrg_env_pkg;
           vif.out_ready = 1;
         else if (out_mode == 1)
           vif.out_ready = 0;
+        else if (out_mode == 3) begin
+          vif.out_ready = out_pattern[out_pattern_index % out_pattern.size()];
+          out_pattern_index++;
+        end
         else
           vif.out_ready = (rng.range(0, 99) < out_ready_percent);
       end
@@ -333,6 +360,7 @@ package mrg_env_pkg;
         end
         out_msg_seq = vif.out_seq;
         out_msg_len = vif.out_len;
+        out_msg_cycle = cycle;
         out_msg_words = 0;
         out_msg_data.delete();
         out_in_message = 1;
@@ -365,6 +393,7 @@ package mrg_env_pkg;
         if (!vif.out_last)
           bench_fail($sformatf("output: message %0d of %0d bytes without out_last on word %0d", out_msg_seq, out_msg_len, out_msg_words - 1));
         board.message(out_msg_seq, out_msg_data);
+        delivered_cycle[out_msg_seq] = out_msg_cycle;
         model.count(CNT_MSG_DELIVERED);
         if (drain_armed && out_msg_seq == drain_last_seq && drain_first_cycle >= 0)
           drain_last_cycle = cycle;
@@ -688,6 +717,16 @@ package mrg_env_pkg;
     task wait_end(mrg_packet p);
       while (!p.ended && !p.cut)
         @(negedge vif.core_clk);
+    endtask
+
+    task wait_delivered(longint unsigned seq, int limit);
+      for (int n = 0; n < limit && !board.delivered.exists(seq); n++)
+        @(negedge vif.core_clk);
+    endtask
+
+    task wait_until(realtime moment);
+      if (moment > $realtime)
+        #(moment - $realtime);
     endtask
 
     task wait_quiet(int n);
@@ -1039,36 +1078,57 @@ package mrg_env_pkg;
           send(1, b[f]);
         wait_quiet(50);
       end
+      bypass_sweep();
       board.require(head, feed_seq - 1);
+    endtask
+
+    // Both copies of s arrive while a backlog of one-word messages up to s - 1 drains, so that the first
+    // and second copy of s wait in the write registers. Each step moves the end of the backlog one cycle.
+    task bypass_sweep();
+      int closest = 1000;
+      int farthest = 0;
+      string text = "";
+      for (int n = 16; n <= 52; n++) begin
+        longint unsigned s = feed_seq + longint'(n);
+        mrg_packet backlog;
+        mrg_packet lead;
+        mrg_packet other;
+        make_messages(feed_seq, n, 8, 8);
+        void'(make_message(s, 24));
+        backlog = mcast_frame(0, feed_seq, n);
+        lead = mcast_frame(0, s, 1);
+        other = mcast_frame(1, s, 1);
+        rx_stretch[1] = 0.16 * real'(n % 8);
+        send(0, backlog);
+        send(0, lead);
+        send_with(lead, 1, other);
+        wait_end(lead);
+        wait_end(other);
+        wait_delivered(s, 200);
+        feed_seq = s + 1;
+        if (delivered_cycle.exists(s) && delivered_cycle.exists(s - 1)) begin
+          int d = int'(delivered_cycle[s] - delivered_cycle[s - 1]);
+          text = {text, $sformatf(" %0d", d)};
+          if (d < closest)
+            closest = d;
+          if (d > farthest)
+            farthest = d;
+        end
+      end
+      $display("bypass sweep: cycles from s - 1 to s for backlogs of 16 to 52:%s", text);
+      if (closest != 1 || farthest < 4)
+        bench_fail($sformatf("bypass sweep: s followed its backlog after %0d to %0d cycles, so the sweep missed the end of the backlog", closest, farthest));
     endtask
 
     // a bad frame on one line with the other line's copy arriving while it is pending
     task overlap_case(int first_line, int lengths[$], bit first_bad, bit second_bad, bit second_long);
       longint unsigned first = feed_seq;
       int n = lengths.size();
-      int short_count = 0;
-      int long_count = 0;
-      longint unsigned first_long = 0;
       mrg_packet one;
       mrg_packet two;
-      foreach (lengths[i]) begin
+      foreach (lengths[i])
         void'(make_message(first + longint'(i), lengths[i]));
-        if (lengths[i] <= 31)
-          short_count++;
-        else begin
-          if (long_count == 0)
-            first_long = first + longint'(i);
-          long_count++;
-        end
-      end
-      if (first_bad && !second_bad) begin
-        model.count(CNT_SHADOW_PROMOTED, short_count);
-        if (long_count > 0) begin
-          mrg_event e = new(EVT_CANCEL_LOSS, 32'(long_count), 32'hFFFF_FFFF, first_long);
-          model.events.push_back(e);
-          model.count_range(CNT_CANCEL_LOSS, 1, long_count);
-        end
-      end
+      model.meet_pending(first, lengths, first_bad, lengths, second_bad);
       one = mcast_frame(first_line, first, n, 1200, first_bad);
       two = mcast_frame(1 - first_line, first, n, second_long ? 1300 : 0, second_bad);
       send(first_line, one);
@@ -1084,6 +1144,72 @@ package mrg_env_pkg;
         replay_fill(first, n);
       wait_quiet(40);
       board.require(first, feed_seq - 1);
+    endtask
+
+    // a failed frame whose copy of seq has a length of its own
+    function mrg_packet odd_frame(int line, longint unsigned seq, int length, int filler);
+      mrg_frame_spec spec = mcast_spec(line);
+      mrg_packet p;
+      spec.payload = datagram(FEED_NAME, seq, 1, message_unit(rng.fill(length)));
+      for (int i = 0; i < filler; i++)
+        spec.payload.push_back(8'(i));
+      spec.bad_fcs = 1;
+      p = new(line, spec.build());
+      return p;
+    endfunction
+
+    // B's copy fails under A's second copy, then another copy of B meets the slot
+    task promoted_slot_case(bit only_copy_bad);
+      longint unsigned s = feed_seq;
+      mrg_packet first;
+      mrg_packet kept;
+      mrg_packet late;
+      void'(make_message(s, 20));
+      first = mcast_frame(1, s, 1, 600, 1);
+      kept = mcast_frame(0, s, 1, 1400, only_copy_bad);
+      late = mcast_frame(1, s, 1, 0, !only_copy_bad);
+      if (only_copy_bad)
+        model.cancel_loss(s, s);
+      else
+        model.count(CNT_SHADOW_PROMOTED);
+      send(1, first);
+      wait_columns(first, datagram_span(s, 1) / 4 + 24);
+      send(0, kept);
+      send(1, late);
+      wait_end(kept);
+      wait_end(late);
+      cycles(60);
+      feed_seq++;
+      if (only_copy_bad)
+        replay_fill(s, 1);
+      wait_quiet(40);
+      board.require(s, s);
+    endtask
+
+    // copies of one sequence with different lengths, one of them from a failed frame
+    task length_pair_case(int pending_length, bit pending_bad, int length);
+      longint unsigned s = feed_seq;
+      int pending[$];
+      int second[$];
+      mrg_packet one;
+      mrg_packet two;
+      void'(make_message(s, pending_bad ? length : pending_length));
+      one = pending_bad ? odd_frame(0, s, pending_length, 1200) : mcast_frame(0, s, 1, 1200);
+      two = pending_bad ? mcast_frame(1, s, 1) : odd_frame(1, s, length, 0);
+      pending.push_back(pending_length);
+      second.push_back(length);
+      model.meet_pending(s, pending, pending_bad, second, !pending_bad);
+      send(0, one);
+      wait_columns(one, datagram_span(s, 1) / 4 + 24);
+      send(1, two);
+      wait_end(one);
+      wait_end(two);
+      cycles(60);
+      feed_seq++;
+      if (pending_bad)
+        replay_fill(s, 1);
+      wait_quiet(40);
+      board.require(s, s);
     endtask
 
     task run_fcs_error();
@@ -1114,6 +1240,15 @@ package mrg_env_pkg;
       overlap_case(1, lengths, 1, 0, 1);
       lengths = '{31, 32, 33};
       overlap_case(0, lengths, 1, 0, 0);
+      lengths = '{40, 20, 50};
+      overlap_case(0, lengths, 1, 0, 0);
+
+      // second copies only behind a copy in the lower half
+      promoted_slot_case(0);
+      promoted_slot_case(1);
+      length_pair_case(40, 0, 20);
+      length_pair_case(32, 1, 31);
+      length_pair_case(33, 1, 31);
       board.require(head, feed_seq - 1);
     endtask
 
@@ -1338,6 +1473,131 @@ package mrg_env_pkg;
       board.require(first, feed_seq - 1);
     endtask
 
+    task set_port_reset(int port, bit value);
+      if (port == 0)
+        vif.rxa_rst_n = value;
+      else
+        vif.rxb_rst_n = value;
+    endtask
+
+    // a pin reset pulse near the grant of the frame's first message, then the same messages on the other line
+    task reset_grant_trial(int port, real delay, real width, output bit reached);
+      longint unsigned first = feed_seq;
+      longint accepted_before;
+      longint accepted_after;
+      mrg_packet cut;
+      mrg_packet copy;
+      make_messages(first, 3, 20, 40);
+      read_counter(CNT_MSG_ACCEPTED, accepted_before);
+      cut = mcast_frame(port, first, 3, 400);
+      copy = mcast_frame(1 - port, first, 3);
+      send(port, cut);
+      while (!cut.started)
+        @(negedge vif.core_clk);
+      wait_until(cut.start_time + delay);
+      set_port_reset(port, 0);
+      cut.cut = 1;
+      rx_queue[port].delete();
+      current_frame[port] = -1;
+      model.decided_hi += 3;
+      #(width);
+      set_port_reset(port, 1);
+      rx_release_time[port] = $realtime;
+      cycles(20);
+      send(1 - port, copy);
+      wait_end(copy);
+      wait_delivered(first + 2, 200);
+      read_counter(CNT_MSG_ACCEPTED, accepted_after);
+      reached = accepted_after - accepted_before > 3;
+      feed_seq += 3;
+      board.require(first, first + 2);
+    endtask
+
+    task reset_grant_sweep(int port);
+      bit reached;
+      real flip = -1.0;
+      int errors = failures;
+      int cut_before = 0;
+      int cut_after = 0;
+      for (int k = 0; k <= 32 && flip < 0.0; k++) begin
+        reset_grant_trial(port, 16.0 + 2.0 * real'(k), 0.4, reached);
+        if (reached)
+          flip = 16.0 + 2.0 * real'(k);
+      end
+      if (flip < 0.0) begin
+        bench_fail($sformatf("reset sweep: no message of port %0d reached the window before the reset", port));
+        return;
+      end
+
+      // pulses of 0.3, 1.3 and 2.3 ns in steps of 0.25 ns
+      for (int k = 0; k < 33 && failures == errors; k++) begin
+        reset_grant_trial(port, flip - 5.0 + 0.25 * real'(k), 0.3 + real'(k % 3), reached);
+        if (reached)
+          cut_after++;
+        else
+          cut_before++;
+      end
+      $display("reset sweep, port %0d: %0d resets before and %0d after the first decision, from %0.1f ns after the Start",
+               port, cut_before, cut_after, flip - 5.0);
+      if (failures == errors && (cut_before == 0 || cut_after == 0))
+        bench_fail($sformatf("reset sweep: single steps on port %0d did not cross the first decision", port));
+    endtask
+
+    // after core reset, line B writes t + 1 against a tentative head t whose frame then fails
+    task tentative_after_core_reset();
+      longint unsigned t = feed_seq + 1000;
+      int messages_before;
+      int gaps_before;
+      bit [63:0] value;
+      mrg_packet one;
+      mrg_packet two;
+      mrg_packet good;
+      wait_quiet(40);
+      vif.core_rst_n = 0;
+      model.core_reset();
+      board.lose_order();
+      latency_clear();
+      cycles(10);
+      vif.core_rst_n = 1;
+      core_release_time = $realtime;
+      write(REG_NAME_LO, FEED_NAME[79:16]);
+      write(REG_NAME_HI, {FEED_NAME[15:0], 48'h0});
+      write(REG_FILTER + 0, {1'b1, 1'b0, 14'h0, PORT_A, GROUP_A});
+      write(REG_FILTER + 1, {1'b1, 1'b1, 14'h0, PORT_B, GROUP_B});
+      write(REG_GAP_TIMEOUT, 200);
+      messages_before = board.messages;
+      gaps_before = board.gaps;
+
+      make_messages(t, 2, 1, 31);
+      one = mcast_frame(0, t, 1, 1200, 1);
+      two = mcast_frame(1, t + 1, 1);
+      send(0, one);
+      wait_columns(one, datagram_span(t, 1) / 4 + 24);
+      send(1, two);
+      read(REG_HEAD, value);
+      if (value != t)
+        bench_fail($sformatf("host: HEAD %0d while the tentative head %0d stands after core reset", value, t));
+      wait_end(one);
+      wait_end(two);
+      cycles(400);
+      if (board.messages != messages_before || board.gaps != gaps_before)
+        bench_fail("output: items delivered after a cancelled tentative head with no head set");
+      read(REG_HEAD, value);
+      if (value != 0)
+        bench_fail($sformatf("host: HEAD %0d after the only tentative head was cancelled, expected 0", value));
+
+      // the next good frame sets head with no gap record
+      make_messages(t + 10, 3, 1, 64);
+      good = mcast_frame(1, t + 10, 3);
+      send(1, good);
+      wait_end(good);
+      wait_delivered(t + 12, 400);
+      if (board.gaps != gaps_before)
+        bench_fail("output: gap record before the first head after core reset");
+      board.require(t + 10, t + 12);
+      feed_seq = t + 13;
+    endtask
+
     task run_resets();
       longint unsigned head = 64'd30000;
       longint unsigned required_from;
@@ -1350,6 +1610,8 @@ package mrg_env_pkg;
       configure(head, 100000);
       port_reset_case(0);
       port_reset_case(1);
+      reset_grant_sweep(0);
+      reset_grant_sweep(1);
 
       // core reset in mid-traffic, with a request waiting for the release
       traffic_pause = 0;
@@ -1414,6 +1676,7 @@ package mrg_env_pkg;
       if (!board.have_next)
         bench_fail("output: nothing delivered after the core reset");
       board.require(required_from, feed_seq - 1);
+      tentative_after_core_reset();
     endtask
 
     task run_rx_stop();
@@ -1479,6 +1742,59 @@ package mrg_env_pkg;
       board.require(head, feed_seq - 1);
     endtask
 
+    // out_ready follows a fixed pattern while a backlog of short and long messages leaves
+    task pattern_case(string pattern);
+      int lengths[$] = '{5, 20, 3, 8, 64, 1, 9, 2, 2, 17, 40, 7, 8, 8, 33, 1};
+      longint unsigned first = feed_seq;
+      out_mode = 1;
+      for (int i = 0; i < 48; i++)
+        void'(make_message(first + longint'(i), lengths[i % lengths.size()]));
+      for (int f = 0; f < 3; f++)
+        send(f % 2, mcast_frame(f % 2, first + longint'(16 * f), 16));
+      wait_lines_idle();
+      cycles(40);
+      out_pattern.delete();
+      foreach (pattern[i])
+        out_pattern.push_back(pattern[i] == "1");
+      out_pattern_index = 0;
+      out_mode = 3;
+      wait_delivered(first + 47, 3000);
+      out_mode = 0;
+      feed_seq = first + 48;
+      board.require(first, first + 47);
+    endtask
+
+    // Replay fills head and then writes 160 one-byte messages back to back while the backlog behind head
+    // drains. A drain read that waits for the write queue to empty shows as a long pause in the output.
+    task drain_behind_writes();
+      bit [31:0] origin = 32'h0C00_0000;
+      longint unsigned h = feed_seq;
+      int longest = 0;
+      mrg_packet p;
+      configure_session(0, 0, origin);
+      write(REG_GAP_TIMEOUT, 100000);
+      void'(make_message(h, 8));
+      make_messages(h + 1, 40, 8, 8);
+      make_messages(h + 41, 160, 1, 1);
+      send(1, mcast_frame(1, h + 1, 20));
+      p = mcast_frame(1, h + 21, 20);
+      send(1, p);
+      wait_end(p);
+      cycles(40);
+      p = tcp_frame(0, origin, {replay_stream(h, 1), replay_stream(h + 41, 160)});
+      send(0, p);
+      wait_end(p);
+      wait_delivered(h + 200, 2000);
+      for (longint unsigned s = h; s < h + 40; s++)
+        if (delivered_cycle.exists(s) && delivered_cycle.exists(s + 1) && delivered_cycle[s + 1] - delivered_cycle[s] - 1 > longest)
+          longest = int'(delivered_cycle[s + 1] - delivered_cycle[s] - 1);
+      $display("drain behind replay writes: longest pause %0d cycles between backlog words", longest);
+      if (longest > 3)
+        bench_fail($sformatf("output: backlog word waited %0d cycles behind replay writes, at most 3 allowed", longest));
+      board.require(h, h + 200);
+      feed_seq = h + 201;
+    endtask
+
     task run_stalls();
       longint unsigned head = 64'd60000;
       longint value;
@@ -1536,21 +1852,116 @@ package mrg_env_pkg;
       out_mode = 0;
       wait_quiet(40);
       board.require(head + 300, feed_seq - 1);
+
+      // one-word messages with out_ready toggling every cycle or two
+      pattern_case("10");
+      pattern_case("01");
+      pattern_case("1100");
+      pattern_case("110");
+      pattern_case("100");
+      pattern_case("11010");
+      drain_behind_writes();
+    endtask
+
+    // Head g is free and g + 1 is made full by line B or by replay. Every trial also delays lane A by
+    // 0.32 ns, so that each step moves the decision of A's copy of g by a third of a cycle.
+    task skip_race_trial(bit by_replay, int step, output bit delivered, output int offset);
+      longint unsigned g = feed_seq;
+      int gaps_before = board.gaps;
+      longint late;
+      longint accepted;
+      bit gapped;
+      mrg_packet fill;
+      mrg_packet copy;
+      make_messages(g, 2, 16, 16);
+      rx_stretch[0] = 0.32;
+      cycles(4);
+      if (by_replay) begin
+        int start = fill_stream.size();
+        fill_stream = {fill_stream, replay_stream(g + 1, 1)};
+        fill = tcp_frame(0, fill_origin + 32'(start), slice(fill_stream, start, fill_stream.size()));
+      end
+      else
+        fill = mcast_frame(1, g + 1, 1);
+      send(fill.line, fill);
+      wait_end(fill);
+      wait_until(fill.end_time + 0.32 * real'(step));
+      copy = mcast_frame(0, g, 1);
+      send(0, copy);
+      wait_end(copy);
+      offset = int'(copy.end_cycle - fill.end_cycle);
+      wait_delivered(g + 1, int'(model.gap_timeout) + 200);
+      cycles(20);
+      read_counter(CNT_MSG_LATE, late);
+      read_counter(CNT_MSG_ACCEPTED, accepted);
+      delivered = board.delivered.exists(g);
+      gapped = board.gaps == gaps_before + 1 && board.gap_first[gaps_before] == g && board.gap_count[gaps_before] == 1;
+      if (delivered == gapped)
+        bench_fail($sformatf("output: sequence %0d %s", g, delivered ? "both delivered and reported missing" : "neither delivered nor reported"));
+      else if (gapped && (late - late_seen != 1 || accepted - accepted_seen != 1))
+        bench_fail($sformatf("window: gap record for %0d while its copy from line A was accepted (late %0d, accepted %0d for 2 copies)", g, late - late_seen, accepted - accepted_seen));
+      else if (delivered && (late != late_seen || accepted - accepted_seen != 2))
+        bench_fail($sformatf("window: %0d delivered with late %0d and accepted %0d for 2 copies", g, late - late_seen, accepted - accepted_seen));
+      late_seen = late;
+      accepted_seen = accepted;
+      board.require(g + 1, g + 1);
+      feed_seq += 2;
+    endtask
+
+    // coarse steps find where the copy starts to lose the race, then single steps cover it
+    task skip_race_sweep(bit by_replay);
+      bit delivered;
+      int offset;
+      int flip = -1;
+      int kept = 0;
+      int skipped = 0;
+      int lowest = 1000;
+      int highest = -1000;
+      bit seen[int];
+      for (int step = 0; step <= 360 && flip < 0; step += 12) begin
+        skip_race_trial(by_replay, step, delivered, offset);
+        if (!delivered)
+          flip = step;
+      end
+      if (flip < 0) begin
+        bench_fail($sformatf("gap sweep: the copy of head was never late, %s fill", by_replay ? "replay" : "line B"));
+        return;
+      end
+      for (int step = flip - 24; step <= flip + 4; step++) begin
+        if (step < 0)
+          continue;
+        skip_race_trial(by_replay, step, delivered, offset);
+        if (delivered)
+          kept++;
+        else
+          skipped++;
+        seen[offset] = 1;
+        if (offset < lowest)
+          lowest = offset;
+        if (offset > highest)
+          highest = offset;
+      end
+      $display("gap sweep, %s fill: copy ended %0d to %0d cycles after the fill, %0d delivered and %0d reported missing",
+               by_replay ? "replay" : "line B", lowest, highest, kept, skipped);
+      if (kept == 0 || skipped == 0)
+        bench_fail("gap sweep: single steps did not cross the end of the timeout");
+      for (int d = lowest; d <= highest; d++)
+        if (!seen.exists(d))
+          bench_fail($sformatf("gap sweep: no copy ended %0d cycles after the fill", d));
     endtask
 
     task run_gap();
       longint unsigned head = 64'd70000;
       longint unsigned g;
       bit [63:0] value;
-      bit [31:0] origin = 32'h0800_0000;
-      octets_t stream;
       int delivered_count = 0;
       int gapped_count = 0;
       mrg_packet p;
       mrg_packet q;
       feed_seq = head;
+      fill_origin = 32'h0800_0000;
       configure(head, 300);
-      configure_session(0, 1, origin);
+      configure_session(0, 1, fill_origin);
       make_messages(feed_seq, 2, 1, 64);
       send(0, mcast_frame(0, feed_seq, 2));
       feed_seq += 2;
@@ -1581,11 +1992,8 @@ package mrg_env_pkg;
           send(1, q);
           wait_end(q);
         end
-        else begin
-          int start = stream.size();
-          stream = {stream, replay_stream(g, 1)};
-          send_segment(0, origin, stream, start, stream.size());
-        end
+        else
+          replay_fill(g, 1);
         feed_seq += 3;
         wait_quiet(400);
         if (board.delivered.exists(g))
@@ -1597,6 +2005,13 @@ package mrg_env_pkg;
         board.require(g + 1, g + 2);
       end
       $display("gap race: %0d delivered, %0d reported missing", delivered_count, gapped_count);
+
+      // the copy of head reaches the decision as the timeout ends
+      write(REG_GAP_TIMEOUT, 60);
+      read_counter(CNT_MSG_LATE, late_seen);
+      read_counter(CNT_MSG_ACCEPTED, accepted_seen);
+      skip_race_sweep(0);
+      skip_race_sweep(1);
 
       // head pending in a long frame outlasts a short timeout
       write(REG_GAP_TIMEOUT, 50);
@@ -1649,11 +2064,98 @@ package mrg_env_pkg;
       end
     endtask
 
+    // a drop beyond the window and a timeout with no slot occupied
+    task enter_resync();
+      bit [63:0] status;
+      longint unsigned far = feed_seq + 400;
+      void'(make_message(far, 8));
+      send(0, mcast_frame(0, far, 1));
+      wait_quiet(int'(model.gap_timeout) + 100);
+      read(REG_STATUS, status);
+      if (status[0] != 1'b1)
+        bench_fail($sformatf("host: STATUS %016x after a timeout with no slot held, expected resync", status));
+    endtask
+
+    // in resync, h + 5 is held when a frame beyond the window arrives
+    task tentative_behind_occupied(bit by_replay);
+      longint unsigned h = feed_seq;
+      longint beyond_before;
+      longint beyond_after;
+      bit [63:0] value;
+      int gaps_before;
+      mrg_packet p;
+      enter_resync();
+      void'(make_message(h + 5, 16));
+      void'(make_message(h + 261, 16));
+      if (by_replay)
+        replay_fill(h + 5, 1);
+      else begin
+        p = mcast_frame(1, h + 5, 1);
+        send(1, p);
+        wait_end(p);
+      end
+      cycles(40);
+      read_counter(CNT_MSG_BEYOND, beyond_before);
+      p = mcast_frame(0, h + 261, 1);
+      send(0, p);
+      wait_end(p);
+      cycles(30);
+      read_counter(CNT_MSG_BEYOND, beyond_after);
+      if (beyond_after != beyond_before + 1)
+        bench_fail($sformatf("window: %0d with %0d held counted %0d times beyond, expected once", h + 261, h + 5, beyond_after - beyond_before));
+      read(REG_HEAD, value);
+      if (value != h)
+        bench_fail($sformatf("host: HEAD %0d with %0d held in resync, expected %0d", value, h + 5, h));
+      gaps_before = board.gaps;
+      wait_delivered(h + 5, int'(model.gap_timeout) + 200);
+      if (board.gaps != gaps_before + 1 || board.gap_first[gaps_before] != h || board.gap_count[gaps_before] != 5)
+        bench_fail($sformatf("output: expected a gap record for %0d count 5", h));
+      board.require(h + 5, h + 5);
+      feed_seq = h + 6;
+    endtask
+
+    // line B writes t + 1 against a tentative head t whose frame then fails
+    task tentative_cancelled(bit pending_at_cancel);
+      longint unsigned h = feed_seq;
+      longint unsigned t = h + 256;
+      int messages_before = board.messages;
+      int gaps_before = board.gaps;
+      bit [63:0] value;
+      mrg_packet one;
+      mrg_packet two;
+      void'(make_message(t, 16));
+      void'(make_message(t + 1, 16));
+      one = mcast_frame(0, t, 1, pending_at_cancel ? 500 : 1200, 1);
+      two = mcast_frame(1, t + 1, 1, pending_at_cancel ? 1200 : 0);
+      send(0, one);
+      wait_columns(one, datagram_span(t, 1) / 4 + 24);
+      send(1, two);
+      read(REG_HEAD, value);
+      if (value != t)
+        bench_fail($sformatf("host: HEAD %0d while the tentative head %0d stands", value, t));
+      wait_end(one);
+      wait_end(two);
+      cycles(int'(model.gap_timeout) + 100);
+      if (board.messages != messages_before || board.gaps != gaps_before)
+        bench_fail($sformatf("output: %0d messages and %0d gap records after the tentative head %0d was cancelled, expected none",
+                             board.messages - messages_before, board.gaps - gaps_before, t));
+      read(REG_HEAD, value);
+      if (value != h)
+        bench_fail($sformatf("host: HEAD %0d after the tentative head was cancelled, expected %0d", value, h));
+      read(REG_STATUS, value);
+      if (value[0] != 1'b1)
+        bench_fail($sformatf("host: STATUS %016x after the tentative head was cancelled, expected resync", value));
+    endtask
+
     task run_outage();
       longint unsigned head = 64'd80000;
       longint unsigned resumed;
+      longint unsigned h;
+      mrg_packet p;
       feed_seq = head;
+      fill_origin = 32'h0B00_0000;
       configure(head, 400);
+      configure_session(0, 1, fill_origin);
       make_messages(feed_seq, 80, 1, 16);
       for (int i = 0; i < 80; i++) begin
         send(0, mcast_frame(0, feed_seq, 1));
@@ -1676,12 +2178,31 @@ package mrg_env_pkg;
         bench_fail($sformatf("output: expected one gap record from %0d ending between %0d and %0d", head + 80, resumed, resumed + 80));
       else
         board.require(head + 80 + board.gap_count[0], feed_seq - 1);
+
+      // a tentative head only while no slot is occupied
+      tentative_behind_occupied(0);
+      tentative_behind_occupied(1);
+
+      // a cancelled tentative head frees every slot
+      h = feed_seq;
+      enter_resync();
+      tentative_cancelled(0);
+      tentative_cancelled(1);
+      make_messages(h + 1, 3, 1, 64);
+      p = mcast_frame(0, h + 1, 3);
+      send(0, p);
+      wait_end(p);
+      wait_delivered(h + 3, int'(model.gap_timeout) + 200);
+      if (board.gap_first[board.gaps - 1] != h || board.gap_count[board.gaps - 1] != 1)
+        bench_fail($sformatf("output: expected a gap record for %0d count 1 after resync", h));
+      board.require(h + 1, h + 3);
+      feed_seq = h + 4;
     endtask
 
     // a frame that must be dropped, carrying a wrong copy of the next message
-    task drop_case(int line, mrg_frame_spec spec, int error_pos = -1, bit no_terminate = 0);
+    task drop_case(int line, mrg_frame_spec spec, int error_pos = -1, bit no_terminate = 0, bit empty = 0);
       mrg_packet p;
-      if (spec.payload.size() == 0)
+      if (spec.payload.size() == 0 && !empty)
         spec.payload = datagram(FEED_NAME, feed_seq, 1, units(feed_seq, 1, 1));
       p = new(line, spec.build());
       p.error_pos = error_pos;
@@ -1821,7 +2342,11 @@ package mrg_env_pkg;
         drop_case(0, spec);
         spec.dst_port = CLIENT_PORT;
         drop_case(1, spec);
+        spec.payload.delete();
+        drop_case(0, spec, -1, 0, 1);
       end
+      spec = mcast_spec(0);
+      drop_case(0, spec, -1, 0, 1);
       good_case(1, 2);
 
       // datagrams that break part way
