@@ -123,6 +123,7 @@ module merge_window (
   logic         tentative_tag;
   logic [63:0]  tentative_old;
 
+  logic         skip_idle;
   logic         a_request;
   logic         b_request;
   logic         last_was_b;
@@ -261,8 +262,14 @@ module merge_window (
   logic [63:0]  head_step;
 
   logic [1:0]   loss_here;
+  logic [1:0]   loss_held;
   logic [63:0]  loss_first [2];
-  logic [15:0]  loss_count [2];
+  logic [7:0]   loss_extent [2];
+  logic [8:0]   loss_offset [2];
+  logic [63:0]  loss_first_next [2];
+  logic [7:0]   loss_extent_next [2];
+  logic [63:0]  report_first [2];
+  logic [7:0]   report_extent [2];
   logic [1:0]   loss_pending;
   logic [1:0]   loss_report;
   logic [1:0]   loss_sent;
@@ -285,13 +292,15 @@ module merge_window (
   assign r_below = rr_seq < index_head;
 
   // arbitration
-  assign a_request = ra_valid && lane_a_rst_n;
-  assign b_request = rb_valid && lane_b_rst_n;
+  // a gap skip holds back messages but not tokens, which write no slot and may commit the head
+  assign skip_idle = skip_state == SKIP_IDLE;
+  assign a_request = ra_valid && lane_a_rst_n && (skip_idle || ra_eof);
+  assign b_request = rb_valid && lane_b_rst_n && (skip_idle || rb_eof);
   // no grant in a cycle that may set head to any value, nor in the next one while the copy catches up
-  assign grant_open = rst_n && wq_count != 2'd2 && skip_state == SKIP_IDLE && !clear_all && !tentative_candidate && !head_jumped;
+  assign grant_open = rst_n && wq_count != 2'd2 && !clear_all && !tentative_candidate && !head_jumped;
   assign grant_a = grant_open && a_request && (!b_request || last_was_b);
   assign grant_b = grant_open && b_request && (!a_request || !last_was_b);
-  assign grant_r = grant_open && rr_valid && !a_request && !b_request;
+  assign grant_r = grant_open && skip_idle && rr_valid && !a_request && !b_request;
   assign grant_any = grant_a || grant_b || grant_r;
   assign grant_message = (grant_a && !ra_eof) || (grant_b && !rb_eof) || grant_r;
   assign ra_ready = grant_a;
@@ -636,7 +645,7 @@ module merge_window (
   // a credit is taken again in the cycle its dr_free arrives, so the loop from a drain read to the freed buffer
   // is two cycles and the two credits keep up with a run of one-word messages
   assign credit_ready = credits != 2'd0 || dr_free;
-  assign drain = head_full && credit_ready && wq_count != 2'd2 && !record_busy && skip_state == SKIP_IDLE;
+  assign drain = head_full && credit_ready && wq_count != 2'd2 && !record_busy;
   assign record_issue = record_ready && credit_ready;
   assign issue = drain || record_issue;
 
@@ -697,7 +706,7 @@ module merge_window (
 
   // gap timer
   assign gap_limit = gap_timeout == 32'd0 ? 32'd1 : gap_timeout;
-  assign gap_run = skip_state == SKIP_IDLE && !resync_start && !head_occupied && (any_occupied || beyond_seen) && !record_busy;
+  assign gap_run = skip_idle && !resync_start && !head_occupied && (any_occupied || beyond_seen) && !record_busy;
   assign gap_expired = gap_run && {1'b0, gap_count} + 33'd1 >= {1'b0, gap_limit};
   assign skip_move = skip_state == SKIP_APPLY && skip_found && skip_offset != 8'd0;
   assign head_move = head_jump || skip_move || drain;
@@ -718,7 +727,7 @@ module merge_window (
     end
   end
 
-  // gap skip waits for an empty decision stage, then searches two cycles for the next occupied slot
+  // gap skip waits until no message is in the decision stage, then searches two cycles for the next occupied slot
   always_comb begin
     for (int g = 0; g < 16; g++) begin
       group_after[g] = 4'(g) > head[7:4];
@@ -732,6 +741,7 @@ module merge_window (
 
   assign occupied_above = slot_occupied & above_head;
 
+  // a copy of head decided while the skip waits ends it, and no drain can then fall in the search
   always_ff @(posedge clk) begin
     if (!rst_n || head_write) begin
       skip_state <= SKIP_IDLE;
@@ -743,7 +753,9 @@ module merge_window (
           end
         end
         SKIP_WAIT: begin
-          if (!dec_valid) begin
+          if (head_occupied) begin
+            skip_state <= SKIP_IDLE;
+          end else if (!dec_valid || dec_token) begin
             skip_state <= SKIP_PICK;
           end
         end
@@ -872,27 +884,45 @@ module merge_window (
   assign loss_here[1] = loss_drop && sel_tag;
 
   for (genvar t = 0; t < 2; t++) begin : g_loss
-    assign loss_report[t] = !loss_pending[t] && end_cancel[t] && (loss_count[t] != 16'd0 || loss_here[t]);
+    // nine bits of the sequence order the drops, because the slots of one frame stay pending together in one window
+    assign loss_offset[t] = dec_seq[8:0] - loss_first[t][8:0];
 
+    always_comb begin
+      loss_first_next[t] = loss_first[t];
+      loss_extent_next[t] = loss_extent[t];
+      if (!loss_held[t]) begin
+        loss_first_next[t] = dec_seq;
+        loss_extent_next[t] = 8'd0;
+      end else if (loss_offset[t][8]) begin
+        loss_first_next[t] = dec_seq;
+        loss_extent_next[t] = loss_extent[t] - loss_offset[t][7:0];
+      end else if (loss_offset[t][7:0] > loss_extent[t]) begin
+        loss_extent_next[t] = loss_offset[t][7:0];
+      end
+    end
+
+    assign loss_report[t] = end_cancel[t] && (loss_held[t] || loss_here[t]) && (!loss_pending[t] || loss_sent[t]);
+
+    // clearing the window frees the slots behind every record, and only a record reported in that cycle is sent
     always_ff @(posedge clk) begin
-      if (!rst_n || head_write) begin
-        loss_count[t] <= 16'd0;
-      end else if (loss_pending[t]) begin
-        if (loss_sent[t]) begin
-          loss_count[t] <= 16'd0;
-        end
-      end else if (end_cancel[t]) begin
-        loss_count[t] <= loss_count[t] + {15'd0, loss_here[t]};
-      end else if (end_commit[t]) begin
-        loss_count[t] <= 16'd0;
+      if (!rst_n || clear_all || end_commit[t] || end_cancel[t]) begin
+        loss_held[t] <= 1'b0;
       end else if (loss_here[t]) begin
-        loss_count[t] <= loss_count[t] + 16'd1;
+        loss_held[t] <= 1'b1;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (loss_here[t] && loss_count[t] == 16'd0 && !loss_pending[t]) begin
-        loss_first[t] <= dec_seq;
+      if (loss_here[t]) begin
+        loss_first[t] <= loss_first_next[t];
+        loss_extent[t] <= loss_extent_next[t];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (loss_report[t]) begin
+        report_first[t] <= loss_here[t] ? loss_first_next[t] : loss_first[t];
+        report_extent[t] <= loss_here[t] ? loss_extent_next[t] : loss_extent[t];
       end
     end
 
@@ -933,12 +963,12 @@ module merge_window (
       evt_seq <= record_first;
     end else if (loss_sent[0]) begin
       evt_type <= EVT_CANCEL_LOSS;
-      evt_info <= {16'd0, loss_count[0]};
-      evt_seq <= loss_first[0];
+      evt_info <= {23'd0, {1'b0, report_extent[0]} + 9'd1};
+      evt_seq <= report_first[0];
     end else begin
       evt_type <= EVT_CANCEL_LOSS;
-      evt_info <= {16'd0, loss_count[1]};
-      evt_seq <= loss_first[1];
+      evt_info <= {23'd0, {1'b0, report_extent[1]} + 9'd1};
+      evt_seq <= report_first[1];
     end
   end
 
@@ -1003,6 +1033,7 @@ module merge_window (
   assert property (@(posedge clk) disable iff (!rst_n) !(drain && record_issue));
   assert property (@(posedge clk) disable iff (!rst_n) !(record_arm && (record_busy || gap_event_pending)));
   assert property (@(posedge clk) disable iff (!rst_n) !(skip_move && slot_occupied[head[7:0]]));
+  assert property (@(posedge clk) disable iff (!rst_n) !(drain && (skip_state == SKIP_PICK || skip_state == SKIP_APPLY)));
   assert property (@(posedge clk) disable iff (!rst_n) !(write_slot && drain && dec_seq[7:0] == head[7:0]));
 
 endmodule
