@@ -302,7 +302,8 @@ leaves about 2 columns of slack. The chain behind the FIFO may therefore stall f
 consecutive cycles at a time, and must then catch up with its spare 24%. The window's arbitration
 keeps to this in normal operation, as it delays a multicast lane by one cycle for the other lane and
 by one more for a full write queue. Two rarer pauses are longer. A head jump (a HEAD write, or a
-tentative head set or restored) stops all grants for two cycles, and a gap skip for up to four. They
+tentative head set or restored) stops all grants for two cycles, and a gap skip holds messages (not
+end-of-frame tokens) for up to four. They
 occur only after a loss or a host write, and the FIFO margin has not been derived for them.
 
 rx_frame finds each frame between its Start and Terminate characters and ends it early on a fault,
@@ -558,7 +559,7 @@ Drain
 ~~~~~
 
 The slot at head is drained when it is full, out_stage has a credit, at most one write register is
-in use, no gap record is waiting and no gap skip is in progress. The slot is read and freed and head
+in use and no gap record is waiting. The slot is read and freed and head
 advances by one. out_stage has two slot buffers, and the window starts with two credits. It uses one
 for each slot or gap record it sends. out_stage returns one (dr_free) when it has sent the last word
 of a buffered item, or has sent a one-word item straight through without buffering it. A returned
@@ -580,19 +581,23 @@ pending slot, and it does not run in resync after core reset, while there is no 
 a drop beyond the window is cleared at every head move, the tentative head jumps included, and at
 the end of every gap search, which covers the entry into resync.
 
-After GAP_TIMEOUT cycles (0 counts as 1) the window stops granting requests and waits until the
-index and decision stages are empty. It then searches for the next occupied slot, which takes two
-cycles, and no drain is made meanwhile:
+After GAP_TIMEOUT cycles (0 counts as 1) the window stops granting messages and waits until the
+index and decision stages are empty. End-of-frame tokens are still granted, because they write no
+slot, so a frame whose copy of head was decided in the timeout cycle is not delayed. The window then
+searches for the next occupied slot, which takes two cycles. Head is free throughout, so no drain
+falls in the search:
 
-* If state[head] has become occupied meanwhile, the timeout is abandoned with no record, and the
-  timer starts again under its rule.
+* If state[head] becomes occupied at any point, the timeout is abandoned at once with no record,
+  and the timer starts again under its rule.
+* A token that cancels the slot found by the search can split the skipped range, which is then
+  reported as two gap records with correct data.
 * If some other slot is occupied, the window sends a gap record (first missing = head, count = next
   occupied sequence - head) to out_stage and a gap event to the host, and moves head to that
   sequence.
 * If no slot is occupied, the window enters resync.
 
-Granting then resumes. No write can land in a skipped slot, because none is in flight during the
-search.
+Granting of messages then resumes. No write can land in a skipped slot, because no message is in
+flight during the search.
 
 Resync
 ~~~~~~
@@ -1118,7 +1123,9 @@ write, events, counters, u_win_meta and the path of the gap record, and its repl
 Neither model covers the receive path, the datagram parsers or reassembly. Both assume that good
 copies of one message have one length. With two slots the pipeline model reaches only one cycle of
 bank wait, so the three-cycle bound for the 256-slot window (see Bank schedule and write queue) is
-derived and not checked.
+derived and not checked. The pipeline model holds every grant while a gap skip waits, whereas the
+design still grants end-of-frame tokens then, so that case is left to the bench's gap run and is not
+model-checked.
 
 The figures below are from ``make model``, with rumur 2025.02.02 and two threads. Times are those of
 each check. With translation and compilation, the protocol model took 90 s and the pipeline model
