@@ -6,6 +6,11 @@ SYNTH_VERSION := gatesyn --version
 # place and route; OpenROAD's commands and variables
 PNR := laypnr -exit -no_init -no_splash -threads $(THREADS)
 PNR_VERSION := laypnr --version
+# options of its own: the tree builder's bound on skew, and no copies of the clock muxes
+CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW) -no_gate_clones
+# its own checks of a routed design
+ROUTE_CHECKS_TCL := tools/route_checks.tcl
+export CTS_TOOL_ARGS ROUTE_CHECKS_TCL
 
 # equivalence of the placed netlist with the RTL
 EQUIV := eqcheck
@@ -49,3 +54,6 @@ tool-versions:
 	@$(SYNTH_VERSION) 2>&1 | tail -1
 	@$(PNR_VERSION) 2>&1 | tail -1
 	@$(EQUIV_VERSION) 2>&1 | tail -1
+
+# simulation of the scan and reset testbenches, four-state and without cell timing
+SIM := poppy sim -nospecify --threads 2
