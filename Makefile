@@ -56,6 +56,22 @@ SETUP_SLACK_MARGIN := 0
 SCAN_CHAINS := 48
 SCAN_MAX_LENGTH := 400
 
+# clock tree
+CLOCK_WIRE_LAYER := M5
+CLOCK_MUX_CELL := AO22x2_ASAP7_75t_SL
+CTS_BUF_LIST := $(foreach size,4f 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
+CTS_MAX_SKEW := 40
+HOLD_SLACK_MARGIN := 10
+
+# routing
+GLOBAL_ROUTE_ADJUSTMENT := 0.25
+
+# fill and stream
+FILL_CELLS := $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_FILES := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeram.*
+
 FLOW_DIR := flow
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN_NAME).v
 FLOORPLAN_DB := $(BUILD)/floorplan/$(DESIGN_NAME).odb
@@ -66,6 +82,15 @@ PLACE_DB := $(BUILD)/place/$(DESIGN_NAME).odb
 FLOORPLAN_PLAN := $(BUILD)/floorplan/plan.tcl
 SCAN_SWAPS := $(BUILD)/floorplan/scan_swaps.tcl
 SCAN_CHAINS_TCL := $(BUILD)/stitch/scan_chains.tcl
+FLOW_SDC := $(BUILD)/cts/flow.sdc
+CTS_DB := $(BUILD)/cts/$(DESIGN_NAME).odb
+GROUTE_DB := $(BUILD)/groute/$(DESIGN_NAME).odb
+ROUTE_DB := $(BUILD)/route/$(DESIGN_NAME).odb
+ROUTE_SPEF := $(BUILD)/route/$(DESIGN_NAME).spef
+FINAL_DB := $(BUILD)/final/$(DESIGN_NAME).odb
+FINAL_DEF := $(BUILD)/final/$(DESIGN_NAME).def
+FINAL_GDS := $(BUILD)/final/$(DESIGN_NAME).gds
+HANDOFF := build/handoff
 STAMP := python3 scripts/stamp.py
 
 export DESIGN_NAME THREADS PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS FLOW_DIR SDC_FILE SDC_HELPER_DIR
@@ -74,6 +99,8 @@ export DONT_USE_CELLS SET_RC_TCL MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROU
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT REMOVE_CELLS_FOR_EQY
 export PLACE_REPAIR_TIMING SETUP_SLACK_MARGIN
 export SYNTH_NETLIST FLOORPLAN_DB PDN_DB GPLACE_DB STITCH_DB PLACE_DB FLOORPLAN_PLAN SCAN_SWAPS
+export SHIFT_SDC_FILE SLOW_LIB_FILES FAST_LIB_FILES FLOW_SDC CLOCK_WIRE_LAYER CLOCK_MUX_CELL CTS_BUF_LIST HOLD_SLACK_MARGIN
+export GLOBAL_ROUTE_ADJUSTMENT FILL_CELLS CTS_DB GROUTE_DB ROUTE_DB ROUTE_SPEF FINAL_DB
 
 include tools/tools.mk
 
@@ -87,9 +114,19 @@ define run_stage
 	    || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }
 endef
 
-.PHONY: all synth floorplan pdn gplace stitch place timing ci-flow ci-early ci-floorplan ci-signoff \
-    equivalence model clean tool-versions floorplan-check-bad FORCE
-all: place
+# timing_reports,folder,database,parasitics: both modes at the slow and the fast corner, a session each
+define timing_reports
+	$(call run_stage,$(1)/func_ss,reports,TIMING_DB=$(2) PARASITICS=$(3) MODE=func CORNER=ss MODE_SDC=$(SDC_FILE))
+	$(call run_stage,$(1)/shift_ss,reports,TIMING_DB=$(2) PARASITICS=$(3) MODE=shift CORNER=ss MODE_SDC=$(SHIFT_SDC_FILE))
+	$(call run_stage,$(1)/func_ff,reports,TIMING_DB=$(2) PARASITICS=$(3) MODE=func CORNER=ff MODE_SDC=$(SDC_FILE) LIB_FILES="$(FAST_LIB_FILES)")
+	$(call run_stage,$(1)/shift_ff,reports,TIMING_DB=$(2) PARASITICS=$(3) MODE=shift CORNER=ff MODE_SDC=$(SHIFT_SDC_FILE) LIB_FILES="$(FAST_LIB_FILES)")
+	@python3 scripts/timing_summary.py $(BUILD)/$(1) > $(BUILD)/$(1)/summary.csv
+	@column -s, -t $(BUILD)/$(1)/summary.csv
+endef
+
+.PHONY: all synth floorplan pdn gplace stitch place timing cts groute route final gds handoff layout \
+    ci-flow ci-early ci-floorplan ci-signoff equivalence model clean tool-versions floorplan-check-bad FORCE
+all: final
 
 # synthesis
 $(BUILD)/synth/inputs.sha: FORCE
@@ -179,15 +216,104 @@ $(BUILD)/timing/inputs.sha: $(PLACE_DB) FORCE
 	@$(STAMP) $@ $(PLACE_DB) $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/load.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
 
 $(BUILD)/timing/summary.csv: $(BUILD)/timing/inputs.sha
-	$(call run_stage,timing/func_ss,reports,TIMING_DB=$(PLACE_DB) MODE=func CORNER=ss MODE_SDC=$(SDC_FILE))
-	$(call run_stage,timing/shift_ss,reports,TIMING_DB=$(PLACE_DB) MODE=shift CORNER=ss MODE_SDC=$(SHIFT_SDC_FILE))
-	$(call run_stage,timing/func_ff,reports,TIMING_DB=$(PLACE_DB) MODE=func CORNER=ff MODE_SDC=$(SDC_FILE) LIB_FILES="$(FAST_LIB_FILES)")
-	$(call run_stage,timing/shift_ff,reports,TIMING_DB=$(PLACE_DB) MODE=shift CORNER=ff MODE_SDC=$(SHIFT_SDC_FILE) LIB_FILES="$(FAST_LIB_FILES)")
-	@python3 scripts/timing_summary.py $(BUILD)/timing > $@
-	@column -s, -t $@
+	$(call timing_reports,timing,$(PLACE_DB),placement)
 
 place: $(PLACE_DB) $(BUILD)/timing/summary.csv
 timing: $(BUILD)/timing/summary.csv
+
+# flow constraints: the functional mode with scan_en left free, so that the repairs behind the tree also mend
+# hold on the scan paths; the sign-off's modes hold it by case analysis
+$(FLOW_SDC): $(SDC_FILE)
+	@mkdir -p $(dir $@)
+	@grep -v '^set_case_analysis 0 \[get_ports scan_en\]' $< > $@ || true
+	@if cmp -s $< $@; then echo "flow constraints: no case analysis on scan_en in $<"; rm -f $@; exit 1; fi
+
+# clock trees, then setup and hold repair at both corners
+$(BUILD)/cts/inputs.sha: $(PLACE_DB) $(FLOW_SDC) FORCE
+	@$(STAMP) $@ $(PLACE_DB) $(FLOW_SDC) $(SHIFT_SDC_FILE) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/clock_report.tcl \
+	    --value "$(CLOCK_WIRE_LAYER) $(CLOCK_MUX_CELL) $(CTS_BUF_LIST) $(CTS_TOOL_ARGS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN)" \
+	    --value "$(FAST_LIB_FILES) $(DONT_USE_CELLS) $(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)"
+
+$(CTS_DB): $(BUILD)/cts/inputs.sha
+	$(call run_stage,cts,cts)
+	@column -s, -t $(BUILD)/cts/reports/clock_trees.csv
+
+$(BUILD)/timing_cts/summary.csv: $(CTS_DB) $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+	$(call timing_reports,timing_cts,$(CTS_DB),tree)
+
+cts: $(CTS_DB) $(BUILD)/timing_cts/summary.csv
+
+# global route, judged for overflow and timing, with repair on its parasitics
+$(BUILD)/groute/inputs.sha: $(CTS_DB) FORCE
+	@$(STAMP) $@ $(CTS_DB) $(FLOW_SDC) $(SHIFT_SDC_FILE) $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/modes.tcl \
+	    --value "$(GLOBAL_ROUTE_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER)" \
+	    --value "$(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN)"
+
+$(GROUTE_DB): $(BUILD)/groute/inputs.sha
+	$(call run_stage,groute,groute)
+
+$(BUILD)/timing_groute/summary.csv: $(GROUTE_DB) $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+	$(call timing_reports,timing_groute,$(GROUTE_DB),global_route)
+
+groute: $(GROUTE_DB) $(BUILD)/timing_groute/summary.csv
+
+# antennas, detailed route and extraction
+$(BUILD)/route/inputs.sha: $(GROUTE_DB) FORCE
+	@$(STAMP) $@ $(GROUTE_DB) $(FLOW_SDC) $(SHIFT_SDC_FILE) $(FLOW_DIR)/route.tcl $(FLOW_DIR)/corners.tcl \
+	    $(FLOW_DIR)/modes.tcl $(ROUTE_CHECKS_TCL) \
+	    --value "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)"
+
+$(ROUTE_DB): $(BUILD)/route/inputs.sha
+	$(call run_stage,route,route)
+
+$(BUILD)/timing_route/summary.csv: $(ROUTE_DB) $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+	$(call timing_reports,timing_route,$(ROUTE_DB),$(ROUTE_SPEF))
+
+route: $(ROUTE_DB) $(BUILD)/timing_route/summary.csv
+
+# fillers, the final layout and its GDS
+$(BUILD)/final/inputs.sha: $(ROUTE_DB) FORCE
+	@$(STAMP) $@ $(ROUTE_DB) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/load.tcl --value "$(FILL_CELLS)"
+
+$(FINAL_DEF): $(BUILD)/final/inputs.sha
+	$(call run_stage,final,final)
+
+$(FINAL_GDS): $(FINAL_DEF) scripts/def_to_gds.py
+	@echo "== gds"
+	@klayout -zz -r scripts/def_to_gds.py -rd def=$(FINAL_DEF) -rd gds=$@ -rd top=$(DESIGN_NAME) \
+	    -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd cells="$(GDS_FILES)" \
+	    -rd allow_empty="$(GDS_ALLOW_EMPTY)" > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
+	@tail -2 $(BUILD)/final/gds.log
+
+$(BUILD)/final/layout.png: $(FINAL_DEF) $(FLOW_DIR)/picture.tcl
+	@env PICTURE_DEF=$< PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=800 PICTURE_NETS=1 QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_splash $(FLOW_DIR)/picture.tcl > $(BUILD)/final/picture.log 2>&1 \
+	    || { tail -5 $(BUILD)/final/picture.log; exit 1; }
+	@echo "picture: $@"
+
+final: $(BUILD)/timing_cts/summary.csv $(BUILD)/timing_groute/summary.csv $(BUILD)/timing_route/summary.csv \
+    $(FINAL_DEF) $(FINAL_GDS) $(BUILD)/final/layout.png
+gds: $(FINAL_GDS)
+layout: $(BUILD)/final/layout.png
+
+# hand-off views, each timing view written in a session with its corner alone
+# the views are timed without the driving cell, which the timing model would count into every arc
+$(HANDOFF)/views.done: $(FINAL_GDS) $(ROUTE_DB) $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/load.tcl scripts/pin_order.py \
+    $(SDC_FILE) $(SHIFT_SDC_FILE)
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)
+	@grep -v '^set_driving_cell' $(SDC_FILE) > $(BUILD)/final/view.sdc || true
+	@if cmp -s $(SDC_FILE) $(BUILD)/final/view.sdc; then echo "views: no set_driving_cell in $(SDC_FILE)"; exit 1; fi
+	$(call run_stage,handoff/ss,handoff,VIEW_CORNER=ss VIEW_SDC=$(BUILD)/final/view.sdc HANDOFF=$(HANDOFF))
+	$(call run_stage,handoff/ff,handoff,VIEW_CORNER=ff VIEW_SDC=$(BUILD)/final/view.sdc HANDOFF=$(HANDOFF) LIB_FILES="$(FAST_LIB_FILES)")
+	@cp $(FINAL_GDS) $(BUILD)/final/$(DESIGN_NAME).v $(HANDOFF)/
+	@cp $(SDC_FILE) $(HANDOFF)/$(DESIGN_NAME).func.sdc
+	@cp $(SHIFT_SDC_FILE) $(HANDOFF)/$(DESIGN_NAME).shift.sdc
+	@python3 scripts/pin_order.py $(FINAL_DEF) > $(HANDOFF)/$(DESIGN_NAME).pins.csv
+	@touch $@
+	@ls -l $(HANDOFF)
+
+handoff: $(HANDOFF)/views.done
 
 # pictures of a stage's layout, drawn from its DEF
 $(BUILD)/%.png: $(BUILD)/%/$(DESIGN_NAME).def $(FLOW_DIR)/picture.tcl
@@ -240,6 +366,134 @@ model:
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn gplace stitch place timing checks equivalence) \
-	    $(BUILD)/placed.def $(BUILD)/checks.pass $(BUILD)/equivalence.pass
+	    $(addprefix $(BUILD)/,cts groute route final handoff timing_cts timing_groute timing_route) \
+	    $(BUILD)/placed.def $(BUILD)/checks.pass $(BUILD)/equivalence.pass $(HANDOFF)
 
 FORCE:
+
+# own checks: what the sign-off command does not measure, each with a bad input that must fail
+OWN_CHECKS := check-clock check-lanes check-cells check-scan check-xreset
+.PHONY: checks $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
+CHECK_DIR := $(BUILD)/checks
+CHECK_TIMEOUT := 900
+
+# layout for the clock and lane reports: the routed database with its extracted parasitics, else the clock tree
+LAYOUT_DB ?= $(firstword $(wildcard $(ROUTE_DB) $(CTS_DB)))
+LAYOUT_SPEF ?= $(if $(filter $(ROUTE_DB),$(LAYOUT_DB)),$(wildcard $(ROUTE_SPEF)))
+MAX_INSERTION_PS := 350
+MAX_SKEW_PS := 80
+MAX_LANE_MISMATCH_PS := 50
+LANES_PER_PORT := 18
+LANE_TABLE_RST ?= $(CHECK_DIR)/lanes.rst
+LAYOUT_NAME = $(LAYOUT_DB) with $(if $(LAYOUT_SPEF),$(LAYOUT_SPEF),parasitics estimated from placement)
+CLOCK_CHECK := python3 scripts/checks/clock_check.py --corners ss ff --core-clock core_clk \
+    --forwarded rxclk_a rxclk_b --max-insertion $(MAX_INSERTION_PS) --max-skew $(MAX_SKEW_PS)
+LANE_CHECK := python3 scripts/checks/lane_table.py --corners ss ff --lanes $(LANES_PER_PORT) \
+    --ports rxa_lane rxb_lane --max-mismatch $(MAX_LANE_MISMATCH_PS)
+
+# final layout, and the models of the simulations
+CELLS_DEF ?= $(FINAL_DEF)
+CELL_CHECK := python3 scripts/checks/cell_count.py --max-slvt $(MAX_SLVT_PERCENT) \
+    --utilization $(CORE_UTILIZATION) --lef $(SC_LEF) $(ADDITIONAL_LEFS) --
+SCAN_NETLISTS ?= $(BUILD)/stitch/$(DESIGN_NAME).v $(wildcard $(BUILD)/final/$(DESIGN_NAME).v)
+MACRO_MODELS := $(foreach macro,$(MACROS),model/sram/$(macro).v)
+SCAN_CHECK := python3 scripts/checks/scan_shift.py --chains $(BUILD)/stitch/scan_chains.json --simulator "$(SIM)" \
+    --library $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) $(MACRO_MODELS)
+XRESET_CHECK := python3 scripts/checks/reset_x.py --simulator "$(SIM)" \
+    --library $(wildcard model/cells/*.v) $(MACRO_MODELS)
+
+# run_report,stage,script,environment,check: a report session at one corner, whose failure fails the check
+define run_report
+	@test -n "$(LAYOUT_DB)" || { echo "$(4): no routed or clock-tree database FAIL"; exit 1; }
+	@mkdir -p $(BUILD)/$(1)
+	@rm -f $(BUILD)/$(1)/report.csv
+	@env REPORTS_DIR=$(BUILD)/$(1) REPORT_FILE=$(BUILD)/$(1)/report.csv CHECK_DB=$(LAYOUT_DB) \
+	    CHECK_SPEF="$(LAYOUT_SPEF)" MODE_SDC=$(SDC_FILE) LIB_FILES="$(SLOW_LIB_FILES)" ADDITIONAL_LIBS="$(MACRO_LIBS)" \
+	    $(3) timeout $(CHECK_TIMEOUT) $(PNR) $(FLOW_DIR)/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
+	    || { tail -5 $(BUILD)/$(1)/$(2).log; echo "$(4): $(2) did not finish on $(LAYOUT_DB) FAIL"; exit 1; }
+endef
+
+# expect_failure,name,command: the command must fail; its log stays for the greps that follow
+define expect_failure
+	@mkdir -p $(CHECK_DIR)
+	@if $(2) > $(CHECK_DIR)/$(1).log 2>&1; then cat $(CHECK_DIR)/$(1).log; echo "$(1): passed a bad input"; exit 1; fi
+	@cat $(CHECK_DIR)/$(1).log
+endef
+
+checks:
+	@failed=""; \
+	for target in $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)); do \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+# core_clk insertion and skew over every sink, and the insertion of each forwarded clock
+check-clock:
+	$(call run_report,checks/clock_ss,clock_insertion,CORNER=ss,clock trees)
+	$(call run_report,checks/clock_ff,clock_insertion,CORNER=ff LIB_FILES="$(FAST_LIB_FILES)",clock trees)
+	@$(CLOCK_CHECK) $(CHECK_DIR)/clock_ss/report.csv $(CHECK_DIR)/clock_ff/report.csv \
+	    --database "$(LAYOUT_NAME)"
+
+CLOCK_BAD := tests/cases/clock_bad
+check-clock-bad:
+	$(call expect_failure,clock_bad,$(CLOCK_CHECK) $(CLOCK_BAD)/ss.csv $(CLOCK_BAD)/ff.csv --database $(CLOCK_BAD))
+	@grep -q "core_clk skew at ss is 95.0 ps" $(CHECK_DIR)/clock_bad.log
+	@grep -q "rxclk_b insertion at ff is 380.2 ps" $(CHECK_DIR)/clock_bad.log
+	$(call expect_failure,clock_unparsed,$(CLOCK_CHECK) $(CLOCK_BAD)/ss.csv $(CLOCK_BAD)/unparsed.csv --database $(CLOCK_BAD))
+	@grep -q "line 3 of $(CLOCK_BAD)/unparsed.csv does not parse" $(CHECK_DIR)/clock_unparsed.log
+	@echo "clock trees: the bad cases fail as expected"
+
+# setup and hold margin and data-to-clock mismatch of every lane and capture edge
+check-lanes:
+	$(call run_report,checks/lanes_ss,lane_report,CORNER=ss,lanes)
+	$(call run_report,checks/lanes_ff,lane_report,CORNER=ff LIB_FILES="$(FAST_LIB_FILES)",lanes)
+	@$(LANE_CHECK) $(CHECK_DIR)/lanes_ss/report.csv $(CHECK_DIR)/lanes_ff/report.csv --csv $(CHECK_DIR)/lanes.csv \
+	    --rst $(LANE_TABLE_RST) --database "$(LAYOUT_NAME)"
+
+LANES_BAD := tests/cases/lanes_bad
+check-lanes-bad:
+	$(call expect_failure,lanes_bad,$(LANE_CHECK) $(LANES_BAD)/ss.csv $(LANES_BAD)/ff.csv --database $(LANES_BAD) --csv $(CHECK_DIR)/lanes_bad.csv --rst $(CHECK_DIR)/lanes_bad.rst)
+	@grep -q "rxb_lane\[5\] fall at ss: .* mismatch +62.4 ps" $(CHECK_DIR)/lanes_bad.log
+	@grep -q "rxa_lane\[17\] has no rise capture flop at ff" $(CHECK_DIR)/lanes_bad.log
+	@echo "lanes: the bad case fails as expected"
+
+# SLVT share and utilization of the final layout
+check-cells:
+	@$(CELL_CHECK) $(CELLS_DEF)
+
+check-cells-bad:
+	$(call expect_failure,cells_bad,$(CELL_CHECK) tests/cases/cells_bad/cells.def)
+	@grep -q "SLVT is 75.0% of the cells" $(CHECK_DIR)/cells_bad.log
+	@grep -q "utilization is 6.8%" $(CHECK_DIR)/cells_bad.log
+	@echo "cells: the bad case fails as expected"
+
+# a pattern flushed through every chain of the stitched netlist, and of the final one once there is one
+check-scan:
+	@for netlist in $(SCAN_NETLISTS); do \
+	    $(SCAN_CHECK) --netlist $$netlist --work $(CHECK_DIR)/scan/$$(basename $$(dirname $$netlist)) || exit 1; \
+	done
+
+# the same on a copy of the stitched netlist with the scan input of one flop cut
+SCAN_CUT := $(CHECK_DIR)/scan_cut/$(DESIGN_NAME).v
+check-scan-bad:
+	@mkdir -p $(dir $(SCAN_CUT))
+	@sed '0,/\.SI([^s)][^)]*)/s//.SI()/' $(BUILD)/stitch/$(DESIGN_NAME).v > $(SCAN_CUT)
+	@! cmp -s $(BUILD)/stitch/$(DESIGN_NAME).v $(SCAN_CUT) || { echo "scan shift: no scan input to cut"; exit 1; }
+	$(call expect_failure,scan_bad,$(SCAN_CHECK) --netlist $(SCAN_CUT) --work $(CHECK_DIR)/scan_cut)
+	@grep -q "scan shift: 47 of 48 chains flushed" $(CHECK_DIR)/scan_bad.log
+	@echo "scan shift: the cut chain fails as expected"
+
+# no control output unknown after each reset alone, in a four-state simulation of the RTL
+check-xreset:
+	@$(XRESET_CHECK) --work $(CHECK_DIR)/xreset --sources $(RTL_FILES)
+
+# the same on a copy of the RTL whose output stage leaves out_gap out of its reset
+XRESET_RTL := $(CHECK_DIR)/xreset_rtl
+check-xreset-bad:
+	@rm -rf $(XRESET_RTL) && mkdir -p $(XRESET_RTL)/rtl
+	@cp $(RTL_FILES) $(XRESET_RTL)/rtl/
+	@sed -i "/^ *out_gap <= 1'b0;$$/d" $(XRESET_RTL)/rtl/out_stage.sv
+	@! cmp -s rtl/out_stage.sv $(XRESET_RTL)/rtl/out_stage.sv || { echo "reset x: no reset of out_gap to remove"; exit 1; }
+	$(call expect_failure,xreset_bad,$(XRESET_CHECK) --work $(CHECK_DIR)/xreset_bad --sources $(addprefix $(XRESET_RTL)/,$(RTL_FILES)))
+	@grep -q "after core_rst_n: [0-9]* unknown samples, first out_gap" $(CHECK_DIR)/xreset_bad.log
+	@echo "reset x: the RTL without the reset of out_gap fails as expected"

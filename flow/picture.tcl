@@ -9,6 +9,11 @@ set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set area [list [expr {[$die xMin] / double($units)}] [expr {[$die yMin] / double($units)}] \
     [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]]
+# placement pictures show cells alone, a routed one its signal and clock wires too
 gui::set_display_controls "Nets/*" visible false
+if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS)} {
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+}
 save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)
 exit

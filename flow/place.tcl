@@ -6,6 +6,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# a buffer between each switching port and its logic, as the sign-off asks; constant and clock ports get none
+buffer_ports -inputs -outputs
+
 # electrical repair, which also buffers scan_en
 estimate_parasitics -placement
 repair_design

@@ -1,10 +1,40 @@
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/clock_report.tcl
 read_db $::env(TIMING_DB)
-read_sdc $::env(MODE_SDC)
 source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}]
+
+# behind the tree the clocks are propagated, and the port budgets count from their mean arrival
+if {$parasitics ne "placement"} {
+    set ::clock_tree_built 1
+    set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+}
+# the constraints' loads are timed only once parasitics are read after them, so the extraction is read on both sides
+if {[file exists $parasitics]} {
+    read_spef $parasitics
+}
+read_sdc $::env(MODE_SDC)
+switch $parasitics {
+    placement -
+    tree {
+        estimate_parasitics -placement
+    }
+    global_route {
+        estimate_parasitics -global_routing
+    }
+    default {
+        read_spef $parasitics
+    }
+}
+if {$parasitics ne "placement"} {
+    set_propagated_clock [all_clocks]
+}
 
 set name $::env(REPORTS_DIR)/$::env(MODE)_$::env(CORNER)
+if {$parasitics ne "placement"} {
+    report_clock_trees $name.clocks.csv $::env(CORNER)
+    report_clock_skew > $name.skew.rpt
+}
 
 # slack by clock
 set summary [open $name.csv w]

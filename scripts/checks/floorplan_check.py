@@ -101,6 +101,16 @@ class Def:
             self.wire_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", statement))
 
 
+def core_of(text, units):
+    """The box of the DEF's rows in um, or None where it has none."""
+    rows = [(int(x) / units, int(y) / units, int(count) * int(step) / units)
+            for x, y, count, step in re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)", text, re.M)]
+    if not rows:
+        return None
+    return (min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[0] + row[2] for row in rows), max(row[1] for row in rows) + ROW_HEIGHT)
+
+
 def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
@@ -127,17 +137,14 @@ def main():
     units = design.units
     die = design.die
     middle_y = (die[1] + die[3]) / 2.0
-    text = Path(args.def_file).read_text()
-    rows = [(int(x) / units, int(y) / units, int(count) * int(step) / units)
-            for x, y, count, step in re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)", text, re.M)]
-    if not rows:
+    rows_core = core_of(Path(args.def_file).read_text(), units)
+    if rows_core is None:
         failures.append("the DEF has no rows")
         core = die
     elif args.core:
         core = tuple(args.core)
     else:
-        core = (min(row[0] for row in rows), min(row[1] for row in rows),
-                max(row[0] + row[2] for row in rows), max(row[1] for row in rows) + ROW_HEIGHT)
+        core = rows_core
 
     def box_of(component):
         master = masters.get(component["master"])

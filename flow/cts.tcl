@@ -1,0 +1,177 @@
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/clock_report.tcl
+
+# cells of a clock network below the given nets, through cells whose master matches the pattern, the nets
+# where it ends, and the input pins that it reaches beyond those cells
+proc clock_network {roots pattern} {
+    set cells {}
+    set leaves {}
+    set sinks {}
+    set pending $roots
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set branches {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {![regexp $pattern [[$inst getMaster] getName]]} {
+                lappend sinks $iterm
+                continue
+            }
+            lappend cells $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend branches [$output getNet]
+                }
+            }
+        }
+        if {[llength $branches]} {
+            lappend pending {*}$branches
+        } else {
+            lappend leaves $net
+        }
+    }
+    return [list $cells $leaves $sinks]
+}
+
+read_db $::env(PLACE_DB)
+read_sdc -mode func $::env(FLOW_SDC)
+source $::env(SET_RC_TCL)
+# the tree is routed on M4 to M7, mostly M5, where the platform's default clock wire is three times too resistive
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# clock roots: the core mux at the die centre, each rx mux against the east side of its capture fence, level
+# with its clock pin
+set die [$block getDieArea]
+set roots [list u_clock_mux_core.u_mux [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]]
+foreach {mux port fence} {u_clock_mux_rxa.u_mux rxclk_a rx_capture_a u_clock_mux_rxb.u_mux rxclk_b rx_capture_b} {
+    set pin [[$block findBTerm $port] getBBox]
+    set east [tcl::mathfunc::max {*}[lmap box [[$block findRegion $fence] getBoundaries] {$box xMax}]]
+    lappend roots $mux $east [$pin yMin]
+}
+set root_master [[ord::get_db] findMaster $::env(CLOCK_MUX_CELL)]
+foreach {name x y} $roots {
+    set inst [$block findInst $name]
+    $inst swapMaster $root_master
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach {name x y} $roots {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+
+# memory clock pins come off before the tree, so that the builder does not give them a tree of their own
+set memory_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set iterm [$inst findITerm clk]
+        lappend memory_clocks $iterm
+        $iterm disconnect
+    }
+}
+
+clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) {*}$::env(CTS_TOOL_ARGS)
+
+# each memory clock pin joins the nearest leaf net of the ungated register tree
+set core_root [[[$block findInst u_clock_mux_core.u_mux] findITerm Y] getNet]
+lassign [clock_network [list $core_root] {^BUF}] core_cells leaves
+foreach iterm $memory_clocks {
+    lassign [$iterm getAvgXY] placed x y
+    set best ""
+    foreach leaf $leaves {
+        lassign [[[$leaf getFirstOutput] getInst] getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    puts "memory clock [[$iterm getInst] getName] on [$best getName],\
+        [format %.1f [expr {$best_distance / double($units)}]] um from its driver"
+}
+
+# the shift mode at both corners, so that repairs keep its hold too
+set_mode shift
+define_scene shift_ss -mode shift -liberty [concat $::env(SLOW_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+define_scene shift_ff -mode shift -liberty [concat $::env(FAST_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# scan clock: the cells that placement put on the way to the three muxes are taken out, and a tree is built on
+# that net alone in shift mode, which delays each mux so that all registers see scan_clk together
+set scan_input [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
+set scan_trunk [[$scan_input findITerm Y] getNet]
+lassign [clock_network [list $scan_trunk] {^(BUF|INV)}] repeaters ends mux_pins
+foreach iterm $mux_pins {
+    $iterm disconnect
+    $iterm connect $scan_trunk
+}
+foreach inst $repeaters {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+        odb::dbNet_destroy $output
+    }
+}
+puts "scan clock: [llength $repeaters] repeaters removed ahead of [llength $mux_pins] muxes"
+
+# the functional trees are held while the scan clock is built, since the builder would otherwise resize their
+# cells for the scan clock and double the skew of core_clk
+set functional_roots {}
+set held {}
+foreach name {u_clock_mux_core.u_mux u_clock_mux_rxa.u_mux u_clock_mux_rxb.u_mux} {
+    set mux [$block findInst $name]
+    lappend held $mux
+    lappend functional_roots [[$mux findITerm Y] getNet]
+}
+lappend held {*}[lindex [clock_network $functional_roots {^(BUF|INV|ICG)}] 0]
+foreach inst $held {
+    $inst setDoNotTouch 1
+}
+clock_tree_synthesis -clk_nets [list [$scan_trunk getName]] -buf_list $::env(CTS_BUF_LIST) {*}$::env(CTS_TOOL_ARGS)
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+
+# port budgets follow the trees from here on
+set ::clock_tree_built 1
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+set_mode shift
+set_propagated_clock [all_clocks]
+read_sdc -mode func $::env(FLOW_SDC)
+set_mode func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_trees $::env(REPORTS_DIR)/clock_trees_built.csv
+
+# setup, then hold, in both modes at both corners
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_clock_trees $::env(REPORTS_DIR)/clock_trees.csv
+report_cts -out_file $::env(REPORTS_DIR)/cts.rpt
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/electrical.rpt
+
+write_db $::env(RESULTS_DIR)/$::env(DESIGN_NAME).odb
+write_def $::env(RESULTS_DIR)/$::env(DESIGN_NAME).def
+write_verilog -remove_cells $::env(REMOVE_CELLS_FOR_EQY) $::env(RESULTS_DIR)/$::env(DESIGN_NAME).v
