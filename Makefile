@@ -62,6 +62,10 @@ CLOCK_MUX_CELL := AO22x2_ASAP7_75t_SL
 CTS_BUF_LIST := $(foreach size,4f 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
 CTS_MAX_SKEW := 40
 HOLD_SLACK_MARGIN := 10
+PORT_HOLD_MARGIN := 30
+LANE_DELAY_CELL := BUFx2_ASAP7_75t_R
+LANE_TOLERANCE := 15
+LANE_MAX_CELLS := 8
 
 # routing
 GLOBAL_ROUTE_ADJUSTMENT := 0.25
@@ -100,6 +104,7 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT REM
 export PLACE_REPAIR_TIMING SETUP_SLACK_MARGIN
 export SYNTH_NETLIST FLOORPLAN_DB PDN_DB GPLACE_DB STITCH_DB PLACE_DB FLOORPLAN_PLAN SCAN_SWAPS
 export SHIFT_SDC_FILE SLOW_LIB_FILES FAST_LIB_FILES FLOW_SDC CLOCK_WIRE_LAYER CLOCK_MUX_CELL CTS_BUF_LIST HOLD_SLACK_MARGIN
+export PORT_HOLD_MARGIN LANE_DELAY_CELL LANE_TOLERANCE LANE_MAX_CELLS
 export GLOBAL_ROUTE_ADJUSTMENT FILL_CELLS CTS_DB GROUTE_DB ROUTE_DB ROUTE_SPEF FINAL_DB
 
 include tools/tools.mk
@@ -231,7 +236,9 @@ $(FLOW_SDC): $(SDC_FILE)
 # clock trees, then setup and hold repair at both corners
 $(BUILD)/cts/inputs.sha: $(PLACE_DB) $(FLOW_SDC) FORCE
 	@$(STAMP) $@ $(PLACE_DB) $(FLOW_SDC) $(SHIFT_SDC_FILE) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/clock_report.tcl \
+	    $(FLOW_DIR)/port_hold.tcl \
 	    --value "$(CLOCK_WIRE_LAYER) $(CLOCK_MUX_CELL) $(CTS_BUF_LIST) $(CTS_TOOL_ARGS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN)" \
+	    --value "$(PORT_HOLD_MARGIN) $(LANE_DELAY_CELL) $(LANE_TOLERANCE) $(LANE_MAX_CELLS)" \
 	    --value "$(FAST_LIB_FILES) $(DONT_USE_CELLS) $(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)"
 
 $(CTS_DB): $(BUILD)/cts/inputs.sha
@@ -246,8 +253,9 @@ cts: $(CTS_DB) $(BUILD)/timing_cts/summary.csv
 # global route, judged for overflow and timing, with repair on its parasitics
 $(BUILD)/groute/inputs.sha: $(CTS_DB) FORCE
 	@$(STAMP) $@ $(CTS_DB) $(FLOW_SDC) $(SHIFT_SDC_FILE) $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/modes.tcl \
+	    $(FLOW_DIR)/port_hold.tcl \
 	    --value "$(GLOBAL_ROUTE_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER)" \
-	    --value "$(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN)"
+	    --value "$(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(PORT_HOLD_MARGIN)"
 
 $(GROUTE_DB): $(BUILD)/groute/inputs.sha
 	$(call run_stage,groute,groute)
@@ -359,7 +367,7 @@ floorplan-check-bad:
 	@echo "floorplan check: the bad case fails as expected"
 
 ci-signoff:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants
 
 model:
 	$(MAKE) -C model/murphi

@@ -37,6 +37,15 @@ proc clock_network {roots pattern} {
     return [list $cells $leaves $sinks]
 }
 
+# latest arrival, at one corner, of data that a clock's rising edge launches
+proc data_arrival {pin clock scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {![regexp "\\($clock \\^\\) r \\S+:(\\S+) f \\S+:(\\S+)" $text -> rise fall]} {
+        error "no arrival of $clock at [get_full_name $pin]"
+    }
+    return [tcl::mathfunc::max {*}[lmap time [list $rise $fall] {expr {[string is double -strict $time] ? $time : 0}}]]
+}
+
 read_db $::env(PLACE_DB)
 read_sdc -mode func $::env(FLOW_SDC)
 source $::env(SET_RC_TCL)
@@ -155,10 +164,45 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_trees $::env(REPORTS_DIR)/clock_trees_built.csv
 
+# lanes: delay cells ahead of the capture flops bring each lane's data to them with its forwarded clock at the
+# slow corner; the lanes are then held, so that no later repair pads or strips them
+set lanes [open $::env(REPORTS_DIR)/lanes.csv w]
+puts $lanes "lane,clock,data_ps,clock_ps,delay_cells"
+foreach {pattern clock} {rxa_lane* rxclk_a rxb_lane* rxclk_b} {
+    foreach port [get_ports $pattern] {
+        set ends [get_fanout -from $port -endpoints_only -flat]
+        set insertion {}
+        foreach end $ends {
+            set cell [get_cells -of_objects $end]
+            set edge [expr {[string match SDFL* [get_property $cell ref_name]] ? "fall" : "rise"}]
+            lappend insertion [sink_arrival [get_pins -of_objects $cell -filter "is_clock"] $clock ss $edge]
+        }
+        set insertion [expr {[tcl::mathop::+ {*}$insertion] / [llength $insertion]}]
+        set start [data_arrival $port $clock ss]
+        for {set cells 0} {1} {incr cells} {
+            set delay [expr {[tcl::mathfunc::max {*}[lmap end $ends {data_arrival $end $clock ss}]] - $start}]
+            if {$delay >= $insertion - $::env(LANE_TOLERANCE) || $cells == $::env(LANE_MAX_CELLS)} {
+                break
+            }
+            insert_buffer -buffer_cell $::env(LANE_DELAY_CELL) -load_pins $ends -buffer_name lane_delay -net_name lane_delay
+            estimate_parasitics -placement
+        }
+        puts $lanes [join [list [get_full_name $port] $clock [format %.1f $delay] [format %.1f $insertion] $cells] ,]
+        set net [[$block findBTerm [get_full_name $port]] getNet]
+        $net setDoNotTouch 1
+        foreach inst [lindex [clock_network [list $net] {^BUF}] 0] {
+            $inst setDoNotTouch 1
+            [[$inst findITerm Y] getNet] setDoNotTouch 1
+        }
+    }
+}
+close $lanes
+
 # setup, then hold, in both modes at both corners
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+source $::env(FLOW_DIR)/port_hold.tcl
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement

@@ -25,6 +25,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+source $::env(FLOW_DIR)/port_hold.tcl
 detailed_placement
 check_placement -verbose
 if {[catch {global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt} message]} {
