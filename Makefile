@@ -129,7 +129,7 @@ define timing_reports
 	@column -s, -t $(BUILD)/$(1)/summary.csv
 endef
 
-.PHONY: all synth floorplan pdn gplace stitch place timing cts groute route final gds handoff layout \
+.PHONY: signoff all synth floorplan pdn gplace stitch place timing cts groute route final gds handoff layout \
     ci-flow ci-early ci-floorplan ci-signoff equivalence model clean tool-versions floorplan-check-bad FORCE
 all: final
 
@@ -505,3 +505,11 @@ check-xreset-bad:
 	$(call expect_failure,xreset_bad,$(XRESET_CHECK) --work $(CHECK_DIR)/xreset_bad --sources $(addprefix $(XRESET_RTL)/,$(RTL_FILES)))
 	@grep -q "after core_rst_n: [0-9]* unknown samples, first out_gap" $(CHECK_DIR)/xreset_bad.log
 	@echo "reset x: the RTL without the reset of out_gap fails as expected"
+
+# whole sign-off from a clean checkout: every stage to GDS and the hand-off views, the sign-off
+# command, then the project's own checks; both run, and either failing fails the target
+signoff: final handoff
+	@status=0; \
+	signoff run signoff/$(DESIGN_NAME).toml || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status

@@ -6,3 +6,7 @@ placement with setup repair,placement,41.5,0,,,,25020,first-placement.rst
 stitched design in the keep-out,global placement,,,,0.099,,,keepout-legalization.rst
 early sign-off of the constraints,global placement,,,,,,,early-signoff.rst
 placement at this RTL,placement,37.7,0,-5.8,0.099,,25015,
+clock tree at this RTL,clock tree,,,,,,,clock-tree.rst
+global route at this RTL,global route,,,,0,,,routing.rst
+detailed route at this RTL,detailed route,11.7,0,10.5,0,0,,routing.rst
+layout sign-off check of the routed design,detailed route,-1.6,-2.0,2.3,0,0,,layout-signoff.rst
