@@ -21,3 +21,16 @@ on the clock ahead of the inverter, so that the rx capture flops have no inverte
 tree. The equivalence check of the stitched netlist passed with this swap.
 
 Timing after placement was not part of this run and is covered by the next records.
+
+N_FILTER setting
+----------------
+
+Each filter entry costs about 258 cells, so the count cannot reach the planned 50,000 within
+the accepted range of 16 to 48 entries. N_FILTER was set to 16, the lower bound, which comes
+nearest. The planned size is corrected to the synthesized count instead of cutting function.
+At the RTL of ``ea72eac`` (``make synth``, the run behind the routed layout of ``cdde891``)::
+
+    cells 76773, macros 17, flops 16536
+      LVT      6460   8.4%
+      RVT     64684  84.3%
+      SLVT     5629   7.3%

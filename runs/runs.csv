@@ -9,4 +9,5 @@ placement at this RTL,placement,37.7,0,-5.8,0.099,,25015,
 clock tree at this RTL,clock tree,,,,,,,clock-tree.rst
 global route at this RTL,global route,,,,0,,,routing.rst
 detailed route at this RTL,detailed route,11.7,0,10.5,0,0,,routing.rst
+synthesis with N_FILTER 16,synthesis,,,,,,,first-synthesis.rst
 layout sign-off check of the routed design,detailed route,-1.6,-2.0,2.3,0,0,,layout-signoff.rst
