@@ -31,6 +31,9 @@ package mrg_env_pkg;
     bit rx_stopped[2];
     realtime rx_stretch[2];
     realtime rx_phase[2];
+    realtime rx_quarter[2];
+    int speed_frame[2];
+    realtime speed_quarter[2];
     int current_frame[2];
     int recent_frames[2][$];
     int frames_ended;
@@ -120,6 +123,8 @@ package mrg_env_pkg;
         current_frame[port] = -1;
         rx_stopped[port] = 0;
         rx_stretch[port] = 0;
+        rx_quarter[port] = RX_QUARTER;
+        speed_frame[port] = -1;
         rx_release_time[port] = 0;
       end
       monitor_on = 0;
@@ -195,17 +200,17 @@ package mrg_env_pkg;
         set_rx(port, 0, word.column[17:0], 0, 1);
         if (word.start)
           frame_started(port, int'(word.frame));
-        #(RX_QUARTER);
+        #(rx_quarter[port]);
         set_rx(port, 1, 18'h0, 1, 0);
         if (word.stop && word.end_byte < 2)
           frame_ended(port, int'(word.frame));
-        #(RX_QUARTER);
+        #(rx_quarter[port]);
         set_rx(port, 0, word.column[35:18], 0, 1);
-        #(RX_QUARTER);
+        #(rx_quarter[port]);
         set_rx(port, 0, 18'h0, 1, 0);
         if (word.stop && word.end_byte >= 2)
           frame_ended(port, int'(word.frame));
-        #(RX_QUARTER + rx_stretch[port]);
+        #(rx_quarter[port] + rx_stretch[port]);
         rx_stretch[port] = 0;
       end
     endtask
@@ -239,6 +244,8 @@ package mrg_env_pkg;
       p.end_time = $realtime;
       p.end_cycle = core_cycles;
       current_frame[port] = -1;
+      if (id == speed_frame[port])
+        rx_quarter[port] = speed_quarter[port];
       recent_frames[port].push_back(id);
       if (recent_frames[port].size() > 8)
         void'(recent_frames[port].pop_front());
@@ -1121,7 +1128,7 @@ package mrg_env_pkg;
     endtask
 
     // a bad frame on one line with the other line's copy arriving while it is pending
-    task overlap_case(int first_line, int lengths[$], bit first_bad, bit second_bad, bit second_long);
+    task overlap_case(int first_line, int lengths[$], bit first_bad, bit second_bad, bit second_long, int filler = 1200);
       longint unsigned first = feed_seq;
       int n = lengths.size();
       mrg_packet one;
@@ -1129,8 +1136,8 @@ package mrg_env_pkg;
       foreach (lengths[i])
         void'(make_message(first + longint'(i), lengths[i]));
       model.meet_pending(first, lengths, first_bad, lengths, second_bad);
-      one = mcast_frame(first_line, first, n, 1200, first_bad);
-      two = mcast_frame(1 - first_line, first, n, second_long ? 1300 : 0, second_bad);
+      one = mcast_frame(first_line, first, n, filler, first_bad);
+      two = mcast_frame(1 - first_line, first, n, second_long ? filler + 100 : 0, second_bad);
       send(first_line, one);
       wait_columns(one, datagram_span(first, n) / 4 + 24);
       send(1 - first_line, two);
@@ -1184,6 +1191,47 @@ package mrg_env_pkg;
         replay_fill(s, 1);
       wait_quiet(40);
       board.require(s, s);
+    endtask
+
+    // a failed frame whose copies from first on all have one length of their own
+    function mrg_packet odd_batch(int line, longint unsigned first, int count, int length);
+      mrg_frame_spec spec = mcast_spec(line);
+      mrg_packet p;
+      octets_t body;
+      for (int i = 0; i < count; i++)
+        body = {body, message_unit(rng.fill(length))};
+      spec.payload = datagram(FEED_NAME, first, count, body);
+      spec.bad_fcs = 1;
+      p = new(line, spec.build());
+      return p;
+    endfunction
+
+    // 40-byte copies pending for line A meet 4-byte copies from a failed frame of line B, in batches
+    // that together cover every slot
+    task wide_sweep();
+      for (int batch = 0; batch < 12; batch++) begin
+        longint unsigned first = feed_seq;
+        int pending[$];
+        int second[$];
+        mrg_packet one;
+        mrg_packet two;
+        for (int i = 0; i < 22; i++) begin
+          void'(make_message(first + longint'(i), 40));
+          pending.push_back(40);
+          second.push_back(4);
+        end
+        model.meet_pending(first, pending, 0, second, 1);
+        one = mcast_frame(0, first, 22, 500);
+        two = odd_batch(1, first, 22, 4);
+        send(0, one);
+        wait_columns(one, datagram_span(first, 22) / 4 + 24);
+        send(1, two);
+        wait_end(one);
+        wait_end(two);
+        feed_seq += 22;
+        wait_quiet(20);
+        board.require(first, feed_seq - 1);
+      end
     endtask
 
     // copies of one sequence with different lengths, one of them from a failed frame
@@ -1249,7 +1297,48 @@ package mrg_env_pkg;
       length_pair_case(40, 0, 20);
       length_pair_case(32, 1, 31);
       length_pair_case(33, 1, 31);
+
+      // both copies failing, and a wide copy meeting a short one, in all 256 slots
+      for (int batch = 0; batch < 7; batch++) begin
+        lengths.delete();
+        repeat (40)
+          lengths.push_back(8);
+        overlap_case(0, lengths, 1, 1, 1, 900);
+      end
+      wide_sweep();
       board.require(head, feed_seq - 1);
+    endtask
+
+    // Session 4 is restarted in each of 40 cycles after a segment whose stream stops at the length field of
+    // its second message. Only the second byte of that field has arrived, in a held range, so the parser
+    // must stop there, and no restart may raise a replay error. The first message is an old sequence, late
+    // at the window whether or not the restart comes before it is parsed.
+    task restart_sweep();
+      bit [31:0] origin = 32'h0500_0000;
+      longint unsigned old = board.first_seen;
+      octets_t stream = datagram(FEED_NAME, old, 2, message_unit(board.truth[old]));
+      int stop = stream.size();
+      octets_t held;
+      held.push_back(8'hEE);
+      for (int i = 1; i < 8; i++)
+        held.push_back(8'(i));
+      configure_session(4, 0, origin);
+      for (int offset = 0; offset < 40; offset++) begin
+        bit [31:0] start = origin + 32'(256 * offset);
+        mrg_packet p;
+        write(REG_SESSION + 16'(4 * 4 + 2), 64'(start));
+        p = tcp_frame(4, start + 32'(stop + 1), held);
+        send(p.line, p);
+        wait_end(p);
+        p = tcp_frame(4, start, stream);
+        send(p.line, p);
+        wait_end(p);
+        model.count_range(CNT_REPLAY_MESSAGES, -1, 0);
+        model.decided_lo--;
+        cycles(offset);
+        write(REG_SESSION + 16'(4 * 4 + 2), 64'(start + 32'd240));
+      end
+      cycles(100);
     endtask
 
     task run_replay();
@@ -1395,6 +1484,8 @@ package mrg_env_pkg;
         wait_quiet(40);
         check_session(6);
       end
+
+      restart_sweep();
 
       // session 7: sequence numbers wrap, the later half arrives first
       origin = 32'hFFFF_FF80;
@@ -1543,6 +1634,50 @@ package mrg_env_pkg;
         bench_fail($sformatf("reset sweep: single steps on port %0d did not cross the first decision", port));
     endtask
 
+    // The port leaves reset on the second rising edge of its rx clock after the pin is released. A Start
+    // column that begins on the first edge is not seen, and one that begins on the second starts a frame.
+    task release_edge_case(int port);
+      for (int edge_count = 1; edge_count <= 2; edge_count++) begin
+        longint unsigned first = feed_seq;
+        longint frames_before;
+        longint frames_after;
+        mrg_packet p;
+        mrg_packet copy;
+        make_messages(first, 2, 1, 64);
+        p = mcast_frame(port, first, 2);
+        copy = mcast_frame(1 - port, first, 2);
+        read_counter(CNT_RX_A_FRAMES + 4 * port, frames_before);
+        set_port_reset(port, 0);
+        cycles(10);
+        if (port == 0)
+          @(negedge vif.rxclk_a);
+        else
+          @(negedge vif.rxclk_b);
+        set_port_reset(port, 1);
+        rx_release_time[port] = $realtime;
+        if (edge_count == 2)
+          rx_edges(port, 1);
+        send(port, p);
+        if (edge_count == 1)
+          p.cut = 1;
+        while (!p.started)
+          @(negedge vif.core_clk);
+        p.uncertain = 0;
+        wait_end(p);
+        cycles(40);
+        read_counter(CNT_RX_A_FRAMES + 4 * port, frames_after);
+        if (frames_after - frames_before != longint'(edge_count - 1))
+          bench_fail($sformatf("rx: Start on edge %0d after the release of port %0d counted %0d frames, expected %0d",
+                               edge_count, port, frames_after - frames_before, edge_count - 1));
+        send(1 - port, copy);
+        wait_end(copy);
+        cycles(40);
+        feed_seq = first + 2;
+        wait_delivered(first + 1, 200);
+        board.require(first, first + 1);
+      end
+    endtask
+
     // after core reset, line B writes t + 1 against a tentative head t whose frame then fails
     task tentative_after_core_reset();
       longint unsigned t = feed_seq + 1000;
@@ -1595,7 +1730,17 @@ package mrg_env_pkg;
       if (board.gaps != gaps_before)
         bench_fail("output: gap record before the first head after core reset");
       board.require(t + 10, t + 12);
-      feed_seq = t + 13;
+
+      // once that head stands, a missing sequence is timed out
+      make_messages(t + 13, 2, 1, 64);
+      good = mcast_frame(1, t + 14, 1);
+      send(1, good);
+      wait_end(good);
+      wait_delivered(t + 14, 400);
+      if (board.gaps != gaps_before + 1 || board.gap_first[gaps_before] != t + 13 || board.gap_count[gaps_before] != 1)
+        bench_fail($sformatf("output: expected a gap record for %0d after the first head following core reset", t + 13));
+      board.require(t + 14, t + 14);
+      feed_seq = t + 15;
     endtask
 
     task run_resets();
@@ -1610,6 +1755,8 @@ package mrg_env_pkg;
       configure(head, 100000);
       port_reset_case(0);
       port_reset_case(1);
+      release_edge_case(0);
+      release_edge_case(1);
       reset_grant_sweep(0);
       reset_grant_sweep(1);
 
@@ -1679,6 +1826,47 @@ package mrg_env_pkg;
       tentative_after_core_reset();
     endtask
 
+    task rx_edges(int port, int n);
+      repeat (n) begin
+        if (port == 0)
+          @(posedge vif.rxclk_a);
+        else
+          @(posedge vif.rxclk_b);
+      end
+    endtask
+
+    // The rx clock is run at a 0.2 ns period, far outside the specified clock, because nothing else fills
+    // the receive FIFO on demand. This checks only the overflow flag. The fast clock starts at the last
+    // column of one frame and lasts 24 columns, so the FIFO drops idle columns alone and both frames around
+    // the overflow must pass.
+    task overflow_between_frames(int port);
+      longint unsigned first = feed_seq;
+      longint errors_before;
+      longint errors_after;
+      mrg_packet leading;
+      mrg_packet trailing;
+      make_messages(first, 4, 8, 40);
+      leading = mcast_frame(port, first, 2);
+      trailing = mcast_frame(port, first + 2, 2);
+      read_counter(CNT_RX_A_ERRORS + 4 * port, errors_before);
+      send(port, leading);
+      speed_frame[port] = leading.id;
+      speed_quarter[port] = 0.05;
+      wait_end(leading);
+      rx_edges(port, 24);
+      rx_quarter[port] = RX_QUARTER;
+      speed_frame[port] = -1;
+      rx_edges(port, 16);
+      send(port, trailing);
+      wait_end(trailing);
+      cycles(40);
+      read_counter(CNT_RX_A_ERRORS + 4 * port, errors_after);
+      if (errors_after != errors_before)
+        bench_fail($sformatf("rx: %0d frames of port %0d counted as errors after an overflow between frames", errors_after - errors_before, port));
+      feed_seq = first + 4;
+      board.require(first, first + 3);
+    endtask
+
     task run_rx_stop();
       longint unsigned head = 64'd50000;
       mrg_packet lead[$];
@@ -1739,6 +1927,8 @@ package mrg_env_pkg;
         feed_seq += 2;
       end
       wait_quiet(40);
+      overflow_between_frames(0);
+      overflow_between_frames(1);
       board.require(head, feed_seq - 1);
     endtask
 
@@ -1793,6 +1983,53 @@ package mrg_env_pkg;
         bench_fail($sformatf("output: backlog word waited %0d cycles behind replay writes, at most 3 allowed", longest));
       board.require(h, h + 200);
       feed_seq = h + 201;
+    endtask
+
+    // a backlog of one-word messages leaves one a cycle once its head arrives
+    task one_word_backlog();
+      longint unsigned h = feed_seq;
+      int pauses = 0;
+      mrg_packet p;
+      make_messages(h, 61, 8, 8);
+      p = mcast_frame(0, h + 1, 60);
+      send(0, p);
+      wait_end(p);
+      cycles(40);
+      p = mcast_frame(1, h, 1);
+      send(1, p);
+      wait_end(p);
+      wait_delivered(h + 60, 400);
+      for (longint unsigned s = h; s < h + 60; s++)
+        if (delivered_cycle.exists(s) && delivered_cycle.exists(s + 1) && delivered_cycle[s + 1] - delivered_cycle[s] != 1)
+          pauses++;
+      if (pauses != 0)
+        bench_fail($sformatf("output: backlog of one-word messages paused %0d times", pauses));
+      board.require(h, h + 60);
+      feed_seq = h + 61;
+    endtask
+
+    // A gap record reaches out_stage behind count messages while out_ready is low. Counts of 1 and 2 place
+    // it in each of the two slot buffers.
+    task gap_behind_stall(int count);
+      longint unsigned h = feed_seq;
+      longint unsigned g = h + longint'(count);
+      int gaps_before = board.gaps;
+      mrg_packet p;
+      make_messages(h, count + 2, 1, 8);
+      out_mode = 1;
+      p = mcast_frame(0, h, count);
+      send(0, p);
+      p = mcast_frame(0, g + 1, 1);
+      send(0, p);
+      wait_end(p);
+      cycles(int'(model.gap_timeout) + 40);
+      out_mode = 0;
+      wait_delivered(g + 1, 100);
+      if (board.gaps != gaps_before + 1 || board.gap_first[gaps_before] != g || board.gap_count[gaps_before] != 1)
+        bench_fail($sformatf("output: expected a gap record for %0d behind a stalled output", g));
+      board.require(h, g - 1);
+      board.require(g + 1, g + 1);
+      feed_seq = g + 2;
     endtask
 
     task run_stalls();
@@ -1852,6 +2089,12 @@ package mrg_env_pkg;
       out_mode = 0;
       wait_quiet(40);
       board.require(head + 300, feed_seq - 1);
+
+      one_word_backlog();
+      write(REG_GAP_TIMEOUT, 100);
+      gap_behind_stall(1);
+      gap_behind_stall(2);
+      gap_behind_stall(1);
 
       // one-word messages with out_ready toggling every cycle or two
       pattern_case("10");
@@ -2147,6 +2390,29 @@ package mrg_env_pkg;
         bench_fail($sformatf("host: STATUS %016x after the tentative head was cancelled, expected resync", value));
     endtask
 
+    // in resync after a gap, a frame or a replay segment of one-byte messages beyond the window
+    task tentative_burst(bit by_replay);
+      longint unsigned h = feed_seq;
+      longint unsigned t = h + 300;
+      int gaps_before;
+      mrg_packet p;
+      enter_resync();
+      gaps_before = board.gaps;
+      make_messages(t, 6, 1, 1);
+      if (by_replay)
+        replay_fill(t, 6);
+      else begin
+        p = mcast_frame(0, t, 6);
+        send(0, p);
+        wait_end(p);
+      end
+      wait_delivered(t + 5, 200);
+      if (board.gaps != gaps_before + 1 || board.gap_first[gaps_before] != h || board.gap_count[gaps_before] != 300)
+        bench_fail($sformatf("output: expected a gap record for %0d count 300 before a %s tentative head", h, by_replay ? "replay" : "multicast"));
+      board.require(t, t + 5);
+      feed_seq = t + 6;
+    endtask
+
     task run_outage();
       longint unsigned head = 64'd80000;
       longint unsigned resumed;
@@ -2197,6 +2463,10 @@ package mrg_env_pkg;
         bench_fail($sformatf("output: expected a gap record for %0d count 1 after resync", h));
       board.require(h + 1, h + 3);
       feed_seq = h + 4;
+
+      // messages right behind a tentative head
+      tentative_burst(0);
+      tentative_burst(1);
     endtask
 
     // a frame that must be dropped, carrying a wrong copy of the next message
@@ -2220,6 +2490,75 @@ package mrg_env_pkg;
       feed_seq += count;
     endtask
 
+    // frame check failures on one line, then a good frame
+    task check_faults(int line);
+      mrg_frame_spec spec;
+      spec = mcast_spec(line);
+      spec.payload = rng.fill(4);
+      spec.pad_to = 0;
+      drop_case(line, spec);
+      spec = mcast_spec(line);
+      spec.payload = datagram(FEED_NAME, feed_seq, 1, units(feed_seq, 1, 1));
+      for (int i = spec.payload.size(); i < 1488; i++)
+        spec.payload.push_back(8'h00);
+      drop_case(line, spec);
+      spec = mcast_spec(line);
+      spec.bad_fcs = 1;
+      drop_case(line, spec);
+      spec = mcast_spec(line);
+      drop_case(line, spec, 40);
+      spec = mcast_spec(line);
+      drop_case(line, spec, 10);
+      spec = mcast_spec(line);
+      drop_case(line, spec, -1, 1);
+      good_case(line, 1);
+    endtask
+
+    // frames that decode to nothing, then a good frame
+    task header_faults(int line);
+      mrg_frame_spec spec;
+      spec = mcast_spec(line);
+      spec.version_ihl = 8'h46;
+      drop_case(line, spec);
+      spec = mcast_spec(line);
+      spec.more_fragments = 1;
+      drop_case(line, spec);
+      spec = mcast_spec(line);
+      spec.fragment_offset = 13'd1;
+      drop_case(line, spec);
+      spec = mcast_spec(line);
+      spec.ethertype = 16'h0806;
+      spec.payload = rng.fill(28);
+      drop_case(line, spec);
+      spec = mcast_spec(line);
+      spec.ethertype = 16'h86DD;
+      spec.payload = rng.fill(60);
+      drop_case(line, spec);
+      spec = mcast_spec(line);
+      spec.protocol = 8'd1;
+      spec.payload = rng.fill(40);
+      drop_case(line, spec);
+      spec = mcast_spec(line);
+      spec.version_ihl = 8'h65;
+      drop_case(line, spec);
+      spec = mcast_spec(line);
+      spec.bad_ip_checksum = 1;
+      drop_case(line, spec);
+      spec = mcast_spec(line);
+      spec.vlan_tags = 2;
+      drop_case(line, spec);
+      spec = mcast_spec(line);
+      spec.total_length_extra = 200;
+      drop_case(line, spec);
+      spec = mcast_spec(line);
+      spec.dst_port = (line == 1) ? PORT_B + 1 : PORT_A + 1;
+      drop_case(line, spec);
+      spec = mcast_spec(line);
+      spec.dst_ip = (line == 1) ? GROUP_B + 1 : GROUP_A + 1;
+      drop_case(line, spec);
+      good_case(line, 1);
+    endtask
+
     task run_malformed();
       longint unsigned head = 64'd90000;
       mrg_frame_spec spec;
@@ -2230,27 +2569,8 @@ package mrg_env_pkg;
       make_messages(feed_seq, 80, 1, 64);
       good_case(0, 2);
 
-      // frame check failures
-      spec = mcast_spec(0);
-      spec.payload = rng.fill(4);
-      spec.pad_to = 0;
-      drop_case(0, spec);
-      spec = mcast_spec(0);
-      spec.payload = datagram(FEED_NAME, feed_seq, 1, units(feed_seq, 1, 1));
-      for (int i = spec.payload.size(); i < 1488; i++)
-        spec.payload.push_back(8'h00);
-      drop_case(0, spec);
-      spec = mcast_spec(0);
-      spec.bad_fcs = 1;
-      drop_case(0, spec);
-      spec = mcast_spec(1);
-      spec.bad_fcs = 1;
-      drop_case(1, spec);
-      spec = mcast_spec(0);
-      drop_case(0, spec, 40);
-      spec = mcast_spec(0);
-      drop_case(0, spec, -1, 1);
-      good_case(0, 1);
+      check_faults(0);
+      check_faults(1);
 
       // largest frames that pass, with and without a tag
       spec = mcast_spec(0);
@@ -2276,46 +2596,8 @@ package mrg_env_pkg;
         feed_seq++;
       end
 
-      // frames that decode to nothing
-      spec = mcast_spec(0);
-      spec.version_ihl = 8'h46;
-      drop_case(0, spec);
-      spec = mcast_spec(0);
-      spec.more_fragments = 1;
-      drop_case(0, spec);
-      spec = mcast_spec(0);
-      spec.fragment_offset = 13'd1;
-      drop_case(0, spec);
-      spec = mcast_spec(0);
-      spec.ethertype = 16'h0806;
-      spec.payload = rng.fill(28);
-      drop_case(0, spec);
-      spec = mcast_spec(0);
-      spec.ethertype = 16'h86DD;
-      spec.payload = rng.fill(60);
-      drop_case(0, spec);
-      spec = mcast_spec(0);
-      spec.protocol = 8'd1;
-      spec.payload = rng.fill(40);
-      drop_case(0, spec);
-      spec = mcast_spec(0);
-      spec.version_ihl = 8'h65;
-      drop_case(0, spec);
-      spec = mcast_spec(0);
-      spec.bad_ip_checksum = 1;
-      drop_case(0, spec);
-      spec = mcast_spec(0);
-      spec.vlan_tags = 2;
-      drop_case(0, spec);
-      spec = mcast_spec(0);
-      spec.total_length_extra = 200;
-      drop_case(0, spec);
-      spec = mcast_spec(0);
-      spec.dst_port = PORT_A + 1;
-      drop_case(0, spec);
-      spec = mcast_spec(0);
-      spec.dst_ip = GROUP_A + 1;
-      drop_case(0, spec);
+      header_faults(0);
+      header_faults(1);
       spec = mcast_spec(1);
       spec.dst_ip = GROUP_A;
       spec.dst_port = PORT_A;
@@ -2427,14 +2709,18 @@ package mrg_env_pkg;
       end
       write(REG_FILTER + 16'(n_filter - 1), {1'b1, 1'b1, 14'h0, 16'hFFFF, 32'hFFFF_FFFF});
       read_check(REG_FILTER + 16'(n_filter - 1));
-      for (int s = 0; s < SESSIONS; s++) begin
-        write(REG_SESSION + 16'(4 * s), {32'h0A0B_0000 + 32'(s), 32'h0A0C_0000 + 32'(s)});
-        write(REG_SESSION + 16'(4 * s + 1), {1'b0, s[0], 30'h0, 16'(s), 16'(s + 100)});
-        write(REG_SESSION + 16'(4 * s + 2), 64'(32'h1234_0000 + 32'(s)));
-        read_check(REG_SESSION + 16'(4 * s));
-        read_check(REG_SESSION + 16'(4 * s + 1));
-        read_check(REG_SESSION + 16'(4 * s + 2));
-        read_check(REG_SESSION + 16'(4 * s + 3));
+      // every session field with each bit both set and clear
+      for (int pass = 0; pass < 2; pass++) begin
+        bit [63:0] invert = (pass == 1) ? 64'h0 : ~64'h0;
+        for (int s = 0; s < SESSIONS; s++) begin
+          write(REG_SESSION + 16'(4 * s), {32'h0A0B_0000 + 32'(s), 32'h0A0C_0000 + 32'(s)} ^ invert);
+          write(REG_SESSION + 16'(4 * s + 1), {1'b0, s[0], 30'h0, 16'(s), 16'(s + 100)} ^ invert);
+          write(REG_SESSION + 16'(4 * s + 2), 64'(32'h1234_0000 + 32'(s)) ^ invert);
+          read_check(REG_SESSION + 16'(4 * s));
+          read_check(REG_SESSION + 16'(4 * s + 1));
+          read_check(REG_SESSION + 16'(4 * s + 2));
+          read_check(REG_SESSION + 16'(4 * s + 3));
+        end
       end
       write(REG_COUNTER + CNT_GAP_RECORDS, 0);
       read_check(REG_COUNTER + CNT_GAP_RECORDS);
@@ -2505,6 +2791,28 @@ package mrg_env_pkg;
         end
       join
       wait_quiet(40);
+
+      // every filter entry matches a frame of its own
+      begin
+        longint unsigned first = feed_seq;
+        for (int i = 2; i < n_filter; i++) begin
+          mrg_frame_spec spec = mcast_spec(i % 2);
+          mrg_packet p;
+          write(REG_FILTER + 16'(i), {1'b1, i[0], 14'h0, 16'(31000 + i), 32'hEF0B_0000 + 32'(i)});
+          read_check(REG_FILTER + 16'(i));
+          spec.dst_ip = 32'hEF0B_0000 + 32'(i);
+          spec.dst_port = 16'(31000 + i);
+          spec.payload = datagram(FEED_NAME, feed_seq, 1, units(feed_seq, 1, 0));
+          p = new(i % 2, spec.build());
+          send(i % 2, p);
+          wait_end(p);
+          feed_seq++;
+        end
+        for (int i = 2; i < n_filter; i++)
+          write(REG_FILTER + 16'(i), 64'h0);
+        wait_quiet(40);
+        board.require(first, feed_seq - 1);
+      end
 
       // a filter entry rewritten while a frame that uses it is on the line
       begin
