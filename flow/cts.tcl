@@ -89,11 +89,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) {*}$::env(CTS_TOOL_ARGS)
+clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    {*}$::env(CTS_TOOL_ARGS)
 
-# each memory clock pin joins the nearest leaf net of the ungated register tree
+# each memory clock pin gets a buffer of its own beside the pin, fed from the net that feeds the nearest leaf
+# buffer of the ungated register tree, so that it sees the registers' arrival; a memory on a leaf net itself would
+# add its 25 fF to a buffer sized for a few flops
 set core_root [[[$block findInst u_clock_mux_core.u_mux] findITerm Y] getNet]
-lassign [clock_network [list $core_root] {^BUF}] core_cells leaves
+set leaves [lindex [clock_network [list $core_root] {^BUF}] 1]
+set memory_clock_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_CELL)]
+set index 0
 foreach iterm $memory_clocks {
     lassign [$iterm getAvgXY] placed x y
     set best ""
@@ -105,9 +110,18 @@ foreach iterm $memory_clocks {
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts "memory clock [[$iterm getInst] getName] on [$best getName],\
-        [format %.1f [expr {$best_distance / double($units)}]] um from its driver"
+    set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $memory_clock_master memory_clock_$index]
+    $buffer setLocation [expr {$x - round($::env(MEMORY_CLOCK_OFFSET) * $units)}] $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block memory_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    incr index
+    puts "memory clock [[$iterm getInst] getName] from [$parent getName],\
+        [format %.1f [expr {$best_distance / double($units)}]] um from the nearest leaf buffer"
 }
 
 # the shift mode at both corners, so that repairs keep its hold too
@@ -121,7 +135,9 @@ set_propagated_clock [all_clocks]
 # that net alone in shift mode, which delays each mux so that all registers see scan_clk together
 set scan_input [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
 set scan_trunk [[$scan_input findITerm Y] getNet]
-lassign [clock_network [list $scan_trunk] {^(BUF|INV)}] repeaters ends mux_pins
+set scan_network [clock_network [list $scan_trunk] {^(BUF|INV)}]
+set repeaters [lindex $scan_network 0]
+set mux_pins [lindex $scan_network 2]
 foreach iterm $mux_pins {
     $iterm disconnect
     $iterm connect $scan_trunk
@@ -200,7 +216,7 @@ close $lanes
 
 # setup, then hold, in both modes at both corners
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(POST_CTS_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 source $::env(FLOW_DIR)/port_hold.tcl
 

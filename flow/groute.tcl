@@ -23,7 +23,7 @@ report_worst_slack -min -digits 1
 # repair on global-route parasitics, with the routes of the touched nets made again
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(POST_CTS_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 source $::env(FLOW_DIR)/port_hold.tcl
 detailed_placement

@@ -5,7 +5,15 @@ foreach mode {shift func} {
     set_false_path -hold -from [all_registers]
 }
 repair_timing -hold -hold_margin $::env(PORT_HOLD_MARGIN)
+
+# taking the false paths back also takes back the hold exceptions of the constraints, so these are read again
 foreach mode {shift func} {
     set_mode $mode
     unset_path_exceptions -hold -from [all_registers]
 }
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+set_mode shift
+set_propagated_clock [all_clocks]
+read_sdc -mode func $::env(FLOW_SDC)
+set_mode func
+set_propagated_clock [all_clocks]

@@ -39,10 +39,22 @@ without repair.
 Memory clocks
 -------------
 
-The memory clock pins are taken off before the build and each is joined afterwards to the
-nearest leaf net of the ungated core tree, 4 to 21 um from the leaf buffer. The memories
-then arrive within the spread of the registers (249.9 to 267.7 ps against 230.7 to 267.7
-ps at SS after routing), so no separate macro tree exists.
+The memory clock pins are taken off before the build, so that the builder gives them no
+tree of their own. In the first routed layouts each pin was then joined to the nearest leaf
+net of the ungated core tree, which put the memories within the spread of the registers
+(249.9 to 267.7 ps against 230.7 to 267.7 ps at SS). One of those leaves was a
+``BUFx4f`` with seven flops, and the memory's 25 fF clock pin took its edge over the limit
+at TT in the sign-off::
+
+    fail slew/func/TT: 60.227 ps (at most 60), u_out_stage.dr_free$_SDFF_PP0_/CLK
+
+    clknet_leaf_423__017593_   BUFx4f_ASAP7_75t_SL, 8 loads, 31.6 fF, 94 ps at the flops (SS)
+                               u_tcp_reassembly.u_seg_mem[3].u_macro/clk 25.00 fF
+
+Each memory now gets a ``BUFx6f_ASAP7_75t_SL`` of its own, 2 um left of its clock pin in
+the pin channel (``MEMORY_CLOCK_CELL``), fed from the net that feeds the nearest leaf
+buffer. The memory is thus a sibling of that leaf and sees about the same arrival, and the
+leaves keep the loads they were sized for.
 
 Scan clock
 ----------
@@ -71,21 +83,36 @@ is built keeps core_clk at 15.5 ps, and gives scan_clk 20.2 ps, on that placemen
 Result
 ------
 
-Run of ``make final`` on the present RTL (16,536 flops), SS and FF:
+Last run of ``make final`` on the present RTL (16,536 flops), SS and FF:
 
 =============================== ========= ========= ============ ============
 figure                          after CTS after CTS after route  after route
                                 SS        FF        SS           FF
 =============================== ========= ========= ============ ============
-core_clk insertion              290.3 ps  185.2 ps  267.7 ps     167.1 ps
-core_clk skew, memories in      44.8 ps   35.1 ps   37.0 ps      26.1 ps
-rxclk_a insertion               92.2 ps   56.6 ps   85.8 ps      53.4 ps
-rxclk_b insertion               94.6 ps   59.4 ps   88.5 ps      55.8 ps
-scan_clk skew (shift)           \-        \-        37.3 ps      26.1 ps
+core_clk insertion              268.6 ps  169.5 ps  252.7 ps     158.1 ps
+core_clk skew, memories in      26.6 ps   26.5 ps   27.8 ps      23.6 ps
+memories' arrival               254.4 to  152.7 to  239.3 to     144.4 to
+                                268.6 ps  169.5 ps  252.7 ps     158.1 ps
+rxclk_a insertion               121.6 ps  75.7 ps   111.6 ps     69.5 ps
+rxclk_b insertion               115.6 ps  71.7 ps   108.0 ps     68.5 ps
+scan_clk skew (shift)           \-        \-        30.1 ps      23.6 ps
 =============================== ========= ========= ============ ============
 
 After CTS the figures rest on placement estimates with the clock wires on M5, after route
 on the extracted wires. The limits are 350 ps of insertion and 80 ps of skew for core_clk.
 
-Hold repair in both modes at 10 ps of margin added 2,564 buffers at this stage. The match of
-each lane's data delay to its forwarded clock (within 50 ps) is not judged by this stage.
+The rx trees of this placement are longer than in the first trials (118 against 88 ps at
+SS, with 591 um of tree wire against 446 um), and the lanes follow them (below). Leaf clusters of the tree are at most 25 um across (``CTS_CLUSTER_DIAMETER``),
+which gave 728 leaf buffers for core_clk.
+
+Lanes
+-----
+
+After the trees, each lane gets ``BUFx2_ASAP7_75t_R`` delay cells ahead of its capture flops
+until its data arrives within 15 ps of its clock's insertion at SS, and the lane is then
+held, so that the hold repairs neither pad nor strip it. In the last run the 36 lanes took
+108 cells, and their data arrived 1 to 15 ps ahead of the clock at SS by the stage's own
+estimate. The per-lane table of both corners is the lane check's.
+
+Hold repair in both modes at 10 ps of margin, and on paths from input ports at 30 ps,
+added 2,213 buffers at this stage and 2,303 more at global route.

@@ -11,3 +11,8 @@ global route at this RTL,global route,,,,0,,,routing.rst
 detailed route at this RTL,detailed route,11.7,0,10.5,0,0,,routing.rst
 synthesis with N_FILTER 16,synthesis,,,,,,,first-synthesis.rst
 layout sign-off check of the routed design,detailed route,-1.6,-2.0,2.3,0,0,,layout-signoff.rst
+clock trees with lane delays and memory clock buffers,clock tree,12.1,0,9.8,,,24776,clock-tree.rst
+global route of that run,global route,12.2,0,9.9,0,,24997,routing.rst
+detailed route of that run,detailed route,15.5,0,10.0,0,0,24997,routing.rst
+layout sign-off with 15 ps of setup margin,detailed route,29.0,0,-1.5,0,0,,signoff-parasitics.rst
+layout sign-off with memory clock buffers,detailed route,16.7,0,0.6,0,0,,signoff-parasitics.rst
