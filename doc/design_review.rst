@@ -253,10 +253,12 @@ frame of every run.
        of H + 1 is queued behind it and lands next. With back-to-back writes the full head waits
        without bound, since only a head committed by a token could go ahead of writes.
      - medium
-     - Every drain read goes ahead of a queued write while at most one write register is in use.
-       A head committed by a token is read in the next cycle, and any other full head waits at
-       most three cycles while out_stage has a credit.
-     - window_pipeline in ``make model``, variant only_new_head_first. Covered by the stalls run.
+     - A drain read takes the one queued write of its own slot from the register without landing
+       it, and a head that has waited two cycles goes ahead of one queued write (DR-30). A head
+       committed by a token is read in the next cycle, and any other full head waits at most three
+       cycles while out_stage has a credit.
+     - Covered by the stalls run. The pipeline model at its size reaches no wait beyond two cycles
+       with or without the waiting rule, so it checks the bound and not the need for the rule.
    * - DR-28
      - After a one-word message passed straight through out_stage, its word index stayed at 1. The
        next message, stored in a slot buffer while out_ready was low, was then sent from its
@@ -272,6 +274,17 @@ frame of every run.
      - The window uses a credit again in the cycle in which dr_free returns it, which closes the
        loop in two cycles, so two credits keep up.
      - covered by the workload run
+   * - DR-30
+     - Both ports run at full rate with 1518-byte frames of 145 8-byte messages, B about 13 ns
+       behind A. When A's frame commits, its 145 slots drain while the next frame's messages and
+       B's second copies arrive at 0.57 writes a cycle. Drain reads went ahead of writes, so the
+       write registers filled, grants stopped for a cycle each time, both lanes stalled for more
+       than the rx FIFOs' two cycles, and frames were lost. 9-byte messages lost frames too.
+     - high
+     - Queued writes go ahead of drain reads. A drain read goes first only for a head that has
+       just become full, for the one queued write of its own slot (which it takes from the
+       register without landing), or after two cycles of waiting.
+     - covered by the line_rate run. window_pipeline in ``make model``.
 
 The review also checked these cases and found them sound: A and B copies far apart, both reparsers
 on one slot back to back, a frame of several messages committed in one cycle, messages straddling

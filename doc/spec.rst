@@ -425,7 +425,7 @@ A request then passes these stages:
      - an accepted write enters one of two 512-bit write registers at the end of its decision
        cycle.
    * - banks
-     - one drain read or one queued write a cycle
+     - one queued write or one drain read a cycle
 
 The old copy of head is safe because head moves forward by less than a lap between jumps, and a
 sequence that head has passed meanwhile fails the lap check and is late. No request is granted in a
@@ -542,24 +542,36 @@ in the order gap, cancel loss of line A, cancel loss of line B, and cancel_loss 
 Bank schedule and write queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each cycle the banks do one drain read or land the oldest queued write. A drain read goes first
-whenever at most one write register is in use. When both are in use, the oldest write lands, no
-drain read is made and no request is granted in that cycle, so the queue never takes a third write.
-A head committed by a token is therefore read in the cycle after the token's decision, and a head
-that another drain or a write has made full waits at most three cycles for the banks while out_stage
-has a credit.
+Each cycle the banks land the oldest queued write or make one drain read. A queued write goes first,
+so that a backlog drains in the bank cycles that writes leave free and the writes of both lines are
+never held up by it. A full head goes ahead of one queued write in three cases:
+
+* its slot became full in the previous cycle (committed by a token or written full by replay), also
+  when a drain read moved head onto it in that cycle, but not when a head jump or a gap skip did,
+* the one queued write is for the head slot itself, and the drain read then takes that write from its
+  register without landing it,
+* it has waited DRAIN_WAIT_LIMIT (2) cycles for the banks while out_stage had a credit.
+
+When both registers are in use, the oldest write lands and no drain read is made. Both can be in
+use only after a drain read that went ahead of a queued write, and only for two cycles. A register
+frees every cycle and at most one write is decided a cycle, so the queue never takes a third write.
+No request is granted while both registers are in use and the decision stage holds a message,
+because its write would keep both in use for another cycle. The write queue therefore costs a lane
+at most one cycle of grant. A head committed by a token is read in the cycle after the token's
+decision, also when a drain read moves head onto it in that cycle, and any other full head waits at
+most three cycles for the banks while out_stage has a credit.
 
 A write to a slot covers only the banks that it writes. A first copy covers the banks of its length
 and u_win_meta, and a second copy covers banks 4 to 7 and not u_win_meta. A drain read of a slot
 whose write is still queued takes each bank that the write covers from the write register and every
-other bank from the macros. No write can be displaced and then lost, and a half that a register does
-not write is never read from it.
+other bank from the macros. That write is then discarded, since the read frees the slot. No write
+can be displaced and then lost, and a half that a register does not write is never read from it.
 
 Drain
 ~~~~~
 
-The slot at head is drained when it is full, out_stage has a credit, at most one write register is
-in use and no gap record is waiting. The slot is read and freed and head
+The slot at head is drained when it is full, out_stage has a credit, the bank schedule gives it the
+banks and no gap record is waiting. The slot is read and freed and head
 advances by one. out_stage has two slot buffers, and the window starts with two credits. It uses one
 for each slot or gap record it sends. out_stage returns one (dr_free) when it has sent the last word
 of a buffered item, or has sent a one-word item straight through without buffering it. A returned
@@ -738,9 +750,12 @@ Longer ones are dropped as duplicates and cost nothing. When the lines are far a
 copy finds its slot full and costs nothing. Full rate is specified for messages of 8 bytes and more,
 which leaves at least 0.42 decisions and 0.14 bank cycles a cycle for replay.
 
-After a frame of 145 messages commits, its slots drain at one a cycle while at most one write
-register is in use. With writes taking at most 0.57 bank cycles, the drain gets at least 0.43, and
-the backlog clears within 340 cycles, before the next frame commits. The output carries one word a
+After a frame of 145 messages commits, its slots drain in the bank cycles that writes leave free.
+With writes taking at most 0.57 bank cycles, the drain gets at least 0.43, and the backlog clears
+within 340 cycles, before the next frame commits. Writes go first because the rx FIFOs allow the
+lanes only two cycles of stall. If drain reads went first, the write registers would fill while the
+next frame's messages and their second copies arrive, grants would stop, and both FIFOs would
+overflow at 8- and 9-byte messages. The output carries one word a
 cycle. At full rate it needs at most 0.52 words a cycle for messages of 8 to 64 bytes, the most for
 9-byte messages, which take two words each.
 
@@ -1109,7 +1124,7 @@ registers with the read bypass, and the banks.
        out_stage is ready
    * - full head served
      - pipeline
-     - a full head waits for the banks for more than one cycle while out_stage is ready
+     - a full head waits for the banks for more than three cycles while out_stage is ready
    * - write queue
      - pipeline
      - a third write would be queued
@@ -1121,9 +1136,9 @@ merge_protocol leaves out the HEAD write, the event queue, out_stage backpressur
 all timing. window_pipeline leaves out resync and the tentative head, corrupt sequences, the HEAD
 write, events, counters, u_win_meta and the path of the gap record, and its replay copies are long.
 Neither model covers the receive path, the datagram parsers or reassembly. Both assume that good
-copies of one message have one length. With two slots the pipeline model reaches only one cycle of
-bank wait, so the three-cycle bound for the 256-slot window (see Bank schedule and write queue) is
-derived and not checked. The pipeline model holds every grant while a gap skip waits, whereas the
+copies of one message have one length. With two slots the pipeline model reaches at most two cycles
+of bank wait, also without the rule that lets a waiting head go first, so the need for that rule in
+the 256-slot window (see Bank schedule and write queue) is derived and not checked. The pipeline model holds every grant while a gap skip waits, whereas the
 design still grants end-of-frame tokens then, so that case is left to the bench's gap run and is not
 model-checked.
 
@@ -1227,8 +1242,8 @@ counterexample again. H is head.
    * - 9
      - Replay fills H, but its queued write lands first and A's write of H + 1 is queued behind it.
        With back-to-back writes the full head waits without bound.
-     - Every drain read goes ahead of a queued write while at most one write register is in use
-       (Bank schedule and write queue).
+     - A drain read takes the one queued write of its own slot from the register, and a head that
+       has waited two cycles goes ahead of one queued write (Bank schedule and write queue).
      - covered by the stalls run
 
 The models also settled rules that the first versions left open. They are part of the Window

@@ -59,6 +59,7 @@ module merge_window (
   localparam logic [7:0]  EVT_CANCEL_LOSS = 8'hE2;
   localparam logic [15:0] ADDR_GAP_TIMEOUT = 16'h0002;
   localparam logic [15:0] ADDR_HEAD = 16'h0003;
+  localparam logic [1:0]  DRAIN_WAIT_LIMIT = 2'd2;
 
   typedef struct packed {
     logic [7:0]   slot;
@@ -198,16 +199,19 @@ module merge_window (
   queue_entry_t wq_entry_1;
   queue_entry_t wq_new;
   queue_entry_t wq_oldest;
+  queue_entry_t wq_previous;
   logic [1:0]   queue_clk;
   logic [1:0]   queue_load;
   logic         wq_push;
   logic         wq_pop;
+  logic         wq_head_write;
   logic [8:0]   new_mask;
 
   logic [7:0]   bank_addr;
   logic [7:0]   bank_ce;
   logic [7:0]   bank_we;
   logic [63:0]  bank_wdata [8];
+  logic [63:0]  bypass_wdata [8];
   logic [63:0]  bank_rdata [8];
   logic         meta_ce;
   logic         meta_we;
@@ -218,6 +222,13 @@ module merge_window (
   logic         head_occupied;
   logic         head_full;
   logic         head_upper;
+  logic         head_full_before;
+  logic         next_slot_full;
+  logic         head_fresh;
+  logic [1:0]   drain_wait;
+  logic         drain_ready;
+  logic         drain_first;
+  logic         drain_consume;
   logic [1:0]   credits;
   logic         credit_ready;
   logic         drain;
@@ -297,7 +308,9 @@ module merge_window (
   assign a_request = ra_valid && lane_a_rst_n && (skip_idle || ra_eof);
   assign b_request = rb_valid && lane_b_rst_n && (skip_idle || rb_eof);
   // no grant in a cycle that may set head to any value, nor in the next one while the copy catches up
-  assign grant_open = rst_n && wq_count != 2'd2 && !clear_all && !tentative_candidate && !head_jumped;
+  // with both write registers in use and a write in the decision stage, a grant would keep them in use for
+  // another cycle and hold off the waiting drain read
+  assign grant_open = rst_n && !(wq_count == 2'd2 && dec_message) && !clear_all && !tentative_candidate && !head_jumped;
   assign grant_a = grant_open && a_request && (!b_request || last_was_b);
   assign grant_b = grant_open && b_request && (!a_request || !last_was_b);
   assign grant_r = grant_open && skip_idle && rr_valid && !a_request && !b_request;
@@ -543,7 +556,7 @@ module merge_window (
 
   // write queue
   assign wq_push = write_slot;
-  assign wq_pop = !drain && wq_count != 2'd0;
+  assign wq_pop = wq_count != 2'd0 && (!drain || drain_consume);
   assign new_mask[0] = !write_shadow;
   assign new_mask[1] = !write_shadow && dec_len > 7'd8;
   assign new_mask[2] = !write_shadow && dec_len > 7'd16;
@@ -596,26 +609,31 @@ module merge_window (
   end
 
   assign wq_oldest = wq_read_ptr ? wq_entry_1 : wq_entry_0;
+  assign wq_previous = wq_read_ptr ? wq_entry_0 : wq_entry_1;
+  assign wq_head_write = wq_count == 2'd1 && wq_oldest.slot == head[7:0];
 
   // banks: one drain read or the oldest queued write per cycle
   assign bank_addr = drain ? head[7:0] : wq_oldest.slot;
 
   for (genvar k = 0; k < 8; k++) begin : g_bank_port
-    assign bank_we[k] = wq_pop && wq_oldest.mask[k];
+    assign bank_we[k] = wq_pop && !drain && wq_oldest.mask[k];
     assign bank_ce[k] = drain || bank_we[k];
   end
 
   // a shadow copy goes to banks 4 to 7 and keeps its length in byte 31 of the slot
   for (genvar k = 0; k < 4; k++) begin : g_lower_data
     assign bank_wdata[k] = wq_oldest.data[64*k +: 64];
+    assign bypass_wdata[k] = wq_previous.data[64*k +: 64];
   end
 
   for (genvar k = 4; k < 7; k++) begin : g_upper_data
     assign bank_wdata[k] = wq_oldest.shadow ? wq_oldest.data[64*(k-4) +: 64] : wq_oldest.data[64*k +: 64];
+    assign bypass_wdata[k] = wq_previous.shadow ? wq_previous.data[64*(k-4) +: 64] : wq_previous.data[64*k +: 64];
   end
 
   assign bank_wdata[7] = wq_oldest.shadow ? {1'b0, wq_oldest.meta[6:0], wq_oldest.data[247:192]} : wq_oldest.data[511:448];
-  assign meta_we = wq_pop && wq_oldest.mask[8];
+  assign bypass_wdata[7] = wq_previous.shadow ? {1'b0, wq_previous.meta[6:0], wq_previous.data[247:192]} : wq_previous.data[511:448];
+  assign meta_we = wq_pop && !drain && wq_oldest.mask[8];
   assign meta_ce = drain || meta_we;
 
   sram_256x64 u_win_bank [7:0] (
@@ -645,7 +663,39 @@ module merge_window (
   // a credit is taken again in the cycle its dr_free arrives, so the loop from a drain read to the freed buffer
   // is two cycles and the two credits keep up with a run of one-word messages
   assign credit_ready = credits != 2'd0 || dr_free;
-  assign drain = head_full && credit_ready && wq_count != 2'd2 && !record_busy;
+  assign drain_ready = head_full && credit_ready && !record_busy;
+
+  // bank schedule
+  // queued writes land first, so that a backlog drains in the cycles that writes leave free and never stalls the
+  // lanes. a head that has just become full, also one that a token commits as head moves onto it, or that has
+  // waited DRAIN_WAIT_LIMIT cycles goes ahead of one queued write, and a drain read takes the one queued write of
+  // its own slot from the register without landing it
+  assign next_slot_full = slot_full[head[7:0] + 8'd1];
+  assign head_fresh = head_full && !head_full_before;
+  assign drain_first = head_fresh || drain_wait == DRAIN_WAIT_LIMIT || wq_head_write;
+  assign drain = drain_ready && (wq_count == 2'd0 || (wq_count == 2'd1 && drain_first));
+  assign drain_consume = drain && wq_head_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_full_before <= 1'b0;
+      drain_wait <= 2'd0;
+    end else begin
+      if (head_jump || skip_move) begin
+        head_full_before <= 1'b1;
+      end else if (drain) begin
+        head_full_before <= next_slot_full;
+      end else begin
+        head_full_before <= head_full;
+      end
+      if (!drain_ready || drain) begin
+        drain_wait <= 2'd0;
+      end else if (drain_wait != DRAIN_WAIT_LIMIT) begin
+        drain_wait <= drain_wait + 2'd1;
+      end
+    end
+  end
+
   assign record_issue = record_ready && credit_ready;
   assign issue = drain || record_issue;
 
@@ -663,21 +713,22 @@ module merge_window (
     end
   end
 
-  // a queued write to the drained slot is still in the entry under the read pointer in the next cycle
+  // a consumed write has left the queue, but its register is loaded again at the earliest at the end of the next
+  // cycle, as the entry behind the read pointer
   always_ff @(posedge clk) begin
     drain_gap <= record_issue;
     drain_upper <= head_upper;
     drain_seq <= record_issue ? record_first : head;
     for (int k = 0; k < 9; k++) begin
-      drain_bypass[k] <= wq_count != 2'd0 && wq_oldest.slot == head[7:0] && wq_oldest.mask[k];
+      drain_bypass[k] <= drain_consume && wq_oldest.mask[k];
     end
   end
 
   for (genvar k = 0; k < 8; k++) begin : g_bank_word
-    assign bank_word[k] = drain_bypass[k] ? bank_wdata[k] : bank_rdata[k];
+    assign bank_word[k] = drain_bypass[k] ? bypass_wdata[k] : bank_rdata[k];
   end
 
-  assign meta_word = drain_bypass[8] ? wq_oldest.meta : meta_rdata;
+  assign meta_word = drain_bypass[8] ? wq_previous.meta : meta_rdata;
 
   assign dr_valid = drain_valid;
   assign dr_gap = drain_gap;
@@ -1028,6 +1079,8 @@ module merge_window (
 
   // invariants
   assert property (@(posedge clk) disable iff (!rst_n) !(wq_count == 2'd2 && wq_push && !wq_pop));
+  assert property (@(posedge clk) disable iff (!rst_n) !(drain && wq_count == 2'd2));
+  assert property (@(posedge clk) disable iff (!rst_n) !(drain_consume && wq_push && wq_write_ptr == wq_read_ptr));
   assert property (@(posedge clk) disable iff (!rst_n) !(issue && credits == 2'd0 && !dr_free));
   assert property (@(posedge clk) disable iff (!rst_n) !(credits == 2'd2 && dr_free));
   assert property (@(posedge clk) disable iff (!rst_n) !(drain && record_issue));

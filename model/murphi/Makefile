@@ -60,8 +60,6 @@ counterexamples:
 	    $(call off,SKIP_RECHECKS_HEAD)
 	@$(CHECK) window_pipeline no_reset_clear "deadlock" \
 	    $(PIPELINE_RESET) $(call off,RESET_CLEARS_PIPELINE)
-	@$(CHECK) window_pipeline only_new_head_first "committed head waits too long for the banks" \
-	    -e 's/^  NSEQ: 3;/  NSEQ: 2;/' $(call off,EVERY_DRAIN_FIRST)
 	@$(CHECK) window_pipeline pipeline_no_gap_timer "deadlock" $(PIPELINE_RESET) \
 	    -e 's/^  return slot\[index_of(head)\].state = FREE & (occupied() | beyond);/  return false;/'
 

@@ -5,7 +5,8 @@ const
   REPLAY_MAX: 1;
   RX_RESET: false;
   RESETS: 2;
-  HEAD_WAIT_MAX: 1;
+  DRAIN_WAIT_LIMIT: 2;
+  HEAD_WAIT_MAX: 3;
   CORRUPT: NSEQ;
   NO_COPY: NSEQ + SLOTS;
 
@@ -14,7 +15,7 @@ const
   BYPASS_MATCHES_HALF: true;
   SKIP_RECHECKS_HEAD: true;
   RESET_CLEARS_PIPELINE: true;
-  EVERY_DRAIN_FIRST: true;
+  WAITING_DRAIN_FIRST: true;
 
 type
   seq_t: 0..NSEQ - 1;
@@ -96,6 +97,7 @@ var
   resets_left: 0..RESETS;
   bank_wait: 0..HEAD_WAIT_MAX + 1;
   head_committed: boolean;
+  head_full_before: boolean;
   new_write: record valid: boolean; slot: slot_t; upper: boolean; long: boolean; value: value_t; seq: seq_t; end;
 
 function lap_of(s: head_t): 0..1;
@@ -444,6 +446,7 @@ begin
   resets_left := RESETS;
   bank_wait := 0;
   head_committed := false;
+  head_full_before := false;
   undefine new_write;
   for l: line_t do
     lane[l].pos := 0;
@@ -550,12 +553,15 @@ ruleset out_ready: boolean; timer_ends: boolean do
     !timer_ends | (timer_running() & !skip_pending)
   ==>
   var d: item_r; granted: boolean; skip_now: boolean; head_full: boolean; full: boolean;
-      skipped: boolean; drained: boolean;
+      skipped: boolean; drained: boolean; head_fresh: boolean; drain_first: boolean; consumed: boolean;
+      head_start: head_t; next_full: boolean;
   begin
     d := decision_stage;
     skip_now := skip_pending & !index_stage.valid & !decision_stage.valid;
     head_full := slot[index_of(head)].state = FULL;
-    full := queued = 2;
+    head_fresh := head_full & !head_full_before;
+    head_start := head;
+    next_full := slot[(head + 1) % SLOTS].state = FULL;
     new_write.valid := false;
 
     -- items of a lane in reset
@@ -568,6 +574,9 @@ ruleset out_ready: boolean; timer_ends: boolean do
       end;
     end;
 
+    -- a grant would keep both registers in use for another cycle
+    full := queued = 2 & d.valid & !d.token;
+
     -- gap skip or decision
     skipped := false;
     if skip_now then
@@ -576,14 +585,17 @@ ruleset out_ready: boolean; timer_ends: boolean do
       decide(d);
     end;
 
-    -- banks: drain read or oldest write
-    drained := !skipped & out_ready & head_full
-               & (queued = 0 | (queued = 1 & (EVERY_DRAIN_FIRST | head_committed)));
+    -- banks: oldest write, or a drain read that goes first as the RTL decides
+    consumed := queued = 1 & queue[0].slot = index_of(head);
+    drain_first := head_fresh | consumed | (WAITING_DRAIN_FIRST & bank_wait >= DRAIN_WAIT_LIMIT);
+    drained := !skipped & out_ready & head_full & (queued = 0 | (queued = 1 & drain_first));
     assert drained | !(head_committed & out_ready) "newly committed head not read in the next cycle";
     cover "head read in the cycle after its commit" head_committed & drained;
-    head_committed := d.valid & d.token & !head_full & slot[index_of(head)].state = FULL;
     if drained then
       drain();
+      if consumed then
+        dequeue();
+      end;
       bank_wait := 0;
     else
       if out_ready & head_full then
@@ -596,6 +608,9 @@ ruleset out_ready: boolean; timer_ends: boolean do
         land_write();
       end;
     end;
+    -- a token that commits the slot at head, also the one that a drain read moves head onto
+    head_committed := d.valid & d.token & slot[index_of(head)].state = FULL
+                      & !(drained & next_full) & !(!drained & head_full);
     if new_write.valid then
       enqueue(new_write.slot, new_write.upper, new_write.long, new_write.value, new_write.seq);
     end;
@@ -610,6 +625,12 @@ ruleset out_ready: boolean; timer_ends: boolean do
       if lane[l].reset then
         resolve(l, false);
       end;
+    end;
+
+    if drained then
+      head_full_before := next_full;
+    else
+      head_full_before := head_full | head != head_start;
     end;
 
     if timer_ends then
