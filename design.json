@@ -82,7 +82,8 @@
       "+test=outage",
       "+test=malformed",
       "+test=host",
-      "+test=latency"
+      "+test=latency",
+      "+test=line_rate"
     ]
   },
   "spec": "doc/spec.rst",

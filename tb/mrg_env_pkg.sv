@@ -968,6 +968,8 @@ package mrg_env_pkg;
       longint unsigned next;
       longint value_a;
       longint value_b;
+      longint errors_a;
+      longint errors_b;
       bit [31:0] origin = 32'h1000_0000;
       octets_t stream;
       mrg_packet held;
@@ -1027,11 +1029,99 @@ package mrg_env_pkg;
       read_counter(CNT_RX_B_FRAMES, value_b);
       if (model.lo[CNT_RX_A_FRAMES] + model.lo[CNT_RX_B_FRAMES] != frames_ended)
         bench_fail($sformatf("bench: %0d frames offered but the model expects %0d taken", frames_ended, model.lo[CNT_RX_A_FRAMES] + model.lo[CNT_RX_B_FRAMES]));
-      $display("FIGURE rx_lost_frames %0d", longint'(frames_ended) - value_a - value_b);
+
+      // every frame of this run is good, so one that failed its check was cut by an overflow
+      read_counter(CNT_RX_A_ERRORS, errors_a);
+      read_counter(CNT_RX_B_FRAMES + 2, errors_b);
+      $display("FIGURE rx_lost_frames %0d", longint'(frames_ended) - value_a - value_b + errors_a + errors_b);
       if (drain_first_cycle < 0 || drain_last_cycle < 0)
         bench_fail("workload: the backlog was not seen draining");
       else
         $display("FIGURE drain_words_per_kcycle %0d", 1000 * drain_words / (drain_last_cycle - drain_first_cycle + 1));
+    endtask
+
+    // both lines at full rate with 1518-byte frames, line B's frames copies of line A's
+    // A frame that fails its check is reported as lost here, although rx_X_frames still counts it.
+    task line_rate_phase(int length, int frames, realtime lag);
+      int count = (1472 - 20) / (length + 2);
+      int filler = 1472 - 20 - count * (length + 2);
+      longint unsigned first = feed_seq;
+      int ended_before = frames_ended;
+      longint taken_before[2];
+      longint errors_before[2];
+      longint taken;
+      longint errors;
+      longint value;
+      mrg_packet a[$];
+      mrg_packet b[$];
+
+      // a loss in an earlier phase must not hold head here
+      write(REG_HEAD, first);
+      for (int port = 0; port < 2; port++) begin
+        read_counter(CNT_RX_A_FRAMES + 4 * port, taken_before[port]);
+        read_counter(CNT_RX_A_ERRORS + 4 * port, errors_before[port]);
+      end
+
+      for (int f = 0; f < frames; f++) begin
+        make_messages(feed_seq, count, length, length);
+        a.push_back(mcast_frame(0, feed_seq, count, filler));
+        b.push_back(mcast_frame(1, feed_seq, count, filler));
+        feed_seq += count;
+      end
+      if (a[0].bytes.size() != 1518)
+        bench_fail($sformatf("bench: line rate frame is %0d bytes", a[0].bytes.size()));
+
+      foreach (a[f])
+        send(0, a[f]);
+      #(lag);
+      foreach (b[f])
+        send(1, b[f]);
+      wait_quiet(40);
+
+      taken = 0;
+      errors = 0;
+      for (int port = 0; port < 2; port++) begin
+        read_counter(CNT_RX_A_FRAMES + 4 * port, value);
+        taken += value - taken_before[port];
+        read_counter(CNT_RX_A_ERRORS + 4 * port, value);
+        errors += value - errors_before[port];
+      end
+      $display("line rate, %0d-byte messages, %0d a frame, line B %0.2f ns behind: %0d frames offered, %0d taken, %0d failed their check",
+               length, count, b[0].start_time - a[0].start_time, frames_ended - ended_before, taken, errors);
+      if (taken != frames_ended - ended_before || errors != 0)
+        bench_fail($sformatf("line rate: %0d of %0d frames of %0d-byte messages lost with line B %0.2f ns behind",
+                             frames_ended - ended_before - taken + errors, frames_ended - ended_before, length, b[0].start_time - a[0].start_time));
+      board.require(first, feed_seq - 1);
+    endtask
+
+    task run_line_rate();
+      longint unsigned head = 64'd70000;
+      longint value_a;
+      longint value_b;
+      longint errors_a;
+      longint errors_b;
+      longint lost;
+      feed_seq = head;
+      configure(head, 100000);
+
+      // lines close, so that line B's copies meet slots pending for line A
+      line_rate_phase(8, 6, 12.0);
+      line_rate_phase(9, 6, 12.0);
+
+      // line B a frame behind
+      line_rate_phase(8, 6, 520.0);
+      board.require(head, feed_seq - 1);
+
+      read_counter(CNT_RX_A_FRAMES, value_a);
+      read_counter(CNT_RX_B_FRAMES, value_b);
+      if (model.lo[CNT_RX_A_FRAMES] + model.lo[CNT_RX_B_FRAMES] != frames_ended)
+        bench_fail($sformatf("bench: %0d frames offered but the model expects %0d taken", frames_ended, model.lo[CNT_RX_A_FRAMES] + model.lo[CNT_RX_B_FRAMES]));
+      read_counter(CNT_RX_A_ERRORS, errors_a);
+      read_counter(CNT_RX_B_FRAMES + 2, errors_b);
+      lost = longint'(frames_ended) - value_a - value_b + errors_a + errors_b;
+      $display("FIGURE rx_lost_frames %0d", lost);
+      if (lost != 0)
+        bench_fail($sformatf("line rate: %0d frames lost", lost));
     endtask
 
     task run_copies();
@@ -2977,6 +3067,7 @@ package mrg_env_pkg;
         "malformed": run_malformed();
         "host": run_host();
         "latency": run_latency();
+        "line_rate": run_line_rate();
         default: bench_fail($sformatf("unknown run %s", test_name));
       endcase
       finish_test();
