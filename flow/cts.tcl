@@ -111,7 +111,7 @@ foreach iterm $memory_clocks {
         }
     }
     set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
-    set buffer [odb::dbInst_create $block $memory_clock_master memory_clock_$index]
+    set buffer [odb::dbInst_create $block $memory_clock_master memory_clock_buffer_$index]
     $buffer setLocation [expr {$x - round($::env(MEMORY_CLOCK_OFFSET) * $units)}] $y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block memory_clock_$index]
@@ -200,7 +200,7 @@ foreach {pattern clock} {rxa_lane* rxclk_a rxb_lane* rxclk_b} {
             if {$delay >= $insertion - $::env(LANE_TOLERANCE) || $cells == $::env(LANE_MAX_CELLS)} {
                 break
             }
-            insert_buffer -buffer_cell $::env(LANE_DELAY_CELL) -load_pins $ends -buffer_name lane_delay -net_name lane_delay
+            insert_buffer -buffer_cell $::env(LANE_DELAY_CELL) -load_pins $ends -buffer_name lane_delay -net_name lane_delay_net
             estimate_parasitics -placement
         }
         puts $lanes [join [list [get_full_name $port] $clock [format %.1f $delay] [format %.1f $insertion] $cells] ,]
