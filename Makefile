@@ -74,6 +74,10 @@ LANE_MAX_CELLS := 8
 # routing
 GLOBAL_ROUTE_ADJUSTMENT := 0.25
 
+# eco on the routed database
+ECO_SETUP_MARGIN := 0
+ECO_HOLD_MARGIN := 20
+
 # fill and stream
 FILL_CELLS := $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -95,6 +99,8 @@ CTS_DB := $(BUILD)/cts/$(DESIGN_NAME).odb
 GROUTE_DB := $(BUILD)/groute/$(DESIGN_NAME).odb
 ROUTE_DB := $(BUILD)/route/$(DESIGN_NAME).odb
 ROUTE_SPEF := $(BUILD)/route/$(DESIGN_NAME).spef
+ECO_DB := $(BUILD)/eco/$(DESIGN_NAME).odb
+ECO_SPEF := $(BUILD)/eco/$(DESIGN_NAME).spef
 FINAL_DB := $(BUILD)/final/$(DESIGN_NAME).odb
 FINAL_DEF := $(BUILD)/final/$(DESIGN_NAME).def
 FINAL_GDS := $(BUILD)/final/$(DESIGN_NAME).gds
@@ -111,6 +117,7 @@ export SHIFT_SDC_FILE SLOW_LIB_FILES FAST_LIB_FILES FLOW_SDC CLOCK_WIRE_LAYER CL
 export PORT_HOLD_MARGIN LANE_DELAY_CELL LANE_TOLERANCE LANE_MAX_CELLS CTS_CLUSTER_DIAMETER POST_CTS_SETUP_MARGIN
 export MEMORY_CLOCK_CELL MEMORY_CLOCK_OFFSET
 export GLOBAL_ROUTE_ADJUSTMENT FILL_CELLS CTS_DB GROUTE_DB ROUTE_DB ROUTE_SPEF FINAL_DB
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_DB ECO_SPEF
 
 include tools/tools.mk
 
@@ -134,7 +141,7 @@ define timing_reports
 	@column -s, -t $(BUILD)/$(1)/summary.csv
 endef
 
-.PHONY: signoff all synth floorplan pdn gplace stitch place timing cts groute route final gds handoff layout \
+.PHONY: signoff all synth floorplan pdn gplace stitch place timing cts groute route eco final gds handoff layout \
     ci-flow ci-early ci-floorplan ci-signoff equivalence model clean tool-versions floorplan-check-bad FORCE
 all: final
 
@@ -286,9 +293,23 @@ $(BUILD)/timing_route/summary.csv: $(ROUTE_DB) $(FLOW_DIR)/reports.tcl $(FLOW_DI
 
 route: $(ROUTE_DB) $(BUILD)/timing_route/summary.csv
 
+# eco: setup and hold repair on the extracted routes, with only the touched nets routed again
+$(BUILD)/eco/inputs.sha: $(ROUTE_DB) FORCE
+	@$(STAMP) $@ $(ROUTE_DB) $(ROUTE_SPEF) $(FLOW_SDC) $(SHIFT_SDC_FILE) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/corners.tcl \
+	    $(FLOW_DIR)/modes.tcl $(ROUTE_CHECKS_TCL) \
+	    --value "$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS)"
+
+$(ECO_DB): $(BUILD)/eco/inputs.sha
+	$(call run_stage,eco,eco)
+
+$(BUILD)/timing_eco/summary.csv: $(ECO_DB) $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+	$(call timing_reports,timing_eco,$(ECO_DB),$(ECO_SPEF))
+
+eco: $(ECO_DB) $(BUILD)/timing_eco/summary.csv
+
 # fillers, the final layout and its GDS
-$(BUILD)/final/inputs.sha: $(ROUTE_DB) FORCE
-	@$(STAMP) $@ $(ROUTE_DB) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/load.tcl --value "$(FILL_CELLS)"
+$(BUILD)/final/inputs.sha: $(ECO_DB) FORCE
+	@$(STAMP) $@ $(ECO_DB) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/load.tcl --value "$(FILL_CELLS)"
 
 $(FINAL_DEF): $(BUILD)/final/inputs.sha
 	$(call run_stage,final,final)
@@ -307,13 +328,14 @@ $(BUILD)/final/layout.png: $(FINAL_DEF) $(FLOW_DIR)/picture.tcl
 	@echo "picture: $@"
 
 final: $(BUILD)/timing_cts/summary.csv $(BUILD)/timing_groute/summary.csv $(BUILD)/timing_route/summary.csv \
+    $(BUILD)/timing_eco/summary.csv \
     $(FINAL_DEF) $(FINAL_GDS) $(BUILD)/final/layout.png
 gds: $(FINAL_GDS)
 layout: $(BUILD)/final/layout.png
 
 # hand-off views, each timing view written in a session with its corner alone
 # the views are timed without the driving cell, which the timing model would count into every arc
-$(HANDOFF)/views.done: $(FINAL_GDS) $(ROUTE_DB) $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/load.tcl scripts/pin_order.py \
+$(HANDOFF)/views.done: $(FINAL_GDS) $(ECO_SPEF) $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/load.tcl scripts/pin_order.py \
     $(SDC_FILE) $(SHIFT_SDC_FILE)
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
@@ -381,7 +403,7 @@ model:
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn gplace stitch place timing checks equivalence) \
-	    $(addprefix $(BUILD)/,cts groute route final handoff timing_cts timing_groute timing_route) \
+	    $(addprefix $(BUILD)/,cts groute route eco final handoff timing_cts timing_groute timing_route timing_eco) \
 	    $(BUILD)/placed.def $(BUILD)/checks.pass $(BUILD)/equivalence.pass $(HANDOFF)
 
 FORCE:
@@ -392,9 +414,9 @@ OWN_CHECKS := check-clock check-lanes check-cells check-scan check-xreset
 CHECK_DIR := $(BUILD)/checks
 CHECK_TIMEOUT := 900
 
-# layout for the clock and lane reports: the routed database with its extracted parasitics, else the clock tree
-LAYOUT_DB ?= $(firstword $(wildcard $(ROUTE_DB) $(CTS_DB)))
-LAYOUT_SPEF ?= $(if $(filter $(ROUTE_DB),$(LAYOUT_DB)),$(wildcard $(ROUTE_SPEF)))
+# layout for the clock and lane reports: the eco or routed database with its extracted parasitics, else the clock tree
+LAYOUT_DB ?= $(firstword $(wildcard $(ECO_DB) $(ROUTE_DB) $(CTS_DB)))
+LAYOUT_SPEF ?= $(if $(filter $(ECO_DB),$(LAYOUT_DB)),$(wildcard $(ECO_SPEF)),$(if $(filter $(ROUTE_DB),$(LAYOUT_DB)),$(wildcard $(ROUTE_SPEF))))
 MAX_INSERTION_PS := 350
 MAX_SKEW_PS := 80
 MAX_LANE_MISMATCH_PS := 50
