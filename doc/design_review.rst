@@ -229,7 +229,8 @@ frame of every run.
      - high
      - A drain read takes from a queued write only the banks that the write covers, and every
        other bank from the macros.
-     - window_pipeline in ``make model``, variant no_half_bypass. Covered by the copies run.
+     - Covered by the copies run. Since DR-30 the trace no longer occurs, and the pipeline model
+       finds no error with the rule removed.
    * - DR-25
      - Head H is free and H + 1 is full. The gap timer ends in the cycle in which A's copy of H is
        decided and written as pending. The skip moves head to H + 1 with a gap record for H, and

@@ -1144,7 +1144,8 @@ model-checked.
 
 The figures below are from ``make model``, with rumur 2025.02.02 and two threads. Times are those of
 each check. With translation and compilation, the protocol model took 90 s and the pipeline model
-164 s.
+164 s. The pipeline rows were run again after the bank schedule of DR-30, on a loaded machine, so
+their times are not comparable with the protocol rows.
 
 .. list-table::
    :header-rows: 1
@@ -1167,13 +1168,13 @@ each check. With translation and compilation, the protocol model took 90 s and t
      - pass
    * - window_pipeline
      - 2 slots, sequences 0 to 2, frames of 1 or 2, 1 replay message, no rx reset
-     - 7,620,766
-     - 127 s
+     - 8,396,313
+     - 175 s
      - pass
    * - window_pipeline, reset
      - 2 slots, sequences 0 and 1, frames of 1 or 2, no replay, 2 rx resets of one cycle or more
-     - 700,256
-     - 10 s
+     - 746,061
+     - 15 s
      - pass
 
 At three slots the protocol model cannot reach a tentative head that commits after a gap, and that
@@ -1181,7 +1182,8 @@ cover point is not required at that size.
 
 The first versions of the rules failed in nine cases. Each became a rule of this specification and a
 testbench case, and ``make counterexamples`` in model/murphi undoes each rule and requires its
-counterexample again. H is head.
+counterexample again, except for cases 6 and 9. Under the bank schedule of DR-30 the pipeline model
+no longer reaches those two traces, so undoing their rules gives no error at its size. H is head.
 
 .. list-table::
    :header-rows: 1

@@ -52,13 +52,11 @@ counterexamples:
 	    $(PROTOCOL_THREE_SLOTS) $(call off,LOSS_EVENT_SPANS_RANGE)
 	@$(CHECK) merge_protocol protocol_no_gap_timer "deadlock" \
 	    -e 's/^  head_valid & slot\[index_of(head)\].state = FREE & (occupied() | beyond)$$/  false/'
-	@$(CHECK) window_pipeline no_lap_check "live write lands behind head" \
+	@$(CHECK) window_pipeline no_lap_check "occupied slot outside the window" \
 	    $(call off,LAP_CHECK)
-	@$(CHECK) window_pipeline no_half_bypass "drained data is not the head sequence" \
-	    -e 's/^  NSEQ: 3;/  NSEQ: 2;/' $(call off,BYPASS_MATCHES_HALF)
 	@$(CHECK) window_pipeline no_skip_recheck "live write lands behind head" \
 	    $(call off,SKIP_RECHECKS_HEAD)
-	@$(CHECK) window_pipeline no_reset_clear "deadlock" \
+	@MURPHI_THREADS=1 $(CHECK) window_pipeline no_reset_clear "drained data is not the head sequence" \
 	    $(PIPELINE_RESET) $(call off,RESET_CLEARS_PIPELINE)
 	@$(CHECK) window_pipeline pipeline_no_gap_timer "deadlock" $(PIPELINE_RESET) \
 	    -e 's/^  return slot\[index_of(head)\].state = FREE & (occupied() | beyond);/  return false;/'
