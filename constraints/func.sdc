@@ -60,7 +60,8 @@ set_output_delay {*}$outside -min 0 $east_outputs
 
 # scan ports
 # scan_in holds still and scan_out is not read in this mode; each chain's ports are timed to the clock of its
-# own tree, a quarter period each way, so that no endpoint is left open. Chains 46 and 47 hold the rx trees.
+# own tree, a quarter period each way from its mean clock arrival, so that no endpoint is left open. Chains 46
+# and 47 hold the rx trees.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 46} {incr chain} {
@@ -71,14 +72,16 @@ set_input_delay {*}$outside -max 240 [get_ports $core_scan_in]
 set_input_delay {*}$outside -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$outside -max 240 [get_ports $core_scan_out]
 set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
-set_input_delay -clock rxclk_a -max 320 [get_ports {scan_in[46]}]
-set_input_delay -clock rxclk_a -min 0 [get_ports {scan_in[46]}]
-set_output_delay -clock rxclk_a -max 320 [get_ports {scan_out[46]}]
-set_output_delay -clock rxclk_a -min 0 [get_ports {scan_out[46]}]
-set_input_delay -clock rxclk_b -max 320 [get_ports {scan_in[47]}]
-set_input_delay -clock rxclk_b -min 0 [get_ports {scan_in[47]}]
-set_output_delay -clock rxclk_b -max 320 [get_ports {scan_out[47]}]
-set_output_delay -clock rxclk_b -min 0 [get_ports {scan_out[47]}]
+set rxa_tree [at_mean_arrival rxclk_a]
+set_input_delay {*}$rxa_tree -max 320 [get_ports {scan_in[46]}]
+set_input_delay {*}$rxa_tree -min 0 [get_ports {scan_in[46]}]
+set_output_delay {*}$rxa_tree -max 320 [get_ports {scan_out[46]}]
+set_output_delay {*}$rxa_tree -min 0 [get_ports {scan_out[46]}]
+set rxb_tree [at_mean_arrival rxclk_b]
+set_input_delay {*}$rxb_tree -max 320 [get_ports {scan_in[47]}]
+set_input_delay {*}$rxb_tree -min 0 [get_ports {scan_in[47]}]
+set_output_delay {*}$rxb_tree -max 320 [get_ports {scan_out[47]}]
+set_output_delay {*}$rxb_tree -min 0 [get_ports {scan_out[47]}]
 
 # resets
 # the reset pins are asynchronous and reach only the reset synchronizers
