@@ -347,6 +347,10 @@ $(HANDOFF)/views.done: $(FINAL_GDS) $(ECO_SPEF) $(FLOW_DIR)/handoff.tcl $(FLOW_D
 	@cp $(SDC_FILE) $(HANDOFF)/$(DESIGN_NAME).func.sdc
 	@cp $(SHIFT_SDC_FILE) $(HANDOFF)/$(DESIGN_NAME).shift.sdc
 	@python3 scripts/pin_order.py $(FINAL_DEF) > $(HANDOFF)/$(DESIGN_NAME).pins.csv
+	@rm -f $(CHECK_DIR)/lanes.csv $(LANE_TABLE_RST)
+	-@$(MAKE) --no-print-directory check-lanes
+	@cp $(CHECK_DIR)/lanes.csv $(HANDOFF)/$(DESIGN_NAME).lanes.csv
+	@cp $(LANE_TABLE_RST) $(HANDOFF)/$(DESIGN_NAME).lanes.rst
 	@touch $@
 	@ls -l $(HANDOFF)
 

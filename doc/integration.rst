@@ -18,15 +18,20 @@ Outline
      - Value
      - Source
    * - die
-     - 315.36 x 157.68 um
-     - first placement run
+     - 315.36 x 157.68 um (49,726 um2)
+     - final layout of commit 02e54a0
    * - core
-     - 311.04 x 153.36 um, 2.16 um inside the die on every side
-     - first placement run
+     - 311.04 x 153.36 um (47,701 um2), 2.16 um inside the die on every side
+     - final layout of commit 02e54a0
+   * - utilization
+     - 52.9% of the core with the macros, against the specification's start of 52%
+     - ``make check-cells`` on that layout
 
-The outline is derived from the synthesized cell area, so it can still change with the RTL. The pin
-positions and the figures of the delivered layout will be recorded under runs/. The pins of each
-edge are listed under Ports and budgets.
+The outline follows from the synthesized cell area at the specification's starting utilization of
+52%. It has not changed since the first placement, and the RTL that it was built for (commit
+d632b7d) is ready to be frozen. The pin order of the delivered layout is in the hand-off
+(``make handoff``, file ``moraine_mrg.pins.csv``). The pins of each edge are listed under Ports and
+budgets.
 
 
 Clocks
@@ -142,11 +147,12 @@ Hand-off views
    * - View
      - Content
    * - GDS
-     - layout with the SRAM macros merged
+     - layout of the cells and wires; the kit's SRAM macros have no layout and stay empty instances
    * - LEF
      - abstract with pins, obstructions and the keep-out
    * - Liberty
-     - timing model at SS (0.63 V, 100 C) and at FF
+     - timing model at SS (0.63 V, 100 C) and at FF, each written in a session with its corner
+       alone, from the functional SDC without its driving cell
    * - netlist
      - routed Verilog netlist with the scan chains stitched
    * - SPEF
@@ -158,4 +164,5 @@ Hand-off views
    * - lane table
      - setup and hold margin and data-to-clock mismatch of all 36 lanes at SS and FF
 
-The Makefile builds all views from the routed database of a clean checkout.
+``make handoff`` builds all views into build/handoff from the database of the ECO stage of a
+clean checkout.
