@@ -82,8 +82,7 @@
       "+test=outage",
       "+test=malformed",
       "+test=host",
-      "+test=latency",
-      "+test=line_rate"
+      "+test=latency"
     ]
   },
   "spec": "doc/spec.rst",

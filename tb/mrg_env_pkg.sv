@@ -33,6 +33,8 @@ package mrg_env_pkg;
     realtime rx_phase[2];
     realtime rx_quarter[2];
     int speed_frame[2];
+    int speed_column[2];
+    int column_index[2];
     realtime speed_quarter[2];
     int current_frame[2];
     int recent_frames[2][$];
@@ -125,6 +127,8 @@ package mrg_env_pkg;
         rx_stretch[port] = 0;
         rx_quarter[port] = RX_QUARTER;
         speed_frame[port] = -1;
+        speed_column[port] = -1;
+        column_index[port] = 0;
         rx_release_time[port] = 0;
       end
       monitor_on = 0;
@@ -198,6 +202,9 @@ package mrg_env_pkg;
           word.column = IDLE_COLUMN;
         end
         set_rx(port, 0, word.column[17:0], 0, 1);
+        column_index[port] = word.start ? 0 : column_index[port] + 1;
+        if (int'(word.frame) == speed_frame[port] && column_index[port] == speed_column[port])
+          rx_quarter[port] = speed_quarter[port];
         if (word.start)
           frame_started(port, int'(word.frame));
         #(rx_quarter[port]);
@@ -1023,6 +1030,12 @@ package mrg_env_pkg;
         send(1, filler_frame(1));
       feed_seq = hole + 241;
       wait_quiet(200);
+
+      // both ports at full rate with the smallest messages that the specification sustains, lines close
+      // (line B's copies meet slots pending for line A) and a frame apart
+      line_rate_phase(8, 6, 12.0);
+      line_rate_phase(9, 6, 12.0);
+      line_rate_phase(8, 6, 520.0);
       board.require(head, feed_seq - 1);
 
       read_counter(CNT_RX_A_FRAMES, value_a);
@@ -1034,6 +1047,8 @@ package mrg_env_pkg;
       read_counter(CNT_RX_A_ERRORS, errors_a);
       read_counter(CNT_RX_B_FRAMES + 2, errors_b);
       $display("FIGURE rx_lost_frames %0d", longint'(frames_ended) - value_a - value_b + errors_a + errors_b);
+      if (longint'(frames_ended) - value_a - value_b + errors_a + errors_b != 0)
+        bench_fail("workload: frames lost");
       if (drain_first_cycle < 0 || drain_last_cycle < 0)
         bench_fail("workload: the backlog was not seen draining");
       else
@@ -1092,36 +1107,6 @@ package mrg_env_pkg;
         bench_fail($sformatf("line rate: %0d of %0d frames of %0d-byte messages lost with line B %0.2f ns behind",
                              frames_ended - ended_before - taken + errors, frames_ended - ended_before, length, b[0].start_time - a[0].start_time));
       board.require(first, feed_seq - 1);
-    endtask
-
-    task run_line_rate();
-      longint unsigned head = 64'd70000;
-      longint value_a;
-      longint value_b;
-      longint errors_a;
-      longint errors_b;
-      longint lost;
-      feed_seq = head;
-      configure(head, 100000);
-
-      // lines close, so that line B's copies meet slots pending for line A
-      line_rate_phase(8, 6, 12.0);
-      line_rate_phase(9, 6, 12.0);
-
-      // line B a frame behind
-      line_rate_phase(8, 6, 520.0);
-      board.require(head, feed_seq - 1);
-
-      read_counter(CNT_RX_A_FRAMES, value_a);
-      read_counter(CNT_RX_B_FRAMES, value_b);
-      if (model.lo[CNT_RX_A_FRAMES] + model.lo[CNT_RX_B_FRAMES] != frames_ended)
-        bench_fail($sformatf("bench: %0d frames offered but the model expects %0d taken", frames_ended, model.lo[CNT_RX_A_FRAMES] + model.lo[CNT_RX_B_FRAMES]));
-      read_counter(CNT_RX_A_ERRORS, errors_a);
-      read_counter(CNT_RX_B_FRAMES + 2, errors_b);
-      lost = longint'(frames_ended) - value_a - value_b + errors_a + errors_b;
-      $display("FIGURE rx_lost_frames %0d", lost);
-      if (lost != 0)
-        bench_fail($sformatf("line rate: %0d frames lost", lost));
     endtask
 
     task run_copies();
@@ -1431,6 +1416,53 @@ package mrg_env_pkg;
       cycles(100);
     endtask
 
+    // A backlog of committed bytes is parsed while the next segment of the same session is written
+    // into its ring from the given line.
+    task ring_shared_case(int s, int line);
+      bit [31:0] origin = 32'h0E00_0000 + 32'h0001_0000 * 32'(2 * s + line);
+      octets_t stream;
+      configure_session(s, line, origin);
+      make_messages(feed_seq, 24, 64, 64);
+      stream = replay_stream(feed_seq, 24);
+      feed_seq += 24;
+      send_segment(s, origin, stream, 700, 1300);
+      send_segment(s, origin, stream, 0, 700);
+      send_segment(s, origin, stream, 1300, stream.size());
+      wait_quiet(40);
+      check_session(s);
+    endtask
+
+    // The waiting session has its datagram header and the length field of a message committed, but
+    // not the rest of the message. The other session's backlog must leave without yielding to it.
+    task waiting_unit_case(int waiting, int busy);
+      bit [31:0] waiting_origin = 32'h0F00_0000 + 32'h0001_0000 * 32'(waiting);
+      bit [31:0] busy_origin = 32'h0F80_0000 + 32'h0001_0000 * 32'(busy);
+      longint unsigned first = feed_seq;
+      octets_t waiting_stream;
+      octets_t busy_stream;
+      int longest = 0;
+      make_messages(first, 31, 64, 64);
+      busy_stream = replay_stream(first, 30);
+      waiting_stream = replay_stream(first + 30, 1);
+      configure_session(waiting, waiting % 2, waiting_origin);
+      configure_session(busy, busy % 2, busy_origin);
+      send_segment(waiting, waiting_origin, waiting_stream, 0, 30);
+      send_segment(busy, busy_origin, busy_stream, 1000, busy_stream.size());
+      send_segment(busy, busy_origin, busy_stream, 0, 1000);
+      wait_delivered(first + 29, 2000);
+      for (longint unsigned seq = first; seq < first + 29; seq++)
+        if (delivered_cycle.exists(seq) && delivered_cycle.exists(seq + 1) && delivered_cycle[seq + 1] - delivered_cycle[seq] > longest)
+          longest = int'(delivered_cycle[seq + 1] - delivered_cycle[seq]);
+      $display("replay beside a waiting session %0d: longest %0d cycles between messages of session %0d", waiting, longest, busy);
+      // at 0.88 ring words a cycle a 66-byte unit takes 9.4 cycles, and a turn given away costs about 8 more
+      if (longest > 12)
+        bench_fail($sformatf("replay: session %0d paused %0d cycles between messages beside session %0d, which has no whole unit", busy, longest, waiting));
+      send_segment(waiting, waiting_origin, waiting_stream, 30, waiting_stream.size());
+      wait_quiet(40);
+      board.require(first, first + 30);
+      feed_seq = first + 31;
+    endtask
+
     task run_replay();
       longint unsigned head = 64'd40000;
       octets_t stream;
@@ -1587,6 +1619,16 @@ package mrg_env_pkg;
       send_segment(7, origin, stream, 0, 150);
       wait_quiet(40);
       check_session(7);
+
+      // ring reads and writes of one session, every session on both lines
+      for (int s = 0; s < SESSIONS; s++) begin
+        ring_shared_case(s, 0);
+        ring_shared_case(s, 1);
+      end
+
+      // a session waiting for the rest of a message, every session in turn
+      for (int s = 0; s < SESSIONS; s++)
+        waiting_unit_case(s, (s + 3) % SESSIONS);
       board.require(head, feed_seq - 1);
     endtask
 
@@ -1957,6 +1999,40 @@ package mrg_env_pkg;
       board.require(first, first + 3);
     endtask
 
+    // The fast clock starts a few columns before the end of a frame, so the last columns of the frame
+    // are still in the FIFO when the idle columns behind them fill it. Only idle columns are dropped, so
+    // every frame must pass. Each trial moves the frame by one column against the FIFO pointers.
+    task overflow_behind_frame(int port, int lead);
+      longint unsigned first = feed_seq;
+      longint errors_before;
+      longint errors_after;
+      mrg_packet p;
+      read_counter(CNT_RX_A_ERRORS + 4 * port, errors_before);
+      for (int trial = 0; trial < 8; trial++) begin
+        void'(make_message(feed_seq, 40));
+        p = mcast_frame(port, feed_seq, 1);
+        feed_seq++;
+        rx_edges(port, 1 + trial);
+        send(port, p);
+        speed_frame[port] = p.id;
+        speed_column[port] = (p.bytes.size() + 7) / 4 - lead;
+        speed_quarter[port] = 0.05;
+        wait_end(p);
+        // the fast columns reach the pins ahead of the reader, so the latency bound does not apply
+        latency_clear();
+        rx_edges(port, 24);
+        rx_quarter[port] = RX_QUARTER;
+        speed_frame[port] = -1;
+        speed_column[port] = -1;
+        rx_edges(port, 16);
+      end
+      cycles(40);
+      read_counter(CNT_RX_A_ERRORS + 4 * port, errors_after);
+      if (errors_after != errors_before)
+        bench_fail($sformatf("rx: %0d frames of port %0d counted as errors after overflows behind their last column", errors_after - errors_before, port));
+      board.require(first, feed_seq - 1);
+    endtask
+
     task run_rx_stop();
       longint unsigned head = 64'd50000;
       mrg_packet lead[$];
@@ -2019,6 +2095,10 @@ package mrg_env_pkg;
       wait_quiet(40);
       overflow_between_frames(0);
       overflow_between_frames(1);
+      for (int lead = 1; lead <= 3; lead++) begin
+        overflow_behind_frame(0, lead);
+        overflow_behind_frame(1, lead);
+      end
       board.require(head, feed_seq - 1);
     endtask
 
@@ -3067,7 +3147,6 @@ package mrg_env_pkg;
         "malformed": run_malformed();
         "host": run_host();
         "latency": run_latency();
-        "line_rate": run_line_rate();
         default: bench_fail($sformatf("unknown run %s", test_name));
       endcase
       finish_test();

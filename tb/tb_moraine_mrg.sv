@@ -161,7 +161,7 @@ module tb_moraine_mrg;
     longint watchdog_ns;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
-    watchdog_ns = 60000;
+    watchdog_ns = 120000;
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
     #(watchdog_ns * 1.0);
     $display("BENCH FAIL watchdog: run %s did not finish within %0d ns", test_name, watchdog_ns);
