@@ -71,6 +71,27 @@ detailed_route -output_drc $::env(REPORTS_DIR)/drc.rpt -bottom_routing_layer $::
 source $::env(ROUTE_CHECKS_TCL)
 puts "antenna violations: [check_antennas -report_file $::env(REPORTS_DIR)/antenna.rpt]"
 
+# register names drop the tag that synthesis puts behind a '$' (u_a.q[3]$_DFF_P_ becomes u_a.q[3]_reg), because
+# the sign-off's extraction writes the '$' escaped and its timing and power tools then miss those pins
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string first "\$" $name] < 0} {
+        continue
+    }
+    if {![regexp {^(.*)\$_[A-Z0-9]+(?:_[A-Z0-9]+)*_(?:_([0-9]+))?$} $name -> base number]} {
+        puts "eco: no rule to rename $name"
+        exit 1
+    }
+    set new_name "${base}_reg[expr {$number eq "" ? "" : "_$number"}]"
+    if {[$block findInst $new_name] ne "NULL" || ![$inst rename $new_name]} {
+        puts "eco: cannot rename $name to $new_name"
+        exit 1
+    }
+    incr renamed
+}
+puts "eco: $renamed registers renamed"
+
 write_db $::env(RESULTS_DIR)/$::env(DESIGN_NAME).odb
 write_def $::env(RESULTS_DIR)/$::env(DESIGN_NAME).def
 write_verilog -remove_cells $::env(REMOVE_CELLS_FOR_EQY) $::env(RESULTS_DIR)/$::env(DESIGN_NAME).v
