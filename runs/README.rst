@@ -9,4 +9,10 @@ it only shows where hold buffers will be needed. Overflow is the final overflow 
 placement up to the placement, and for the routing stages the tracks that global routing
 left short on any gcell edge. DRC is the router's marker count after detailed routing, and
 the area is the design area with the 17 macros. Rows of the sign-off give its own slack,
-worst hold of all modes and corners in the hold column.
+worst hold of all modes and corners in the hold column. In those rows DRC counts the markers in
+rules that stock blocks do not break, and the ECO row gives the worst hold of the functional
+mode at FF after repair.
+
+``signoff.csv`` is written by ``signoff run --record`` and holds the figures of the last whole
+sign-off run. ``layout.png`` is the final layout of that run's commit, drawn by ``make layout``
+with the macros, the keep-out and the clock wires.

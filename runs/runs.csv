@@ -16,3 +16,7 @@ global route of that run,global route,12.2,0,9.9,0,,24997,routing.rst
 detailed route of that run,detailed route,15.5,0,10.0,0,0,24997,routing.rst
 layout sign-off with 15 ps of setup margin,detailed route,29.0,0,-1.5,0,0,,signoff-parasitics.rst
 layout sign-off with memory clock buffers,detailed route,16.7,0,0.6,0,0,,signoff-parasitics.rst
+whole sign-off of the layout of e499605,sign-off,16.7,,0.6,,0,,signoff-whole.rst
+detailed route with queued writes first (02e54a0),detailed route,32.0,0,9.8,0,0,24985,line-rate.rst
+ECO on that routed database,eco,32.3,0,21.2,0,0,25232,signoff-whole.rst
+whole sign-off of the layout of 02e54a0,sign-off,36.1,,4.9,,0,,signoff-whole.rst
