@@ -154,7 +154,8 @@ Hand-off views
      - timing model at SS (0.63 V, 100 C) and at FF, each written in a session with its corner
        alone, from the functional SDC without its driving cell
    * - netlist
-     - routed Verilog netlist with the scan chains stitched
+     - routed Verilog netlist with the scan chains stitched; each register bit has the name of its
+       RTL bit (``u_rx_fifo_a.rd_gray[3]``)
    * - SPEF
      - parasitics of the routed block at each corner
    * - SDC

@@ -71,8 +71,9 @@ detailed_route -output_drc $::env(REPORTS_DIR)/drc.rpt -bottom_routing_layer $::
 source $::env(ROUTE_CHECKS_TCL)
 puts "antenna violations: [check_antennas -report_file $::env(REPORTS_DIR)/antenna.rpt]"
 
-# register names drop the tag that synthesis puts behind a '$' (u_a.q[3]$_DFF_P_ becomes u_a.q[3]_reg), because
-# the sign-off's extraction writes the '$' escaped and its timing and power tools then miss those pins
+# registers take the names of their RTL bits with the brackets turned into underscores (u_a.q[3]$_DFF_P_
+# becomes u_a.q_3_), because the sign-off's timing and power tools find no parasitics for a register whose name
+# holds a bracket or a '$'
 set renamed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -83,8 +84,9 @@ foreach inst [$block getInsts] {
         puts "eco: no rule to rename $name"
         exit 1
     }
-    set new_name "${base}_reg[expr {$number eq "" ? "" : "_$number"}]"
-    if {[$block findInst $new_name] ne "NULL" || ![$inst rename $new_name]} {
+    regexp {^(.*?)((?:\[[0-9]+\])*)$} $base -> stem index
+    set new_name [string map {\[ _ \] _} "${stem}[expr {$number eq "" ? "" : "_copy$number"}]$index"]
+    if {[$block findInst $new_name] ne "NULL" || [$block findNet $new_name] ne "NULL" || ![$inst rename $new_name]} {
         puts "eco: cannot rename $name to $new_name"
         exit 1
     }

@@ -48,11 +48,20 @@ hold +4.9 ps), sdc, clocks, electrical and mutants.
   and OpenROAD's ``read_spef`` of that file, run here on the sign-off's own SS.spef, reports the
   net as ``u_rx_capture_a.rise_q\[9\]$_DFF_P_ not found`` and leaves 35,118 drivers partially
   unannotated. A copy of the file with the ``$`` unescaped does not parse (STA-1670). The layout
-  tool reads the same SPEF without a miss. The ECO stage now renames every register to
-  ``NAME_reg`` after the stitch (commit 64eac97), so that no name holds a ``$``. The hold margin
-  that the sign-off read short in earlier runs (``runs/signoff-parasitics.rst``) has the same cause.
+  tool reads the same SPEF without a miss. The hold margin that the sign-off read short in earlier
+  runs (``runs/signoff-parasitics.rst``) has the same cause.
 
-Third run, layout of 64eac97
-----------------------------
+The first remedy renamed every register to ``NAME_reg`` in the ECO stage (commit 64eac97), so that
+no name held a ``$``. A third whole run on that layout was stopped after an ``--only
+equiv,crossings,parasitics`` run beside it showed the same 36,762 nets without parasitics: its
+reader now reported ``instance u_out_stage.out_len\[0\]_reg:QN not found``. Every name that it
+misses has text behind a closing bracket (``[0]_reg``, ``[9]$_DFF_P_``), while names that end in a
+bracket or have a hierarchy divider behind it (``u_merge_window.u_win_bank[0].u_macro``) are read.
+The ECO stage therefore gives each register the name of its RTL bit (``u_out_stage.out_len[0]``),
+and a copy of a register ``NAME_copyN[index]``. Equivalence and crossings passed on the
+``NAME_reg`` layout.
+
+Fourth run, layout of @COMMIT@
+-------------------------------
 
 @THIRD@

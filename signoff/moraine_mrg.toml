@@ -29,16 +29,16 @@ from = ["core_rst_n", "rxa_rst_n", "rxb_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, released through a two-flop reset synchronizer in each domain"
 
-# receive FIFOs between each rx clock and core_clk; the layout's registers end in _reg
+# receive FIFOs between each rx clock and core_clk; the layout names register bits as u_a.q_3_
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_fifo_a.rd_gray*", "u_rx_fifo_a.wr_gray*", "u_rx_fifo_b.rd_gray*", "u_rx_fifo_b.wr_gray*"]
+from = ["u_rx_fifo_a.rd_gray_*", "u_rx_fifo_a.wr_gray_*", "u_rx_fifo_b.rd_gray_*", "u_rx_fifo_b.wr_gray_*"]
 reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer into the other domain"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_rx_fifo_a.entry*", "u_rx_fifo_b.entry*"]
-to = ["u_rx_fifo_a.rd_data*", "u_rx_fifo_b.rd_data*"]
+from = ["u_rx_fifo_a.entry_*", "u_rx_fifo_b.entry_*"]
+to = ["u_rx_fifo_a.rd_data_*", "u_rx_fifo_b.rd_data_*"]
 reason = "FIFO columns, read into rd_data only once the synchronized write pointer shows them written"
 
 [[inserted]]

@@ -12,15 +12,19 @@ from simulation import SimulationError, run, write_file_list
 BENCH = Path(__file__).resolve().parents[2] / "tests" / "scan" / "scan_shift_tb.sv"
 MARGIN_CYCLES = 64
 INSTANCE = re.compile(r"^\s*(\w+?)_ASAP7_75t_(?:SL|L|R)\s+\\?(\S+)\s*\(", re.M)
-# the ECO stage renames registers after the stitch: u_a.q[3]$_DFF_P_ becomes u_a.q[3]_reg
+# the ECO stage renames registers after the stitch: u_a.q[3]$_DFF_P_ becomes u_a.q_3_, u_a.s[1].f$_DFF_P_
+# becomes u_a.s_1_.f, and a copy u_a.q[3]$_DFF_P__77 becomes u_a.q_copy77_3_
 TAGGED = re.compile(r"(.*)\$_[A-Z0-9]+(?:_[A-Z0-9]+)*_(?:_(\d+))?")
+INDEXED = re.compile(r"(.*?)((?:\[\d+\])*)")
 
 
 def renamed(name):
     match = TAGGED.fullmatch(name)
     if not match:
         return name
-    return match.group(1) + "_reg" + (f"_{match.group(2)}" if match.group(2) else "")
+    stem, index = INDEXED.fullmatch(match.group(1)).groups()
+    name = stem + (f"_copy{match.group(2)}" if match.group(2) else "") + index
+    return name.replace("[", "_").replace("]", "_")
 
 
 def fail(message):
