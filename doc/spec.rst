@@ -1274,6 +1274,13 @@ Known limitations
   The ports then back up into the rx FIFOs and frames can be lost.
 * A replay message that meets a pending slot is dropped, like a long copy, and is reported the same
   way if that frame is cancelled.
+* The first message of a frame whose last data word completes several very short messages can miss
+  the 20-cycle latency bound, because each of them takes a grant ahead of the frame's end-of-frame
+  token (see Latency). In bench runs kept outside the regression, on the RTL of d632b7d, ten
+  1-byte messages took 22 cycles, twenty took 26, and ten 3-byte messages took 21 to 23.
+* At full rate on one port, frames of more than about 20 messages of 3 bytes, and some of 80
+  messages of 2 bytes, were lost in the same bench runs. Full rate is specified for 8 bytes and
+  more.
 * A frame that fails its check after setting a tentative head in resync frees all slots, including
   copies that the other line wrote meanwhile.
 * A replay message dropped as beyond the window is not read again. The host must restart the session

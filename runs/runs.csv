@@ -20,3 +20,4 @@ whole sign-off of the layout of e499605,sign-off,16.7,,0.6,,0,,signoff-whole.rst
 detailed route with queued writes first (02e54a0),detailed route,32.0,0,9.8,0,0,24985,line-rate.rst
 ECO on that routed database,eco,32.3,0,21.2,0,0,25232,signoff-whole.rst
 whole sign-off of the layout of 02e54a0,sign-off,36.1,,4.9,,0,,signoff-whole.rst
+whole sign-off of the layout of b60947e,sign-off,38.9,,12.7,,0,25232,signoff-whole.rst

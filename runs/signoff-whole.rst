@@ -53,15 +53,59 @@ hold +4.9 ps), sdc, clocks, electrical and mutants.
 
 The first remedy renamed every register to ``NAME_reg`` in the ECO stage (commit 64eac97), so that
 no name held a ``$``. A third whole run on that layout was stopped after an ``--only
-equiv,crossings,parasitics`` run beside it showed the same 36,762 nets without parasitics: its
-reader now reported ``instance u_out_stage.out_len\[0\]_reg:QN not found``. Every name that it
-misses has text behind a closing bracket (``[0]_reg``, ``[9]$_DFF_P_``), while names that end in a
-bracket or have a hierarchy divider behind it (``u_merge_window.u_win_bank[0].u_macro``) are read.
-The ECO stage therefore gives each register the name of its RTL bit (``u_out_stage.out_len[0]``),
-and a copy of a register ``NAME_copyN[index]``. Equivalence and crossings passed on the
-``NAME_reg`` layout.
+equiv,crossings,parasitics`` run beside it showed the same 36,762 nets without parasitics: the
+reader now reported ``instance u_out_stage.out_len\[0\]_reg:QN not found``. The names that it
+misses all hold an escaped bracket, whose backslash it keeps. Two more layouts were read the same
+way by OpenROAD on the sign-off's SS extraction:
 
-Fourth run, layout of @COMMIT@
--------------------------------
+=============================================== =====================================
+register name in the layout                     drivers partly without parasitics
+=============================================== =====================================
+``u_out_stage.out_len[0]$_DFF_P_`` (synthesis)  36,762 (second run)
+``u_out_stage.out_len[0]_reg``                  36,762
+``u_out_stage.out_len[0]``                      36,762
+``u_out_stage.out_len_0_``, but
+``u_group_filter.entry[11].udp_port_1_``        1,513
+``u_group_filter.entry_11_.udp_port_1_``        0
+=============================================== =====================================
 
-@THIRD@
+The ECO stage now gives each register the name of its RTL bit with every bracket turned into an
+underscore, and a copy of a register ``NAME_copyN`` (commit b60947e). Equivalence and crossings
+passed on the three renamed layouts before it.
+
+Fourth run, layout of b60947e
+-----------------------------
+
+The run took 79 minutes and 11.9 GB, beside bench simulations and a landing-check flow on a clean
+clone. It ends::
+
+    PASS  design       14 of 14 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  power        5 of 5 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 103 of the die's 512 windows; --seed draws others
+            note: 47001 markers lie in 14 rules that stock blocks break too, and are not judged
+    PASS  ir           2 of 2 items passed
+            note: static, with ideal supplies: VDD over its 29 pin shapes on M7; VSS over its 29 pin shapes on M7
+    PASS  mutants      2 of 2 items passed
+            note: survivor 25 (all): rtl/hdr_decode.sv:372: '!out_valid' stuck at 0 in ...
+    SIGNOFF PASS moraine_mrg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+================================ ============== ============== ============== ==============
+figure                           first run      second run     fourth run     flow, ECO stage
+================================ ============== ============== ============== ==============
+setup slack, func SS             +16.7 ps       +36.1 ps       +38.9 ps       +32.3 ps
+hold slack, worst of all modes   +0.6 ps        +4.9 ps        +12.7 ps       +14.9 ps
+nets partly without parasitics   35,118         36,762         0              not judged
+power at TT, workload            not run        not run        128.1 mW       not judged
+IR drop, VDD / VSS               not run        not run        0.68% / 0.67%  not judged
+================================ ============== ============== ============== ==============
+
+With all parasitics read, the sign-off's hold moved to within 2.2 ps of the flow's own timing, and
+its setup is now 6.6 ps better than the flow's. The sign-off's figures are in ``runs/signoff.csv``.
+Power and IR drop count the macros at the 3 mW that the specification gives, since their views
+hold no power, and the slack of paths through them rests on typical-only views, so these are
+estimates. Not checked here: the DRC windows that the sign-off did not draw (409 of 512), and the
+release bars (``--release``).
+
