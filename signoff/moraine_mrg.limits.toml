@@ -84,3 +84,13 @@ max = 0
 [[goal]]
 figure = "bench_drain_words_per_kcycle"
 min = 1000
+
+# first in-order multicast message at the output within 20 core cycles of its frame's last byte at the pins
+[[goal]]
+figure = "bench_latency_max_cycles"
+max = 20
+
+# outline at RTL freeze: die 315.36 x 157.68 um, 2:1, from the 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 49726
