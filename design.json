@@ -13,6 +13,7 @@
     "rtl/hdr_decode.sv",
     "rtl/group_filter.sv",
     "rtl/session_table.sv",
+    "rtl/lane_buffer.sv",
     "rtl/mcast_lane.sv",
     "rtl/mcast_reparser.sv",
     "rtl/replay_reparser.sv",

@@ -13,6 +13,13 @@ written (specification, section Model checking). ``make model`` checks each mode
 ``make counterexamples`` in model/murphi runs the named variant with the fix undone and requires the
 counterexample. DR-28 and DR-29 are faults of the RTL found in simulation.
 
+DR-31 to DR-33 are the misses that led to the early release of frames and to spare slots (RTL frozen
+at d632b7d, changed for these causes). The change was then read, as text of this specification
+before its RTL, by a reader who had no part in it and had only the specification, the change and the
+interface specification. The reader worked concrete cases by hand and did not simulate. DR-34 to
+DR-41 are its findings. DR-42 is a fault of the first RTL of the change found in simulation, and
+DR-43 and DR-44 are faults of it that merge_protocol found once it held the new rules.
+
 Testbench runs are named by their ``+test=`` argument. The 20-cycle latency assertion runs on every
 frame of every run.
 
@@ -286,6 +293,121 @@ frame of every run.
        just become full, for the one queued write of its own slot (which it takes from the
        register without landing), or after two cycles of waiting.
      - covered by the line_rate run. window_pipeline in ``make model``.
+   * - DR-31
+     - A frame whose last data words complete many short messages (ten and twenty of 1 byte, ten of
+       3 bytes) left its first message 21 to 26 cycles after its last byte. The lane spent two
+       cycles on each word in which a message ended before its last byte, fell behind the port and
+       backed up into the rx FIFO, and the frame's token then waited behind every queued message.
+     - high
+     - A lane buffer of 16 words in front of each lane, a lane pass that takes the next length
+       field behind a message, and a pass flag per lane that commits the frame as soon as its last
+       word has left hdr_decode.
+     - latency run (short-message frames on each port and on both)
+   * - DR-32
+     - Line A's frame fails its check while line B's copies of its 32- to 64-byte messages arrive.
+       B's copies met slots pending for A and were dropped, so one bit error on the leading line lost
+       every long message that the other line had delivered.
+     - high
+     - A long second copy goes whole to the spare slot 128 sequences ahead, with an alt bit in the
+       pending slot, and is drained from there if the first frame fails.
+     - fcs_error run (long copies, B behind and ahead of A)
+   * - DR-33
+     - Full rate on both ports with 8- and 9-byte messages and a head jump or a gap skip in the
+       traffic. The grant pauses there (2 cycles, up to 4 for messages) exceed the two cycles of
+       stall that the rx FIFOs allow.
+     - medium
+     - The lane buffers take the pauses, so the chain behind the FIFOs stalls only while a lane
+       buffer is full.
+     - workload run (line-rate phase with a head jump and a gap skip)
+   * - DR-34
+     - The text said the pass flag falls before the token is granted, which would leave the frame's
+       last message pending at its decision and cost up to 20.4 cycles for a frame whose first
+       message ends in its last word.
+     - medium
+     - The flag follows a table of lane states: it stays high while the token waits behind the last
+       message and falls only once the token is in the output register, so the last message is
+       written full.
+     - latency run
+   * - DR-35
+     - A message that sets a tentative head while its lane's flag is high, or a replay message that
+       replaces the tentative head's slot, made that slot full before the tentative head was
+       committed. The slot then drained ahead of the gap record, or was delivered twice after a later
+       cancel.
+     - medium
+     - A copy that sets a tentative head is written pending, the tentative head's slot is never
+       replaced, and no slot is drained while a tentative head stands. The flag commits the
+       tentative head in the next cycle, so its gap record goes first. The first RTL of the change
+       failed the outage run this way (message 80393 delivered where the gap record from 80080 was
+       due).
+     - outage run
+   * - DR-36
+     - The order of several state changes of one slot in one cycle (a flag commit, the other line's
+       token, an eviction, a reset cancel) was not given. Merged field by field they could deliver
+       a failed copy or hold head on a pending slot.
+     - medium
+     - The decision acts first, then the commits and cancels of both lines, then the reset cancels,
+       each on the state that the one before left, and a HEAD write wins over all.
+     - copies and fcs_error runs, merge_protocol in ``make model``
+   * - DR-37
+     - The flag register can be high in the first cycle of its port's reset, so a commit and a reset
+       cancel of one frame fell in one cycle.
+     - medium
+     - The window ignores a lane's flag while the port's synchronized reset is asserted.
+     - resets run
+   * - DR-38
+     - The drain of a slot whose data is in its spare compared queued writes with the head slot and
+       not with the spare, so it could read the spare before the spare's write had landed.
+     - medium
+     - The drain compares queued writes with the address that it reads, and takes or discards the
+       write to that address.
+     - fcs_error run, window_pipeline in ``make model``
+   * - DR-39
+     - Evicting a spare could destroy committed data (an owner whose first frame failed lives on
+       its spare), was reported only by a gap record, and could happen within one frame or for a
+       spare behind its owner.
+     - medium
+     - A spare is placed only when its owner lies in the near half of the window. A spare whose owner
+       lives on it is never evicted, and a message for its slot is dropped as beyond the window. An
+       eviction of a spare whose owner keeps its first copy enters the owner in the cancel-loss
+       record.
+     - fcs_error run, merge_protocol in ``make model``
+   * - DR-40
+     - A copy whose own frame has passed is as good as a replay copy, but was dropped when it could
+       not be kept as a second copy.
+     - medium
+     - Such a copy replaces the pending copy of the other line and the slot becomes full.
+     - copies and fcs_error runs
+   * - DR-41
+     - Several texts were not updated: the wide bit, the read of a head committed by a flag (up to
+       three cycles, 18.4 cycles in all), the interface specification for replay against a pending
+       slot and for cancel loss, the throughput of long copies and the unit estimates.
+     - low
+     - Texts corrected.
+     - none needed
+   * - DR-42
+     - In the first RTL of the change, a copy that could both replace the pending copy and go to the
+       spare wrote its data to the spare while the slot recorded a replacement, so line A's failed
+       copy was delivered (fcs_error run: message 20005 with its first byte wrong).
+     - high
+     - A replacement excludes the upper-half and spare writes. An assertion requires at most one
+       kind of write a decision.
+     - fcs_error run
+   * - DR-43
+     - A spare write cleared the pending slot's wide bit. After the spare's frame failed, a short
+       copy from another failing frame was written into the upper half, over bytes 32 to 63 of
+       the long first copy, and was delivered with it. Found by merge_protocol as first extended
+       for the change.
+     - high
+     - A second-copy write keeps the slot's wide bit.
+     - merge_protocol in ``make model`` (variant in ``make counterexamples``)
+   * - DR-44
+     - A replay copy that replaced the pending slot of a tentative head was drained before the
+       tentative head's frame was decided. When that frame then failed, head went back and the
+       message was delivered a second time. Found by merge_protocol, the same fault as DR-35 in
+       the first RTL.
+     - high
+     - As DR-35: no replacement at a tentative head, and no drain while a tentative head stands.
+     - merge_protocol in ``make model`` (variant in ``make counterexamples``)
 
 The review also checked these cases and found them sound: A and B copies far apart, both reparsers
 on one slot back to back, a frame of several messages committed in one cycle, messages straddling

@@ -451,8 +451,8 @@ address.
      - session in [2:0], 0 elsewhere
      - TCP sequence of the unit that failed (its header or its length field), in [31:0]
 
-A cancel-loss event is sent when a frame is cancelled after copies of the other line or of replay
-were dropped against its pending slots, and names every sequence that the cancel lost. Its range can
+A cancel-loss event is sent when a frame is cancelled after copies of the other line were dropped
+against its pending slots, and names every sequence that the cancel lost in this way. Its range can
 include sequences that were delivered. The window raises its events one a cycle, in the order gap,
 cancel loss of line A, cancel loss of line B.
 
@@ -657,10 +657,10 @@ rxa_rst_n or rxb_rst_n and during core_rst_n.
      - While asserted
      - After release
    * - rxa_rst_n
-     - Port A capture, FIFO, frame check, header decode and multicast lane are cleared. A frame in
-       progress on port A is dropped and not counted, its messages still in the lane or in the
-       window's stages are discarded, all slots pending for port A are cancelled as by a failed
-       frame (with a cancel-loss event where one applies), and a TCP segment in progress from port
+     - Port A capture, FIFO, frame check, header decode and multicast lane with its lane buffer are
+       cleared. A frame in progress on port A is dropped and not counted, its messages still in the
+       lane, the lane buffer or the window's stages are discarded, all slots pending for port A are
+       cancelled as by a failed frame (with a cancel-loss event where one applies), and a TCP segment in progress from port
        A is discarded. STATUS[1] is 1. Port B, replay, the window, the registers, the
        counters and the host stream go on.
      - Columns are ignored up to the next Start. A Start in the first column captured after
@@ -691,8 +691,11 @@ Requests that meet
      - round robin picks the first. The other is decided in a later cycle against the state that
        the first left.
    * - a multicast lane and replay request one slot in the same cycle
-     - multicast first. The replay message is decided later and is dropped as a duplicate if the
-       slot is then pending or full.
+     - multicast first. The replay message is decided later. It replaces the multicast copy as a
+       committed message if the slot is then pending, and is dropped as a duplicate if it is full.
+   * - an rx reset of port P after the last word of a passed frame of P has left header decode
+     - the frame's messages already decided are committed by the lane's pass flag and are
+       delivered. Its messages not yet decided are discarded.
    * - two requests for one slot in consecutive decisions
      - the second sees the state that the first left
    * - an end-of-frame token and a drain on one slot

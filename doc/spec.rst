@@ -32,10 +32,12 @@ and dropped. No frame is forwarded to the host.
 
 mcast_reparser splits each datagram into messages and places each message at byte 0 of a 512-bit
 slot word, with its sequence and length. A message is written into the window before its frame's
-check result is known, and the result follows the frame's last message down the lane as an
-end-of-frame token. merge_window decides each request in one cycle, holds the messages of a frame as
-pending until the token commits or cancels them, and drains committed slots in sequence order to
-out_stage, which sends each message as 64-bit words to the east port. This keeps store-and-forward
+check result is known. The result follows the frame's last message down the lane as an end-of-frame
+token, and a passed result also reaches the window ahead of the frame's queued messages as the
+lane's pass flag. merge_window decides each request in one cycle, holds the messages of a frame as
+pending until the pass flag or the token commits them or the token cancels them, and drains
+committed slots in sequence order to out_stage, which sends each message as 64-bit words to the
+east port. This keeps store-and-forward
 buffers off the multicast path, which is what holds the latency bound.
 
 tcp_reassembly writes each session's segment payload into a 2 KB ring and keeps the committed end of
@@ -234,9 +236,15 @@ Units
    * - mcast_reparser
      - 1
      - core
-     - datagram parse, one lane per port, 512-bit slot assembly
+     - datagram parse, one lane per port, 512-bit slot assembly, pass flag
      - 1,600
      - 6,000
+   * - lane_buffer
+     - 2
+     - core
+     - 16 payload words in front of each lane, results of the last words held
+     - 660
+     - 1,600
    * - replay_reparser
      - 1
      - core
@@ -246,9 +254,10 @@ Units
    * - merge_window
      - 1
      - core
-     - slot state, decision, commit and cancel, second copies, write queue, gap timer, drain
-     - 4,050
-     - 14,500
+     - slot state, decision, commit and cancel, second copies and spares, write queue, gap timer,
+       drain
+     - 4,300
+     - 15,500
    * - out_stage
      - 1
      - core
@@ -265,8 +274,8 @@ Units
      -
      -
      -
-     - 16,500
-     - 60,200
+     - 18,070
+     - 64,400
 
 The figures are estimates for N_FILTER = 32 and count each instance. Beyond a single write register
 and a plain slot state, merge_window carries a second write register (about 560 flops), four bits of
@@ -298,13 +307,13 @@ core_clk runs 1.03125 / 0.78125 = 1.32 times as fast as the rx clocks. Reading o
 the core side needs only 76% of its cycles to keep up and the FIFO stays near empty while the reader
 runs. The write side sees an entry as freed only after the read pointer has crossed back through its
 synchronizer. At the worst clock phases this round trip covers about 6 columns of the 8, which
-leaves about 2 columns of slack. The chain behind the FIFO may therefore stall for at most two
-consecutive cycles at a time, and must then catch up with its spare 24%. The window's arbitration
-keeps to this in normal operation, as it delays a multicast lane by one cycle for the other lane and
-by one more for a full write queue. Two rarer pauses are longer. A head jump (a HEAD write, or a
-tentative head set or restored) stops all grants for two cycles, and a gap skip holds messages (not
-end-of-frame tokens) for up to four. They
-occur only after a loss or a host write, and the FIFO margin has not been derived for them.
+leaves about 2 columns of slack. The chain behind the FIFO (rx_frame, hdr_decode) may therefore
+stall for at most two consecutive cycles at a time, and must then catch up with its spare 24%. On the multicast path
+it stalls only while its lane buffer is full. The window's pauses (one cycle lost to the other lane, one
+to a full write queue, two for a head jump and up to four for a gap skip) and the lane's own lag on
+short messages are taken by the lane buffer, whose 16 words cover 21 cycles of the port's words.
+The TCP path stalls it too, when both ports start a segment in one cycle or a segment waits for the
+end of its port's previous one (see TCP reassembly and replay).
 
 rx_frame finds each frame between its Start and Terminate characters and ends it early on a fault,
 as the interface specification lists under Frame check. It sends the frame's data words with sop and
@@ -320,10 +329,31 @@ holding the Terminate character is written at the next rising edge of the rx clo
 stops before that edge therefore aborts the frame, which counts as an error although all its bytes
 were on the pins.
 
+Each lane of mcast_reparser takes its port's payload words through a lane buffer of
+LANE_BUFFER_DEPTH (16) words. A word goes straight to the lane when the buffer is empty and the lane
+takes it in the same cycle, so the buffer adds no cycle to an idle lane. Otherwise it is stored, and
+hdr_decode is held back only while the buffer is full. The buffer absorbs the lane's own lag behind
+the port and every pause of the window's grants, so the rx FIFOs' two cycles of stall no longer
+bound the window's arbitration (see Lane buffer and pass flag).
+
+The lane parses one word a cycle. A pass over a word ends after at most one completed message. When
+a message ends inside a word and one or two bytes follow it, the same pass also takes those bytes
+as the next message's length field, so the word costs a second pass only when three bytes follow
+the end or a second message ends in it. A word then costs a cycle for each message that ends in it,
+and at least one. For 1-byte messages this is 4 cycles for 3 words, against 3.96 cycles for 3 words
+at line rate on one port.
+
 hdr_decode checks the headers as the frame streams through and makes its table lookup when the keys
 are complete. The IPv4 total length can only be checked against the frame at its end. A frame that
 hits a table but whose total length runs past the frame is forwarded, then ended with a failed
 result, and counted in rx_X_other.
+
+hdr_decode's output register is shared by the multicast and the TCP payload. It takes a new word in
+every cycle in which it is empty, whatever the ready of either consumer, or in which its word is
+taken. A consumer that is not ready therefore holds the port back only while the register holds a
+word for that consumer. A stall of the lane buffer for k cycles costs the port's multicast words k
+cycles and no more, and a TCP frame that follows a multicast frame is not held by a full lane
+buffer once the multicast frame's last word has left the register.
 
 DDR capture timing
 ~~~~~~~~~~~~~~~~~~
@@ -459,11 +489,19 @@ Decisions
    * - sequence at head + 256 or beyond
      - dropped as beyond the window
      - msg_beyond
-   * - slot free
-     - written, pending under the frame's tag (multicast) or full (replay)
+   * - slot is a spare whose owner lives on it (its first frame failed)
+     - dropped as beyond the window
+     - msg_beyond
+   * - slot free (another spare counts as free, and is evicted)
+     - written, pending under the frame's tag (multicast, full while the lane's pass flag is high
+       unless it sets a tentative head) or full (replay)
      - msg_accepted
-   * - slot pending for the other line's frame, and the copy may be written as a second copy
-     - written as a second copy
+   * - slot pending for the other line's frame (for either line, for replay), and the copy is known
+       to be good (replay, or its own lane's pass flag is high), and the slot is not a tentative head
+     - written full, replacing the pending copy
+     - msg_accepted
+   * - slot pending for the other line's frame, and the copy may be kept as a second copy
+     - written as a second copy, in the upper half or the spare slot
      - msg_accepted
    * - any other case
      - dropped as a duplicate
@@ -480,21 +518,67 @@ lane sends the token behind its frame's last message and the next frame's messag
 A token takes a grant like a message. In its decision cycle it commits all slots pending with its
 tag (frame passed) or cancels them (frame failed).
 
-While the synchronized reset of port P is asserted, every cycle cancels all slots pending with tag
-P, like a failed token, including the cancel-loss event below. The cancel applies after the decision
-of the same cycle, so a copy decided in that cycle sees the slot as it was before the cancel.
+Lane buffer and pass flag
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame's result is known when its last word leaves hdr_decode, but its token reaches the window only
+behind every message that the lane still has to present. So that the head does not wait for that
+queue, each lane also sends a pass flag (ra_pass, rb_pass), a register that is high while the
+lane's current frame is known to have passed. The current frame is the oldest frame whose token the
+window has not granted. Every frame that reaches a lane begins with its first word, and the lane
+sends exactly one token for it, also when it carries no message or is malformed.
+
+The flag register is loaded every cycle from the lane's own state, in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Lane state
+     - Flag in the next cycle
+   * - the token waits behind the frame's last message in the output register
+     - the token's result
+   * - the token is in the output register
+     - low
+   * - the input register holds the current frame's last word
+     - that word's result
+   * - the lane buffer holds a last word
+     - the result of the oldest one held
+   * - otherwise
+     - low
+
+The flag is therefore high when the frame's last message is decided, low in the cycle in which its
+token is decided, and rises for the next frame at the earliest in the cycle after that decision. It
+is low while the lane is in reset, and the window ignores it while the port's synchronized reset is
+asserted, so a reset wins over a flag as it does over a token.
+
+In every cycle in which a lane's pass flag is high, the window commits the slots pending with its
+tag exactly as a passed token does, including the cancel-loss record. A tentative head is committed
+by the flag in the cycle after the decision that set it, so that its gap record goes out before its
+slot is drained, and no slot is drained while a tentative head stands. A copy of that lane decided
+in such a cycle is written as committed (full, or a second copy whose frame has passed), except a
+copy that sets a tentative head. A slot pending for a line whose flag is high counts as full for a
+decision, so another copy of it is a duplicate and no cancel loss. The frame's token later commits
+again, which changes nothing. A frame that fails raises no flag and is cancelled by its token as
+before.
+
+In one cycle the decision acts first, then the commits and cancels of both lines, and the reset
+cancels last, each on the state that the one before left. A HEAD write clears every slot and wins
+over all of them.
 
 Second copies
 ~~~~~~~~~~~~~
 
-A copy from one line that finds its slot pending for the other line's frame is written as a second
-copy when all of these hold:
+A copy from one line that finds its slot pending for the other line's frame, whose pass flag is
+low, is kept as a second copy, in the slot's upper half or in a spare slot. It goes to the upper
+half when all of these hold:
 
 * the pending copy is at most 32 bytes, so that it lies in banks 0 to 3,
 * the slot holds no second copy and has not moved its data to the upper half,
 * the new copy comes from a multicast lane, not from replay, and is at most 31 bytes.
 
-A pending copy of more than 32 bytes sets a per-slot wide bit, which refuses any second copy. The
+A pending copy of more than 32 bytes sets a per-slot wide bit, which refuses a second copy in the
+upper half. The
 second copy's bytes 0 to 30 are written to slot bytes 32 to 62 (banks 4 to 7), and its length to
 byte 63, the last byte of the upper half, because u_win_meta has room for one length only. It is
 pending under its own tag.
@@ -523,20 +607,54 @@ half takes no further second copy. Its drain takes the data from banks 4 to 7 an
 byte 0, takes the length from byte 63, gives the other line as the source and keeps the first copy's
 arrival cycle from u_win_meta.
 
-Good copies of one message have one length. Messages of up to 31 bytes are therefore kept when the
-first line's frame fails. Messages of 32 bytes and more are lost in that case, and are reported by
-the cancel-loss event and then by a gap record, unless replay fills them first.
+Good copies of one message have one length, so a message of up to 31 bytes always fits the upper
+half. A copy that cannot use the upper half (of 32 bytes or more, or behind a pending copy of more
+than 32 bytes) goes whole to the spare slot, the slot 128 sequences ahead (slot index bit 7
+inverted), when the pending slot lies in the near half of the window (sequence - head below 128,
+against the index stage's head), the spare slot is free and not itself a spare, the copy comes from
+a multicast lane, and the slot holds no second copy and has not moved its data. The spare is written like a first copy
+(banks of its length and u_win_meta) at the spare's address. The pending slot sets its alt bit, which
+marks its second copy as held in the spare, and runs the same second-copy states as an upper-half
+copy. A spare slot has no state of its own: slot i is a spare while slot i xor 128 has its alt bit
+set. It is free for every other purpose (decisions, the gap timer, the gap search and resync).
+
+When the first frame fails and the second copy takes over, a slot with its alt bit set keeps its
+data in the spare. Its drain reads the spare's address and takes data, length, source and arrival
+from it, and frees both slots. When the first frame passes or the second copy is discarded, the alt
+bit clears and the spare is free again.
+
+A message decided for a slot that is a spare, while the owner still holds its own first copy, is
+written as usual and evicts the spare. The owner clears its alt bit and its second copy, keeps its
+first copy as a plain pending slot, and the first copy's line records the owner's sequence in its
+cancel-loss record as if the second copy had been dropped. While the owner lives on its spare (its
+first frame failed), a message decided for the spare's slot is dropped as beyond the window, so
+committed data is never overwritten. The one exception is an eviction decided in the cycle in which
+the owner's first frame is cancelled: the owner then loses its message, and that cancel's cancel-loss
+event names it. The dropped sequence is found by the gap timer once head
+reaches it. Both need a line 128 sequences ahead of a pending or committed slot.
+
+Freeing a slot (drain, cancel, HEAD write, a cancelled tentative head) clears its second-copy state
+and its alt bit, which frees its spare. A message drained from the spare counts in shadow_promoted,
+and its arrival for LATENCY_MAX is that of the second copy.
+
+A copy that is known to be good replaces a pending copy of the other line: a replay message, or a
+multicast copy decided while its own lane's pass flag is high. It is written as a first copy and the
+slot becomes full at once. Any second copy of the slot is discarded, and a spare is freed. The slot
+of a tentative head is not replaced, because only its own frame commits it. A copy that meets it is
+decided as before.
 
 Cancel loss
 ~~~~~~~~~~~
 
-A copy that meets a slot pending for the other line's frame and is not written as a second copy is
-dropped as a duplicate. This covers long copies, copies behind a wide first copy and replay copies.
-While the slot holds no second copy, the line of the pending frame records the drop. Each line keeps
+A copy that meets a slot pending for the other line's frame and is not kept as a second copy is
+dropped as a duplicate. This covers copies that meet a slot that already holds a second copy or has
+moved its data, and copies whose spare slot is in use. While the slot holds no second copy, the line
+of the pending frame records the drop. Each line keeps
 the lowest and highest sequence dropped against its pending slots. When its frame is cancelled, the
 window sends one cancel-loss event with sequence = lowest and count = highest - lowest + 1, so that
-replay can be started before the gap timer ends. The range covers every lost slot and may include
-sequences that were not lost. A commit clears the record. The window sends its events one a cycle,
+replay can be started before the gap timer ends. The range covers every slot lost by a dropped copy and may
+include sequences that were not lost. A commit or a cancel clears the record, so a reset cancel that follows a cancel by the
+token sends no second event. The window sends its events one a cycle,
 in the order gap, cancel loss of line A, cancel loss of line B, and cancel_loss counts events.
 
 Bank schedule and write queue
@@ -546,7 +664,7 @@ Each cycle the banks land the oldest queued write or make one drain read. A queu
 so that a backlog drains in the bank cycles that writes leave free and the writes of both lines are
 never held up by it. A full head goes ahead of one queued write in three cases:
 
-* its slot became full in the previous cycle (committed by a token or written full by replay), also
+* its slot became full in the previous cycle (committed by a token or a pass flag, or written full), also
   when a drain read moved head onto it in that cycle, but not when a head jump or a gap skip did,
 * the one queued write is for the head slot itself, and the drain read then takes that write from its
   register without landing it,
@@ -557,9 +675,11 @@ use only after a drain read that went ahead of a queued write, and only for two 
 frees every cycle and at most one write is decided a cycle, so the queue never takes a third write.
 No request is granted while both registers are in use and the decision stage holds a message,
 because its write would keep both in use for another cycle. The write queue therefore costs a lane
-at most one cycle of grant. A head committed by a token is read in the cycle after the token's
-decision, also when a drain read moves head onto it in that cycle, and any other full head waits at
-most three cycles for the banks while out_stage has a credit.
+at most one cycle of grant. A head committed by a token is read in the cycle after the commit, also
+when a drain read moves head onto it in that cycle, because a token's decision adds no write. A head
+committed by a pass flag in the cycle of a write decision can find both registers in use, and any
+full head other than one committed by a token waits at most three cycles for the banks while
+out_stage has a credit.
 
 A write to a slot covers only the banks that it writes. A first copy covers the banks of its length
 and u_win_meta, and a second copy covers banks 4 to 7 and not u_win_meta. A drain read of a slot
@@ -736,26 +856,27 @@ the load with both ports at full rate and 1518-byte frames. A decision is one gr
    * - 32 bytes
      - 42
      - 0.17
-     - 0.17
+     - 0.25
      - 0.17
    * - 64 bytes
      - 22
      - 0.09
-     - 0.09
+     - 0.13
      - 0.09
 
 When the two lines are close, most second copies arrive while the first frame is pending. Those of
-up to 31 bytes are written as second copies, so each unique message costs two writes and one read.
-Longer ones are dropped as duplicates and cost nothing. When the lines are far apart, the second
+up to 31 bytes are written as second copies in the upper half, and longer ones as spares, so each
+unique message costs two writes and one read. A second copy whose own frame has already passed
+replaces the first copy instead, at the same cost. When the lines are far apart, the second
 copy finds its slot full and costs nothing. Full rate is specified for messages of 8 bytes and more,
 which leaves at least 0.42 decisions and 0.14 bank cycles a cycle for replay.
 
 After a frame of 145 messages commits, its slots drain in the bank cycles that writes leave free.
 With writes taking at most 0.57 bank cycles, the drain gets at least 0.43, and the backlog clears
-within 340 cycles, before the next frame commits. Writes go first because the rx FIFOs allow the
-lanes only two cycles of stall. If drain reads went first, the write registers would fill while the
-next frame's messages and their second copies arrive, grants would stop, and both FIFOs would
-overflow at 8- and 9-byte messages. The output carries one word a
+within 340 cycles, before the next frame commits. Writes go first so that grants keep pace with the
+ports. If drain reads went first, the write registers would fill while the next frame's messages
+and their second copies arrive, grants would stop, and the lanes would fall behind their ports at 8-
+and 9-byte messages. The output carries one word a
 cycle. At full rate it needs at most 0.52 words a cycle for messages of 8 to 64 bytes, the most for
 9-byte messages, which take two words each.
 
@@ -770,7 +891,10 @@ Latency
 The first in-order multicast message of a frame must reach the output within 20 core cycles of the
 frame's last byte at the pins. It is measured from the rxclk edge at the pins that carries the last
 FCS byte to the core_clk edge that launches the message's first word, with out_ready high and no
-earlier message waiting at the output. The worst case is a frame whose length is a multiple of 4
+earlier message waiting at the output. When both lines carry the message, it is counted from the
+last byte of the frame that ended first, unless the other line's frame ended less than 2.5 ns later,
+in which case it is counted from the later one, because the copy decided first may then be the later
+frame's and waits for its result. The worst case is a frame whose length is a multiple of 4
 (64-byte frames among them), where the FCS ends a column and the Terminate character falls in the
 next column.
 
@@ -825,17 +949,54 @@ Cycle 17 starts 16 periods after cycle 1. The total is 3290 + 16 x 969.7 = 18,80
 cycles. This leaves 0.6 cycles (590 ps) in the worst case. When the Terminate shares the FCS's
 column, the first row is 640 ps or 1280 ps instead. Without a lost grant cycle the word leaves two
 cycles earlier. The bound leaves no room for another stage on this path. The window must therefore
-take a token into its decision in the cycle after its grant and read a head committed by a token in
-the next cycle. That the bank read and the read data each fit one cycle rests on the typical-only
-SRAM view and is an estimate (see Memories).
+take a request into its decision in the cycle after its grant and read a head committed in that
+decision in the next cycle. That the bank read and the read data each fit one cycle rests on the
+typical-only SRAM view and is an estimate (see Memories).
 
-The mcast_reparser row holds when the frame's last data word completes at most one message. The lane
-presents one message a cycle, so each further message that the word completes delays the token by a
-cycle, and so does each further grant that one of them loses to the other lane. The 0.6 cycles left
-cover none of these delays, and the table does not show that such a frame cannot meet the worst
-phase. The testbench asserts the bound on each frame, with the rx clock phase swept against core_clk
-in the latency run.
+The table is the path of a frame whose first in-order message is completed by its last word, or whose
+last word completes no message so that its token commits it. Every other frame is committed by the
+pass flag, which does not wait for the messages queued in the lane or the lane buffer:
 
+.. list-table::
+   :header-rows: 1
+   :widths: 58 20 22
+
+   * - Step
+     - Budget
+     - Worst case
+   * - last word leaves hdr_decode (rows 1 to 7 above)
+     -
+     - cycle 9
+   * - last word stored in the lane buffer, or taken into the lane's input register
+     - 1 cycle
+     - cycle 10
+   * - pass flag register
+     - 1 cycle
+     - cycle 11
+   * - commit of the head slot by the pass flag
+     - 0 cycles
+     - cycle 11
+   * - drain read of the head slot, behind writes while both write registers are in use and then at
+       the two-cycle wait limit
+     - 3 cycles
+     - cycle 14
+   * - read data and dr_valid
+     - 1 cycle
+     - cycle 15
+   * - out_stage output register, first word launched
+     - 1 cycle
+     - cycle 16
+
+This path ends at 3290 + 15 x 969.7 = 17,836 ps, or 18.4 cycles, whatever the number of messages
+that the frame's last words complete and whatever the other port does, as long as the lane buffer is
+not full when the last word leaves hdr_decode. When the first message is completed by the last word,
+the pass flag is high by the message's decision (it rises in the cycle after the lane's input
+register holds the word, or after the lane queues the token behind the message, and stays high until
+the token is in the output register), so the message is written full, and the first table holds. The buffer is full only when the window takes the lane's
+messages more slowly than the port delivers their words for more than 21 cycles' worth of words.
+At one decision a cycle this happens to one port alone only for messages below 2 bytes over long
+runs (see Throughput), and to both ports together whenever their messages need more than one
+decision a cycle over such a span.
 
 Memories
 --------
@@ -1264,23 +1425,25 @@ section:
 Known limitations
 -----------------
 
-* A message of 32 bytes or more whose copy meets a slot pending for the other line's frame is
-  dropped. If that frame is then cancelled, the message is missing although the other line delivered
-  it. The cancel-loss event names the range so that replay can recover it before the gap timer ends,
-  and a gap record follows if it does not.
+* A second copy that meets a slot which already holds a second copy, or whose spare slot is in use,
+  is dropped. If the first frame is then cancelled, the message is missing although the other line
+  delivered it. The cancel-loss event names the range so that replay can recover it before the gap
+  timer ends, and a gap record follows if it does not. A spare evicted by a line 128 sequences ahead
+  is reported only by the gap record.
 * Full line rate on both ports is specified for messages of 8 bytes and more. When the lines are
   close, 7-byte messages leave almost no bank cycles for replay (0.95 a cycle used), and 6-byte
   messages need more than one a cycle (1.07). Below 4 bytes the decisions alone exceed one a cycle.
   The ports then back up into the rx FIFOs and frames can be lost.
-* A replay message that meets a pending slot is dropped, like a long copy, and is reported the same
-  way if that frame is cancelled.
-* The first message of a frame whose last data word completes several very short messages can miss
-  the 20-cycle latency bound, because each of them takes a grant ahead of the frame's end-of-frame
-  token (see Latency). In bench runs kept outside the regression, on the RTL of d632b7d, ten
-  1-byte messages took 22 cycles, twenty took 26, and ten 3-byte messages took 21 to 23.
-* At full rate on one port, frames of more than about 20 messages of 3 bytes, and some of 80
-  messages of 2 bytes, were lost in the same bench runs. Full rate is specified for 8 bytes and
-  more.
+* Two copies of a long run of 1-byte messages on both ports at once need two decisions a cycle. The
+  lane buffers fill, the ports back up into the rx FIFOs and frames are lost, so no latency bound
+  can hold for them. A lost frame is counted in rx_X_errors, and the messages of each pair of
+  frames reach the output from one line whole or not at all. They are recovered by replay or
+  reported by gap records.
+* A frame holds its messages pending until its result is known, and the window holds 256 sequences.
+  A frame of more than 256 messages (1-byte messages fill a 1518-byte frame with 484) therefore
+  keeps only the first 256 from head on. Its later messages are dropped as beyond the window and are
+  recovered by replay, or reported by a gap record once later traffic starts the gap timer. The
+  first message of such a frame still meets the latency bound.
 * A frame that fails its check after setting a tentative head in resync frees all slots, including
   copies that the other line wrote meanwhile.
 * A replay message dropped as beyond the window is not read again. The host must restart the session

@@ -10,6 +10,7 @@ rtl/rx_frame.sv
 rtl/hdr_decode.sv
 rtl/group_filter.sv
 rtl/session_table.sv
+rtl/lane_buffer.sv
 rtl/mcast_lane.sv
 rtl/mcast_reparser.sv
 rtl/replay_reparser.sv

@@ -10,6 +10,8 @@ module mcast_lane (
   input  logic         in_eop,
   input  logic         in_good,
   output logic         in_ready,
+  input  logic         result_valid,
+  input  logic         result_good,
 
   output logic         out_valid,
   input  logic         out_ready,
@@ -18,6 +20,7 @@ module mcast_lane (
   output logic [63:0]  out_seq,
   output logic [6:0]   out_len,
   output logic [511:0] out_data,
+  output logic         out_pass,
 
   output logic         stat_datagram,
   output logic         stat_malformed
@@ -63,12 +66,15 @@ module mcast_lane (
   logic [511:0] slot;
   logic         eof_pending;
   logic         eof_good;
+  logic         clear_next;
+  logic         pass_q;
   logic         ready_q;
   logic         valid_q;
 
   // no transfer in either direction while the lane is held in reset
   assign in_ready  = ready_q & rst_n;
   assign out_valid = valid_q & rst_n;
+  assign out_pass  = pass_q & rst_n;
 
   assign out_seq  = msg_seq;
   assign out_len  = msg_len;
@@ -137,6 +143,10 @@ module mcast_lane (
   logic [2:0]  body_take;
   logic [2:0]  body_end;
   logic [2:0]  avail;
+  logic [2:0]  rest;
+  logic        carry_high;
+  logic        carry_length;
+  logic [15:0] carried;
 
   always_comb begin
     phase_now    = word_sop ? HEADER : phase;
@@ -164,6 +174,10 @@ module mcast_lane (
     body_take          = 3'd0;
     body_end           = 3'd0;
     avail              = (word_bytes > 3'(word_cursor)) ? word_bytes - 3'(word_cursor) : 3'd0;
+    rest               = 3'd0;
+    carry_high         = 1'b0;
+    carry_length       = 1'b0;
+    carried            = 16'd0;
 
     case (phase_now)
       HEADER: begin
@@ -211,7 +225,8 @@ module mcast_lane (
       end
 
       BODY: begin
-        body_seen = avail != 3'd0;
+        body_seen  = avail != 3'd0;
+        slot_clear = body_seen && clear_next;
       end
 
       default: ;
@@ -238,8 +253,22 @@ module mcast_lane (
         body_take = body_need[2:0];
         body_end  = body_start + body_need[2:0];
         msg_done  = 1'b1;
+        rest      = (word_bytes > body_end) ? word_bytes - body_end : 3'd0;
+        carried   = {word_byte(word_data, body_end[1:0]), word_byte(word_data, body_end[1:0] + 2'd1)};
         if (msg_left == 16'd1) begin
           phase_next = DRAIN;
+        end else if (rest == 3'd1) begin
+          // one or two bytes behind the message are the next length field, taken in the same pass
+          phase_next = LEN_LO;
+          carry_high = 1'b1;
+        end else if (rest == 3'd2) begin
+          carry_length = 1'b1;
+          if (carried == 16'd0 || carried > 16'd64) begin
+            phase_next = DRAIN;
+            fault      = 1'b1;
+          end else begin
+            phase_next = BODY;
+          end
         end else begin
           phase_next  = LEN_HI;
           cursor_next = body_end[1:0];
@@ -330,17 +359,35 @@ module mcast_lane (
     end
   end
 
+  // a length taken behind a message clears the slot at the first body bytes, once that message has left
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_next <= 1'b0;
+    end else if (advance) begin
+      if (carry_length) begin
+        clear_next <= !fault;
+      end else begin
+        clear_next <= clear_next && !body_seen && phase_next == BODY;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (advance) begin
       header_word   <= header_now + 3'd1;
       name_mismatch <= name_mismatch_next;
       if (phase_now == LEN_HI && avail == 3'd1) begin
         len_hi <= word_byte(word_data, word_cursor);
+      end else if (carry_high) begin
+        len_hi <= carried[15:8];
       end
       if (slot_clear) begin
-        msg_len <= length[6:0];
+        msg_len <= body_need;
       end
-      if (body_seen && !msg_done) begin
+      if (carry_length) begin
+        body_pos  <= 6'd0;
+        body_left <= carried[6:0];
+      end else if (body_seen && !msg_done) begin
         body_pos  <= body_base + 6'(body_take);
         body_left <= body_need - 7'(body_take);
       end
@@ -403,6 +450,30 @@ module mcast_lane (
           out_good <= word_good;
         end
       end
+    end
+  end
+
+  // pass flag of the current frame, the oldest one whose token has not left
+  // it stays high while the token waits behind the last message and is low by the token's decision
+  logic pass_next;
+
+  always_comb begin
+    if (eof_pending) begin
+      pass_next = eof_good;
+    end else if (valid_q && out_eof) begin
+      pass_next = 1'b0;
+    end else if (hold_valid && hold_eop && (hold_sop || phase != IDLE)) begin
+      pass_next = hold_good;
+    end else begin
+      pass_next = result_valid && result_good;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_q <= 1'b0;
+    end else begin
+      pass_q <= pass_next;
     end
   end
 

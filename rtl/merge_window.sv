@@ -11,6 +11,7 @@ module merge_window (
   input  logic [63:0]  ra_seq,
   input  logic [6:0]   ra_len,
   input  logic [511:0] ra_data,
+  input  logic         ra_pass,
   input  logic         rb_valid,
   output logic         rb_ready,
   input  logic         rb_eof,
@@ -18,6 +19,7 @@ module merge_window (
   input  logic [63:0]  rb_seq,
   input  logic [6:0]   rb_len,
   input  logic [511:0] rb_data,
+  input  logic         rb_pass,
   input  logic         rr_valid,
   output logic         rr_ready,
   input  logic [63:0]  rr_seq,
@@ -110,6 +112,7 @@ module merge_window (
   logic [255:0] slot_shadow_done;
   logic [255:0] slot_upper;
   logic [255:0] slot_wide;
+  logic [255:0] slot_alt;
   logic [255:0] next_occupied;
   logic [255:0] next_full;
   logic [255:0] next_tag;
@@ -117,6 +120,8 @@ module merge_window (
   logic [255:0] next_shadow_done;
   logic [255:0] next_upper;
   logic [255:0] next_wide;
+  logic [255:0] next_alt;
+  logic [255:0] partner_slot;
   logic         any_occupied;
 
   logic         resync_start;
@@ -154,6 +159,8 @@ module merge_window (
   logic         dec_in_window;
   logic         dec_below;
   logic         dec_beyond;
+  logic         dec_near;
+  logic [63:0]  dec_seq_back;
   logic [511:0] dec_data;
 
   logic         sel_occupied;
@@ -162,6 +169,23 @@ module merge_window (
   logic         sel_shadow;
   logic         sel_upper;
   logic         sel_wide;
+  logic         sel_alt;
+  logic         sel_done;
+  logic         sel_spare;
+  logic         partner_shadow;
+  logic         partner_tag;
+  logic         spare_blocked;
+  logic         dec_passed;
+  logic         at_tentative;
+  logic [63:0]  loss_seq;
+  logic         partner_occupied;
+  logic [1:0]   pass_commit;
+  logic         good_replace;
+  logic         spare_copy;
+  logic         write_spare;
+  logic         evict;
+  logic         new_shadow_done;
+  logic         new_alt;
   logic         lap_expected;
   logic         lap_match;
   logic         dec_lane_reset;
@@ -222,6 +246,8 @@ module merge_window (
   logic         head_occupied;
   logic         head_full;
   logic         head_upper;
+  logic         head_alt;
+  logic [7:0]   read_slot;
   logic         head_full_before;
   logic         next_slot_full;
   logic         head_fresh;
@@ -353,6 +379,8 @@ module merge_window (
   // fields are loaded every cycle and used only with dec_valid
   always_ff @(posedge clk) begin
     dec_seq <= next_seq;
+    dec_seq_back <= next_seq - 64'd128;
+    dec_near <= next_seq[7:0] - index_head[7:0] < 8'd128;
     dec_slot <= 256'd1 << next_seq[7:0];
     if (grant_a) begin
       dec_token <= ra_eof;
@@ -399,7 +427,22 @@ module merge_window (
   assign sel_shadow = |(slot_shadow & dec_slot);
   assign sel_upper = |(slot_upper & dec_slot);
   assign sel_wide = |(slot_wide & dec_slot);
+  assign sel_alt = |(slot_alt & dec_slot);
   assign any_occupied = |slot_occupied;
+
+  // the spare of slot i is slot i xor 128, which is a spare while slot i has its alt bit set
+  // a spare is placed only in the far half of the window, 128 sequences ahead of its owner
+  assign partner_slot = {dec_slot[127:0], dec_slot[255:128]};
+  assign partner_occupied = |(slot_occupied & partner_slot);
+  assign sel_spare = |(slot_alt & partner_slot);
+  assign partner_shadow = |(slot_shadow & partner_slot);
+  assign partner_tag = |(slot_tag & partner_slot);
+  assign spare_blocked = sel_spare && !partner_shadow;
+
+  // a lane's pass flag commits its frame's pending slots in every cycle it is high
+  assign pass_commit[0] = ra_pass && lane_a_rst_n;
+  assign pass_commit[1] = rb_pass && lane_b_rst_n;
+  assign sel_done = sel_full || (sel_occupied && pass_commit[sel_tag]);
 
   // the lap bit is not stored, because for every slot it equals head[8] xor (slot < head[7:0])
   assign lap_expected = head[8] ^ (dec_seq[7:0] < head[7:0]);
@@ -413,19 +456,27 @@ module merge_window (
   assign tentative_candidate = dec_valid && !dec_token && resync && !tentative && (resync_start || dec_beyond);
   assign tentative_start = dec_message && resync && !tentative && !any_occupied && (resync_start || dec_beyond) && !head_write;
   assign drop_late = dec_message && !tentative_start && (dec_below || (dec_in_window && !lap_match));
-  assign drop_beyond = dec_message && !tentative_start && dec_beyond;
+  // a spare whose owner lives on it is kept, and a message for its own slot is dropped as beyond the window
+  assign drop_beyond = dec_message && !tentative_start && (dec_beyond || (dec_fits && !sel_occupied && spare_blocked));
   assign dec_fits = dec_message && !tentative_start && dec_in_window && lap_match;
-  assign write_primary = tentative_start || (dec_fits && !sel_occupied);
-  assign shadow_room = sel_occupied && !sel_full && !sel_shadow && !sel_upper && !sel_wide;
-  assign shadow_copy = dec_src != SRC_REPLAY && dec_src[0] != sel_tag && dec_len <= 7'd31;
-  assign write_shadow = dec_fits && shadow_room && shadow_copy;
-  assign write_slot = write_primary || write_shadow;
-  assign drop_duplicate = dec_fits && sel_occupied && !write_shadow;
-  assign loss_drop = drop_duplicate && !sel_full && !sel_shadow && dec_src != {1'b0, sel_tag};
+  // a copy known to be good replaces a pending one, except at a tentative head, which only its own frame commits
+  assign dec_passed = dec_src == SRC_REPLAY || pass_commit[dec_src[0]];
+  assign at_tentative = tentative && dec_seq[7:0] == head[7:0];
+  assign good_replace = dec_fits && sel_occupied && !sel_done && dec_passed && !at_tentative;
+  assign write_primary = tentative_start || (dec_fits && !sel_occupied && !spare_blocked) || good_replace;
+  assign shadow_room = sel_occupied && !sel_done && !sel_shadow && !sel_upper && !sel_alt;
+  assign shadow_copy = dec_src != SRC_REPLAY && dec_src[0] != sel_tag;
+  assign write_shadow = dec_fits && shadow_room && shadow_copy && !good_replace && !sel_wide && dec_len <= 7'd31;
+  assign spare_copy = shadow_room && shadow_copy && dec_near && !partner_occupied;
+  assign write_spare = dec_fits && spare_copy && !good_replace && !write_shadow;
+  assign write_slot = write_primary || write_shadow || write_spare;
+  assign evict = write_primary && sel_spare;
+  assign drop_duplicate = dec_fits && sel_occupied && !write_slot;
+  assign loss_drop = drop_duplicate && !sel_done && !sel_shadow && dec_src != {1'b0, sel_tag};
 
   // end-of-frame tokens and lane resets
-  assign end_commit[0] = dec_end && dec_src == SRC_A && dec_good;
-  assign end_commit[1] = dec_end && dec_src == SRC_B && dec_good;
+  assign end_commit[0] = (dec_end && dec_src == SRC_A && dec_good) || pass_commit[0];
+  assign end_commit[1] = (dec_end && dec_src == SRC_B && dec_good) || pass_commit[1];
   assign end_cancel[0] = (dec_end && dec_src == SRC_A && !dec_good) || !lane_a_rst_n;
   assign end_cancel[1] = (dec_end && dec_src == SRC_B && !dec_good) || !lane_b_rst_n;
   assign tentative_commit = tentative && end_commit[tentative_tag];
@@ -438,17 +489,23 @@ module merge_window (
     new_full = 1'b0;
     new_tag = !dec_src[0];
     new_shadow = 1'b1;
+    new_shadow_done = pass_commit[dec_src[0]];
     new_upper = 1'b0;
-    new_wide = 1'b0;
+    new_wide = sel_wide;
+    new_alt = write_spare;
     if (write_primary) begin
-      new_full = dec_src == SRC_REPLAY;
+      new_full = dec_src == SRC_REPLAY || (pass_commit[dec_src[0]] && !tentative_start);
       new_tag = dec_src[0];
       new_shadow = 1'b0;
+      new_shadow_done = 1'b0;
       new_wide = dec_len > 7'd32;
+      new_alt = 1'b0;
     end else if (end_cancel[!dec_src[0]]) begin
+      new_full = pass_commit[dec_src[0]];
       new_tag = dec_src[0];
       new_shadow = 1'b0;
-      new_upper = 1'b1;
+      new_shadow_done = 1'b0;
+      new_upper = !write_spare;
     end
   end
 
@@ -463,6 +520,7 @@ module merge_window (
     logic shadow_done;
     logic upper;
     logic wide;
+    logic alt;
     logic own_commit;
     logic own_cancel;
     logic other_commit;
@@ -476,6 +534,7 @@ module merge_window (
       shadow_done = slot_shadow_done[i];
       upper = slot_upper[i];
       wide = slot_wide[i];
+      alt = slot_alt[i];
 
       own_commit = end_commit[tag];
       own_cancel = end_cancel[tag];
@@ -483,33 +542,49 @@ module merge_window (
       other_cancel = end_cancel[!tag];
 
       // commit or cancel, with the shadow copy taking over when the first frame fails
+      // a second copy held in the spare keeps its data there when it takes over
       if (occupied && !full) begin
         if (own_cancel) begin
           if (shadow && !other_cancel) begin
             tag = !tag;
-            upper = 1'b1;
+            upper = !alt;
             full = shadow_done || other_commit;
           end else begin
             occupied = 1'b0;
+            alt = 1'b0;
           end
           shadow = 1'b0;
           shadow_done = 1'b0;
         end else if (own_commit) begin
           full = 1'b1;
+          alt = alt && !shadow;
           shadow = 1'b0;
           shadow_done = 1'b0;
         end else if (shadow && other_cancel) begin
           shadow = 1'b0;
           shadow_done = 1'b0;
+          alt = 1'b0;
         end else if (shadow && other_commit) begin
           shadow_done = 1'b1;
         end
       end
 
-      // drain last, since commit and cancel never touch a full slot
+      // drain next, since commit and cancel never touch a full slot
       if (drain && head_onehot[i]) begin
         occupied = 1'b0;
         full = 1'b0;
+        alt = 1'b0;
+      end
+
+      // a message written into the spare evicts it, and an owner that holds no copy of its own is lost
+      if (evict && partner_slot[i] && alt) begin
+        if (!shadow) begin
+          occupied = 1'b0;
+          full = 1'b0;
+        end
+        shadow = 1'b0;
+        shadow_done = 1'b0;
+        alt = 1'b0;
       end
 
       // the decision arrives late in the cycle and only picks the state prepared for it
@@ -518,9 +593,10 @@ module merge_window (
         full = new_full;
         tag = new_tag;
         shadow = new_shadow;
-        shadow_done = 1'b0;
+        shadow_done = new_shadow_done;
         upper = new_upper;
         wide = new_wide;
+        alt = new_alt;
       end
 
       next_occupied[i] = occupied;
@@ -530,6 +606,7 @@ module merge_window (
       next_shadow_done[i] = shadow_done;
       next_upper[i] = upper;
       next_wide[i] = wide;
+      next_alt[i] = alt;
     end
   end
 
@@ -539,11 +616,13 @@ module merge_window (
       slot_full <= '0;
       slot_shadow <= '0;
       slot_shadow_done <= '0;
+      slot_alt <= '0;
     end else begin
       slot_occupied <= next_occupied;
       slot_full <= next_full;
       slot_shadow <= next_shadow;
       slot_shadow_done <= next_shadow_done;
+      slot_alt <= next_alt;
     end
   end
 
@@ -594,7 +673,7 @@ module merge_window (
     .clk_gated   (queue_clk)
   );
 
-  assign wq_new.slot = dec_seq[7:0];
+  assign wq_new.slot = {dec_seq[7] ^ write_spare, dec_seq[6:0]};
   assign wq_new.mask = new_mask;
   assign wq_new.shadow = write_shadow;
   assign wq_new.meta = {now, dec_src, dec_len};
@@ -610,10 +689,10 @@ module merge_window (
 
   assign wq_oldest = wq_read_ptr ? wq_entry_1 : wq_entry_0;
   assign wq_previous = wq_read_ptr ? wq_entry_0 : wq_entry_1;
-  assign wq_head_write = wq_count == 2'd1 && wq_oldest.slot == head[7:0];
+  assign wq_head_write = wq_count == 2'd1 && wq_oldest.slot == read_slot;
 
   // banks: one drain read or the oldest queued write per cycle
-  assign bank_addr = drain ? head[7:0] : wq_oldest.slot;
+  assign bank_addr = drain ? read_slot : wq_oldest.slot;
 
   for (genvar k = 0; k < 8; k++) begin : g_bank_port
     assign bank_we[k] = wq_pop && !drain && wq_oldest.mask[k];
@@ -658,12 +737,14 @@ module merge_window (
   assign head_occupied = slot_occupied[head[7:0]];
   assign head_full = slot_full[head[7:0]];
   assign head_upper = slot_upper[head[7:0]];
+  assign head_alt = slot_alt[head[7:0]];
+  assign read_slot = {head[7] ^ head_alt, head[6:0]};
   assign record_busy = record_build || record_ready;
 
   // a credit is taken again in the cycle its dr_free arrives, so the loop from a drain read to the freed buffer
   // is two cycles and the two credits keep up with a run of one-word messages
   assign credit_ready = credits != 2'd0 || dr_free;
-  assign drain_ready = head_full && credit_ready && !record_busy;
+  assign drain_ready = head_full && credit_ready && !record_busy && !tentative;
 
   // bank schedule
   // queued writes land first, so that a backlog drains in the cycles that writes leave free and never stalls the
@@ -931,21 +1012,23 @@ module merge_window (
   end
 
   // copies dropped against a pending slot whose frame is then cancelled
-  assign loss_here[0] = loss_drop && !sel_tag;
-  assign loss_here[1] = loss_drop && sel_tag;
+  // an evicted spare counts as a copy dropped against its owner, 128 sequences back
+  assign loss_here[0] = (loss_drop && !sel_tag) || (evict && !partner_tag);
+  assign loss_here[1] = (loss_drop && sel_tag) || (evict && partner_tag);
+  assign loss_seq = evict ? dec_seq_back : dec_seq;
 
   for (genvar t = 0; t < 2; t++) begin : g_loss
     // nine bits of the sequence order the drops, because the slots of one frame stay pending together in one window
-    assign loss_offset[t] = dec_seq[8:0] - loss_first[t][8:0];
+    assign loss_offset[t] = loss_seq[8:0] - loss_first[t][8:0];
 
     always_comb begin
       loss_first_next[t] = loss_first[t];
       loss_extent_next[t] = loss_extent[t];
       if (!loss_held[t]) begin
-        loss_first_next[t] = dec_seq;
+        loss_first_next[t] = loss_seq;
         loss_extent_next[t] = 8'd0;
       end else if (loss_offset[t][8]) begin
-        loss_first_next[t] = dec_seq;
+        loss_first_next[t] = loss_seq;
         loss_extent_next[t] = loss_extent[t] - loss_offset[t][7:0];
       end else if (loss_offset[t][7:0] > loss_extent[t]) begin
         loss_extent_next[t] = loss_offset[t][7:0];
@@ -1040,7 +1123,7 @@ module merge_window (
       stat_beyond <= drop_beyond;
       stat_gap <= record_issue;
       stat_cancel_loss <= loss_sent != 2'b00;
-      stat_shadow <= drain && head_upper;
+      stat_shadow <= drain && (head_upper || head_alt);
     end
   end
 
@@ -1088,5 +1171,8 @@ module merge_window (
   assert property (@(posedge clk) disable iff (!rst_n) !(skip_move && slot_occupied[head[7:0]]));
   assert property (@(posedge clk) disable iff (!rst_n) !(drain && (skip_state == SKIP_PICK || skip_state == SKIP_APPLY)));
   assert property (@(posedge clk) disable iff (!rst_n) !(write_slot && drain && dec_seq[7:0] == head[7:0]));
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({write_primary, write_shadow, write_spare}));
+  assert property (@(posedge clk) disable iff (!rst_n) !(ra_pass && dec_end && dec_src == SRC_A));
+  assert property (@(posedge clk) disable iff (!rst_n) !(rb_pass && dec_end && dec_src == SRC_B));
 
 endmodule

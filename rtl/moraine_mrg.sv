@@ -447,6 +447,7 @@ module moraine_mrg #(
   logic [63:0]  wa_seq;
   logic [6:0]   wa_len;
   logic [511:0] wa_data;
+  logic         wa_pass;
   logic         wb_valid;
   logic         wb_ready;
   logic         wb_eof;
@@ -454,6 +455,7 @@ module moraine_mrg #(
   logic [63:0]  wb_seq;
   logic [6:0]   wb_len;
   logic [511:0] wb_data;
+  logic         wb_pass;
   logic         stat_datagram_a;
   logic         stat_datagram_b;
   logic         stat_malformed_a;
@@ -462,6 +464,7 @@ module moraine_mrg #(
   mcast_reparser u_mcast_reparser (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .lane_a_rst_n     (port_a_rst_n),
     .lane_b_rst_n     (port_b_rst_n),
     .session_name     (session_name),
@@ -486,6 +489,7 @@ module moraine_mrg #(
     .wa_seq           (wa_seq),
     .wa_len           (wa_len),
     .wa_data          (wa_data),
+    .wa_pass          (wa_pass),
     .wb_valid         (wb_valid),
     .wb_ready         (wb_ready),
     .wb_eof           (wb_eof),
@@ -493,6 +497,7 @@ module moraine_mrg #(
     .wb_seq           (wb_seq),
     .wb_len           (wb_len),
     .wb_data          (wb_data),
+    .wb_pass          (wb_pass),
     .stat_datagram_a  (stat_datagram_a),
     .stat_datagram_b  (stat_datagram_b),
     .stat_malformed_a (stat_malformed_a),
@@ -632,6 +637,7 @@ module moraine_mrg #(
     .ra_seq           (wa_seq),
     .ra_len           (wa_len),
     .ra_data          (wa_data),
+    .ra_pass          (wa_pass),
     .rb_valid         (wb_valid),
     .rb_ready         (wb_ready),
     .rb_eof           (wb_eof),
@@ -639,6 +645,7 @@ module moraine_mrg #(
     .rb_seq           (wb_seq),
     .rb_len           (wb_len),
     .rb_data          (wb_data),
+    .rb_pass          (wb_pass),
     .rr_valid         (wr_valid),
     .rr_ready         (wr_ready),
     .rr_seq           (wr_seq),

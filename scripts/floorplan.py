@@ -61,6 +61,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--utilization", type=float, required=True)
+    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="fixed outline in um; the utilization then only sizes a first floorplan")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
     args = parser.parse_args()
@@ -92,6 +94,9 @@ def main():
         tap_area = rows * (math.ceil(width / TAP_DISTANCE) + 2) * TAP_WIDTH * ROW
         core_area = (cell_area + macro_area + tap_area) / args.utilization
     width, height = outline(core_area)
+    if args.die:
+        width = args.die[0] - 2.0 * CORE_MARGIN
+        height = args.die[1] - 2.0 * CORE_MARGIN
     core = (CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + width, CORE_MARGIN + height)
     die = (0.0, 0.0, core[2] + CORE_MARGIN, core[3] + CORE_MARGIN)
     middle_y = (die[1] + die[3]) / 2.0
@@ -236,7 +241,7 @@ def main():
     Path(args.tcl).write_text("\n".join(lines) + "\n")
 
     print(f"floorplan: cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {width:.2f} x {height:.2f} um,"
-          f" die {die[2]:.2f} x {die[3]:.2f} um")
+          f" die {die[2]:.2f} x {die[3]:.2f} um, cells and macros {100 * (cell_area + macro_area) / (width * height):.1f}% of the core")
 
 
 if __name__ == "__main__":
