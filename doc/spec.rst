@@ -547,8 +547,8 @@ The flag register is loaded every cycle from the lane's own state, in this order
    * - otherwise
      - low
 
-The flag is therefore high when the frame's last message is decided, low in the cycle in which its
-token is decided, and rises for the next frame at the earliest in the cycle after that decision. It
+The flag is therefore high when a message completed by the frame's last word is decided, low in the
+cycle in which the token is decided, and rises for the next frame at the earliest in the cycle after that decision. It
 is low while the lane is in reset, and the window ignores it while the port's synchronized reset is
 asserted, so a reset wins over a flag as it does over a token.
 
@@ -648,8 +648,9 @@ Cancel loss
 
 A copy that meets a slot pending for the other line's frame and is not kept as a second copy is
 dropped as a duplicate. This covers copies that meet a slot that already holds a second copy or has
-moved its data, and copies whose spare slot is in use. While the slot holds no second copy, the line
-of the pending frame records the drop. Each line keeps
+moved its data, long copies whose slot lies in the far half of the window, and long copies whose
+spare slot is in use. While the slot holds no second copy, the line of the pending frame records the
+drop. A slot whose data has moved to the upper half or a spare holds no second copy. Each line keeps
 the lowest and highest sequence dropped against its pending slots. When its frame is cancelled, the
 window sends one cancel-loss event with sequence = lowest and count = highest - lowest + 1, so that
 replay can be started before the gap timer ends. The range covers every slot lost by a dropped copy and may
@@ -1425,8 +1426,8 @@ section:
 Known limitations
 -----------------
 
-* A second copy that meets a slot which already holds a second copy, or whose spare slot is in use,
-  is dropped. If the first frame is then cancelled, the message is missing although the other line
+* A second copy that meets a slot which already holds a second copy, a long copy for a slot in the
+  far half of the window, and a long copy whose spare slot is in use are dropped. If the first frame is then cancelled, the message is missing although the other line
   delivered it. The cancel-loss event names the range so that replay can recover it before the gap
   timer ends, and a gap record follows if it does not. A spare evicted by a line 128 sequences ahead
   is reported only by the gap record.
@@ -1441,8 +1442,9 @@ Known limitations
   reported by gap records.
 * A frame holds its messages pending until its result is known, and the window holds 256 sequences.
   A frame of more than 256 messages (1-byte messages fill a 1518-byte frame with 484) therefore
-  keeps only the first 256 from head on. Its later messages are dropped as beyond the window and are
-  recovered by replay, or reported by a gap record once later traffic starts the gap timer. The
+  keeps only the first 256 from head on. Its later messages are dropped as beyond the window, because
+  head cannot move past the frame's pending slots before its result is known, and are recovered by
+  replay, or reported by a gap record once later traffic starts the gap timer. The
   first message of such a frame still meets the latency bound.
 * A frame that fails its check after setting a tentative head in resync frees all slots, including
   copies that the other line wrote meanwhile.

@@ -57,12 +57,20 @@ package mrg_model_pkg;
   localparam int DG_MALFORMED = 3;
   localparam int DG_NAME = 4;
 
+  localparam int FAILURE_LIMIT = 60;
+
   int failures = 0;
 
+  // A failure does not stop the run, so that every later case still reports. A run that keeps
+  // failing stops once the limit is reached.
   function automatic void bench_fail(string message);
     failures++;
     $display("BENCH FAIL at %0t ps: %s", $time, message);
-    $error("%s", message);
+    if (failures >= FAILURE_LIMIT) begin
+      $display("BENCH FAIL: run stopped after %0d failures", failures);
+      $error("%s", message);
+      $finish;
+    end
   endfunction
 
   function automatic string counter_name(int c);
@@ -172,6 +180,31 @@ package mrg_model_pkg;
     endfunction
   endclass
 
+  // drains from second copies and the cancel-loss event that one case may give
+  class mrg_outcome;
+    int promoted;
+    bit loss;
+    longint unsigned lowest;
+    longint unsigned count;
+
+    function new(int promoted, bit loss, longint unsigned lowest, longint unsigned count);
+      this.promoted = promoted;
+      this.loss = loss;
+      this.lowest = loss ? lowest : 0;
+      this.count = loss ? count : 0;
+    endfunction
+
+    function bit same(mrg_outcome o);
+      return o.promoted == promoted && o.loss == loss && o.lowest == lowest && o.count == count;
+    endfunction
+
+    function string image();
+      if (loss)
+        return $sformatf("%0d promoted, cancel loss at %0d count %0d", promoted, lowest, count);
+      return $sformatf("%0d promoted, no cancel loss", promoted);
+    endfunction
+  endclass
+
   class mrg_frame_result;
     int kind;
     int line;
@@ -239,6 +272,7 @@ package mrg_model_pkg;
     longint decided_lo;
     longint decided_hi;
     bit decided_valid;
+    mrg_outcome outcomes[$];
 
     function new(int n_filter);
       this.n_filter = n_filter;
@@ -575,6 +609,13 @@ package mrg_model_pkg;
       end
     endfunction
 
+    // a frame that can lose a column to a full receive FIFO, and then fails as an error with its
+    // datagram cut short
+    function void may_overflow(int line);
+      count_range(((line != 0) ? CNT_RX_B_FRAMES : CNT_RX_A_FRAMES) + 2, 0, 1);
+      count_range(CNT_MCAST_MALFORMED, 0, 1);
+    endfunction
+
     // window rules for copies that meet a slot pending for the other line
 
     function bit second_copy_fits(int pending_length, int length);
@@ -588,26 +629,47 @@ package mrg_model_pkg;
       count(CNT_CANCEL_LOSS);
     endfunction
 
-    // copies of one frame that find every slot pending for the other line's frame
-    function void meet_pending(longint unsigned first, int pending_lengths[$], bit pending_bad, int lengths[$], bit bad);
-      longint unsigned lowest;
-      longint unsigned highest;
-      bit dropped = 0;
-      foreach (pending_lengths[i]) begin
-        longint unsigned seq = first + longint'(i);
-        if (second_copy_fits(pending_lengths[i], lengths[i])) begin
-          if (pending_bad && !bad)
-            count(CNT_SHADOW_PROMOTED);
+    function void allow_outcome(int promoted, bit loss = 0, longint unsigned lowest = 0, longint unsigned highest = 0);
+      mrg_outcome o = new(promoted, loss, lowest, loss ? highest - lowest + 1 : 0);
+      foreach (outcomes[i])
+        if (outcomes[i].same(o))
+          return;
+      outcomes.push_back(o);
+    endfunction
+
+    // Copies of one frame of line L that each meet a slot pending for the other line's frame, whose pass
+    // flag stays low meanwhile. A copy decided while L's own pass flag is high replaces the pending copy.
+    // Any other copy is kept in the upper half or the spare, or else dropped and recorded by the pending
+    // line. When L's frame runs on well past its messages, the flag is low for all of them. When its
+    // last message ends the frame, that message sees the flag high, and the bench does not know which
+    // earlier ones are decided after the flag rose, only that it stays high from then on. Every such
+    // split of the copies is allowed, and each gives one outcome.
+    function void meet_pending(longint unsigned first, int pending_lengths[$], bit pending_bad, int lengths[$], bit bad,
+                               bit ends_frame, bit spare_free);
+      int n = lengths.size();
+      int split_low = (bad || !ends_frame) ? n : 0;
+      int split_high = (bad || !ends_frame) ? n : n - 1;
+      outcomes.delete();
+      for (int split = split_low; split <= split_high; split++) begin
+        int promoted = 0;
+        bit dropped = 0;
+        longint unsigned lowest;
+        longint unsigned highest;
+        for (int i = 0; i < split; i++) begin
+          longint unsigned seq = first + longint'(i);
+          if (second_copy_fits(pending_lengths[i], lengths[i]) || spare_free) begin
+            if (pending_bad && !bad)
+              promoted++;
+          end
+          else begin
+            if (!dropped)
+              lowest = seq;
+            highest = seq;
+            dropped = 1;
+          end
         end
-        else begin
-          if (!dropped)
-            lowest = seq;
-          highest = seq;
-          dropped = 1;
-        end
+        allow_outcome(promoted, dropped && pending_bad, lowest, highest);
       end
-      if (dropped && pending_bad)
-        cancel_loss(lowest, highest);
     endfunction
 
     function void replay_event(bit [7:0] kind, int s, longint unsigned seq);

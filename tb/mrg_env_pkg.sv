@@ -7,6 +7,11 @@ package mrg_env_pkg;
 
   localparam realtime RX_QUARTER = 0.32;
   localparam int LATENCY_LIMIT = 20;
+  localparam int TALLY_LIMIT = 250;
+  localparam realtime OWNER_LEAD = 2.5;
+  // a 1518-byte frame holds a 1472-byte UDP payload, a 20-byte datagram header and 1452 / 3 units
+  localparam int LONGEST_RUN = 484;
+  localparam int WINDOW_SLOTS = 256;
   localparam bit [79:0] FEED_NAME = "MRGFEED001";
   localparam bit [31:0] GROUP_A = 32'hEF0A_0001;
   localparam bit [31:0] GROUP_B = 32'hEF0A_0002;
@@ -60,6 +65,9 @@ package mrg_env_pkg;
     int events_received;
     int cancel_loss_unpredicted;
     bit allow_cancel_loss;
+    bit loss_capture;
+    mrg_event loss_captured[$];
+    longint outcome_base;
 
     int out_mode;
     int out_ready_percent;
@@ -89,6 +97,20 @@ package mrg_env_pkg;
     int latency_checked;
     int latency_max;
     int latency_dropped;
+
+    bit latency_tally;
+    int tally_frames;
+    int tally_over;
+    int tally_missed;
+    int tally_short;
+    int tally_low;
+    int tally_high;
+    longint tally_lag_low;
+    longint tally_lag_high;
+
+    longint rx_align_cycle[2];
+    realtime rx_align_offset[2];
+    longint cancel_loss_cycle;
 
     bit drain_armed;
     longint unsigned drain_first_seq;
@@ -130,7 +152,11 @@ package mrg_env_pkg;
         speed_column[port] = -1;
         column_index[port] = 0;
         rx_release_time[port] = 0;
+        rx_align_cycle[port] = -1;
+        rx_align_offset[port] = 0;
       end
+      latency_tally = 0;
+      cancel_loss_cycle = -1;
       monitor_on = 0;
       core_reset_cycles = 0;
       core_release_time = 0;
@@ -143,6 +169,7 @@ package mrg_env_pkg;
       events_received = 0;
       cancel_loss_unpredicted = 0;
       allow_cancel_loss = 0;
+      loss_capture = 0;
       out_mode = 0;
       out_ready_percent = 50;
       out_in_message = 0;
@@ -195,6 +222,15 @@ package mrg_env_pkg;
       forever begin
         while (rx_stopped[port])
           #(RX_QUARTER);
+
+        // the next column starts at a chosen core cycle and phase
+        if (rx_align_cycle[port] >= 0) begin
+          while (core_cycles < rx_align_cycle[port])
+            @(posedge vif.core_clk);
+          #(rx_align_offset[port]);
+          rx_align_cycle[port] = -1;
+        end
+
         if (rx_queue[port].size() > 0)
           word = rx_queue[port].pop_front();
         else begin
@@ -291,8 +327,15 @@ package mrg_env_pkg;
         return;
       if (out_mode != 0 || !vif.core_rst_n)
         return;
+      foreach (latency_seq[i])
+        if (latency_seq[i] == seq)
+          return;
+
+      // The other line's copy can hold the slot, so this frame's token need not commit it, unless
+      // the other line's frame started clearly after this one.
       other = 1 - p.line;
-      if (current_frame[other] >= 0 && packets[current_frame[other]].carries(seq))
+      if (current_frame[other] >= 0 && packets[current_frame[other]].carries(seq) &&
+          packets[current_frame[other]].start_time - p.start_time < OWNER_LEAD)
         return;
       foreach (recent_frames[other][i]) begin
         mrg_packet q = packets[recent_frames[other][i]];
@@ -305,10 +348,57 @@ package mrg_env_pkg;
     endfunction
 
     function void latency_clear();
-      latency_dropped += latency_seq.size();
+      if (latency_tally)
+        tally_missed += latency_seq.size();
+      else
+        latency_dropped += latency_seq.size();
       latency_seq.delete();
       latency_start.delete();
       latency_frame.delete();
+    endfunction
+
+    // A group of frames is checked as a whole: each latency is recorded, and the group fails once with
+    // the count of frames over the bound.
+    function void tally_begin();
+      latency_tally = 1;
+      tally_frames = 0;
+      tally_over = 0;
+      tally_missed = 0;
+      tally_short = 0;
+      tally_low = 1000000;
+      tally_high = 0;
+      tally_lag_low = 1000000;
+      tally_lag_high = -1000000;
+    endfunction
+
+    function void tally_latency(int latency);
+      tally_frames++;
+      if (latency < tally_low)
+        tally_low = latency;
+      if (latency > tally_high)
+        tally_high = latency;
+      if (latency > LATENCY_LIMIT)
+        tally_over++;
+    endfunction
+
+    function void tally_end(string what, int trials);
+      latency_clear();
+      latency_tally = 0;
+      if (tally_frames == 0)
+        $display("latency, %s: no frame measured, %0d not out", what, tally_missed);
+      else
+        $display("latency, %s: %0d frames, %0d to %0d cycles, %0d over %0d, %0d not out", what, tally_frames,
+                 tally_low, tally_high, tally_over, LATENCY_LIMIT, tally_missed);
+      if (tally_over > 0)
+        bench_fail($sformatf("latency: %s: %0d of %0d frames over %0d cycles, largest %0d", what, tally_over, trials,
+                             LATENCY_LIMIT, tally_high));
+      if (tally_missed > 0)
+        bench_fail($sformatf("latency: %s: %0d of %0d frames not out within %0d cycles", what, tally_missed, trials,
+                             TALLY_LIMIT));
+      if (tally_frames + tally_missed != trials)
+        bench_fail($sformatf("latency: %s: %0d frames measured of %0d", what, tally_frames + tally_missed, trials));
+      if (tally_short > 0)
+        bench_fail($sformatf("output: %s: %0d of %0d frames not delivered in full", what, tally_short, trials));
     endfunction
 
     function void send(int port, mrg_packet p);
@@ -384,7 +474,9 @@ package mrg_env_pkg;
             latency_checked++;
             if (latency > latency_max)
               latency_max = latency;
-            if (latency > LATENCY_LIMIT)
+            if (latency_tally)
+              tally_latency(latency);
+            else if (latency > LATENCY_LIMIT)
               bench_fail($sformatf("latency: message %0d of frame %0d out %0d cycles after the last byte", vif.out_seq, latency_frame[i], latency));
             latency_seq.delete(i);
             latency_start.delete(i);
@@ -455,8 +547,11 @@ package mrg_env_pkg;
           if (!vif.out_ready && latency_seq.size() > 0)
             latency_clear();
           for (int i = 0; i < latency_seq.size(); i++)
-            if (core_cycles + 1 - latency_start[i] >= LATENCY_LIMIT) begin
-              bench_fail($sformatf("latency: message %0d of frame %0d not out within %0d cycles of the last byte", latency_seq[i], latency_frame[i], LATENCY_LIMIT));
+            if (core_cycles + 1 - latency_start[i] >= (latency_tally ? TALLY_LIMIT : LATENCY_LIMIT)) begin
+              if (latency_tally)
+                tally_missed++;
+              else
+                bench_fail($sformatf("latency: message %0d of frame %0d not out within %0d cycles of the last byte", latency_seq[i], latency_frame[i], LATENCY_LIMIT));
               latency_seq.delete(i);
               latency_start.delete(i);
               latency_frame.delete(i);
@@ -495,8 +590,14 @@ package mrg_env_pkg;
       mrg_event e = new(kind, info, 32'hFFFF_FFFF, seq);
       bit matched = 0;
       events_received++;
+      if (kind == EVT_CANCEL_LOSS)
+        cancel_loss_cycle = core_cycles;
       if (kind == EVT_GAP) begin
         board.gap_event(e);
+        return;
+      end
+      if (kind == EVT_CANCEL_LOSS && loss_capture) begin
+        loss_captured.push_back(e);
         return;
       end
       foreach (model.events[i]) begin
@@ -717,6 +818,39 @@ package mrg_env_pkg;
         bench_fail($sformatf("host: %0d events missing but event_lost is %0d", missing, lost));
     endfunction
 
+    // A case whose result the model gives as a set of outcomes. Its drains from second copies are
+    // counted and its cancel-loss events collected, and together they must match one outcome.
+    task outcome_begin();
+      read_counter(CNT_SHADOW_PROMOTED, outcome_base);
+      loss_captured.delete();
+      loss_capture = 1;
+    endtask
+
+    task outcome_end(string what);
+      longint promoted;
+      bit found = 0;
+      string allowed = "";
+      string seen;
+      read_counter(CNT_SHADOW_PROMOTED, promoted);
+      loss_capture = 0;
+      promoted -= outcome_base;
+      foreach (model.outcomes[i]) begin
+        mrg_outcome o = model.outcomes[i];
+        allowed = {allowed, (i > 0) ? "; " : "", o.image()};
+        if (o.promoted == promoted && loss_captured.size() == int'(o.loss) &&
+            (!o.loss || (loss_captured[0].seq == o.lowest && loss_captured[0].info == 32'(o.count))))
+          found = 1;
+      end
+      if (!found) begin
+        seen = $sformatf("%0d promoted", promoted);
+        foreach (loss_captured[i])
+          seen = {seen, $sformatf(", cancel loss at %0d count %0d", loss_captured[i].seq, loss_captured[i].info)};
+        bench_fail($sformatf("window: %s gave %s, allowed: %s", what, seen, allowed));
+      end
+      model.count(CNT_SHADOW_PROMOTED, int'(promoted));
+      model.count(CNT_CANCEL_LOSS, loss_captured.size());
+    endtask
+
     // waits
 
     task cycles(int n);
@@ -930,8 +1064,10 @@ package mrg_env_pkg;
       $display("FIGURE cycles %0d", core_cycles);
       if (failures == 0)
         $display("BENCH PASS");
-      else
-        $display("BENCH FAIL");
+      else begin
+        $display("BENCH FAIL: %0d failures", failures);
+        $error("bench failures");
+      end
       $finish;
     endtask
 
@@ -1210,9 +1346,10 @@ package mrg_env_pkg;
       mrg_packet two;
       foreach (lengths[i])
         void'(make_message(first + longint'(i), lengths[i]));
-      model.meet_pending(first, lengths, first_bad, lengths, second_bad);
+      model.meet_pending(first, lengths, first_bad, lengths, second_bad, !second_long, 1);
       one = mcast_frame(first_line, first, n, filler, first_bad);
       two = mcast_frame(1 - first_line, first, n, second_long ? filler + 100 : 0, second_bad);
+      outcome_begin();
       send(first_line, one);
       wait_columns(one, datagram_span(first, n) / 4 + 24);
       send(1 - first_line, two);
@@ -1225,7 +1362,39 @@ package mrg_env_pkg;
       if (first_bad)
         replay_fill(first, n);
       wait_quiet(40);
+      outcome_end($sformatf("copies of %0d to %0d", first, feed_seq - 1));
       board.require(first, feed_seq - 1);
+    endtask
+
+    // Line B's copies meet line A's failing frame 150 sequences ahead of head, where no spare is taken.
+    // The short copies go to the upper half and the long ones are dropped, which the cancel-loss event
+    // names. Replay then fills the dropped ones and the sequences below.
+    task far_overlap_case();
+      longint unsigned below = feed_seq;
+      longint unsigned first = feed_seq + 150;
+      int lengths[$] = '{8, 40, 20, 64};
+      mrg_packet one;
+      mrg_packet two;
+      make_messages(below, 150, 1, 1);
+      foreach (lengths[i])
+        void'(make_message(first + longint'(i), lengths[i]));
+      model.meet_pending(first, lengths, 1, lengths, 0, 0, 0);
+      one = mcast_frame(0, first, 4, 1200, 1);
+      two = mcast_frame(1, first, 4, 1300);
+      outcome_begin();
+      send(0, one);
+      wait_columns(one, datagram_span(first, 4) / 4 + 24);
+      send(1, two);
+      wait_end(one);
+      wait_end(two);
+      cycles(60);
+      replay_fill(below, 150);
+      replay_fill(first + 1, 1);
+      replay_fill(first + 3, 1);
+      feed_seq = first + 4;
+      wait_quiet(40);
+      outcome_end($sformatf("copies of %0d to %0d in the far half", first, feed_seq - 1));
+      board.require(below, feed_seq - 1);
     endtask
 
     // a failed frame whose copy of seq has a length of its own
@@ -1250,10 +1419,11 @@ package mrg_env_pkg;
       first = mcast_frame(1, s, 1, 600, 1);
       kept = mcast_frame(0, s, 1, 1400, only_copy_bad);
       late = mcast_frame(1, s, 1, 0, !only_copy_bad);
-      if (only_copy_bad)
-        model.cancel_loss(s, s);
-      else
-        model.count(CNT_SHADOW_PROMOTED);
+
+      // a good late copy ends its frame, so it sees its own pass flag and replaces the promoted copy
+      model.outcomes.delete();
+      model.allow_outcome(only_copy_bad ? 0 : 1);
+      outcome_begin();
       send(1, first);
       wait_columns(first, datagram_span(s, 1) / 4 + 24);
       send(0, kept);
@@ -1265,6 +1435,7 @@ package mrg_env_pkg;
       if (only_copy_bad)
         replay_fill(s, 1);
       wait_quiet(40);
+      outcome_end($sformatf("a third copy of %0d", s));
       board.require(s, s);
     endtask
 
@@ -1295,9 +1466,10 @@ package mrg_env_pkg;
           pending.push_back(40);
           second.push_back(4);
         end
-        model.meet_pending(first, pending, 0, second, 1);
+        model.meet_pending(first, pending, 0, second, 1, 1, 1);
         one = mcast_frame(0, first, 22, 500);
         two = odd_batch(1, first, 22, 4);
+        outcome_begin();
         send(0, one);
         wait_columns(one, datagram_span(first, 22) / 4 + 24);
         send(1, two);
@@ -1305,6 +1477,7 @@ package mrg_env_pkg;
         wait_end(two);
         feed_seq += 22;
         wait_quiet(20);
+        outcome_end($sformatf("short copies behind wide ones at %0d", first));
         board.require(first, feed_seq - 1);
       end
     endtask
@@ -1321,7 +1494,8 @@ package mrg_env_pkg;
       two = pending_bad ? mcast_frame(1, s, 1) : odd_frame(1, s, length, 0);
       pending.push_back(pending_length);
       second.push_back(length);
-      model.meet_pending(s, pending, pending_bad, second, !pending_bad);
+      model.meet_pending(s, pending, pending_bad, second, !pending_bad, 1, 1);
+      outcome_begin();
       send(0, one);
       wait_columns(one, datagram_span(s, 1) / 4 + 24);
       send(1, two);
@@ -1332,6 +1506,7 @@ package mrg_env_pkg;
       if (pending_bad)
         replay_fill(s, 1);
       wait_quiet(40);
+      outcome_end($sformatf("copies of %0d of %0d and %0d bytes", s, pending_length, length));
       board.require(s, s);
     endtask
 
@@ -1365,6 +1540,7 @@ package mrg_env_pkg;
       overlap_case(0, lengths, 1, 0, 0);
       lengths = '{40, 20, 50};
       overlap_case(0, lengths, 1, 0, 0);
+      far_overlap_case();
 
       // second copies only behind a copy in the lower half
       promoted_slot_case(0);
@@ -1382,6 +1558,80 @@ package mrg_env_pkg;
       end
       wide_sweep();
       board.require(head, feed_seq - 1);
+
+      // long copies of both lines around a failing frame of line A, line B leading and then trailing
+      write(REG_GAP_TIMEOUT, 300);
+      lengths = '{32, 32, 32, 32, 32};
+      long_copies_case(lengths, -50.0, 1);
+      lengths = '{48, 48, 48, 48, 48};
+      long_copies_case(lengths, -50.0, 1);
+      lengths = '{64, 64, 64, 64, 64};
+      long_copies_case(lengths, -50.0, 1);
+      lengths = '{32, 32, 32, 32, 32};
+      long_copies_case(lengths, 50.0, 0);
+      lengths = '{48, 48, 48, 48, 48};
+      long_copies_case(lengths, 50.0, 0);
+      lengths = '{64, 64, 64, 64, 64};
+      long_copies_case(lengths, 50.0, 0);
+      lengths = '{64, 32, 48, 64, 32};
+      long_copies_case(lengths, 50.0, 1);
+    endtask
+
+    // Line A's frame fails its FCS check, and line B carries good copies of the same messages, starting
+    // lag ns after line A (before it when negative). Line A's frame is long enough that every copy of
+    // the other line is decided while the slots are pending. Every message must leave from line B's
+    // copy with no gap record and no cancel-loss event, and a message behind them ends the wait.
+    task long_copies_case(int lengths[$], realtime lag, bit b_filler);
+      longint unsigned first = feed_seq;
+      int n = lengths.size();
+      int gaps_before = board.gaps;
+      int shortest = 64;
+      string where;
+      mrg_packet a;
+      mrg_packet b;
+      mrg_packet next;
+      foreach (lengths[i]) begin
+        void'(make_message(first + longint'(i), lengths[i]));
+        if (lengths[i] < shortest)
+          shortest = lengths[i];
+      end
+      void'(make_message(first + longint'(n), 8));
+      a = mcast_frame(0, first, n, 600, 1);
+      b = mcast_frame(1, first, n, b_filler ? 600 : 0);
+      if (lag > 0)
+        model.meet_pending(first, lengths, 1, lengths, 0, !b_filler, 1);
+      else
+        model.meet_pending(first, lengths, 0, lengths, 1, 0, 1);
+      outcome_begin();
+
+      if (lag > 0) begin
+        send(0, a);
+        while (!a.started)
+          @(negedge vif.core_clk);
+        wait_until(a.start_time + lag);
+        send(1, b);
+      end
+      else begin
+        send(1, b);
+        while (!b.started)
+          @(negedge vif.core_clk);
+        wait_until(b.start_time - lag);
+        send(0, a);
+      end
+      wait_end(a);
+      wait_end(b);
+      next = mcast_frame(0, first + longint'(n), 1);
+      send(0, next);
+      wait_end(next);
+      wait_delivered(first + longint'(n), int'(model.gap_timeout) + 200);
+      where = (lag > 0) ? "behind" : "ahead of";
+      $display("long copies of %0d bytes and more, line B %0.1f ns %s line A: %0d gap records",
+               shortest, (lag > 0) ? lag : -lag, where, board.gaps - gaps_before);
+      board.require(first, first + longint'(n));
+      if (board.gaps != gaps_before)
+        bench_fail($sformatf("output: gap record at %0d for %0d messages that line B delivered intact", board.gap_first[gaps_before], board.gap_count[gaps_before]));
+      outcome_end($sformatf("long copies at %0d", first));
+      feed_seq = first + longint'(n) + 1;
     endtask
 
     // Session 4 is restarted in each of 40 cycles after a segment whose stream stops at the length field of
@@ -1956,6 +2206,114 @@ package mrg_env_pkg;
         bench_fail("output: nothing delivered after the core reset");
       board.require(required_from, feed_seq - 1);
       tentative_after_core_reset();
+      reset_cancel_sweep();
+    endtask
+
+    // A frame of the port fails its FCS check after the other line's copies of its three messages were
+    // dropped against its pending slots. The slots lie in the far half of the window, where no spare is
+    // taken, the copies are too long for the upper half, and the other line's frame runs on past them
+    // so that its pass flag is still low when they are decided. With pulse set, the port's reset pin is
+    // low for one rxclk period, from the first falling edge after delay ns past the frame's last byte,
+    // so that the reset meets the token's cancel or comes just before or after it. Either cancel must
+    // send the event once.
+    task reset_cancel_trial(int port, realtime delay, bit pulse, output int arrival, output int pulse_cycle);
+      longint unsigned first = feed_seq + 200;
+      int unpredicted = cancel_loss_unpredicted;
+      mrg_packet lead;
+      mrg_packet copy;
+      mrg_event expected;
+      make_messages(first, 3, 33, 48);
+      lead = mcast_frame(port, first, 3, 450, 1);
+      copy = mcast_frame(1 - port, first, 3, 300);
+      lead.uncertain = pulse;
+      model.cancel_loss(first, first + 2);
+      expected = model.events[model.events.size() - 1];
+      send(port, lead);
+      wait_columns(lead, datagram_span(first, 3) / 4 + 8);
+      send(1 - port, copy);
+      wait_columns(copy, datagram_span(first, 3) / 4 + 8);
+      if (lead.ended)
+        bench_fail($sformatf("bench: frame %0d ended before the other line's copies were decided", lead.id));
+      wait_end(lead);
+      if (pulse) begin
+        wait_until(lead.end_time + delay);
+        if (port == 0)
+          @(negedge vif.rxclk_a);
+        else
+          @(negedge vif.rxclk_b);
+        set_port_reset(port, 0);
+        pulse_cycle = int'(core_cycles - lead.end_cycle);
+        if (port == 0)
+          @(negedge vif.rxclk_a);
+        else
+          @(negedge vif.rxclk_b);
+        set_port_reset(port, 1);
+        rx_release_time[port] = $realtime;
+      end
+      else
+        pulse_cycle = -1;
+      for (int n = 0; n < 200 && !expected.matched; n++)
+        @(negedge vif.core_clk);
+      cycles(20);
+      arrival = expected.matched ? int'(cancel_loss_cycle - lead.end_cycle) : -1;
+      if (cancel_loss_unpredicted != unpredicted)
+        bench_fail($sformatf("host: %0d more cancel-loss events for frame %0d with a reset %0.1f ns after its last byte",
+                             cancel_loss_unpredicted - unpredicted, lead.id, delay));
+      // a missing event is reported by the sweep, not again at the end of the run
+      expected.matched = 1;
+      wait_end(copy);
+      write(REG_HEAD, first + 3);
+      feed_seq = first + 3;
+    endtask
+
+    task reset_cancel_sweep();
+      realtime period = 2.0 * core_half;
+      int reference;
+      int arrival;
+      int pulse_cycle;
+      int earliest = 1000;
+      int latest = 0;
+      int trials = 0;
+      int reset_first = 0;
+      int token_first = 0;
+      string missed = "";
+      write(REG_GAP_TIMEOUT, 100000);
+      write(REG_HEAD, feed_seq);
+
+      // where the event reaches the host with no reset
+      reset_cancel_trial(0, 0.0, 0, reference, pulse_cycle);
+      if (reference < 0) begin
+        bench_fail("host: no cancel-loss event for a failed frame with no reset");
+        return;
+      end
+      for (int port = 0; port < 2; port++)
+        for (realtime delay = period * real'(reference - 12); delay <= period * real'(reference + 1); delay += port ? 1.0 : 0.5) begin
+          reset_cancel_trial(port, delay, 1, arrival, pulse_cycle);
+          trials++;
+          if (arrival < 0)
+            missed = {missed, $sformatf(" %s %0.1f", port ? "B" : "A", delay)};
+          else begin
+            if (arrival < earliest)
+              earliest = arrival;
+            if (arrival > latest)
+              latest = arrival;
+
+            // An event that reaches the host well before the token's shows a cancel by the reset, and
+            // one that was there before the pulse shows a cancel by the token. The token's event moves
+            // by a cycle or two with the rx phase.
+            if (arrival < reference - 3)
+              reset_first++;
+            if (arrival <= pulse_cycle)
+              token_first++;
+          end
+        end
+      $display("reset and cancel loss: event %0d cycles after the last byte without a reset, %0d to %0d with %0d pulses from %0.1f to %0.1f ns after it",
+               reference, earliest, latest, trials, period * real'(reference - 12), period * real'(reference + 1));
+      $display("reset and cancel loss: %0d events clearly from the reset, %0d from the token before the pulse", reset_first, token_first);
+      if (reset_first == 0 || token_first == 0)
+        bench_fail("reset sweep: the pulses did not cross the token's cancel");
+      if (missed != "")
+        bench_fail($sformatf("host: cancel-loss event lost with a reset pulse at (port, ns after the last byte):%s", missed));
     endtask
 
     task rx_edges(int port, int n);
@@ -2276,9 +2634,10 @@ package mrg_env_pkg;
       drain_behind_writes();
     endtask
 
-    // Head g is free and g + 1 is made full by line B or by replay. Every trial also delays lane A by
-    // 0.32 ns, so that each step moves the decision of A's copy of g by a third of a cycle.
-    task skip_race_trial(bit by_replay, int step, output bit delivered, output int offset);
+    // Head g is free and g + 1 is made full by line B or by replay. A's copy of g is sent delay ns after
+    // the fill ends. Every trial also delays lane A by 0.32 ns, so that each step of 0.32 ns moves the
+    // decision of A's copy of g by a third of a cycle.
+    task skip_race_trial(bit by_replay, realtime delay, output bit delivered, output int offset);
       longint unsigned g = feed_seq;
       int gaps_before = board.gaps;
       longint late;
@@ -2298,7 +2657,7 @@ package mrg_env_pkg;
         fill = mcast_frame(1, g + 1, 1);
       send(fill.line, fill);
       wait_end(fill);
-      wait_until(fill.end_time + 0.32 * real'(step));
+      wait_until(fill.end_time + delay);
       copy = mcast_frame(0, g, 1);
       send(0, copy);
       wait_end(copy);
@@ -2330,9 +2689,11 @@ package mrg_env_pkg;
       int skipped = 0;
       int lowest = 1000;
       int highest = -1000;
+      int extra = 0;
       bit seen[int];
+      realtime delay_of[int];
       for (int step = 0; step <= 360 && flip < 0; step += 12) begin
-        skip_race_trial(by_replay, step, delivered, offset);
+        skip_race_trial(by_replay, 0.32 * real'(step), delivered, offset);
         if (!delivered)
           flip = step;
       end
@@ -2343,19 +2704,36 @@ package mrg_env_pkg;
       for (int step = flip - 24; step <= flip + 4; step++) begin
         if (step < 0)
           continue;
-        skip_race_trial(by_replay, step, delivered, offset);
+        skip_race_trial(by_replay, 0.32 * real'(step), delivered, offset);
         if (delivered)
           kept++;
         else
           skipped++;
         seen[offset] = 1;
+        delay_of[offset] = 0.32 * real'(step);
         if (offset < lowest)
           lowest = offset;
         if (offset > highest)
           highest = offset;
       end
-      $display("gap sweep, %s fill: copy ended %0d to %0d cycles after the fill, %0d delivered and %0d reported missing",
-               by_replay ? "replay" : "line B", lowest, highest, kept, skipped);
+
+      // The copy ends on an rx column edge, 1.32 cycles apart, so a step can pass over an offset. A
+      // missing offset is sought again in steps of 0.04 ns from the delay that gave the one below it.
+      for (int d = lowest + 1; d < highest; d++)
+        for (int k = 1; k <= 8 && !seen.exists(d) && delay_of.exists(d - 1); k++) begin
+          skip_race_trial(by_replay, delay_of[d - 1] + 0.04 * real'(k), delivered, offset);
+          extra++;
+          if (delivered)
+            kept++;
+          else
+            skipped++;
+          if (offset >= lowest && offset <= highest && !seen.exists(offset)) begin
+            seen[offset] = 1;
+            delay_of[offset] = delay_of[d - 1] + 0.04 * real'(k);
+          end
+        end
+      $display("gap sweep, %s fill: copy ended %0d to %0d cycles after the fill, %0d delivered and %0d reported missing, %0d trials in fine steps",
+               by_replay ? "replay" : "line B", lowest, highest, kept, skipped, extra);
       if (kept == 0 || skipped == 0)
         bench_fail("gap sweep: single steps did not cross the end of the timeout");
       for (int d = lowest; d <= highest; d++)
@@ -2432,7 +2810,7 @@ package mrg_env_pkg;
       make_messages(g, 4, 1, 64);
       begin
         int gaps_before = board.gaps;
-        send(0, mcast_frame(0, g, 4, 1300));
+        send(0, mcast_frame(0, g, 4, 1150));
         feed_seq += 4;
         wait_quiet(100);
         if (board.gaps != gaps_before)
@@ -2475,6 +2853,102 @@ package mrg_env_pkg;
         if (value[0] != 1'b0)
           bench_fail($sformatf("host: STATUS %016x after the tentative head committed", value));
       end
+
+      // a gap skip and a head jump while both lines run at full rate
+      line_rate_jump(8, 1);
+      line_rate_jump(9, 0);
+    endtask
+
+    // Both lines at full rate with 1518-byte frames, line B 12 ns behind. Ten sequences are missing from
+    // both lines after the first frame, and the short timeout skips them while the next frame arrives.
+    // After the third frame the feed jumps a million sequences ahead. With head_write the host then
+    // ends the short timeout and writes HEAD to the sixth frame while the fourth arrives. Otherwise the
+    // timeout finds no slot occupied, and a message of the fourth frame sets a tentative head.
+    task line_rate_jump(int length, bit head_write);
+      int count = (1472 - 20) / (length + 2);
+      int filler = 1472 - 20 - count * (length + 2);
+      int ended_before = frames_ended;
+      int gaps_before = board.gaps;
+      longint unsigned start[6];
+      longint unsigned resumed;
+      longint taken_before[2];
+      longint errors_before[2];
+      longint taken = 0;
+      longint errors = 0;
+      longint value;
+      bit [63:0] status;
+      string jump;
+      mrg_packet a[$];
+      mrg_packet b[$];
+
+      start[0] = feed_seq;
+      start[1] = start[0] + longint'(count + 10);
+      start[2] = start[1] + longint'(count);
+      start[3] = start[0] + 64'd1000000;
+      start[4] = start[3] + longint'(count);
+      start[5] = start[4] + longint'(count);
+      resumed = start[5];
+      write(REG_GAP_TIMEOUT, 30);
+      write(REG_HEAD, start[0]);
+      for (int port = 0; port < 2; port++) begin
+        read_counter(CNT_RX_A_FRAMES + 4 * port, taken_before[port]);
+        read_counter(CNT_RX_A_ERRORS + 4 * port, errors_before[port]);
+      end
+      for (int f = 0; f < 6; f++) begin
+        make_messages(start[f], count, length, length);
+        a.push_back(mcast_frame(0, start[f], count, filler));
+        b.push_back(mcast_frame(1, start[f], count, filler));
+      end
+      if (a[0].bytes.size() != 1518)
+        bench_fail($sformatf("bench: line rate frame is %0d bytes", a[0].bytes.size()));
+
+      foreach (a[f])
+        send(0, a[f]);
+      #(12.0);
+      foreach (b[f])
+        send(1, b[f]);
+      if (head_write) begin
+        for (int n = 0; n < 3000 && board.gaps == gaps_before; n++)
+          @(negedge vif.core_clk);
+        write(REG_GAP_TIMEOUT, 100000);
+        wait_delivered(start[2] + longint'(count - 1), 3000);
+        write(REG_HEAD, start[5]);
+        if (a[5].started || !a[3].started)
+          bench_fail("bench: HEAD written outside the fourth frame");
+      end
+      wait_quiet(40);
+
+      for (int port = 0; port < 2; port++) begin
+        read_counter(CNT_RX_A_FRAMES + 4 * port, value);
+        taken += value - taken_before[port];
+        read_counter(CNT_RX_A_ERRORS + 4 * port, value);
+        errors += value - errors_before[port];
+      end
+      jump = head_write ? "HEAD write" : "tentative head";
+      $display("line rate, %0d-byte messages, gap skip and %s: %0d frames offered, %0d taken, %0d failed their check, %0d gap records",
+               length, jump, frames_ended - ended_before, taken, errors, board.gaps - gaps_before);
+      if (taken != frames_ended - ended_before || errors != 0)
+        bench_fail($sformatf("line rate: %0d of %0d frames of %0d-byte messages lost around a gap skip and a %s",
+                             frames_ended - ended_before - taken + errors, frames_ended - ended_before, length, jump));
+
+      if (board.gaps - gaps_before != (head_write ? 1 : 2) || board.gap_first[gaps_before] != start[0] + longint'(count) ||
+          board.gap_count[gaps_before] != 10)
+        bench_fail($sformatf("output: %0d gap records, the first for %0d count %0d, expected %0d for %0d count 10", board.gaps - gaps_before,
+                             board.gap_first[gaps_before], board.gap_count[gaps_before], head_write ? 1 : 2, start[0] + longint'(count)));
+      else if (!head_write) begin
+        longint unsigned missing_from = board.gap_first[gaps_before + 1];
+        resumed = missing_from + board.gap_count[gaps_before + 1];
+        if (missing_from != start[2] + longint'(count) || resumed < start[3] || resumed >= start[4])
+          bench_fail($sformatf("output: gap record for %0d count %0d, expected one from %0d to a message of the frame at %0d",
+                               missing_from, board.gap_count[gaps_before + 1], start[2] + longint'(count), start[3]));
+        read(REG_STATUS, status);
+        if (status[0] != 1'b0)
+          bench_fail($sformatf("host: STATUS %016x after the tentative head committed", status));
+      end
+      board.require(start[0], start[0] + longint'(count - 1));
+      board.require(start[1], start[2] + longint'(count - 1));
+      board.require(resumed, start[5] + longint'(count - 1));
+      feed_seq = start[5] + longint'(count);
     endtask
 
     // a drop beyond the window and a timeout with no slot occupied
@@ -3076,7 +3550,9 @@ package mrg_env_pkg;
       bit [63:0] value;
       longint unsigned head = 64'd110000;
       feed_seq = head;
+      fill_origin = 32'h0B00_0000;
       configure(head, 100000);
+      configure_session(0, 1, fill_origin);
       write(REG_LATENCY_MAX, 0);
       for (int f = 0; f < 100; f++) begin
         int line = f % 2;
@@ -3103,7 +3579,6 @@ package mrg_env_pkg;
       wait_quiet(40);
       if (latency_checked < frames)
         bench_fail($sformatf("latency: only %0d of %0d frames checked", latency_checked, frames));
-      $display("FIGURE latency_max_cycles %0d", latency_max);
       read(REG_LATENCY_MAX, value);
       if (value == 0 || value > 300)
         bench_fail($sformatf("host: LATENCY_MAX %0d", value));
@@ -3112,6 +3587,285 @@ package mrg_env_pkg;
       if (value != 0)
         bench_fail($sformatf("host: LATENCY_MAX %0d after a clear", value));
       board.require(head, feed_seq - 1);
+
+      // frames whose last words complete many short messages
+      for (int line = 0; line < 2; line++) begin
+        short_run_group(line, 10, 1, 8);
+        short_run_group(line, 20, 1, 8);
+        short_run_group(line, 10, 3, 8);
+      end
+      short_run_group(2, 10, 1, 8);
+      short_run_group(2, 20, 1, 8);
+      short_run_group(2, 10, 3, 8);
+      for (int line = 0; line < 2; line++)
+        short_run_group(line, LONGEST_RUN, 1, 4);
+      $display("FIGURE latency_max_cycles %0d", latency_max);
+
+      segment_sweep();
+      overload_case(4);
+    endtask
+
+    // Both lines carry a frame of count one-byte messages (none for count 0), and port B sends a TCP
+    // segment right behind its frame that completes one replay message. Latency is counted from the
+    // segment's last byte to that message's first word.
+    task segment_trial(int count, int phase, output int latency, output longint errors);
+      longint unsigned first = feed_seq;
+      longint unsigned replayed = first + longint'(count);
+      realtime period = 2.0 * core_half;
+      longint errors_before;
+      longint start;
+      int origin;
+      mrg_packet frame[2];
+      mrg_packet segment;
+      make_messages(first, count, 1, 1);
+      void'(make_message(replayed, 48));
+      origin = fill_stream.size();
+      fill_stream = {fill_stream, replay_stream(replayed, 1)};
+      segment = tcp_frame(0, fill_origin + 32'(origin), slice(fill_stream, origin, fill_stream.size()));
+      read_counter(CNT_RX_B_FRAMES + 2, errors_before);
+      start = core_cycles + 3;
+      for (int line = 0; line < 2; line++) begin
+        rx_align_cycle[line] = start + 4;
+        rx_align_offset[line] = period * real'((line == 1) ? phase : (phase + 1) % 4) / 4.0;
+        if (count > 0) begin
+          frame[line] = mcast_frame(line, first, count);
+          send(line, frame[line]);
+        end
+      end
+      send(1, segment);
+      wait_end(segment);
+      wait_delivered(replayed, 600);
+      latency = board.delivered.exists(replayed) ? int'(delivered_cycle[replayed] - segment.end_cycle) : -1;
+      cycles(20);
+      read_counter(CNT_RX_B_FRAMES + 2, errors);
+      errors -= errors_before;
+      feed_seq = replayed + 1;
+    endtask
+
+    // hdr_decode takes a word whenever its output register is empty, so a TCP segment is not held by a
+    // full lane buffer once the multicast frame ahead of it has left the register. The frames of 44
+    // one-byte messages leave lane B's buffer about half full behind them. The segment must then be
+    // taken whole, and its message must leave within two cycles of the time that it takes behind an
+    // idle lane, counted from the same rx phase.
+    task segment_sweep();
+      int idle;
+      int loaded;
+      longint errors;
+      string text = "";
+      for (int phase = 0; phase < 4; phase++) begin
+        segment_trial(0, phase, idle, errors);
+        if (errors != 0 || idle < 0)
+          bench_fail($sformatf("tcp: segment on an idle port B not taken (%0d errors)", errors));
+        segment_trial(44, phase, loaded, errors);
+        text = {text, $sformatf(" %0d/%0d", idle, loaded)};
+        if (errors != 0 || loaded < 0)
+          bench_fail($sformatf("tcp: segment behind a frame of one-byte messages on port B not taken (%0d errors)", errors));
+        else if (loaded > idle + 2)
+          bench_fail($sformatf("tcp: segment behind a frame of one-byte messages on port B out after %0d cycles, %0d behind an idle lane",
+                               loaded, idle));
+      end
+      $display("segment on port B, cycles from its last byte to its message, idle and behind 44 one-byte messages:%s", text);
+    endtask
+
+    // One frame of count messages on line A (0), line B (1) or both (2), the lines carrying copies of
+    // the same messages. Each line's columns restart at a given core cycle and phase. With both lines,
+    // line B starts from 4 cycles before to 3 cycles after line A.
+    task short_run_trial(int lines, int count, int length, int step, int phases);
+      longint unsigned first = feed_seq;
+      longint unsigned last = first + longint'(count - 1);
+      realtime period = 2.0 * core_half;
+      longint start;
+      longint decided_before[4];
+      mrg_packet frame[2];
+      make_messages(first, count, length, length);
+      if (count > WINDOW_SLOTS)
+        for (int c = 0; c < 4; c++)
+          read_counter(CNT_MSG_ACCEPTED + c, decided_before[c]);
+      start = core_cycles + 3;
+      for (int line = 0; line < 2; line++)
+        if (lines == 2 || lines == line) begin
+          int phase = (lines == 2 && line == 1) ? (3 * step + 1) % phases : step;
+          frame[line] = mcast_frame(line, first, count);
+          if (count == LONGEST_RUN && frame[line].bytes.size() != 1518)
+            bench_fail($sformatf("bench: frame of %0d one-byte messages is %0d bytes", count, frame[line].bytes.size()));
+          rx_align_cycle[line] = start + 4 + ((lines == 2 && line == 1) ? step - 4 : 0);
+          rx_align_offset[line] = period * real'(phase) / real'(phases);
+          send(line, frame[line]);
+        end
+      for (int line = 0; line < 2; line++)
+        if (frame[line] != null)
+          wait_end(frame[line]);
+      if (lines == 2) begin
+        longint lag = frame[1].end_cycle - frame[0].end_cycle;
+        if (lag < tally_lag_low)
+          tally_lag_low = lag;
+        if (lag > tally_lag_high)
+          tally_lag_high = lag;
+      end
+      if (count > WINDOW_SLOTS) begin
+        beyond_run_check(lines, first, count, decided_before);
+        return;
+      end
+      wait_delivered(first, 300);
+      if (board.delivered.exists(first))
+        wait_delivered(last, 3 * count + 300);
+      for (longint unsigned s = first; s <= last; s++)
+        if (!board.delivered.exists(s)) begin
+          tally_short++;
+          break;
+        end
+      if (!board.delivered.exists(last))
+        write(REG_HEAD, last + 1);
+      cycles(4);
+      feed_seq = last + 1;
+    endtask
+
+    // A frame of more than 256 messages from head on keeps its first 256 pending and has the rest
+    // dropped as beyond the window. Line A's missing messages are then recovered by replay, and line
+    // B's are reported by gap records once a later message starts the gap timer.
+    task beyond_run_check(int line, longint unsigned first, int count, longint decided_before[4]);
+      longint unsigned kept_last = first + longint'(WINDOW_SLOTS - 1);
+      longint unsigned last = first + longint'(count - 1);
+      longint decided[4];
+      int missing = 0;
+      int reported = 0;
+      string where = line ? "line B" : "line A";
+      wait_delivered(first, 300);
+      wait_delivered(kept_last, 3 * WINDOW_SLOTS + 300);
+      cycles(40);
+      for (int c = 0; c < 4; c++) begin
+        read_counter(CNT_MSG_ACCEPTED + c, decided[c]);
+        decided[c] -= decided_before[c];
+      end
+      for (longint unsigned s = first; s <= kept_last; s++)
+        if (!board.delivered.exists(s)) begin
+          bench_fail($sformatf("output: %0d of %0d one-byte messages on %s, message %0d of the first %0d not delivered",
+                               s - first, count, where, s, WINDOW_SLOTS));
+          break;
+        end
+      for (longint unsigned s = kept_last + 1; s <= last; s++)
+        if (!board.delivered.exists(s))
+          missing++;
+      $display("%0d one-byte messages on %s: %0d accepted, %0d beyond the window, %0d duplicate, %0d late, %0d of the last %0d not delivered",
+               count, where, decided[0], decided[3], decided[1], decided[2], missing, count - WINDOW_SLOTS);
+      if (decided[0] != WINDOW_SLOTS || decided[1] != 0 || decided[2] != 0 || decided[3] != count - WINDOW_SLOTS)
+        bench_fail($sformatf("window: %0d messages of one frame on %s decided as %0d accepted, %0d duplicate, %0d late, %0d beyond",
+                             count, where, decided[0], decided[1], decided[2], decided[3]));
+      if (missing != count - WINDOW_SLOTS)
+        bench_fail($sformatf("output: %0d messages of %s missing after %0d were dropped as beyond the window", missing, where, decided[3]));
+
+      if (line == 0) begin
+        replay_fill(kept_last + 1, count - WINDOW_SLOTS);
+        wait_delivered(last, 3 * count + 300);
+        board.require(first, last);
+        feed_seq = last + 1;
+      end
+      else begin
+        void'(make_message(last + 1, 1));
+        write(REG_GAP_TIMEOUT, 40);
+        send(line, mcast_frame(line, last + 1, 1));
+        wait_delivered(last + 1, 3 * count + 400);
+        write(REG_GAP_TIMEOUT, 100000);
+        for (longint unsigned s = kept_last + 1; s <= last; s++)
+          if (board.in_gap(s))
+            reported++;
+          else if (!board.delivered.exists(s)) begin
+            bench_fail($sformatf("output: message %0d of a frame of %0d on %s neither delivered nor reported", s, count, where));
+            break;
+          end
+        if (longint'(reported) != decided[3])
+          bench_fail($sformatf("output: %0d messages of %s reported in gap records, %0d were dropped as beyond the window",
+                               reported, where, decided[3]));
+        board.require(last + 1, last + 1);
+        feed_seq = last + 2;
+      end
+      cycles(4);
+    endtask
+
+    task short_run_group(int lines, int count, int length, int phases);
+      string what;
+      tally_begin();
+      for (int step = 0; step < phases; step++)
+        short_run_trial(lines, count, length, step, phases);
+      if (lines == 2)
+        what = $sformatf("%0d %0d-byte messages, both lines, B ending %0d to %0d cycles after A", count, length,
+                         tally_lag_low, tally_lag_high);
+      else
+        what = $sformatf("%0d %0d-byte messages, line %s alone", count, length, lines ? "B" : "A");
+      tally_end(what, phases);
+    endtask
+
+    // Both lines carry the longest run of one-byte messages at once, two messages a cycle against one
+    // window decision a cycle. Frames may be lost to full receive FIFOs. Each pair must leave the output
+    // whole or not at all, as the port counters say, and latency is reported without a bound.
+    task overload_case(int pairs);
+      realtime period = 2.0 * core_half;
+      longint opening[2][4];
+      int hits = 0;
+      int lost = 0;
+      for (int line = 0; line < 2; line++)
+        for (int c = 0; c < 4; c++)
+          read_counter(4 * line + c, opening[line][c]);
+      for (int k = 0; k < pairs; k++) begin
+        longint unsigned first = feed_seq;
+        longint unsigned last = first + longint'(LONGEST_RUN - 1);
+        longint start;
+        longint closing[2][4];
+        int good[2];
+        int delivered = 0;
+        string text = "";
+        mrg_packet frame[2];
+        make_messages(first, LONGEST_RUN, 1, 1);
+        write(REG_HEAD, first);
+        model.count_range(CNT_SHADOW_PROMOTED, 0, LONGEST_RUN);
+        start = core_cycles + 3;
+        for (int line = 0; line < 2; line++) begin
+          frame[line] = mcast_frame(line, first, LONGEST_RUN);
+          frame[line].uncertain = 1;
+          model.may_overflow(line);
+          rx_align_cycle[line] = start + 4 + ((line == 1) ? k % 3 - 1 : 0);
+          rx_align_offset[line] = period * real'((line == 1) ? (k + 2) % 4 : k) / 4.0;
+          send(line, frame[line]);
+        end
+        wait_end(frame[0]);
+        wait_end(frame[1]);
+        wait_quiet(60);
+
+        for (int line = 0; line < 2; line++) begin
+          for (int c = 0; c < 4; c++)
+            read_counter(4 * line + c, closing[line][c]);
+          good[line] = int'((closing[line][0] - opening[line][0]) - (closing[line][1] - opening[line][1]) -
+                            (closing[line][2] - opening[line][2]) - (closing[line][3] - opening[line][3]));
+          if (closing[line][0] - opening[line][0] > 1 || closing[line][1] != opening[line][1] ||
+              closing[line][3] != opening[line][3] || good[line] < 0)
+            bench_fail($sformatf("overload: line %s counted %0d frames, %0d bad FCS, %0d errors, %0d other for one frame",
+                                 line ? "B" : "A", closing[line][0] - opening[line][0], closing[line][1] - opening[line][1],
+                                 closing[line][2] - opening[line][2], closing[line][3] - opening[line][3]));
+          opening[line] = closing[line];
+        end
+        for (longint unsigned s = first; s <= last; s++)
+          if (board.delivered.exists(s))
+            delivered++;
+        if (delivered != ((good[0] + good[1] > 0) ? LONGEST_RUN : 0))
+          bench_fail($sformatf("overload: %0d of %0d messages out with %0d frames counted good", delivered, LONGEST_RUN, good[0] + good[1]));
+        lost += 2 - good[0] - good[1];
+        for (int line = 0; line < 2; line++) begin
+          if (good[line] == 0)
+            text = {text, $sformatf(", line %s lost", line ? "B" : "A")};
+          else if (!board.delivered.exists(first))
+            text = {text, $sformatf(", line %s not out", line ? "B" : "A")};
+          else begin
+            int latency = int'(delivered_cycle[first] - frame[line].end_cycle);
+            text = {text, $sformatf(", line %s %0d cycles", line ? "B" : "A", latency)};
+            if (latency >= 0 && latency <= LATENCY_LIMIT)
+              hits++;
+          end
+        end
+        $display("overload pair %0d: B ended %0d cycles after A%s", k, frame[1].end_cycle - frame[0].end_cycle, text);
+        feed_seq = last + 1;
+      end
+      $display("overload: %0d of %0d frames lost by the port counters", lost, 2 * pairs);
+      $display("FIGURE latency_overload_frames %0d", hits);
     endtask
 
 
