@@ -1238,17 +1238,24 @@ Model checking
 The window rules are checked in two explicit-state models, written in Murphi and checked with rumur
 (model/murphi). Each model runs at the smallest sizes at which requests collide.
 
-merge_protocol checks the rules at message level. Each decision, end-of-frame token, drain, gap skip
-and rx reset is one atomic step, so the model covers the rules but not their timing. Lines A and B
-send frames of consecutive messages. A frame passes or fails its check or is lost on the line, and
-an rx reset can cut it at any point. A failed frame carries corrupt data and may carry any sequence,
-while replay sends correct messages of any sequence. The model holds the slot states and tags,
-second copies, commit and cancel, the cancel-loss event, the drain, the gap timer and skip, and
-resync with a tentative head.
+merge_protocol checks the rules at message level. Each decision, end-of-frame token, pass flag rise,
+drain, gap skip and rx reset is one atomic step, so the model covers the rules but not their timing.
+Lines A and B send frames of consecutive messages. A frame passes or fails its check or is lost on
+the line, and an rx reset can cut it at any point. A failed frame carries corrupt data and may carry
+any sequence, while replay sends correct messages of any sequence. A line's pass flag may rise at
+any step of a frame that will pass and falls with its token. The model holds the slot states and tags,
+the pass flag commit, the replacement of a pending copy by a known-good copy, second copies in the
+upper half and in the spare slot with the wide and alt bits, eviction of a spare, commit and cancel,
+the cancel-loss event, the drain, the gap timer and skip, and resync with a tentative head.
 
 window_pipeline checks the pipeline cycle by cycle, one rule firing to a core cycle. It holds the
-arbitration, the index and decision stages, the slot state with its lap and half, the two write
-registers with the read bypass, and the banks.
+arbitration with tokens granted during a gap skip, the index stage with its copy of head one cycle
+old, the decision stage, the pass flags and their commits, the slot state with its lap, upper half,
+alt bit and spare, eviction (also in the cycle of the owner's cancel), the two write registers with
+the read bypass at the drain's read address, the bank schedule and the gap skip with its wait and
+two-cycle search. A flag rises at any cycle of a frame that will pass, but not while the frame's
+token is presented or decided. In both models the spare is half the slot count ahead (128 in the
+design).
 
 .. list-table::
    :header-rows: 1
@@ -1260,9 +1267,13 @@ registers with the read bypass, and the banks.
    * - drained data is the head sequence
      - both
      - the data delivered for head belongs to another sequence or to a failed frame
-   * - output in order
+   * - no second copy from a failed frame
      - protocol
-     - a message or gap record does not follow the last output in sequence
+     - a drain from the upper half or the spare returns a failed frame's data
+   * - output in order and once
+     - protocol
+     - a message or gap record does not follow the last output in sequence, or a message is
+       delivered twice
    * - no sequence passed unreported
      - protocol
      - head passes a sequence that was neither delivered nor named by a gap record or a cancel-loss
@@ -1270,23 +1281,34 @@ registers with the read bypass, and the banks.
    * - slots and lap bits inside the window
      - both
      - a slot holds a copy, or a lap bit, that does not belong to the window at head
+   * - spares
+     - both
+     - an owner's spare is occupied, is itself an owner or lies beyond the window, a spare is read
+       for a slot that does not own it, or an owner that lives on its spare loses it by eviction
+   * - pass flag
+     - both
+     - a flag commits a frame that fails, stays high over a slot of its line, or is high at its
+       token's decision
    * - every arrival has an outcome
-     - protocol
-     - a copy meets a slot pending for its own frame, or a message arrives with no head that it can
-       set
+     - both
+     - a copy meets a slot pending for its own frame or holding another sequence, or a message
+       arrives with no head that it can set
    * - long message intact
      - pipeline
      - the upper half of a long copy changes before its drain
    * - no live write behind head
      - pipeline
      - a write whose copy is pending or full lands after head has passed its sequence
+   * - gap skip
+     - pipeline
+     - the skip moves head past a slot that was written while it waited
    * - committed head read at once
      - pipeline
-     - the drain read of a head committed by a token does not follow in the next cycle while
-       out_stage is ready
+     - the drain read of a head committed by a token (also as a drain read moves head onto it) does
+       not follow in the next cycle while out_stage is ready
    * - full head served
      - pipeline
-     - a full head waits for the banks for more than three cycles while out_stage is ready
+     - any full head is not read by the third consecutive cycle in which out_stage is ready
    * - write queue
      - pipeline
      - a third write would be queued
@@ -1295,19 +1317,30 @@ registers with the read bypass, and the banks.
      - no move is left before every line has finished and every slot is free
 
 merge_protocol leaves out the HEAD write, the event queue, out_stage backpressure, the counters and
-all timing. window_pipeline leaves out resync and the tentative head, corrupt sequences, the HEAD
-write, events, counters, u_win_meta and the path of the gap record, and its replay copies are long.
-Neither model covers the receive path, the datagram parsers or reassembly. Both assume that good
-copies of one message have one length. With two slots the pipeline model reaches at most two cycles
-of bank wait, also without the rule that lets a waiting head go first, so the need for that rule in
-the 256-slot window (see Bank schedule and write queue) is derived and not checked. The pipeline model holds every grant while a gap skip waits, whereas the
-design still grants end-of-frame tokens then, so that case is left to the bench's gap run and is not
-model-checked.
+all timing, so an eviction never falls in the step of its owner's cancel there. window_pipeline
+leaves out resync and the tentative head, corrupt sequences, the HEAD write, events, counters,
+u_win_meta and the path of the gap record, and its replay copies are long. The cancel-loss event of
+an eviction in the cycle of the owner's cancel is therefore checked by neither model. Neither model
+covers the receive path, the lane buffer, the datagram parsers or reassembly. Both assume that good
+copies of one message have one length.
 
-The figures below are from ``make model``, with rumur 2025.02.02 and two threads. Times are those of
-each check. With translation and compilation, the protocol model took 90 s and the pipeline model
-164 s. The pipeline rows were run again after the bank schedule of DR-30, on a loaded machine, so
-their times are not comparable with the protocol rows.
+Some cover points cannot be reached at some sizes. A cancel in the cycle of a message decision
+needs an rx reset, because a token takes the decision stage, so only the pipeline size with resets
+reaches an eviction in the cycle of the owner's cancel and a second copy that takes over in the
+cycle in which it is written. No size reaches a drain from the spare that takes a queued write from
+its register. A spare is placed only for an owner in the near half against the index stage's head,
+which at two slots is that head itself. Head then stays at the owner from two cycles before the
+spare's decision, no drain read goes ahead of the spare's write, and the write lands in the next
+cycle, before the owner can be read. The three-slot size, whose owner can also lie one ahead of
+head, does not reach it either. The compare of the read bypass with the spare's address is
+therefore not model-checked: with the bypass compared against the head slot instead, the main
+two-slot size and the three-slot size find no error. The protocol model at three slots has no
+replay and cannot reach a tentative head that commits after a gap, and those cover points are not
+required at that size.
+
+The figures below are from ``make model``, with rumur 2025.02.02 and four threads on a shared,
+loaded machine. Times are those of each check. With translation and compilation, the protocol
+model took 82 s and the pipeline model 184 s.
 
 .. list-table::
    :header-rows: 1
@@ -1320,32 +1353,34 @@ their times are not comparable with the protocol rows.
      - Result
    * - merge_protocol
      - 2 slots, sequences 0 to 3 (corrupt up to 5), frames of 1 or 2, 1 replay message
-     - 2,923,135
-     - 57 s
+     - 3,438,103
+     - 45 s
      - pass
    * - merge_protocol, 3 slots
      - 3 slots, sequences 0 to 3 (corrupt up to 4), frames of 1 to 3, no replay
-     - 987,378
-     - 19 s
+     - 1,174,841
+     - 15 s
      - pass
    * - window_pipeline
      - 2 slots, sequences 0 to 2, frames of 1 or 2, 1 replay message, no rx reset
-     - 8,396,313
-     - 175 s
+     - 8,129,820
+     - 98 s
      - pass
    * - window_pipeline, reset
      - 2 slots, sequences 0 and 1, frames of 1 or 2, no replay, 2 rx resets of one cycle or more
-     - 746,061
-     - 15 s
+     - 1,109,914
+     - 13 s
      - pass
-
-At three slots the protocol model cannot reach a tentative head that commits after a gap, and that
-cover point is not required at that size.
+   * - window_pipeline, 3 slots
+     - 3 slots, sequences 0 to 2, frames of 1 or 2, no replay, no rx reset
+     - 1,982,382
+     - 28 s
+     - pass
 
 The first versions of the rules failed in nine cases. Each became a rule of this specification and a
 testbench case, and ``make counterexamples`` in model/murphi undoes each rule and requires its
-counterexample again, except for cases 6 and 9. Under the bank schedule of DR-30 the pipeline model
-no longer reaches those two traces, so undoing their rules gives no error at its size. H is head.
+counterexample again. Under the bank schedule the two-slot pipeline model no longer reaches cases 6
+and 9, and both are found at three slots. H is head.
 
 .. list-table::
    :header-rows: 1
@@ -1375,7 +1410,8 @@ no longer reaches those two traces, so undoing their rules gives no error at its
    * - 4
      - Line A's long copy of s is pending, and a failed B frame writes a short copy of s into banks
        4 to 7. A commits, and bytes 32 to 63 of s come from the failed frame.
-     - A second copy is written only behind a first copy of at most 32 bytes (Second copies).
+     - A second copy goes to the upper half only behind a first copy of at most 32 bytes (Second
+       copies).
      - covered by the fcs_error run
    * - 5
      - Line A's failing frame holds s and s + 2 long and s + 1 short. B's copies of s and s + 2 are
@@ -1384,9 +1420,9 @@ no longer reaches those two traces, so undoing their rules gives no error at its
      - The event names the range from the lowest to the highest dropped sequence (Cancel loss).
      - covered by the fcs_error run
    * - 6
-     - B's short copy of H + 1 and A's second copy of it are both queued behind a drain read. The
-       lower write lands, B commits, and the drain of H + 1 takes the whole slot from the second
-       copy's register, whose lower half was never written.
+     - A head that has waited two cycles is read ahead of A's queued second copy of H + 1, whose
+       register holds only the upper half, and B's token commits H + 1 in the same cycle. The drain
+       of H + 1 then takes the whole slot from that register, and the lower half is wrong.
      - A drain read takes from a write register only the banks that its write covers (Bank
        schedule and write queue).
      - covered by the copies run
@@ -1399,16 +1435,67 @@ no longer reaches those two traces, so undoing their rules gives no error at its
    * - 8
      - A's first message of a frame is granted as A's synchronized reset is asserted. The cancel
        finds nothing pending, and the message is decided as pending after the reset. No token
-       follows and the output stops.
+       follows, or the next good frame's token commits the orphan slot and the flushed data is
+       delivered.
      - A lane in reset is not granted and its items in the index and decision stages are
        discarded (Decisions, Commit and cancel).
      - covered by the resets run
    * - 9
-     - Replay fills H, but its queued write lands first and A's write of H + 1 is queued behind it.
-       With back-to-back writes the full head waits without bound.
+     - A's copy of H is written full under A's pass flag while out_stage is not ready. Writes of
+       H + 1 and H + 2 are then decided one a cycle and each lands first, so H is not read in three
+       cycles with out_stage ready. With back-to-back writes the wait has no bound.
      - A drain read takes the one queued write of its own slot from the register, and a head that
        has waited two cycles goes ahead of one queued write (Bank schedule and write queue).
      - covered by the stalls run
+
+The rules of the pass flag, the spare slot and the known-good copy gave six further cases. Each
+is a constant in its model, and ``make counterexamples`` undoes it and requires the error again.
+Testbench cases for them are not named here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 55 40
+
+   * - Case
+     - Counterexample
+     - Rule
+   * - 10
+     - Line B's frame passes and its token commits, but B's flag stays high. B's next frame fails
+       its check, and its first message is written committed under the flag. The pipeline model
+       reports the flag high at the token's decision.
+     - The flag is low from the cycle after the token reaches the lane's output register (Lane
+       buffer and pass flag).
+   * - 11
+     - Line A's short copy of s is pending, and B's failing long copy of s is in the spare. A
+       message of s + 128 is written to the spare's slot, and the owner keeps its alt bit, so its
+       spare holds another message.
+     - An eviction clears the owner's alt bit and second copy and records the owner for the
+       cancel-loss event (Second copies).
+   * - 12
+     - Line A's failing copy of s is pending and B's failing long copy is in the spare. An rx reset
+       of A hands the slot to B's copy. A's next frame carries s and passes, and its copy, decided
+       under A's flag, replaces B's copy as full. The slot keeps its alt bit, and the drain
+       delivers B's corrupt data from the spare.
+     - A known-good copy discards any second copy and frees the spare (Second copies).
+   * - 13
+     - Line A's long copy of s is pending, and B's long copy goes to the spare, clearing the wide
+       bit. An rx reset of B discards the spare copy, and a failed B frame then writes a short
+       copy of s into banks 4 to 7. A's flag commits s, and bytes 32 to 63 come from the failed
+       frame.
+     - A second-copy write keeps the slot's wide bit (Second copies).
+   * - 14
+     - A failing frame on line A sets a tentative head T. Replay replaces A's pending copy of T as
+       full, and T is drained. A's token then cancels, and head returns behind the delivered
+       sequence (after core reset, to no head at all).
+     - The slot of a tentative head is not replaced, and no slot is drained while a tentative head
+       stands (Decisions, Resync). Either rule alone prevents the trace, so the variant undoes both.
+   * - 15
+     - Found at three slots. A head that has waited two cycles is read ahead of a queued write of
+       H + 2, and head moves to H + 1, which B's token commits in the same cycle. In the next cycle
+       the write of H + 2 lands first, and H + 1 is read a cycle late.
+     - A head that became full in the previous cycle goes ahead of one queued write (Bank schedule
+       and write queue). At two slots every write queued at that point is for the head slot
+       itself.
 
 The models also settled rules that the first versions left open. They are part of the Window
 section:

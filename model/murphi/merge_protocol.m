@@ -12,6 +12,15 @@ const
   SHADOW_NEEDS_LOWER_PRIMARY: true;
   SHADOW_NEEDS_SHORT_PRIMARY: true;
   LOSS_EVENT_SPANS_RANGE: true;
+  PASS_FLAG_FALLS_AT_TOKEN: true;
+  EVICTION_CLEARS_OWNER: true;
+  REPLACE_FREES_SPARE: true;
+  SPARE_KEEPS_WIDE: true;
+  TENTATIVE_HEAD_NOT_REPLACED: true;
+  NO_DRAIN_WHILE_TENTATIVE: true;
+
+  -- the spare of a slot holds a sequence SPARE_DISTANCE ahead, 128 in the design
+  SPARE_DISTANCE: SLOTS / 2;
 
 type
   seq_t: 0..SEQ_TOP;
@@ -28,6 +37,8 @@ type
     tag: line_t;
     upper: boolean;
     long: boolean;
+    wide: boolean;
+    alt: boolean;
     lower_data: value_t;
     upper_data: value_t;
     shadow: shadow_t;
@@ -56,6 +67,7 @@ var
   old_head_valid: boolean;
   beyond: boolean;
   line: array[line_t] of line_r;
+  pass: array[line_t] of boolean;
   replay_left: 0..REPLAY_MAX;
   idle_phase: boolean;
 
@@ -86,17 +98,52 @@ begin
   return s % 2 = 0;
 end;
 
+-- spares
+function spare_of(i: slot_t): slot_t;
+begin
+  return (i + SPARE_DISTANCE) % SLOTS;
+end;
+
+function owner_of(i: slot_t): slot_t;
+begin
+  return (i + SLOTS - SPARE_DISTANCE) % SLOTS;
+end;
+
+-- a spare is placed only for an owner in the near half, so that it stays inside the window
+function near(s: head_t): boolean;
+begin
+  return s + SPARE_DISTANCE < head + SLOTS;
+end;
+
+-- a spare whose owner lives on it is kept
+function spare_blocked(i: slot_t): boolean;
+begin
+  return slot[owner_of(i)].alt & slot[owner_of(i)].shadow = NO_SHADOW;
+end;
+
 function occupied(): boolean;
 begin
   return exists i: slot_t do slot[i].state != FREE end;
 end;
 
+procedure release_spare(i: slot_t);
+begin
+  if slot[i].alt then
+    slot[i].alt := false;
+    if slot[spare_of(i)].state = FREE then
+      undefine slot[spare_of(i)].lower_data;
+    end;
+  end;
+end;
+
 procedure clear_slot(i: slot_t);
 begin
+  release_spare(i);
   slot[i].state := FREE;
   undefine slot[i].tag;
   undefine slot[i].upper;
   undefine slot[i].long;
+  undefine slot[i].wide;
   undefine slot[i].lower_data;
   undefine slot[i].upper_data;
   slot[i].shadow := NO_SHADOW;
@@ -184,50 +231,104 @@ begin
   undefine old_head_valid;
 end;
 
+-- a message written into a spare evicts it, and the owner's line records the owner as a dropped copy
+procedure evict(owner: slot_t);
+begin
+  assert slot[owner].shadow != NO_SHADOW "spare evicted under an owner that lives on it";
+  cover "spare evicted while the owner keeps its first copy" true;
+  if EVICTION_CLEARS_OWNER then
+    slot[owner].alt := false;
+    slot[owner].shadow := NO_SHADOW;
+    undefine slot[owner].shadow_tag;
+    slot[owner].lost := true;
+  end;
+end;
+
+procedure write_first(i: slot_t; full: boolean; src: line_t; s: seq_t; short: boolean; v: value_t);
+begin
+  if slot[owner_of(i)].alt & slot[i].state = FREE then
+    evict(owner_of(i));
+  end;
+  alias e: slot[i] do
+    if full then
+      e.state := FULL;
+      undefine e.tag;
+    else
+      e.state := PENDING;
+      e.tag := src;
+    end;
+    e.upper := false;
+    e.long := !short;
+    e.wide := !short;
+    e.lower_data := v;
+    undefine e.upper_data;
+    e.shadow := NO_SHADOW;
+    undefine e.shadow_tag;
+    e.lost := false;
+    e.seq := s;
+  end;
+end;
+
 -- decision on a copy inside the window
 procedure write_copy(replay: boolean; src: line_t; s: seq_t; short: boolean; v: value_t);
+var i: slot_t; known: boolean;
 begin
-  alias e: slot[index_of(s)] do
-
-  if replay then
-    switch e.state
-    case FREE:
-      e.state := FULL;
-      e.upper := false;
-      e.long := !short;
-      e.lower_data := v;
-      e.seq := s;
-      cover "replay fills a slot" true;
-    case FULL:
-    case PENDING:
-      e.lost := true;
+  i := index_of(s);
+  known := replay;
+  if !replay then
+    if pass[src] then
+      assert line[src].good "pass flag commits a frame that fails";
+      known := true;
     end;
-    return;
   end;
+  alias e: slot[i] do
 
   switch e.state
   case FREE:
-    e.state := PENDING;
-    e.tag := src;
-    e.upper := false;
-    e.long := !short;
-    e.lower_data := v;
-    e.seq := s;
+    if spare_blocked(i) then
+      beyond := true;
+      cover "message dropped at a spare whose owner lives on it" true;
+    else
+      write_first(i, known, src, s, short, v);
+      cover "replay fills a slot" replay;
+      cover "copy written committed under the pass flag" known & !replay;
+    end;
   case FULL:
   case PENDING:
-    if e.tag = src then
+    if !replay & e.tag = src then
       error "copy meets a slot pending for its own frame";
-    elsif short & e.shadow = NO_SHADOW & !(SHADOW_NEEDS_LOWER_PRIMARY & e.upper)
-          & !(SHADOW_NEEDS_SHORT_PRIMARY & e.long) then
-      e.shadow := SHADOW_PENDING;
+    elsif known & !(TENTATIVE_HEAD_NOT_REPLACED & tentative & s = head) then
+      -- the pending line has its flag low here, since a raised flag commits at once
+      cover "replay replaces a pending copy" replay;
+      cover "copy under the pass flag replaces a pending copy" !replay;
+      if REPLACE_FREES_SPARE then
+        release_spare(i);
+      end;
+      write_first(i, true, src, s, short, v);
+    elsif !replay & e.shadow = NO_SHADOW & !(SHADOW_NEEDS_LOWER_PRIMARY & e.upper) & !e.alt
+          & short & !(SHADOW_NEEDS_SHORT_PRIMARY & e.wide) then
+      if known then e.shadow := SHADOW_COMMITTED; else e.shadow := SHADOW_PENDING; end;
       e.shadow_tag := src;
       e.upper_data := v;
       if e.long then
         e.lower_data := CORRUPT;
       end;
+    elsif !replay & e.shadow = NO_SHADOW & !e.upper & !e.alt & near(s)
+          & slot[spare_of(i)].state = FREE then
+      if known then e.shadow := SHADOW_COMMITTED; else e.shadow := SHADOW_PENDING; end;
+      e.shadow_tag := src;
+      e.alt := true;
+      slot[spare_of(i)].lower_data := v;
+      if !SPARE_KEEPS_WIDE then
+        e.wide := false;
+      end;
+      cover "second copy written to the spare" true;
     else
-      e.lost := true;
+      if e.shadow = NO_SHADOW then
+        e.lost := true;
+      end;
       cover "copy dropped at a pending slot" true;
+      cover "copy dropped at a tentative head" known;
     end;
   end;
 
@@ -239,10 +340,14 @@ begin
   if resync & !tentative & (!head_valid | s >= head + SLOTS)
      & (!TENTATIVE_NEEDS_EMPTY_WINDOW | !occupied()) then
     start_tentative(s);
-    write_copy(replay, src, s, short, v);
     if replay then
+      write_copy(replay, src, s, short, v);
       commit_tentative();
     else
+      -- a tentative head is written pending also under a raised flag, which commits it a cycle later
+      -- unless the token or an rx reset of the line comes first, so the flag is taken down to rise again
+      pass[src] := false;
+      write_copy(replay, src, s, short, v);
       tentative_tag := src;
     end;
   elsif !head_valid then
@@ -272,6 +377,7 @@ begin
         undefine e.tag;
         if e.shadow != NO_SHADOW then
           cover "shadow discarded by commit" true;
+          release_spare(i);
         end;
         e.shadow := NO_SHADOW;
         undefine e.shadow_tag;
@@ -279,7 +385,7 @@ begin
         e.lost := false;
       elsif e.shadow = SHADOW_PENDING then
         e.tag := e.shadow_tag;
-        e.upper := true;
+        e.upper := !e.alt;
         e.long := false;
         undefine e.lower_data;
         e.shadow := NO_SHADOW;
@@ -288,7 +394,7 @@ begin
       elsif e.shadow = SHADOW_COMMITTED then
         e.state := FULL;
         undefine e.tag;
-        e.upper := true;
+        e.upper := !e.alt;
         e.long := false;
         undefine e.lower_data;
         e.shadow := NO_SHADOW;
@@ -310,6 +416,7 @@ begin
         e.shadow := NO_SHADOW;
         undefine e.shadow_tag;
         undefine e.upper_data;
+        release_spare(i);
       end;
     end;
     end;
@@ -337,6 +444,7 @@ end;
 startstate "core reset"
 begin
   for i: slot_t do
+    slot[i].alt := false;
     clear_slot(i);
     undefine slot[i].lap;
   end;
@@ -354,6 +462,7 @@ begin
     undefine line[l].good;
     undefine line[l].left;
     undefine line[l].next;
+    pass[l] := false;
   end;
   replay_left := REPLAY_MAX;
   idle_phase := false;
@@ -420,11 +529,26 @@ ruleset l: line_t; short: boolean do
 end;
 
 ruleset l: line_t do
+  -- the flag may rise at any point of a frame that will pass and stays up until its token
+  rule "pass flag rises"
+    line[l].active & line[l].good & !pass[l]
+  ==>
+  begin
+    pass[l] := true;
+    cover "pass flag commits a slot" exists i: slot_t do
+      slot[i].state = PENDING & (slot[i].tag = l | (slot[i].shadow = SHADOW_PENDING & slot[i].shadow_tag = l))
+    end;
+    resolve(l, true);
+  end;
+
   rule "end of frame token"
     line[l].active & line[l].left = 0
   ==>
   begin
     resolve(l, line[l].good);
+    if PASS_FLAG_FALLS_AT_TOKEN then
+      pass[l] := false;
+    end;
     line[l].active := false;
     undefine line[l].good;
     undefine line[l].left;
@@ -435,6 +559,7 @@ ruleset l: line_t do
   ==>
   begin
     resolve(l, false);
+    pass[l] := false;
     line[l].active := false;
     undefine line[l].good;
     undefine line[l].left;
@@ -457,15 +582,25 @@ end;
 
 -- drain and gap timer
 rule "drain"
-  head_valid & slot[index_of(head)].state = FULL
+  head_valid & slot[index_of(head)].state = FULL & !(NO_DRAIN_WHILE_TENTATIVE & tentative)
 ==>
 var v: value_t;
 begin
   alias e: slot[index_of(head)] do
-    if e.upper then v := e.upper_data; else v := e.lower_data; end;
+    if e.alt then
+      assert slot[spare_of(index_of(head))].state = FREE "spare read for a slot that does not own it";
+      v := slot[spare_of(index_of(head))].lower_data;
+    elsif e.upper then
+      v := e.upper_data;
+    else
+      v := e.lower_data;
+    end;
+    assert !((e.alt | e.upper) & v = CORRUPT) "second copy delivered from a frame that failed";
     assert v = head "drained data is not the head sequence";
     assert isundefined(last_out) | head > last_out "delivery out of order";
+    assert !delivered[head] "message delivered twice";
     cover "drain from the upper half" e.upper;
+    cover "drain from the spare" e.alt;
     delivered[head] := true;
     last_out := head;
     clear_slot(index_of(head));
@@ -514,6 +649,21 @@ end;
 invariant "occupied slot outside the window"
   head_valid -> forall i: slot_t do
     slot[i].state != FREE -> slot[i].seq = window_seq(i)
+  end;
+
+invariant "spare slot holds a message of its own"
+  forall i: slot_t do
+    slot[i].alt -> (slot[i].state != FREE & slot[spare_of(i)].state = FREE & !slot[spare_of(i)].alt)
+  end;
+
+invariant "spare outside the window"
+  head_valid -> forall i: slot_t do
+    slot[i].alt -> slot[i].seq + SPARE_DISTANCE < head + SLOTS
+  end;
+
+invariant "pass flag raised over a pending slot of its line"
+  forall l: line_t do
+    pass[l] -> forall i: slot_t do !(slot[i].state = PENDING & slot[i].tag = l) end
   end;
 
 invariant "lap bit does not match the window"

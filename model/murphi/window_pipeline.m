@@ -6,16 +6,23 @@ const
   RX_RESET: false;
   RESETS: 2;
   DRAIN_WAIT_LIMIT: 2;
-  HEAD_WAIT_MAX: 3;
+  -- a full head is read at the latest in the third consecutive cycle with out_stage ready
+  HEAD_READ_LIMIT: 3;
   CORRUPT: NSEQ;
   NO_COPY: NSEQ + SLOTS;
 
-  -- rule changes, each false reproduces its counterexample
+  -- the spare of a slot holds a sequence SPARE_DISTANCE ahead, 128 in the design
+  SPARE_DISTANCE: SLOTS / 2;
+
+  -- rule changes, each false undoes its rule
   LAP_CHECK: true;
   BYPASS_MATCHES_HALF: true;
   SKIP_RECHECKS_HEAD: true;
   RESET_CLEARS_PIPELINE: true;
   WAITING_DRAIN_FIRST: true;
+  FRESH_HEAD_FIRST: true;
+  PASS_FLAG_FALLS_AT_TOKEN: true;
+  BYPASS_AT_READ_SLOT: true;
 
 type
   seq_t: 0..NSEQ - 1;
@@ -26,17 +33,20 @@ type
   state_t: enum { FREE, PENDING, FULL };
   shadow_t: enum { NO_SHADOW, SHADOW_PENDING, SHADOW_COMMITTED };
   class_t: enum { LATE, INSIDE, BEYOND };
+  skip_t: enum { SKIP_IDLE, SKIP_WAIT, SKIP_PICK, SKIP_APPLY };
+  write_kind_t: enum { NO_WRITE, FIRST_COPY, UPPER_COPY, SPARE_COPY };
 
   slot_r: record
     state: state_t;
     tag: line_t;
     upper: boolean;
     long: boolean;
+    alt: boolean;
+    spare_long: boolean;
     shadow: shadow_t;
     shadow_tag: line_t;
     lap: 0..1;
     seq: seq_t;
-    shadow_seq: seq_t;
   end;
 
   bank_r: record
@@ -54,6 +64,7 @@ type
     short: boolean;
     value: value_t;
     class: class_t;
+    near: boolean;
   end;
 
   write_r: record
@@ -74,6 +85,7 @@ type
     token: boolean;
     seq: seq_t;
     short: boolean;
+    pass: boolean;
     reset: boolean;
     reset_held: boolean;
   end;
@@ -82,9 +94,11 @@ var
   slot: array[slot_t] of slot_r;
   bank: array[slot_t] of bank_r;
   head: head_t;
+  index_head: head_t;
   beyond: boolean;
-  skip_pending: boolean;
-  index_stage: item_r;
+  skip_state: skip_t;
+  skip_found: boolean;
+  skip_distance: 0..SLOTS - 1;
   decision_stage: item_r;
   queue: array[0..1] of write_r;
   queued: 0..2;
@@ -95,10 +109,9 @@ var
   replay_left: 0..REPLAY_MAX;
   idle_phase: boolean;
   resets_left: 0..RESETS;
-  bank_wait: 0..HEAD_WAIT_MAX + 1;
+  bank_wait: 0..HEAD_READ_LIMIT;
   head_committed: boolean;
   head_full_before: boolean;
-  new_write: record valid: boolean; slot: slot_t; upper: boolean; long: boolean; value: value_t; seq: seq_t; end;
 
 function lap_of(s: head_t): 0..1;
 begin
@@ -113,6 +126,16 @@ end;
 function window_seq(i: slot_t): head_t;
 begin
   return head + ((i + SLOTS - (head % SLOTS)) % SLOTS);
+end;
+
+function spare_of(i: slot_t): slot_t;
+begin
+  return (i + SPARE_DISTANCE) % SLOTS;
+end;
+
+function owner_of(i: slot_t): slot_t;
+begin
+  return (i + SLOTS - SPARE_DISTANCE) % SLOTS;
 end;
 
 function occupied(): boolean;
@@ -131,6 +154,13 @@ begin
   undefine item.short;
   undefine item.value;
   undefine item.class;
+  undefine item.near;
+end;
+
+procedure clear_shadow(i: slot_t);
+begin
+  slot[i].shadow := NO_SHADOW;
+  undefine slot[i].shadow_tag;
 end;
 
 procedure clear_slot(i: slot_t);
@@ -141,17 +171,10 @@ begin
   undefine slot[i].tag;
   undefine slot[i].upper;
   undefine slot[i].long;
-  slot[i].shadow := NO_SHADOW;
-  undefine slot[i].shadow_tag;
+  slot[i].alt := false;
+  undefine slot[i].spare_long;
+  clear_shadow(i);
   undefine slot[i].seq;
-  undefine slot[i].shadow_seq;
-end;
-
-procedure clear_shadow(i: slot_t);
-begin
-  slot[i].shadow := NO_SHADOW;
-  undefine slot[i].shadow_tag;
-  undefine slot[i].shadow_seq;
 end;
 
 procedure enqueue(i: slot_t; upper: boolean; long: boolean; v: value_t; s: seq_t);
@@ -165,16 +188,6 @@ begin
   queued := queued + 1;
 end;
 
-procedure defer_write(i: slot_t; upper: boolean; long: boolean; v: value_t; s: seq_t);
-begin
-  new_write.valid := true;
-  new_write.slot := i;
-  new_write.upper := upper;
-  new_write.long := long;
-  new_write.value := v;
-  new_write.seq := s;
-end;
-
 procedure dequeue();
 begin
   queue[0] := queue[1];
@@ -182,114 +195,21 @@ begin
   queued := queued - 1;
 end;
 
--- end of frame token, or rx reset with good = false
-procedure resolve(l: line_t; good: boolean);
-begin
-  for i: slot_t do
-    alias e: slot[i] do
-    if e.state = PENDING & e.tag = l then
-      if good then
-        e.state := FULL;
-        undefine e.tag;
-        if e.shadow != NO_SHADOW then
-          bank[i].upper := CORRUPT;
-        end;
-        clear_shadow(i);
-      elsif e.shadow = NO_SHADOW then
-        clear_slot(i);
-      else
-        bank[i].lower := CORRUPT;
-        if e.shadow = SHADOW_COMMITTED then
-          e.state := FULL;
-          undefine e.tag;
-          cover "committed shadow promoted" true;
-        else
-          e.tag := e.shadow_tag;
-        end;
-        e.upper := true;
-        e.long := false;
-        e.seq := e.shadow_seq;
-        clear_shadow(i);
-      end;
-    elsif e.state = PENDING & e.shadow != NO_SHADOW & e.shadow_tag = l then
-      if good then
-        e.shadow := SHADOW_COMMITTED;
-      else
-        bank[i].upper := CORRUPT;
-        clear_shadow(i);
-      end;
-    end;
-    end;
-  end;
-end;
-
--- decision stage
-procedure decide(d: item_r);
-begin
-  if d.token then
-    resolve(d.line, d.good);
-    return;
-  end;
-
-  if d.class = BEYOND then
-    beyond := true;
-    return;
-  end;
-  if d.class = LATE then
-    return;
-  end;
-
-  alias e: slot[index_of(d.seq)] do
-  if LAP_CHECK & e.lap != lap_of(d.seq) then
-    cover "copy dropped as late by its lap bit" true;
-    return;
-  end;
-
-  switch e.state
-  case FREE:
-    if d.replay then
-      e.state := FULL;
-    else
-      e.state := PENDING;
-      e.tag := d.line;
-    end;
-    e.upper := false;
-    e.long := !d.short;
-    e.seq := d.seq;
-    defer_write(index_of(d.seq), false, !d.short, d.value, d.seq);
-  case FULL:
-  case PENDING:
-    assert d.replay | e.tag != d.line "copy meets a slot pending for its own frame";
-    if !d.replay & e.tag != d.line & d.short & e.shadow = NO_SHADOW & !e.upper & !e.long then
-      e.shadow := SHADOW_PENDING;
-      e.shadow_tag := d.line;
-      e.shadow_seq := d.seq;
-      defer_write(index_of(d.seq), true, false, d.value, d.seq);
-      cover "shadow written" true;
-    end;
-  end;
-  end;
-end;
-
--- bank read at drain, with bypass from the write registers
-function read_half(i: slot_t; upper: boolean): value_t;
+-- bank read at drain, with bypass from the one queued write when the drain takes it
+function read_half(i: slot_t; upper: boolean; bypass: boolean): value_t;
 var v: value_t; hit: boolean;
 begin
   hit := false;
-  for k: 0..1 do
-    if k < queued then
-      if queue[k].slot = i then
-        if !queue[k].upper then
-          hit := true;
-          if upper & !queue[k].long then v := CORRUPT; else v := queue[k].value; end;
-        elsif upper then
-          hit := true;
-          v := queue[k].value;
-        elsif !BYPASS_MATCHES_HALF then
-          hit := true;
-          v := CORRUPT;
-        end;
-      end;
+  if bypass then
+    if !queue[0].upper then
+      hit := true;
+      if upper & !queue[0].long then v := CORRUPT; else v := queue[0].value; end;
+    elsif upper then
+      hit := true;
+      v := queue[0].value;
+    elsif !BYPASS_MATCHES_HALF then
+      hit := true;
+      v := CORRUPT;
     end;
   end;
   if !hit then
@@ -298,17 +218,20 @@ begin
   return v;
 end;
 
+-- sequence of the live copy that a write of this kind would land for
 function copy_seq(i: slot_t; upper: boolean): head_t;
 var s: head_t;
 begin
   s := NO_COPY;
   alias e: slot[i] do
     if e.state != FREE then
-      if e.upper = upper | (!upper & e.long) then
+      if upper then
+        if e.upper | (e.shadow != NO_SHADOW & !e.alt) then s := e.seq; end;
+      elsif !e.upper & !(e.alt & e.shadow = NO_SHADOW) then
         s := e.seq;
-      elsif upper & e.shadow != NO_SHADOW then
-        s := e.shadow_seq;
       end;
+    elsif !upper & slot[owner_of(i)].alt then
+      s := slot[owner_of(i)].seq;
     end;
   end;
   return s;
@@ -336,88 +259,38 @@ begin
   dequeue();
 end;
 
-procedure drain();
-var i: slot_t; v: value_t;
-begin
-  i := index_of(head);
-  assert slot[i].seq = head "drained slot holds another sequence";
-  if slot[i].upper then
-    v := read_half(i, true);
-  else
-    v := read_half(i, false);
-    if slot[i].long then
-      assert read_half(i, true) = v "upper half of a long message overwritten";
-    end;
-  end;
-  cover "drain bypassed from a write register" exists k: 0..1 do k < queued & queue[k].slot = i end;
-  assert v = head "drained data is not the head sequence";
-  clear_slot(i);
-  slot[i].lap := 1 - slot[i].lap;
-  head := head + 1;
-  beyond := false;
-end;
-
-function gap_skip(): boolean;
-var distance: head_t;
-begin
-  if SKIP_RECHECKS_HEAD & slot[index_of(head)].state != FREE then
-    cover "gap skip abandoned" true;
-    skip_pending := false;
-    return false;
-  end;
-  if !occupied() then
-    skip_pending := false;
-    beyond := false;
-    return false;
-  end;
-
-  distance := 1;
-  while slot[index_of(head + distance)].state = FREE do
-    distance := distance + 1;
-  end;
-  for k: 0..SLOTS - 1 do
-    if k < distance then
-      slot[index_of(head + k)].lap := 1 - slot[index_of(head + k)].lap;
-    end;
-  end;
-  head := head + distance;
-  beyond := false;
-  skip_pending := false;
-  cover "gap skip" true;
-  return true;
-end;
-
 function timer_running(): boolean;
 begin
-  return slot[index_of(head)].state = FREE & (occupied() | beyond);
+  return skip_state = SKIP_IDLE & slot[index_of(head)].state = FREE & (occupied() | beyond);
 end;
 
 function classify(s: seq_t): class_t;
 begin
-  if s < head then return LATE; end;
-  if s >= head + SLOTS then return BEYOND; end;
+  if s < index_head then return LATE; end;
+  if s >= index_head + SLOTS then return BEYOND; end;
   return INSIDE;
 end;
 
 procedure grant_line(l: line_t);
 begin
-  index_stage.valid := true;
-  index_stage.replay := false;
-  index_stage.line := l;
-  index_stage.token := lane[l].token;
+  decision_stage.valid := true;
+  decision_stage.replay := false;
+  decision_stage.line := l;
+  decision_stage.token := lane[l].token;
   if lane[l].token then
-    index_stage.good := lane[l].good;
+    decision_stage.good := lane[l].good;
   else
-    index_stage.seq := lane[l].seq;
-    index_stage.short := lane[l].short;
-    if lane[l].good then index_stage.value := lane[l].seq; else index_stage.value := CORRUPT; end;
-    index_stage.class := classify(lane[l].seq);
+    decision_stage.seq := lane[l].seq;
+    decision_stage.short := lane[l].short;
+    if lane[l].good then decision_stage.value := lane[l].seq; else decision_stage.value := CORRUPT; end;
+    decision_stage.class := classify(lane[l].seq);
+    decision_stage.near := lane[l].seq + SPARE_DISTANCE < index_head + SLOTS;
   end;
   lane[l].request := false;
   undefine lane[l].token;
   undefine lane[l].seq;
   undefine lane[l].short;
-  if lane[l].left = 0 & index_stage.token then
+  if lane[l].left = 0 & decision_stage.token then
     lane[l].active := false;
     undefine lane[l].good;
     undefine lane[l].left;
@@ -431,13 +304,13 @@ begin
   for i: slot_t do
     clear_slot(i);
     slot[i].lap := lap_of(i);
-    bank[i].lower := CORRUPT;
-    bank[i].upper := CORRUPT;
   end;
   head := 0;
+  index_head := 0;
   beyond := false;
-  skip_pending := false;
-  clear_item(index_stage);
+  skip_state := SKIP_IDLE;
+  undefine skip_found;
+  undefine skip_distance;
   clear_item(decision_stage);
   undefine queue;
   queued := 0;
@@ -447,7 +320,6 @@ begin
   bank_wait := 0;
   head_committed := false;
   head_full_before := false;
-  undefine new_write;
   for l: line_t do
     lane[l].pos := 0;
     lane[l].active := false;
@@ -458,6 +330,7 @@ begin
     undefine lane[l].token;
     undefine lane[l].seq;
     undefine lane[l].short;
+    lane[l].pass := false;
     lane[l].reset := false;
     lane[l].reset_held := false;
   end;
@@ -517,6 +390,16 @@ ruleset l: line_t do
     lane[l].token := true;
   end;
 
+  -- the flag of a frame that passes may rise at any point, but not before the last token of the lane is decided
+  rule "pass flag rises"
+    lane[l].active & lane[l].good & !lane[l].pass & !lane[l].reset
+    & !(lane[l].request & lane[l].token)
+    & !(decision_stage.valid & decision_stage.token & decision_stage.line = l)
+  ==>
+  begin
+    lane[l].pass := true;
+  end;
+
   rule "rx reset asserted"
     RX_RESET & !lane[l].reset & resets_left > 0
   ==>
@@ -550,49 +433,197 @@ end;
 -- one core clock cycle
 ruleset out_ready: boolean; timer_ends: boolean do
   rule "clock"
-    !timer_ends | (timer_running() & !skip_pending)
+    !timer_ends | timer_running()
   ==>
-  var d: item_r; granted: boolean; skip_now: boolean; head_full: boolean; full: boolean;
-      skipped: boolean; drained: boolean; head_fresh: boolean; drain_first: boolean; consumed: boolean;
-      head_start: head_t; next_full: boolean;
+  var d: item_r; old: array[slot_t] of slot_r; commit: array[line_t] of boolean;
+      cancel: array[line_t] of boolean; flag: array[line_t] of boolean; token_waits: array[line_t] of boolean;
+      committed: array[slot_t] of boolean; by_token: array[slot_t] of boolean; message: boolean; full: boolean; known: boolean;
+      kind: write_kind_t; target: slot_t; evict: boolean; owner: slot_t; takeover: boolean;
+      head_full: boolean; head_fresh: boolean; next_full: boolean; read_slot: slot_t; consumed: boolean;
+      drain_first: boolean; drained: boolean; skipped: boolean; head_start: head_t; skip_start: skip_t;
+      granted: boolean; v: value_t; i: slot_t; stage_busy: boolean;
   begin
     d := decision_stage;
-    skip_now := skip_pending & !index_stage.valid & !decision_stage.valid;
-    head_full := slot[index_of(head)].state = FULL;
-    head_fresh := head_full & !head_full_before;
+    stage_busy := d.valid & !d.token;
+    old := slot;
     head_start := head;
-    next_full := slot[(head + 1) % SLOTS].state = FULL;
-    new_write.valid := false;
+    skip_start := skip_state;
+    head_full := old[index_of(head)].state = FULL;
+    head_fresh := head_full & !head_full_before;
+    next_full := old[(head + 1) % SLOTS].state = FULL;
+    read_slot := index_of(head);
+    if head_full & old[index_of(head)].alt then
+      read_slot := spare_of(index_of(head));
+    end;
+    for l: line_t do
+      flag[l] := lane[l].pass & !lane[l].reset;
+      token_waits[l] := lane[l].request & lane[l].token;
+    end;
+    if d.valid & d.token then
+      assert !flag[d.line] "pass flag high at its token's decision";
+    end;
 
     -- items of a lane in reset
     if RESET_CLEARS_PIPELINE then
       if d.valid & !d.replay then
         if lane[d.line].reset then clear_item(d); end;
       end;
-      if index_stage.valid & !index_stage.replay then
-        if lane[index_stage.line].reset then clear_item(index_stage); end;
+    end;
+    message := d.valid & !d.token;
+
+    -- a grant would keep both registers in use for another cycle
+    full := queued = 2 & message;
+
+    -- decision, on the state at the start of the cycle
+    kind := NO_WRITE;
+    evict := false;
+    undefine target;
+    if message then
+      if d.class = BEYOND then
+        beyond := true;
+      elsif d.class = INSIDE then
+        target := index_of(d.seq);
+        owner := owner_of(target);
+        alias e: old[target] do
+        if LAP_CHECK & e.lap != lap_of(d.seq) then
+          cover "copy dropped as late by its lap bit" true;
+        else
+          known := d.replay;
+          if !d.replay then known := flag[d.line]; end;
+          if e.state = FREE then
+            if old[owner].alt & old[owner].shadow = NO_SHADOW then
+              beyond := true;
+              cover "message dropped at a spare whose owner lives on it" true;
+            else
+              kind := FIRST_COPY;
+              evict := old[owner].alt;
+            end;
+          elsif e.state = PENDING & !flag[e.tag] then
+            assert d.seq = e.seq "copy meets a slot of another sequence";
+            assert d.replay | e.tag != d.line "copy meets a slot pending for its own frame";
+            if known then
+              kind := FIRST_COPY;
+              cover "known-good copy replaces a pending copy" true;
+            elsif e.shadow = NO_SHADOW & !e.upper & !e.alt then
+              if d.short & !e.long then
+                kind := UPPER_COPY;
+                cover "second copy written to the upper half" true;
+              elsif d.near & old[spare_of(target)].state = FREE then
+                kind := SPARE_COPY;
+                cover "second copy written to the spare" true;
+              end;
+            end;
+          end;
+        end;
+        end;
       end;
     end;
 
-    -- a grant would keep both registers in use for another cycle
-    full := queued = 2 & d.valid & !d.token;
-
-    -- gap skip or decision
-    skipped := false;
-    if skip_now then
-      skipped := gap_skip();
-    elsif d.valid then
-      decide(d);
+    -- commits and cancels: tokens, pass flags and rx resets
+    for l: line_t do
+      commit[l] := flag[l];
+      cancel[l] := lane[l].reset;
+    end;
+    if d.valid & d.token then
+      if d.good then commit[d.line] := true; else cancel[d.line] := true; end;
+    end;
+    for k: slot_t do
+      committed[k] := false;
+      by_token[k] := false;
+      alias e: slot[k] do
+      if e.state = PENDING then
+        if d.valid & d.token then
+          by_token[k] := e.tag = d.line | (e.shadow != NO_SHADOW & e.shadow_tag = d.line);
+        end;
+        if cancel[e.tag] then
+          if e.shadow != NO_SHADOW & !cancel[e.shadow_tag] then
+            if e.shadow = SHADOW_COMMITTED | commit[e.shadow_tag] then
+              e.state := FULL;
+              undefine e.tag;
+              committed[k] := true;
+              cover "committed second copy promoted" true;
+            else
+              e.tag := e.shadow_tag;
+            end;
+            if e.alt then
+              e.long := e.spare_long;
+              cover "second copy in the spare takes the slot over" true;
+            else
+              bank[k].lower := CORRUPT;
+              e.upper := true;
+              e.long := false;
+            end;
+            clear_shadow(k);
+          else
+            clear_slot(k);
+          end;
+        elsif commit[e.tag] then
+          e.state := FULL;
+          undefine e.tag;
+          committed[k] := true;
+          cover "pass flag commits a slot" exists l: line_t do flag[l] & !(d.valid & d.token & d.line = l) end;
+          if e.shadow != NO_SHADOW then
+            if e.alt then
+              e.alt := false;
+              undefine e.spare_long;
+            else
+              bank[k].upper := CORRUPT;
+            end;
+          end;
+          clear_shadow(k);
+        elsif e.shadow != NO_SHADOW & cancel[e.shadow_tag] then
+          if e.alt then
+            e.alt := false;
+            undefine e.spare_long;
+          else
+            bank[k].upper := CORRUPT;
+          end;
+          clear_shadow(k);
+        elsif e.shadow != NO_SHADOW & commit[e.shadow_tag] then
+          e.shadow := SHADOW_COMMITTED;
+        end;
+      end;
+      end;
     end;
 
     -- banks: oldest write, or a drain read that goes first as the RTL decides
-    consumed := queued = 1 & queue[0].slot = index_of(head);
-    drain_first := head_fresh | consumed | (WAITING_DRAIN_FIRST & bank_wait >= DRAIN_WAIT_LIMIT);
-    drained := !skipped & out_ready & head_full & (queued = 0 | (queued = 1 & drain_first));
-    assert drained | !(head_committed & out_ready) "newly committed head not read in the next cycle";
+    if BYPASS_AT_READ_SLOT then
+      consumed := queued = 1 & queue[0].slot = read_slot;
+    else
+      consumed := queued = 1 & queue[0].slot = index_of(head);
+    end;
+    drain_first := (FRESH_HEAD_FIRST & head_fresh) | consumed | (WAITING_DRAIN_FIRST & bank_wait >= DRAIN_WAIT_LIMIT);
+    drained := out_ready & head_full & (queued = 0 | (queued = 1 & drain_first));
+    assert drained | !(head_committed & out_ready) "head committed by a token not read in the next cycle";
     cover "head read in the cycle after its commit" head_committed & drained;
+    cover "full head read in the third cycle" drained & bank_wait = HEAD_READ_LIMIT - 1;
     if drained then
-      drain();
+      i := index_of(head);
+      alias e: old[i] do
+        if e.alt then
+          assert old[read_slot].state = FREE & !old[read_slot].alt "spare read for a slot that does not own it";
+          v := read_half(read_slot, false, consumed);
+          if e.long then
+            assert read_half(read_slot, true, consumed) = v "upper half of a long message overwritten";
+          end;
+          cover "drain from the spare" true;
+          cover "drain from the spare bypassed from a write register" consumed;
+        elsif e.upper then
+          v := read_half(i, true, consumed);
+        else
+          v := read_half(i, false, consumed);
+          if e.long then
+            assert read_half(i, true, consumed) = v "upper half of a long message overwritten";
+          end;
+        end;
+        assert e.seq = head "drained slot holds another sequence";
+      end;
+      cover "drain bypassed from a write register" consumed;
+      assert v = head "drained data is not the head sequence";
+      clear_slot(i);
+      slot[i].lap := 1 - slot[i].lap;
+      head := head + 1;
+      beyond := false;
       if consumed then
         dequeue();
       end;
@@ -600,7 +631,7 @@ ruleset out_ready: boolean; timer_ends: boolean do
     else
       if out_ready & head_full then
         bank_wait := bank_wait + 1;
-        assert bank_wait <= HEAD_WAIT_MAX "committed head waits too long for the banks";
+        assert bank_wait < HEAD_READ_LIMIT "full head not read within three cycles";
       else
         bank_wait := 0;
       end;
@@ -608,66 +639,166 @@ ruleset out_ready: boolean; timer_ends: boolean do
         land_write();
       end;
     end;
-    -- a token that commits the slot at head, also the one that a drain read moves head onto
-    head_committed := d.valid & d.token & slot[index_of(head)].state = FULL
-                      & !(drained & next_full) & !(!drained & head_full);
-    if new_write.valid then
-      enqueue(new_write.slot, new_write.upper, new_write.long, new_write.value, new_write.seq);
-    end;
-    undefine new_write;
 
-    -- rx reset cancel, after this cycle's decision
-    -- this cover holds trivially in a size without rx resets
-    cover "rx reset cancels a pending slot" !RX_RESET | exists l: line_t do
-      lane[l].reset & exists i: slot_t do slot[i].state = PENDING & slot[i].tag = l end
-    end;
-    for l: line_t do
-      if lane[l].reset then
-        resolve(l, false);
+    -- eviction of a spare, after commits, cancels and the drain
+    if evict then
+      owner := owner_of(target);
+      if slot[owner].alt then
+        if slot[owner].shadow = NO_SHADOW then
+          cover "owner freed by an eviction in the cycle its first frame fails" true;
+          clear_slot(owner);
+        else
+          cover "spare evicted while the owner keeps its first copy" true;
+          slot[owner].alt := false;
+          undefine slot[owner].spare_long;
+          clear_shadow(owner);
+        end;
       end;
     end;
+
+    -- the decided write, with a cancel of the first copy in the same cycle already applied
+    if kind != NO_WRITE then
+      committed[target] := false;
+      alias e: slot[target] do
+      if kind = FIRST_COPY then
+        if known then
+          e.state := FULL;
+          undefine e.tag;
+        else
+          e.state := PENDING;
+          e.tag := d.line;
+        end;
+        e.upper := false;
+        e.long := !d.short;
+        e.alt := false;
+        undefine e.spare_long;
+        clear_shadow(target);
+        e.seq := d.seq;
+        enqueue(target, false, !d.short, d.value, d.seq);
+      else
+        takeover := cancel[old[target].tag];
+        e := old[target];
+        if kind = SPARE_COPY then
+          e.alt := true;
+          e.spare_long := !d.short;
+          enqueue(spare_of(target), false, !d.short, d.value, d.seq);
+        else
+          enqueue(target, true, false, d.value, d.seq);
+        end;
+        if takeover then
+          cover "second copy takes over in the cycle it is written" true;
+          if known then
+            e.state := FULL;
+            undefine e.tag;
+          else
+            e.tag := d.line;
+          end;
+          if kind = SPARE_COPY then
+            e.long := !d.short;
+          else
+            e.upper := true;
+            e.long := false;
+          end;
+        else
+          if known then e.shadow := SHADOW_COMMITTED; else e.shadow := SHADOW_PENDING; end;
+          e.shadow_tag := d.line;
+        end;
+      end;
+      end;
+    end;
+
+    -- gap skip: wait for a decision stage without a message, pick the next occupied slot, then move head
+    skipped := false;
+    switch skip_start
+    case SKIP_IDLE:
+      if timer_ends then
+        skip_state := SKIP_WAIT;
+      end;
+    case SKIP_WAIT:
+      if SKIP_RECHECKS_HEAD & old[index_of(head_start)].state != FREE then
+        cover "gap skip abandoned" true;
+        skip_state := SKIP_IDLE;
+      elsif !stage_busy then
+        skip_state := SKIP_PICK;
+        skip_found := false;
+        for k: 0..SLOTS - 1 do
+          if !skip_found & (SKIP_RECHECKS_HEAD | k > 0) then
+            if old[index_of(head_start + k)].state != FREE then
+              skip_found := true;
+              skip_distance := k;
+            end;
+          end;
+        end;
+      end;
+    case SKIP_PICK:
+      skip_state := SKIP_APPLY;
+    case SKIP_APPLY:
+      if skip_found then
+        if skip_distance > 0 then
+          assert old[index_of(head_start)].state = FREE "gap skip moves head past an occupied slot";
+          cover "gap skip onto a slot freed during the search" slot[index_of(head_start + skip_distance)].state = FREE;
+          for k: 0..SLOTS - 1 do
+            if k < skip_distance then
+              slot[index_of(head + k)].lap := 1 - slot[index_of(head + k)].lap;
+            end;
+          end;
+          head := head + skip_distance;
+          skipped := true;
+          cover "gap skip" true;
+        end;
+      end;
+      beyond := false;
+      skip_state := SKIP_IDLE;
+      undefine skip_found;
+      undefine skip_distance;
+    end;
+
+    -- a token's commit of the slot at head, also the one that a drain read moves head onto, but not after a skip
+    head_committed := committed[index_of(head)] & by_token[index_of(head)] & slot[index_of(head)].state = FULL
+                      & old[index_of(head)].state != FULL & !skipped;
 
     if drained then
       head_full_before := next_full;
     else
-      head_full_before := head_full | head != head_start;
+      head_full_before := head_full | skipped;
     end;
 
-    if timer_ends then
-      skip_pending := true;
-    end;
-
-    -- index stage
-    decision_stage := index_stage;
-    clear_item(index_stage);
-
-    -- arbitration
+    -- arbitration, on the registers at the start of the cycle, with tokens granted during a gap skip
+    clear_item(decision_stage);
     granted := false;
-    if !full & !skip_pending then
+    if !full then
       for l: line_t do
-        if !granted & lane[l].request & !(RESET_CLEARS_PIPELINE & lane[l].reset) then
+        if !granted & lane[l].request & !(RESET_CLEARS_PIPELINE & lane[l].reset)
+           & (skip_start = SKIP_IDLE | lane[l].token) then
           if l != last_grant | !(exists m: line_t do m != l & lane[m].request
-                                   & !(RESET_CLEARS_PIPELINE & lane[m].reset) end) then
+                                   & !(RESET_CLEARS_PIPELINE & lane[m].reset)
+                                   & (skip_start = SKIP_IDLE | lane[m].token) end) then
             grant_line(l);
             granted := true;
+            cover "token granted during a gap skip" skip_start != SKIP_IDLE;
           end;
         end;
       end;
-      if !granted & replay_request then
-        index_stage.valid := true;
-        index_stage.replay := true;
-        index_stage.token := false;
-        index_stage.seq := replay_seq;
-        index_stage.short := false;
-        index_stage.value := replay_seq;
-        index_stage.class := classify(replay_seq);
+      if !granted & replay_request & skip_start = SKIP_IDLE then
+        decision_stage.valid := true;
+        decision_stage.replay := true;
+        decision_stage.token := false;
+        decision_stage.seq := replay_seq;
+        decision_stage.short := false;
+        decision_stage.value := replay_seq;
+        decision_stage.class := classify(replay_seq);
+        decision_stage.near := replay_seq + SPARE_DISTANCE < index_head + SLOTS;
         replay_request := false;
         undefine replay_seq;
       end;
     end;
+    index_head := head_start;
 
-    -- lanes in reset flushed at the clock edge
+    -- pass flags fall once the token is in the output register, and lanes in reset are flushed
     for l: line_t do
+      if PASS_FLAG_FALLS_AT_TOKEN & token_waits[l] then
+        lane[l].pass := false;
+      end;
       if lane[l].reset then
         lane[l].active := false;
         undefine lane[l].good;
@@ -677,6 +808,7 @@ ruleset out_ready: boolean; timer_ends: boolean do
         undefine lane[l].token;
         undefine lane[l].seq;
         undefine lane[l].short;
+        lane[l].pass := false;
         lane[l].reset_held := true;
       end;
     end;
@@ -686,7 +818,7 @@ end;
 -- deadlock detection treats a state whose only moves return to it as stuck, so finishing toggles a bit
 rule "all lines finished"
   (forall l: line_t do lane[l].pos = NSEQ & !lane[l].active & !lane[l].request & !lane[l].reset end)
-  & !index_stage.valid & !decision_stage.valid & !occupied()
+  & !decision_stage.valid & !occupied() & skip_state = SKIP_IDLE
 ==>
 begin
   idle_phase := !idle_phase;
@@ -701,3 +833,7 @@ invariant "occupied slot outside the window"
 invariant "lap bit does not match the window"
   forall i: slot_t do slot[i].lap = lap_of(window_seq(i)) end;
 
+invariant "spare slot holds a message of its own"
+  forall i: slot_t do
+    slot[i].alt -> (slot[i].state != FREE & slot[spare_of(i)].state = FREE & !slot[spare_of(i)].alt)
+  end;
