@@ -35,7 +35,8 @@ module lane_buffer #(
     logic        good;
   } word_t;
 
-  word_t          entry [DEPTH];
+  // packed, so that the entries stay plain registers
+  word_t [DEPTH-1:0] entry;
   word_t          incoming;
   word_t          oldest;
   logic [PTR-1:0] write_ptr;
@@ -49,6 +50,7 @@ module lane_buffer #(
 
   // results of the last words held, oldest first
   logic [DEPTH-1:0] result_bit;
+  logic [DEPTH-1:0] result_load;
   logic [PTR-1:0]   result_write_ptr;
   logic [PTR-1:0]   result_read_ptr;
   logic [PTR:0]     result_count;
@@ -124,9 +126,13 @@ module lane_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_push) begin
-      result_bit[result_write_ptr] <= in_good;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_result
+    assign result_load[i] = result_push && result_write_ptr == PTR'(i);
+
+    always_ff @(posedge clk) begin
+      if (result_load[i]) begin
+        result_bit[i] <= in_good;
+      end
     end
   end
 
