@@ -43,6 +43,57 @@ if {[llength $gates]} {
 synthesize -stages $results/stages
 report_results
 write_netlist $results/$design.v
+
+# registers take the names of their RTL bits with the brackets turned into underscores (u_a.q[3]$_DFF_P_
+# becomes u_a.q_3_, a copy u_a.q[3]$_DFF_P__77 becomes u_a.q_copy77_3_), because the sign-off's parasitics
+# reader misses an instance whose name holds a bracket or a '$'
+set netlist [open $results/$design.v]
+set lines [split [read $netlist] "\n"]
+close $netlist
+set taken [dict create]
+foreach name [regexp -all -inline {\\[^ ]+|[A-Za-z_][A-Za-z0-9_$]*} [join $lines " "]] {
+    dict set taken [string trimleft $name "\\"] 1
+}
+set renamed {}
+set renames [dict create]
+set record [open $results/register_names.tsv w]
+foreach line $lines {
+    if {[regexp {^(\s+\w+\s+)\\(\S+\$_[A-Z0-9_]+)(\s+\($)} $line -> head name tail]} {
+        if {![regexp {^(.*)\$_[A-Z0-9]+(?:_[A-Z0-9]+)*_(?:_([0-9]+))?$} $name -> base number]} {
+            error "synthesis: no rule to rename $name"
+        }
+        regexp {^(.*?)((?:\[[0-9]+\])*)$} $base -> stem index
+        set new_name [string map {[ _ ] _} "${stem}[expr {$number eq "" ? "" : "_copy$number"}]$index"]
+        if {[dict exists $taken $new_name]} {
+            error "synthesis: cannot rename $name to $new_name"
+        }
+        dict set taken $new_name 1
+        dict set renames $name $new_name
+        puts $record "$name\t$new_name"
+        set line "$head\\$new_name$tail"
+    }
+    lappend renamed $line
+}
+close $record
+set netlist [open $results/$design.v w]
+puts -nonewline $netlist [join $renamed "\n"]
+close $netlist
+
+# the register list of the stages names the same cells, so that the equivalence check still pairs them
+set ladder [open $results/stages/ladder.txt]
+set lines {}
+foreach line [split [read $ladder] "\n"] {
+    set fields [split $line "\t"]
+    if {[llength $fields] > 2 && [dict exists $renames [lindex $fields 2]]} {
+        lset fields 2 [dict get $renames [lindex $fields 2]]
+        set line [join $fields "\t"]
+    }
+    lappend lines $line
+}
+close $ladder
+set ladder [open $results/stages/ladder.txt w]
+puts -nonewline $ladder [join $lines "\n"]
+close $ladder
 report_cell_usage > $results/cells.rpt
 report_estimate > $results/estimate.rpt
 write_register_record $results/registers.tsv
