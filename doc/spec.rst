@@ -1449,46 +1449,54 @@ and 9, and both are found at three slots. H is head.
      - covered by the stalls run
 
 The rules of the pass flag, the spare slot and the known-good copy gave six further cases. Each
-is a constant in its model, and ``make counterexamples`` undoes it and requires the error again.
-Testbench cases for them are not named here.
+is a constant in its model, and ``make counterexamples`` undoes it and requires the error again. The
+testbench cases were each seen to fail on a copy of the RTL without the rule, except where the last
+column says otherwise.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 55 40
+   :widths: 5 45 30 20
 
    * - Case
      - Counterexample
      - Rule
+     - Testbench
    * - 10
      - Line B's frame passes and its token commits, but B's flag stays high. B's next frame fails
        its check, and its first message is written committed under the flag. The pipeline model
        reports the flag high at the token's decision.
      - The flag is low from the cycle after the token reaches the lane's output register (Lane
        buffer and pass flag).
+     - fcs_error run (a flag left high). A flag high only through the token's decision shows at
+       no port and is caught only by the RTL assertion.
    * - 11
      - Line A's short copy of s is pending, and B's failing long copy of s is in the spare. A
        message of s + 128 is written to the spare's slot, and the owner keeps its alt bit, so its
        spare holds another message.
      - An eviction clears the owner's alt bit and second copy and records the owner for the
        cancel-loss event (Second copies).
+     - copies run (eviction sweep over every slot)
    * - 12
      - Line A's failing copy of s is pending and B's failing long copy is in the spare. An rx reset
        of A hands the slot to B's copy. A's next frame carries s and passes, and its copy, decided
        under A's flag, replaces B's copy as full. The slot keeps its alt bit, and the drain
        delivers B's corrupt data from the spare.
      - A known-good copy discards any second copy and frees the spare (Second copies).
+     - resets run
    * - 13
      - Line A's long copy of s is pending, and B's long copy goes to the spare, clearing the wide
        bit. An rx reset of B discards the spare copy, and a failed B frame then writes a short
        copy of s into banks 4 to 7. A's flag commits s, and bytes 32 to 63 come from the failed
        frame.
      - A second-copy write keeps the slot's wide bit (Second copies).
+     - fcs_error and resets runs
    * - 14
      - A failing frame on line A sets a tentative head T. Replay replaces A's pending copy of T as
        full, and T is drained. A's token then cancels, and head returns behind the delivered
        sequence (after core reset, to no head at all).
      - The slot of a tentative head is not replaced, and no slot is drained while a tentative head
        stands (Decisions, Resync). Either rule alone prevents the trace, so the variant undoes both.
+     - outage run
    * - 15
      - Found at three slots. A head that has waited two cycles is read ahead of a queued write of
        H + 2, and head moves to H + 1, which B's token commits in the same cycle. In the next cycle
@@ -1496,6 +1504,8 @@ Testbench cases for them are not named here.
      - A head that became full in the previous cycle goes ahead of one queued write (Bank schedule
        and write queue). At two slots every write queued at that point is for the head slot
        itself.
+     - none: no run tells a read one cycle late apart, since the flag commits a passed frame
+       before its token
 
 The models also settled rules that the first versions left open. They are part of the Window
 section:
@@ -1517,7 +1527,7 @@ Known limitations
   far half of the window, and a long copy whose spare slot is in use are dropped. If the first frame is then cancelled, the message is missing although the other line
   delivered it. The cancel-loss event names the range so that replay can recover it before the gap
   timer ends, and a gap record follows if it does not. A spare evicted by a line 128 sequences ahead
-  is reported only by the gap record.
+  is named by the cancel-loss event of its owner's line.
 * Full line rate on both ports is specified for messages of 8 bytes and more. When the lines are
   close, 7-byte messages leave almost no bank cycles for replay (0.95 a cycle used), and 6-byte
   messages need more than one a cycle (1.07). Below 4 bytes the decisions alone exceed one a cycle.

@@ -672,6 +672,14 @@ package mrg_model_pkg;
       end
     endfunction
 
+    // Owners first to last hold pending first copies of one frame, each with a second copy in its spare,
+    // and a message 128 ahead is written to every spare. The owners keep their first copies and lose
+    // the second ones, which their line records as dropped, so a cancel names first to last.
+    function void evict_spares(longint unsigned first, longint unsigned last, bit owner_bad);
+      outcomes.delete();
+      allow_outcome(0, owner_bad, first, last);
+    endfunction
+
     function void replay_event(bit [7:0] kind, int s, longint unsigned seq);
       mrg_event e;
       if (kind == EVT_REPLAY_DROP)

@@ -1298,6 +1298,9 @@ package mrg_env_pkg;
       end
       bypass_sweep();
       board.require(head, feed_seq - 1);
+
+      // spares evicted while their owners are pending
+      evict_sweep();
     endtask
 
     // Both copies of s arrive while a backlog of one-word messages up to s - 1 drains, so that the first
@@ -1575,6 +1578,18 @@ package mrg_env_pkg;
       long_copies_case(lengths, 50.0, 0);
       lengths = '{64, 32, 48, 64, 32};
       long_copies_case(lengths, 50.0, 1);
+
+      // second copies taking over on every slot index
+      write(REG_GAP_TIMEOUT, 30000);
+      takeover_sweep(100, 8, 0);
+      takeover_sweep(32, 33, 0);
+      takeover_sweep(100, 8, 1);
+      wide_mix_sweep();
+
+      // pass flag of a passed frame against the next, failing one
+      flag_handover_case(0);
+      flag_handover_case(1);
+      spare_wide_case(0);
     endtask
 
     // Line A's frame fails its FCS check, and line B carries good copies of the same messages, starting
@@ -1632,6 +1647,274 @@ package mrg_env_pkg;
         bench_fail($sformatf("output: gap record at %0d for %0d messages that line B delivered intact", board.gap_first[gaps_before], board.gap_count[gaps_before]));
       outcome_end($sformatf("long copies at %0d", first));
       feed_seq = first + longint'(n) + 1;
+    endtask
+
+    // Line A's failing frame holds count messages of one length, and line B's copies follow 25 ns
+    // behind in a frame of the same size, so that A's token is decided first and B's copies take over, from
+    // the upper half or, from 32 bytes on, from the spare. When B's frame fails as well, a good frame
+    // of line A follows before the refill, and its pass flag must find the slots free.
+    task takeover_batch(int count, int length, bit second_bad);
+      longint unsigned first = feed_seq;
+      int lengths[$];
+      mrg_packet one;
+      mrg_packet two;
+      mrg_packet next;
+      make_messages(first, count, length, length);
+      repeat (count)
+        lengths.push_back(length);
+      model.meet_pending(first, lengths, 1, lengths, second_bad, 0, 1);
+      one = mcast_frame(0, first, count, 300, 1);
+      two = mcast_frame(1, first, count, 300, second_bad);
+      outcome_begin();
+      send(0, one);
+      while (!one.started)
+        @(negedge vif.core_clk);
+      wait_until(one.start_time + 25.0);
+      send(1, two);
+      wait_end(one);
+      wait_end(two);
+      if (two.end_time < one.end_time)
+        bench_fail($sformatf("bench: frame %0d ended ahead of frame %0d", two.id, one.id));
+      feed_seq += count;
+      if (second_bad) begin
+        void'(make_message(feed_seq, 8));
+        next = mcast_frame(0, feed_seq, 1);
+        send(0, next);
+        wait_end(next);
+        cycles(30);
+        replay_fill(first, count);
+        feed_seq++;
+      end
+      wait_quiet(30);
+      outcome_end($sformatf("%0d-byte copies of %0d to %0d taking over from a failed frame", length, first, first + longint'(count - 1)));
+      board.require(first, feed_seq - 1);
+    endtask
+
+    // batches until the failing frames have held every slot index
+    task takeover_sweep(int count, int length, bit second_bad);
+      bit held[WINDOW_SLOTS];
+      int left = WINDOW_SLOTS;
+      while (left > 0) begin
+        for (int i = 0; i < count; i++) begin
+          int slot = int'((feed_seq + longint'(i)) % WINDOW_SLOTS);
+          if (!held[slot])
+            left--;
+          held[slot] = 1;
+        end
+        takeover_batch(count, length, second_bad);
+      end
+    endtask
+
+    // Line A's good frame holds messages of 40 and 8 bytes by turns, and line B's failing frame carries
+    // 4-byte copies of them. A copy behind a 40-byte pending copy must stay out of the upper half, also
+    // right after a copy that took the upper half of a short slot. The second pass swaps the lengths,
+    // so that each slot index holds a long copy once.
+    task wide_mix_sweep();
+      int count = 36;
+      for (int pass = 0; pass < 2; pass++) begin
+        longint unsigned start = feed_seq;
+        while (feed_seq < start + WINDOW_SLOTS) begin
+          longint unsigned first = feed_seq;
+          int pending[$];
+          int second[$];
+          mrg_packet one;
+          mrg_packet two;
+          for (int i = 0; i < count; i++) begin
+            longint unsigned seq = first + longint'(i);
+            int length = (seq[0] == pass[0]) ? 40 : 8;
+            void'(make_message(seq, length));
+            pending.push_back(length);
+            second.push_back(4);
+          end
+          model.meet_pending(first, pending, 0, second, 1, 1, 1);
+          one = mcast_frame(0, first, count, 420);
+          two = odd_batch(1, first, count, 4);
+          outcome_begin();
+          send(0, one);
+          wait_columns(one, datagram_span(first, count) / 4 + 24);
+          send(1, two);
+          wait_end(two);
+          if (one.ended)
+            bench_fail($sformatf("bench: frame %0d ended before the short copies were decided", one.id));
+          wait_end(one);
+          feed_seq += count;
+          wait_quiet(20);
+          outcome_end($sformatf("short copies behind long and short ones at %0d", first));
+          board.require(first, feed_seq - 1);
+        end
+      end
+    endtask
+
+    // A passing frame is followed at once on the same line by a failing frame that carries its last
+    // sequence and two new ones. The pass flag of the first frame must not commit the second frame's
+    // copies, which leave only from the refill.
+    task flag_handover_case(int line);
+      longint unsigned first = feed_seq;
+      mrg_packet one;
+      mrg_packet two;
+      make_messages(first, 5, 8, 8);
+      one = mcast_frame(line, first, 3);
+      two = mcast_frame(line, first + 2, 3, 0, 1);
+      send(line, one);
+      send(line, two);
+      wait_end(two);
+      cycles(40);
+      if (board.delivered.exists(first + 3))
+        bench_fail($sformatf("output: %0d delivered from a frame that failed its check", first + 3));
+      replay_fill(first + 3, 2);
+      feed_seq = first + 5;
+      wait_quiet(30);
+      board.require(first, feed_seq - 1);
+    endtask
+
+    // Line A's 40-byte copy of s is pending while line B's 40-byte copy goes to the spare and is then
+    // discarded, by B's failed check or by a reset of port B. A 4-byte copy of s from a failing frame
+    // of B follows, and A's copy must leave intact.
+    task spare_wide_case(bit by_reset);
+      longint unsigned s = feed_seq;
+      mrg_packet one;
+      mrg_packet two;
+      mrg_packet three;
+      void'(make_message(s, 40));
+      one = mcast_frame(0, s, 1, 1200);
+      two = mcast_frame(1, s, 1, by_reset ? 600 : 100, 1);
+      three = odd_frame(1, s, 4, 0);
+      model.outcomes.delete();
+      model.allow_outcome(0);
+      outcome_begin();
+      send(0, one);
+      wait_columns(one, datagram_span(s, 1) / 4 + 24);
+      send(1, two);
+      if (by_reset) begin
+        wait_columns(two, datagram_span(s, 1) / 4 + 24);
+        cut_frame(1, two);
+      end
+      else
+        wait_end(two);
+      send(1, three);
+      wait_end(three);
+      cycles(20);
+      if (one.ended)
+        bench_fail($sformatf("bench: frame %0d ended before the copies of line B were decided", one.id));
+      wait_end(one);
+      feed_seq = s + 1;
+      wait_quiet(30);
+      outcome_end($sformatf("a short failed copy of %0d behind a discarded spare copy%s", s, by_reset ? " (port reset)" : ""));
+      board.require(s, s);
+    endtask
+
+    // A reset of the port cuts its frame p, whose messages have been decided already. The pin is held
+    // low for ten cycles and released at a falling rx edge, and the next frame may start 20 cycles on.
+    task cut_frame(int port, mrg_packet p);
+      set_port_reset(port, 0);
+      p.cut = 1;
+      rx_queue[port].delete();
+      current_frame[port] = -1;
+      model.decided_hi += p.content.messages.size();
+      model.count_range(CNT_MCAST_DATAGRAMS, 0, 1);
+      model.count_range(CNT_MCAST_MALFORMED, 0, 1);
+      cycles(10);
+      if (port == 0)
+        @(negedge vif.rxclk_a);
+      else
+        @(negedge vif.rxclk_b);
+      set_port_reset(port, 1);
+      rx_release_time[port] = $realtime;
+      cycles(20);
+    endtask
+
+    // Line A's failing 40-byte copy of s is pending and line B's failing copy waits in the spare. A
+    // reset of port A hands the slot to B's copy. A's next frame carries s alone and passes, so that its
+    // copy is decided under A's pass flag and replaces B's. B's frame fails afterwards, and s must
+    // leave with the good bytes.
+    task reset_handover_case();
+      longint unsigned s = feed_seq;
+      mrg_packet one;
+      mrg_packet two;
+      mrg_packet three;
+      void'(make_message(s, 40));
+      one = mcast_frame(0, s, 1, 1000, 1);
+      two = mcast_frame(1, s, 1, 1300, 1);
+      three = mcast_frame(0, s, 1);
+      model.outcomes.delete();
+      model.allow_outcome(0);
+      outcome_begin();
+      send(0, one);
+      wait_columns(one, datagram_span(s, 1) / 4 + 24);
+      send(1, two);
+      wait_columns(two, datagram_span(s, 1) / 4 + 24);
+      cut_frame(0, one);
+      send(0, three);
+      wait_end(three);
+      cycles(20);
+      if (two.ended)
+        bench_fail($sformatf("bench: frame %0d ended before the good copy of %0d was decided", two.id, s));
+      wait_end(two);
+      feed_seq = s + 1;
+      wait_quiet(30);
+      outcome_end($sformatf("a good copy of %0d after a port reset handed the slot to the spare", s));
+      board.require(s, s);
+    endtask
+
+    // Line A's frame holds 33-byte messages at owners first to first + count - 1, line B's good copies
+    // go to the spares 128 ahead, and a second frame of line B writes those spare slots while A is still
+    // pending. Each write evicts a spare. A failing owner frame is cancelled and its event must name the
+    // owners, and a passing one must deliver its own copies and not the messages in the spare slots.
+    task evict_batch(longint unsigned first, int count, bit owner_bad);
+      int filler = 1472 - 20 - 35 * count;
+      mrg_packet one;
+      mrg_packet two;
+      mrg_packet three;
+      make_messages(first, count, 33, 33);
+      make_messages(first + 128, count, 1, 8);
+      model.evict_spares(first, first + longint'(count - 1), owner_bad);
+      one = mcast_frame(0, first, count, filler, owner_bad);
+      two = mcast_frame(1, first, count, 100);
+      three = mcast_frame(1, first + 128, count);
+      send(0, one);
+      while (!one.started)
+        @(negedge vif.core_clk);
+      wait_until(one.start_time + 25.0);
+      send(1, two);
+      send(1, three);
+
+      // nothing of this batch is drained before A's token
+      outcome_begin();
+      wait_end(three);
+      cycles(30);
+      if (one.ended)
+        bench_fail($sformatf("bench: frame %0d ended before the spare slots were written", one.id));
+      wait_end(one);
+      cycles(40);
+      outcome_end($sformatf("evicted spares of %0d to %0d, owner frame %s", first, first + longint'(count - 1), owner_bad ? "failing" : "passing"));
+    endtask
+
+    // HEAD is written to two positions for each kind of owner frame, so that the owners take every slot
+    // index. Cancelled owners are skipped by the gap timer, and the messages in the spare slots must
+    // then leave in order.
+    task evict_sweep();
+      int count = 16;
+      for (int round = 0; round < 4; round++) begin
+        bit owner_bad = round < 2;
+        longint unsigned h = feed_seq + longint'(128 * (round % 2));
+        int gaps_before;
+        write(REG_GAP_TIMEOUT, 100000);
+        write(REG_HEAD, h);
+        gaps_before = board.gaps;
+        for (int o = 0; o < 128; o += count)
+          evict_batch(h + longint'(o), count, owner_bad);
+        if (owner_bad)
+          write(REG_GAP_TIMEOUT, 40);
+        wait_delivered(h + 255, 1000);
+        if (owner_bad && (board.gaps != gaps_before + 1 || board.gap_first[gaps_before] != h || board.gap_count[gaps_before] != 128))
+          bench_fail($sformatf("output: %0d gap records after the cancelled owners from %0d, expected one for %0d count 128",
+                               board.gaps - gaps_before, h, h));
+        if (!owner_bad && board.gaps != gaps_before)
+          bench_fail($sformatf("output: %0d gap records among the owners from %0d, expected none", board.gaps - gaps_before, h));
+        board.require(owner_bad ? h + 128 : h, h + 255);
+        feed_seq = h + 256;
+      end
+      write(REG_GAP_TIMEOUT, 100000);
     endtask
 
     // Session 4 is restarted in each of 40 cycles after a segment whose stream stops at the length field of
@@ -2207,6 +2490,10 @@ package mrg_env_pkg;
       board.require(required_from, feed_seq - 1);
       tentative_after_core_reset();
       reset_cancel_sweep();
+
+      // second copies in the spare around a port reset
+      reset_handover_case();
+      spare_wide_case(1);
     endtask
 
     // A frame of the port fails its FCS check after the other line's copies of its three messages were
@@ -3057,6 +3344,45 @@ package mrg_env_pkg;
       feed_seq = t + 6;
     endtask
 
+    // In resync after a gap, line A's failing frame sets a tentative head t, and replay brings t while
+    // that frame is pending. The replay copy must not replace the slot, and nothing may leave before
+    // A's frame is decided. Once it fails, head returns, and replay sets t again and t leaves once.
+    task tentative_replay_case();
+      longint unsigned h = feed_seq;
+      longint unsigned t = h + 256;
+      int messages_before;
+      int gaps_before;
+      bit [63:0] value;
+      mrg_packet one;
+      enter_resync();
+      messages_before = board.messages;
+      gaps_before = board.gaps;
+      void'(make_message(t, 16));
+      one = mcast_frame(0, t, 1, 1400, 1);
+      send(0, one);
+      wait_columns(one, datagram_span(t, 1) / 4 + 24);
+      replay_fill(t, 1);
+      cycles(60);
+      if (one.ended)
+        bench_fail($sformatf("bench: frame %0d ended before the replay copy of %0d was decided", one.id, t));
+      wait_end(one);
+      model.cancel_loss(t, t);
+      cycles(100);
+      if (board.messages != messages_before || board.gaps != gaps_before)
+        bench_fail($sformatf("output: %0d messages and %0d gap records around the tentative head %0d, expected none",
+                             board.messages - messages_before, board.gaps - gaps_before, t));
+      read(REG_HEAD, value);
+      if (value != h)
+        bench_fail($sformatf("host: HEAD %0d after the tentative head was cancelled, expected %0d", value, h));
+      replay_fill(t, 1);
+      wait_delivered(t, 300);
+      if (board.gaps != gaps_before + 1 || board.gap_first[gaps_before] != h || board.gap_count[gaps_before] != 256)
+        bench_fail($sformatf("output: expected a gap record for %0d count 256 before the replay tentative head", h));
+      board.require(t, t);
+      feed_seq = t + 1;
+      wait_quiet(30);
+    endtask
+
     task run_outage();
       longint unsigned head = 64'd80000;
       longint unsigned resumed;
@@ -3111,6 +3437,9 @@ package mrg_env_pkg;
       // messages right behind a tentative head
       tentative_burst(0);
       tentative_burst(1);
+
+      // replay meets a tentative head whose frame then fails
+      tentative_replay_case();
     endtask
 
     // a frame that must be dropped, carrying a wrong copy of the next message
