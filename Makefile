@@ -33,6 +33,8 @@ MAX_SLVT_PERCENT := 35
 # floorplan
 PLACE_SITE := asap7sc7p5t
 CORE_UTILIZATION := 0.52
+# outline fixed at the RTL freeze, from the first floorplan at 52%
+DIE_SIZE := 315.36 157.68
 MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 TAP_CELL_NAME := TAPCELL_ASAP7_75t_R
 TAP_DISTANCE := 25
@@ -64,11 +66,12 @@ CTS_MAX_SKEW := 40
 CTS_CLUSTER_DIAMETER := 25
 MEMORY_CLOCK_CELL := BUFx6f_ASAP7_75t_SL
 MEMORY_CLOCK_OFFSET := 2.0
+MEMORY_CLOCK_CANDIDATES := 4
 POST_CTS_SETUP_MARGIN := 15
 HOLD_SLACK_MARGIN := 10
 PORT_HOLD_MARGIN := 30
 LANE_DELAY_CELL := BUFx2_ASAP7_75t_R
-LANE_TOLERANCE := 15
+LANE_TOLERANCE := 5
 LANE_MAX_CELLS := 8
 
 # routing
@@ -115,7 +118,7 @@ export PLACE_REPAIR_TIMING SETUP_SLACK_MARGIN
 export SYNTH_NETLIST FLOORPLAN_DB PDN_DB GPLACE_DB STITCH_DB PLACE_DB FLOORPLAN_PLAN SCAN_SWAPS
 export SHIFT_SDC_FILE SLOW_LIB_FILES FAST_LIB_FILES FLOW_SDC CLOCK_WIRE_LAYER CLOCK_MUX_CELL CTS_BUF_LIST HOLD_SLACK_MARGIN
 export PORT_HOLD_MARGIN LANE_DELAY_CELL LANE_TOLERANCE LANE_MAX_CELLS CTS_CLUSTER_DIAMETER POST_CTS_SETUP_MARGIN
-export MEMORY_CLOCK_CELL MEMORY_CLOCK_OFFSET
+export MEMORY_CLOCK_CELL MEMORY_CLOCK_OFFSET MEMORY_CLOCK_CANDIDATES
 export GLOBAL_ROUTE_ADJUSTMENT FILL_CELLS CTS_DB GROUTE_DB ROUTE_DB ROUTE_SPEF FINAL_DB
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_DB ECO_SPEF
 
@@ -142,7 +145,8 @@ define timing_reports
 endef
 
 .PHONY: signoff all synth floorplan pdn gplace stitch place timing cts groute route eco final gds handoff layout \
-    ci-flow ci-early ci-floorplan ci-signoff equivalence model clean tool-versions floorplan-check-bad FORCE
+    ci-flow ci-early ci-floorplan ci-signoff equivalence equivalence-bad model clean tool-versions floorplan-check-bad \
+    placement drc-seeds FORCE
 all: final
 
 # synthesis
@@ -167,13 +171,13 @@ synth: $(SYNTH_NETLIST)
 $(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
 	@$(STAMP) $@ $(SYNTH_NETLIST) scripts/floorplan.py scripts/scan_plan.py scripts/netlist.py \
 	    $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/load.tcl \
-	    --value "$(CORE_UTILIZATION) $(TAP_CELL_NAME) $(TAP_DISTANCE) $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)" \
+	    --value "$(CORE_UTILIZATION) $(DIE_SIZE) $(TAP_CELL_NAME) $(TAP_DISTANCE) $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)" \
 	    --value "$(PLACE_SITE) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(MACRO_LIBS)"
 
 $(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha
 	@mkdir -p $(BUILD)/floorplan
 	@python3 scripts/floorplan.py --netlist $(SYNTH_NETLIST) --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
-	    --utilization $(CORE_UTILIZATION) --tcl $(FLOORPLAN_PLAN) --json $(BUILD)/floorplan/plan.json
+	    --utilization $(CORE_UTILIZATION) --die $(DIE_SIZE) --tcl $(FLOORPLAN_PLAN) --json $(BUILD)/floorplan/plan.json
 	@python3 scripts/scan_plan.py swap --netlist $(SYNTH_NETLIST) --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
 	    --json $(BUILD)/floorplan/scan_plan.json --tcl $(SCAN_SWAPS)
 	$(call run_stage,floorplan,floorplan)
@@ -250,7 +254,7 @@ $(BUILD)/cts/inputs.sha: $(PLACE_DB) $(FLOW_SDC) FORCE
 	@$(STAMP) $@ $(PLACE_DB) $(FLOW_SDC) $(SHIFT_SDC_FILE) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/clock_report.tcl \
 	    $(FLOW_DIR)/port_hold.tcl \
 	    --value "$(CLOCK_WIRE_LAYER) $(CLOCK_MUX_CELL) $(CTS_BUF_LIST) $(CTS_TOOL_ARGS) $(CTS_CLUSTER_DIAMETER)" \
-	    --value "$(MEMORY_CLOCK_CELL) $(MEMORY_CLOCK_OFFSET)" \
+	    --value "$(MEMORY_CLOCK_CELL) $(MEMORY_CLOCK_OFFSET) $(MEMORY_CLOCK_CANDIDATES)" \
 	    --value "$(POST_CTS_SETUP_MARGIN) $(HOLD_SLACK_MARGIN)" \
 	    --value "$(PORT_HOLD_MARGIN) $(LANE_DELAY_CELL) $(LANE_TOLERANCE) $(LANE_MAX_CELLS)" \
 	    --value "$(FAST_LIB_FILES) $(DONT_USE_CELLS) $(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)"
@@ -348,11 +352,16 @@ $(HANDOFF)/views.done: $(FINAL_GDS) $(ECO_SPEF) $(FLOW_DIR)/handoff.tcl $(FLOW_D
 	@cp $(SHIFT_SDC_FILE) $(HANDOFF)/$(DESIGN_NAME).shift.sdc
 	@python3 scripts/pin_order.py $(FINAL_DEF) > $(HANDOFF)/$(DESIGN_NAME).pins.csv
 	@rm -f $(CHECK_DIR)/lanes.csv $(LANE_TABLE_RST)
-	-@$(MAKE) --no-print-directory check-lanes
+	@mkdir -p $(CHECK_DIR)
+	-@$(MAKE) --no-print-directory check-lanes | tee $(CHECK_DIR)/lanes.log
 	@cp $(CHECK_DIR)/lanes.csv $(HANDOFF)/$(DESIGN_NAME).lanes.csv
 	@cp $(LANE_TABLE_RST) $(HANDOFF)/$(DESIGN_NAME).lanes.rst
+	-@$(MAKE) --no-print-directory check-views | tee $(CHECK_DIR)/views.log
+	@{ echo "$(DESIGN_NAME) hand-off, written at commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ', with local changes')"; \
+	    tail -1 $(CHECK_DIR)/lanes.log; tail -1 $(CHECK_DIR)/views.log; } > $(HANDOFF)/$(DESIGN_NAME).record.txt
 	@touch $@
 	@ls -l $(HANDOFF)
+	@cat $(HANDOFF)/$(DESIGN_NAME).record.txt
 
 handoff: $(HANDOFF)/views.done
 
@@ -362,6 +371,28 @@ $(BUILD)/%.png: $(BUILD)/%/$(DESIGN_NAME).def $(FLOW_DIR)/picture.tcl
 	    openroad -gui -no_splash $(FLOW_DIR)/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
 	    || { tail -5 $(BUILD)/$*/picture.log; exit 1; }
 	@echo "picture: $@"
+
+# DRC of the final layout on further draws of its windows, one run at a time, then the windows that
+# they and the whole sign-off run drew together
+PYTHON_EXE ?= python3
+DRC_SEEDS := 1 2 3
+DRC_JOBS := 8
+DRC_RUNS := build/signoff/$(DESIGN_NAME) $(DRC_SEEDS:%=build/signoff/drc_seed%)
+drc-seeds: $(FINAL_GDS)
+	@for seed in $(DRC_SEEDS); do \
+	    echo "== drc, seed $$seed"; \
+	    signoff run signoff/$(DESIGN_NAME).toml --only drc --seed $$seed -j $(DRC_JOBS) \
+	        --out build/signoff/drc_seed$$seed > build/signoff/drc_seed$$seed.log 2>&1; \
+	    grep -E '^(PASS|FAIL|ERROR) +drc|note: the deck|^SIGNOFF' build/signoff/drc_seed$$seed.log; \
+	done
+	@$(PYTHON_EXE) scripts/drc_coverage.py $(DRC_RUNS) --def $(FINAL_DEF) --map
+
+# placement of the final layout, cells coloured by top-level unit, for the README
+$(BUILD)/final/placement.png: $(FINAL_DEF) scripts/placement_picture.py
+	@env QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/placement_picture.py --def $< \
+	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --png $@ --width 1600
+
+placement: $(BUILD)/final/placement.png
 
 # landing checks: the flow through global placement and scan, then its constraints, supplies and netlist
 $(BUILD)/checks.pass: $(STITCH_DB) $(FLOW_DIR)/checks.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
@@ -375,7 +406,7 @@ ci-flow: $(STITCH_DB) $(BUILD)/checks.pass $(BUILD)/equivalence.pass
 	@echo "placed design for the early sign-off: $(BUILD)/placed.def"
 
 ci-early: $(STITCH_DB)
-	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/placed.def
+	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/placed.def $(SIGNOFF_JOBS:%=-j %)
 
 ci-floorplan: $(STITCH_DB) floorplan-check-bad
 	python3 scripts/checks/floorplan_check.py --def $(BUILD)/placed.def --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
@@ -399,8 +430,10 @@ floorplan-check-bad:
 	@grep -q "1 scan chains are stitched, the plan has 48" $(BUILD)/floorplan_bad.log
 	@echo "floorplan check: the bad case fails as expected"
 
+# cores of a sign-off run in the landing checks; empty leaves the choice to the command
+SIGNOFF_JOBS ?=
 ci-signoff:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants $(SIGNOFF_JOBS:%=-j %)
 
 model:
 	$(MAKE) -C model/murphi
@@ -413,7 +446,7 @@ clean:
 FORCE:
 
 # own checks: what the sign-off command does not measure, each with a bad input that must fail
-OWN_CHECKS := check-clock check-lanes check-cells check-scan check-xreset
+OWN_CHECKS := check-clock check-lanes check-cells check-scan check-xreset check-views
 .PHONY: checks $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 CHECK_DIR := $(BUILD)/checks
 CHECK_TIMEOUT := 900
@@ -498,6 +531,61 @@ check-lanes-bad:
 	@grep -q "rxa_lane\[17\] has no rise capture flop at ff" $(CHECK_DIR)/lanes_bad.log
 	@echo "lanes: the bad case fails as expected"
 
+# port slack of each Liberty view, read back at a top that holds the view alone, against the block's own port slack at
+# the same corner; and the LEF against the floorplan
+# a quarter of the clock uncertainty that the top keeps for each check: 30 ps for setup, 8 ps for hold
+VIEW_SETUP_TOLERANCE_PS := 7.5
+VIEW_TOLERANCE_PS := 2
+ROUTING_LAYERS := M1 M2 M3 M4 M5 M6 M7
+VIEW_CHECK := python3 scripts/checks/view_compare.py --tolerance $(VIEW_TOLERANCE_PS) --setup-tolerance $(VIEW_SETUP_TOLERANCE_PS) --plan $(BUILD)/floorplan/plan.json \
+    --layers $(ROUTING_LAYERS) --supply-layer $(MAX_ROUTING_LAYER)
+
+# view_timing,corner,liberty,folder: one view under the block's constraints of its corner, in a session of its own
+define view_timing
+	@mkdir -p $(3)
+	@rm -f $(3)/view_ports.csv $(3)/view_resets.csv
+	@env VIEW_LIB=$(2) VIEW_NETLIST=$(HANDOFF)/$(DESIGN_NAME).v BLOCK_SDC=$(BUILD)/handoff/$(1)/reports/block.sdc \
+	    REFERENCES=$(BUILD)/handoff/$(1)/reports/references.csv CORNER=$(1) REPORTS_DIR=$(3) \
+	    REPORT_FILE=$(3)/view_ports.csv RESET_REPORT_FILE=$(3)/view_resets.csv timeout $(CHECK_TIMEOUT) $(PNR) $(FLOW_DIR)/view_timing.tcl > $(3)/view_timing.log 2>&1 \
+	    || { tail -5 $(3)/view_timing.log; echo "views: the view at $(1) was not timed FAIL"; exit 1; }
+endef
+
+check-views:
+	$(call view_timing,ss,$(HANDOFF)/$(DESIGN_NAME).ss.lib,$(CHECK_DIR)/views_ss)
+	$(call view_timing,ff,$(HANDOFF)/$(DESIGN_NAME).ff.lib,$(CHECK_DIR)/views_ff)
+	@$(VIEW_CHECK) --block $(BUILD)/handoff/ss/reports/block_ports.csv $(BUILD)/handoff/ff/reports/block_ports.csv \
+	    --view $(CHECK_DIR)/views_ss/view_ports.csv $(CHECK_DIR)/views_ff/view_ports.csv \
+	    --block-resets $(BUILD)/handoff/ss/reports/reset_paths.csv $(BUILD)/handoff/ff/reports/reset_paths.csv \
+	    --view-resets $(CHECK_DIR)/views_ss/view_resets.csv $(CHECK_DIR)/views_ff/view_resets.csv \
+	    --lef $(HANDOFF)/$(DESIGN_NAME).lef --views $(HANDOFF)
+
+# the same on a copy of the SS view in which out_valid leaves 25 ps later, and a copy of the LEF with that pin on M5;
+# then on another copy of the SS view in which rxa_rst_n must arrive 25 ps earlier before rxclk_a
+VIEWS_BAD := tests/cases/views_bad
+VIEWS_BAD_DIR := $(CHECK_DIR)/views_bad
+check-views-bad:
+	@mkdir -p $(VIEWS_BAD_DIR)
+	@awk -f $(VIEWS_BAD)/late_output.awk $(HANDOFF)/$(DESIGN_NAME).ss.lib > $(VIEWS_BAD_DIR)/$(DESIGN_NAME).ss.lib
+	@! cmp -s $(HANDOFF)/$(DESIGN_NAME).ss.lib $(VIEWS_BAD_DIR)/$(DESIGN_NAME).ss.lib || { echo "views: no arc of out_valid to change"; exit 1; }
+	@sed -f $(VIEWS_BAD)/pin_layer.sed $(HANDOFF)/$(DESIGN_NAME).lef > $(VIEWS_BAD_DIR)/$(DESIGN_NAME).lef
+	@! cmp -s $(HANDOFF)/$(DESIGN_NAME).lef $(VIEWS_BAD_DIR)/$(DESIGN_NAME).lef || { echo "views: no pin out_valid to move"; exit 1; }
+	$(call view_timing,ss,$(VIEWS_BAD_DIR)/$(DESIGN_NAME).ss.lib,$(VIEWS_BAD_DIR)/ss)
+	$(call expect_failure,views_bad,$(VIEW_CHECK) --block $(BUILD)/handoff/ss/reports/block_ports.csv \
+	    --view $(VIEWS_BAD_DIR)/ss/view_ports.csv --block-resets $(BUILD)/handoff/ss/reports/reset_paths.csv \
+	    --view-resets $(VIEWS_BAD_DIR)/ss/view_resets.csv --lef $(VIEWS_BAD_DIR)/$(DESIGN_NAME).lef --views $(VIEWS_BAD_DIR))
+	@grep -q "out_valid setup at ss is .* -2[0-9].[0-9] ps apart" $(CHECK_DIR)/views_bad.log
+	@grep -q "out_valid hold at ss is .* +2[0-9].[0-9] ps apart" $(CHECK_DIR)/views_bad.log
+	@grep -q "pin out_valid is on M5, the plan puts it on M4" $(CHECK_DIR)/views_bad.log
+	@mkdir -p $(VIEWS_BAD_DIR)/reset
+	@awk -f $(VIEWS_BAD)/late_reset.awk $(HANDOFF)/$(DESIGN_NAME).ss.lib > $(VIEWS_BAD_DIR)/reset/$(DESIGN_NAME).ss.lib
+	@! cmp -s $(HANDOFF)/$(DESIGN_NAME).ss.lib $(VIEWS_BAD_DIR)/reset/$(DESIGN_NAME).ss.lib || { echo "views: no reset arc of rxa_rst_n to change"; exit 1; }
+	$(call view_timing,ss,$(VIEWS_BAD_DIR)/reset/$(DESIGN_NAME).ss.lib,$(VIEWS_BAD_DIR)/reset/ss)
+	$(call expect_failure,views_bad_reset,$(VIEW_CHECK) --block $(BUILD)/handoff/ss/reports/block_ports.csv \
+	    --view $(VIEWS_BAD_DIR)/reset/ss/view_ports.csv --block-resets $(BUILD)/handoff/ss/reports/reset_paths.csv \
+	    --view-resets $(VIEWS_BAD_DIR)/reset/ss/view_resets.csv --lef $(HANDOFF)/$(DESIGN_NAME).lef --views $(VIEWS_BAD_DIR)/reset)
+	@grep -q "rxa_rst_n setup against rxclk_a at ss is .* -2[0-9].[0-9] ps apart" $(CHECK_DIR)/views_bad_reset.log
+	@echo "views: the bad views fail as expected"
+
 # SLVT share and utilization of the final layout
 check-cells:
 	@$(CELL_CHECK) $(CELLS_DEF)
@@ -541,8 +629,10 @@ check-xreset-bad:
 
 # whole sign-off from a clean checkout: every stage to GDS and the hand-off views, the sign-off
 # command, then the project's own checks; both run, and either failing fails the target
+# a release run adds --record, and --release for the release bars
+SIGNOFF_ARGS ?=
 signoff: final handoff
 	@status=0; \
-	signoff run signoff/$(DESIGN_NAME).toml || status=1; \
+	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_JOBS:%=-j %) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status

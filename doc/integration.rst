@@ -6,6 +6,10 @@ instances, each beside the PCS hard macros of its pair of 25GbE ports, which sit
 west edge. The function and the ports are given in the specification and the interface
 specification.
 
+Figures come from the final layout of commit b60947e (``make final handoff``, RTL of d632b7d) and
+its runs, as the Source column of each table names. They are refreshed from the final layout by the
+same targets, and each will change with the layout unless it is a limit or a floorplan setting.
+
 
 Outline
 -------
@@ -18,20 +22,76 @@ Outline
      - Value
      - Source
    * - die
-     - 315.36 x 157.68 um (49,726 um2)
-     - final layout of commit 02e54a0
+     - 315.36 x 157.68 um (49,726 um2), origin at the south-west corner
+     - floorplan, unchanged since the first placement
    * - core
      - 311.04 x 153.36 um (47,701 um2), 2.16 um inside the die on every side
-     - final layout of commit 02e54a0
+     - floorplan
    * - utilization
      - 52.9% of the core with the macros, against the specification's start of 52%
-     - ``make check-cells`` on that layout
+     - ``make check-cells``, layout of b60947e
+   * - keep-out
+     - x 7.5 to 32.5 um, y 66.34 to 91.34 um
+     - floorplan
+   * - signal pins
+     - 415 rectangles of 0.024 x 0.084 um, each on the die edge
+     - LEF of the hand-off
 
-The outline follows from the synthesized cell area at the specification's starting utilization of
-52%. It has not changed since the first placement, and the RTL that it was built for (commit
-d632b7d) is ready to be frozen. The pin order of the delivered layout is in the hand-off
-(``make handoff``, file ``moraine_mrg.pins.csv``). The pins of each edge are listed under Ports and
-budgets.
+The outline follows from the synthesized cell area at the starting utilization of 52%. The RTL
+that it was built for (d632b7d) is ready to be frozen.
+
+
+Pins
+----
+
+Pin positions count from the die's south-west corner. The hand-off lists every pin with its edge,
+layer and position in ``moraine_mrg.pins.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 7 7 45 32
+
+   * - Edge
+     - Layer
+     - Pins
+     - Order
+     - Position
+   * - west
+     - M4
+     - 38
+     - rxb_lane[17] to rxb_lane[9], rxclk_b, rxb_lane[8] to rxb_lane[0], then the keep-out, then
+       rxa_lane[0] to rxa_lane[8], rxclk_a, rxa_lane[9] to rxa_lane[17], from south to north
+     - y 47.628 to 64.908 um (port B, rxclk_b at 56.268) and 92.796 to 110.076 um (port A,
+       rxclk_a at 101.436), 0.96 um apart
+   * - north
+     - M5
+     - 134
+     - host_in_valid, host_in_last, host_in_data[0] to [63], host_in_ready, then the same for
+       host_out_*, from west to east
+     - x 45.036 to 96.108 um, 0.384 um apart
+   * - east
+     - M4
+     - 140
+     - out_valid, out_first, out_last, out_gap, out_ready, out_len, out_seq, out_data, each bus
+       from bit 0, from south to north
+     - y 25.452 to 132.204 um, 0.768 um apart
+   * - south
+     - M5
+     - 103
+     - scan_in and scan_out of chains 47, 46, then 0 upwards in pairs, on both sides of scan_mode,
+       scan_en, core_rst_n, rxa_rst_n, rxb_rst_n, scan_clk, core_clk
+     - x 11.340 to 304.044 um, with the seven control pins at 151.932 to 163.452 um, 1.92 um apart
+
+The two ports mirror each other about the keep-out, each clock in the middle of its 18 lanes.
+
+
+Keep-out
+--------
+
+A keep-out of 25 x 25 um is centred 20 um inside the midpoint of the west edge, for the die's
+thermal and process monitor beside the SerDes. The block places no cells there and leaves M1 to M4
+free, and the LEF leaves it open on these layers. M5 to M7 cross it: the block's M5 and M6 straps,
+its M7 supply pins and some signal wires on M5 to M7 run over it (final DEF of b60947e).
 
 
 Clocks
@@ -39,131 +99,250 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 26 16 44
+   :widths: 12 16 13 21 19 19
 
    * - Pin
      - Source
      - Frequency
+     - Insertion at the sinks, worst of SS and FF
+     - Mean arrival at the registers, SS / FF
      - Notes
    * - core_clk
      - NIC clock generator
      - 1.03125 GHz
-     - South edge. The block's tree has at most 350 ps of insertion and 80 ps of skew.
+     - 249.1 ps, skew 23.6 ps
+     - 209.5 / 136.9 ps
+     - limits 350 ps and 80 ps, macros included
    * - rxclk_a
      - PCS port A
      - 781.25 MHz
-     - West edge, north of the keep-out, in the middle of its lanes. Data on both edges.
+     - 109.9 ps
+     - 103.9 / 66.7 ps
+     - data on both edges, limit 350 ps
    * - rxclk_b
      - PCS port B
      - 781.25 MHz
-     - West edge, south of the keep-out, in the middle of its lanes. Data on both edges.
+     - 96.8 ps
+     - 90.7 / 56.8 ps
+     - data on both edges, limit 350 ps
    * - scan_clk
      - test pin
      - 100 MHz
-     - South edge. Shift only.
+     - not measured
+     - not measured
+     - shift only
 
-The three functional clocks are asynchronous to each other, and the block has no generated clocks.
-The forwarded clocks must reach the block's pins with the same delay as their lanes, because the
-block matches each lane to its clock only from its pins on.
+Insertion and skew come from ``make check-clock`` on the layout of b60947e, the mean arrivals from
+the hand-off sessions of that layout (``runs/handoff.rst``). The three functional clocks are
+asynchronous to each other, and the block has no generated clocks.
+
+Each PCS port's clock and its 18 lanes must reach the block's pins matched, because the block
+matches each lane to its clock only from its pins on. The constraints take the data of each lane as
+valid from 160 ps before to 160 ps after each clock edge at the pins, so any skew between a lane and
+its clock that the PCS or the top adds must come out of that window. Inside the block every lane's
+pin-to-capture delay lies within +/-50 ps of its clock's insertion, with the worst lane at -23.8 ps,
+and the worst margin beyond the window is 72.0 ps of setup and 91.1 ps of hold over SS and FF. The
+table of all 72 capture flops is ``runs/lanes.rst`` (``make check-lanes``, layout of b60947e) and
+``moraine_mrg.lanes.rst`` in the hand-off.
 
 
 Resets
 ------
 
 core_rst_n, rxa_rst_n and rxb_rst_n are active low and asynchronous, and may be asserted and
-released in any order. The block synchronizes each release into each domain that uses it. An rx
-reset alone leaves the other port, replay, the host stream and the merged output running. The effect
-of each reset is given in the interface specification, section Resets.
+released in any order. Each is released through a synchronizer in every domain that uses it, and
+the block bounds the path from each pin to its synchronizers to one core_clk period (969.7 ps) with
+no hold check.
 
-Each forwarded rx clock must have at least one rising edge while its port is held in reset, by its
-own reset or by core_rst_n, because the write side of the port's receive FIFO is cleared only on
-rxclk edges. A PCS that stops its clock in reset must restart it before the reset is released.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset alone
+     - At the ports while asserted
+     - After release
+   * - rxa_rst_n
+     - port A takes no columns, and a frame in progress on it is dropped. Port B, replay, host_in_*,
+       host_out_* and out_* go on, and STATUS[1] reads 1.
+     - port A takes columns again from the next Start
+   * - rxb_rst_n
+     - the same for port B, with STATUS[2]
+     - as for rxa_rst_n
+   * - core_rst_n
+     - host_in_ready, host_out_valid and out_valid are low. Both rx domains are held in reset too.
+     - host_in_ready rises in the second core_clk cycle, and out_valid stays low until the first
+       message
+
+The full effect of each reset is given in the interface specification, section Resets. Each
+forwarded rx clock must have at least one rising edge while its port is held in reset, by its own
+reset or by core_rst_n, because the write side of the port's receive FIFO is cleared only on rxclk
+edges. A PCS that stops its clock in reset must restart it before the reset is released.
+
+The top must bound each reset net from its source to the block's pin by a constraint of its own, in
+the same form as the block's (``set_max_delay -ignore_clock_latency``, no hold check), and take it
+from the chip's reset budget. The block's own part, from its pins to the synchronizers with their
+recovery time, uses at most 173.0 ps of its 969.7 ps at SS, on core_rst_n, whose slack is 796.7 ps
+(hand-off of the layout of b60947e).
+
+The Liberty views hold the block's bound in another form. Each reset pin has a setup check against
+every clock whose synchronizer it reaches (core_rst_n against core_clk, rxclk_a and rxclk_b,
+rxa_rst_n against rxclk_a and core_clk, rxb_rst_n against rxclk_b and core_clk), and each check
+includes that clock's early insertion at the synchronizer, up to 195.3 ps for core_clk at SS and
+130.3 ps at FF. A top timed with the views therefore reads that much more slack on a reset pin than
+the block has, and must not take the views' reset arcs as the bound of its reset nets. ``make
+check-views`` compares each of these checks with the block's own path less that insertion, and
+finds them within 0.2 ps (hand-off of the layout of b60947e, run record Hand-off views, section
+Reset pins).
 
 
 Ports and budgets
 -----------------
 
-The block's constraints assume the external delays below, counted from the mean clock arrival at its
-port registers. The top must meet them with its own routing and the neighbours' timing.
+The block's constraints take each input as driven by a BUFx4_ASAP7_75t_R and each output as loaded
+by 10 fF. The core_clk budgets count from the mean clock arrival at the block's registers (the
+register nearest the mean serves as reference), so that the tree's insertion cancels except for the
+on-chip variation on it. At the pins an input budget therefore falls that mean arrival later and an
+output budget that much earlier, as the Liberty views already give. The lanes count from their clock
+pin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 8 50 32
+   :widths: 9 34 22 22 13
 
    * - Edge
-     - Pins
      - Ports
-     - Assumed at the pins
+     - Input delay, max / min
+     - Output delay, max / min
+     - Counted from
    * - west
-     - 38
-     - rxclk_a and rxa_lane[17:0] north of the keep-out, rxclk_b and rxb_lane[17:0] south of
-       it
-     - data valid 160 ps before and after each clock edge
+     - rxa_lane[17:0], rxb_lane[17:0]
+     - 480 / 160 ps from the opposite edge, on both edges
+     - none
+     - the port's clock pin
    * - north
-     - 134
-     - host_in_*, host_out_*
-     - input delay 533 ps, output delay 485 ps
+     - host_in_valid, host_in_data, host_in_last, host_out_ready (in); host_in_ready,
+       host_out_valid, host_out_data, host_out_last (out)
+     - 533 / 0 ps
+     - 485 / 0 ps
+     - core_clk at the registers
    * - east
-     - 140
-     - out_*
-     - input delay 388 ps, output delay 388 ps
+     - out_ready (in); out_valid, out_first, out_last, out_gap, out_len, out_seq, out_data (out)
+     - 388 / 0 ps
+     - 388 / 0 ps
+     - core_clk at the registers
    * - south
-     - 103
-     - core_clk, scan_clk, core_rst_n, rxa_rst_n, rxb_rst_n, scan_mode, scan_en, scan_in[47:0],
-       scan_out[47:0]
-     - scan ports timed to scan_clk in shift
+     - scan_in[45:0] and scan_out[45:0] in functional mode
+     - 240 / 0 ps
+     - 240 / 0 ps
+     - core_clk at the registers
+   * - south
+     - scan_in[46], scan_out[46] (rxclk_a tree), scan_in[47], scan_out[47] (rxclk_b tree) in
+       functional mode
+     - 320 / 0 ps
+     - 320 / 0 ps
+     - the rx clock at its registers
+   * - all
+     - every data and scan port in shift mode
+     - 2500 / 0 ps
+     - 2500 / 0 ps
+     - scan_clk at the registers
 
-scan_mode and scan_en must be 0 in functional mode. In shift, scan_mode = 1 selects scan_clk for all
-clock trees. The 48 chains hold at most 400 flops each. The scan flops have inverted outputs only. A
-chain of an odd number of flops inverts the data shifted through it.
-
-
-Keep-out
---------
-
-A keep-out of 25 x 25 um is centered 20 um inside the midpoint of the west edge, for the die's
-thermal and process monitor beside the SerDes. The block places no cells there and leaves M1 to M4
-free. M5 to M7 may cross it.
+Every output is driven by a flop and every input enters a flop before any logic that reaches an
+output, so no path runs from an input to an output without a register. scan_mode and scan_en must be
+0 in functional mode. In shift, scan_mode = 1 selects scan_clk for all clock trees. The 48 chains
+hold at most 400 flops each, and a chain of an odd number of flops inverts the data shifted through
+it, because the scan flops have inverted outputs only.
 
 
 Power
 -----
 
-The block's supply pins are its M7 straps. M8 and M9 carry the top's grid, which must connect to all
-M7 straps, and the block routes no signal above M7.
+The supply pins VDD and VSS are the block's M7 straps: 29 of each, 0.544 um wide, vertical, 10.8 um
+apart, from y 2.151 to 155.529 um, with each VSS strap 0.99 um west of its VDD strap. M8 and M9
+carry the top's grid, which must connect to every M7 strap, and the block routes no signal above M7.
 
-The block limits its static IR drop to 2.5% of the supply on each rail, measured from its M7 pins
-with each SRAM counted at 3 mW. The drop of the top's grid adds to this. The top must keep its drop
-to the block's pins within the share of the chip budget that is left.
+The block's share of the chip's static IR drop is 2.5% of the supply on each rail, measured from
+its M7 pins, which is 17.5 mV at the typical corner (0.70 V). The whole sign-off of the layout of
+b60947e (``runs/signoff-whole.rst``, fourth run) measured 0.68% on VDD and 0.67% on VSS, with 128.1
+mW for the workload at TT and each SRAM counted at 3 mW. The drop of the top's grid adds to this,
+and the top must keep its drop to the block's pins within the share of the chip budget that is left.
+
+
+SRAM views
+----------
+
+The kit's views of the 17 SRAM macros are typical only, and their Liberty holds no power. What rests
+on them:
+
+* the slack of paths into, out of and through the macros inside the block, which are derated by 10%
+  early and late in place of slow and fast views,
+* the power of the block (3 mW a macro) and with it the IR drop, which are estimates,
+* the GDS, in which the macros stay empty instances, because the kit has no layout for them.
+
+The port timing of the hand-off does not rest on them: no path from an input port reaches a macro,
+and no path from a macro reaches an output port (timing of the layout of b60947e, ``runs/handoff.rst``).
 
 
 Hand-off views
 --------------
 
+``make handoff`` builds all views into build/handoff from the ECO and final databases, writing each
+timing view in a session with its corner alone. It then runs ``make check-lanes`` and ``make
+check-views`` and writes their result lines to ``moraine_mrg.record.txt``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 22 26 14 38
 
    * - View
+     - File
+     - Corner
      - Content
    * - GDS
-     - layout of the cells and wires; the kit's SRAM macros have no layout and stay empty instances
+     - ``moraine_mrg.gds``
+     - none
+     - the final layout with its filler cells, merged with the kit's cell layouts. The SRAM macros
+       are empty instances
    * - LEF
-     - abstract with pins, obstructions and the keep-out
+     - ``moraine_mrg.lef``
+     - none
+     - abstract with the signal pins, the VDD and VSS pins on M7, and obstructions on M1 to M7 over
+       the die but for the keep-out on M1 to M4
    * - Liberty
-     - timing model at SS (0.63 V, 100 C) and at FF, each written in a session with its corner
-       alone, from the functional SDC without its driving cell
+     - ``moraine_mrg.ss.lib``, ``moraine_mrg.ff.lib``
+     - SS (0.63 V, 100 C), FF (0.77 V, 0 C)
+     - timing model from the functional constraints without their driving cell. The clock-to-output
+       arcs hold no on-chip variation, so the top applies its derates to the view as to a cell. The
+       setup and hold checks already hold the block's 5%
    * - netlist
-     - routed Verilog netlist with the scan chains stitched; each register bit has the name of its
-       RTL bit (``u_rx_fifo_a.rd_gray[3]``)
+     - ``moraine_mrg.v``
+     - none
+     - routed Verilog netlist with the scan chains stitched. Each register has the name of its RTL
+       bit with the brackets as underscores (``u_rx_fifo_a.rd_gray_3_``)
    * - SPEF
-     - parasitics of the routed block at each corner
+     - ``moraine_mrg.ss.spef``, ``moraine_mrg.ff.spef``
+     - SS, FF
+     - parasitics of the routed block. The kit has one set of extraction rules, so both files hold
+       the same extraction
    * - SDC
-     - constraints of the functional and scan shift modes
+     - ``moraine_mrg.func.sdc``, ``moraine_mrg.shift.sdc``
+     - both
+     - constraints of the functional and the scan shift mode
    * - pin order
-     - pins of each edge in placement order
+     - ``moraine_mrg.pins.csv``
+     - none
+     - every pin with its edge, layer and position
    * - lane table
-     - setup and hold margin and data-to-clock mismatch of all 36 lanes at SS and FF
+     - ``moraine_mrg.lanes.csv``, ``moraine_mrg.lanes.rst``
+     - SS, FF
+     - setup and hold margin and data-to-clock mismatch of all 72 capture flops
+   * - record
+     - ``moraine_mrg.record.txt``
+     - SS, FF
+     - the commit at which the views were written and the result lines of the lane and view checks
 
-``make handoff`` builds all views into build/handoff from the database of the ECO stage of a
-clean checkout.
+The Liberty views are held to the block's own timing at every port within 2 ps by ``make
+check-views`` (tests/README.rst, section Hand-off views), the reset pins after the synchronizer
+clock's insertion as given under Resets. The block's timer credits an output with
+the clock tree that its launching register shares with the budget's reference register, up to
+20.7 ps at SS, which a view cannot carry, so the views are that much pessimistic on such outputs.

@@ -92,36 +92,67 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     {*}$::env(CTS_TOOL_ARGS)
 
-# each memory clock pin gets a buffer of its own beside the pin, fed from the net that feeds the nearest leaf
-# buffer of the ungated register tree, so that it sees the registers' arrival; a memory on a leaf net itself would
-# add its 25 fF to a buffer sized for a few flops
+# each memory clock pin gets a buffer of its own beside the pin; a memory on a leaf net itself would add its 25 fF
+# to a buffer sized for a few flops. The buffer is fed from one of the leaf nets nearest the memory or from that
+# leaf's parent, whichever brings the memory's arrival closest to the median arrival of the leaf nets, since a leaf
+# that hangs from a shallow level has a parent far earlier than its registers
+proc pin_of {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc net_arrival {net} {
+    return [sink_arrival [pin_of [$net getFirstOutput]] core_clk ss rise]
+}
+
 set core_root [[[$block findInst u_clock_mux_core.u_mux] findITerm Y] getNet]
 set leaves [lindex [clock_network [list $core_root] {^BUF}] 1]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrivals [lsort -real [lmap leaf $leaves {net_arrival $leaf}]]
+set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+
 set memory_clock_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_CELL)]
+set memory_buffers {}
 set index 0
 foreach iterm $memory_clocks {
     lassign [$iterm getAvgXY] placed x y
-    set best ""
-    foreach leaf $leaves {
+    set nearest [lrange [lsort -integer -index 1 [lmap leaf $leaves {
         lassign [[[$leaf getFirstOutput] getInst] getLocation] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
+        list $leaf [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    }]] 0 $::env(MEMORY_CLOCK_CANDIDATES)-1]
+    set candidates {}
+    foreach item $nearest {
+        set leaf [lindex $item 0]
+        lappend candidates $leaf [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
     }
-    set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
     set buffer [odb::dbInst_create $block $memory_clock_master memory_clock_buffer_$index]
     $buffer setLocation [expr {$x - round($::env(MEMORY_CLOCK_OFFSET) * $units)}] $y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block memory_clock_$index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
+    [$buffer findITerm A] connect [lindex $candidates 0]
     [$buffer findITerm Y] connect $net
     $iterm connect $net
+    lappend memory_buffers $buffer $iterm $candidates
     incr index
-    puts "memory clock [[$iterm getInst] getName] from [$parent getName],\
-        [format %.1f [expr {$best_distance / double($units)}]] um from the nearest leaf buffer"
+}
+
+# the buffer's own delay is measured on the nearest leaf, then each buffer moves to the best of its candidates
+estimate_parasitics -placement
+foreach {buffer iterm candidates} $memory_buffers {
+    set delay [expr {[sink_arrival [pin_of $iterm] core_clk ss rise] - [net_arrival [lindex $candidates 0]]}]
+    set best ""
+    foreach candidate [lsort -unique $candidates] {
+        set error [expr {abs([net_arrival $candidate] + $delay - $target)}]
+        if {$best eq "" || $error < $best_error} {
+            set best $candidate
+            set best_error $error
+        }
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $best
+    puts "memory clock [[$iterm getInst] getName] from [$best getName], expected\
+        [format %.1f [expr {[net_arrival $best] + $delay}]] ps against a leaf median of [format %.1f $target] ps"
 }
 
 # the shift mode at both corners, so that repairs keep its hold too

@@ -71,28 +71,14 @@ detailed_route -output_drc $::env(REPORTS_DIR)/drc.rpt -bottom_routing_layer $::
 source $::env(ROUTE_CHECKS_TCL)
 puts "antenna violations: [check_antennas -report_file $::env(REPORTS_DIR)/antenna.rpt]"
 
-# registers take the names of their RTL bits with the brackets turned into underscores (u_a.q[3]$_DFF_P_
-# becomes u_a.q_3_), because the sign-off's timing and power tools find no parasitics for a register whose name
-# holds a bracket or a '$'
-set renamed 0
+# registers carry the names of their RTL bits from synthesis on, with the brackets turned into underscores,
+# because the sign-off's timing and power tools find no parasitics for a register whose name holds a bracket or a '$'
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string first "\$" $name] < 0} {
-        continue
-    }
-    if {![regexp {^(.*)\$_[A-Z0-9]+(?:_[A-Z0-9]+)*_(?:_([0-9]+))?$} $name -> base number]} {
-        puts "eco: no rule to rename $name"
+    if {[string first "\$" [$inst getName]] >= 0} {
+        puts "eco: [$inst getName] still holds a synthesis tag"
         exit 1
     }
-    regexp {^(.*?)((?:\[[0-9]+\])*)$} $base -> stem index
-    set new_name [string map {\[ _ \] _} "${stem}[expr {$number eq "" ? "" : "_copy$number"}]$index"]
-    if {[$block findInst $new_name] ne "NULL" || [$block findNet $new_name] ne "NULL" || ![$inst rename $new_name]} {
-        puts "eco: cannot rename $name to $new_name"
-        exit 1
-    }
-    incr renamed
 }
-puts "eco: $renamed registers renamed"
 
 write_db $::env(RESULTS_DIR)/$::env(DESIGN_NAME).odb
 write_def $::env(RESULTS_DIR)/$::env(DESIGN_NAME).def

@@ -12,21 +12,6 @@ from simulation import SimulationError, run, write_file_list
 BENCH = Path(__file__).resolve().parents[2] / "tests" / "scan" / "scan_shift_tb.sv"
 MARGIN_CYCLES = 64
 INSTANCE = re.compile(r"^\s*(\w+?)_ASAP7_75t_(?:SL|L|R)\s+\\?(\S+)\s*\(", re.M)
-# the ECO stage renames registers after the stitch: u_a.q[3]$_DFF_P_ becomes u_a.q_3_, u_a.s[1].f$_DFF_P_
-# becomes u_a.s_1_.f, and a copy u_a.q[3]$_DFF_P__77 becomes u_a.q_copy77_3_
-TAGGED = re.compile(r"(.*)\$_[A-Z0-9]+(?:_[A-Z0-9]+)*_(?:_(\d+))?")
-INDEXED = re.compile(r"(.*?)((?:\[\d+\])*)")
-
-
-def renamed(name):
-    match = TAGGED.fullmatch(name)
-    if not match:
-        return name
-    stem, index = INDEXED.fullmatch(match.group(1)).groups()
-    name = stem + (f"_copy{match.group(2)}" if match.group(2) else "") + index
-    return name.replace("[", "_").replace("]", "_")
-
-
 def fail(message):
     print(f"scan shift: {message} FAIL")
     sys.exit(1)
@@ -69,7 +54,6 @@ def main():
             scan_out.append(int(re.fullmatch(r"scan_out\[(\d+)\]", chain["scan_out"]).group(1)))
         except (KeyError, TypeError, AttributeError):
             fail(f"chain {index} of {args.chains} does not parse")
-        names = [name if name in masters else renamed(name) for name in names]
         missing = [name for name in names if name not in masters]
         if not names or missing:
             fail(f"chain {index} has flops that the netlist lacks, such as {(missing or ['none'])[0]}")
