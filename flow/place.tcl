@@ -9,6 +9,22 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # a buffer between each switching port and its logic, as the sign-off asks; constant and clock ports get none
 buffer_ports -inputs -outputs
 
+# the net between a port and its buffer is held, since a repair that rebuffers it can move logic onto the port
+set block [ord::get_db_block]
+set held 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        $net setDoNotTouch 1
+        incr held
+    }
+}
+puts "place: $held port nets held with their buffers"
+
 # electrical repair, which also buffers scan_en
 estimate_parasitics -placement
 repair_design
