@@ -18,7 +18,7 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set iterms [$net getITerms]
-    if {[llength $iterms] == 1 && [string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
         $net setDoNotTouch 1
         incr held
     }
