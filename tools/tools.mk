@@ -50,6 +50,51 @@ $(BUILD)/equivalence.pass: $(STITCH_DB) $(SYNTH_NETLIST) tools/strip_scan_output
 	    if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
 	@touch $@
 
+# the same check on a copy of the placed netlist with one bit of the merged stream inverted, which must
+# end in exit 1 and name that bit, since exit 2 (no answer) proves nothing
+# the search for a difference takes several times as long as a proof, hence 900 s rather than 600 s
+EQUIV_BAD_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/equivalence_bad
+EQUIV_BAD_BIT := out_data[0]
+
+equivalence-bad: $(STITCH_DB) $(SYNTH_NETLIST) tools/strip_scan_outputs.py tests/cases/equivalence_bad/invert_output.py
+	@echo "== equivalence-bad"
+	@rm -rf $(EQUIV_BAD_DIR)
+	@mkdir -p $(EQUIV_BAD_DIR)/in
+	@$(SYNTH_REFERENCE) --top $(DESIGN_NAME) $(addprefix --lib ,$(SLOW_LIB_FILES) $(MACRO_LIBS)) \
+	    --remove-port scan_out -o $(EQUIV_BAD_DIR)/in/reference.v --findings $(EQUIV_BAD_DIR)/findings.txt \
+	    $(RTL_FILES) > $(EQUIV_BAD_DIR)/reference.log 2>&1 || { tail -5 $(EQUIV_BAD_DIR)/reference.log; exit 1; }
+	@python3 tools/strip_scan_outputs.py $(BUILD)/stitch/$(DESIGN_NAME).v $(EQUIV_BAD_DIR)/stripped.v
+	@python3 tests/cases/equivalence_bad/invert_output.py $(EQUIV_BAD_DIR)/stripped.v $(EQUIV_BAD_DIR)/in/placed.v \
+	    --bit '$(EQUIV_BAD_BIT)'
+	@cp -r $(BUILD)/synth/stages $(EQUIV_BAD_DIR)/in/stages
+	@if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_BAD_DIR)/findings.txt; then \
+	    echo dont_care > $(EQUIV_BAD_DIR)/golden_x; else echo free > $(EQUIV_BAD_DIR)/golden_x; fi
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/placed.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN_NAME)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_NAME)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIB_FILES) $(MACRO_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $$(cat $(EQUIV_BAD_DIR)/golden_x)"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(EQUIV_CLOCKS)]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 900"; \
+	  echo "report_json: report.json"; \
+	  echo "trace_vcd: difference.vcd"; \
+	  echo "log_file: eqcheck.log"; } > $(EQUIV_BAD_DIR)/job.yaml
+	@cd $(EQUIV_BAD_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; echo $$? > $(EQUIV_BAD_DIR)/status
+	@grep -E 'Found difference|Verdict' $(EQUIV_BAD_DIR)/run.log | cut -c1-160
+	@status=$$(cat $(EQUIV_BAD_DIR)/status); if [ "$$status" -ne 1 ]; then \
+	    echo "equivalence-bad: exit $$status on the inverted $(EQUIV_BAD_BIT), not 1 (not equivalent)"; exit 1; fi
+	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQUIV_BAD_DIR)/run.log
+	@grep -qF 'Found difference for PO: $(EQUIV_BAD_BIT) ' $(EQUIV_BAD_DIR)/run.log
+	@echo "equivalence: the netlist with $(EQUIV_BAD_BIT) inverted fails as expected"
+
 tool-versions:
 	@$(SYNTH_VERSION) 2>&1 | tail -1
 	@$(PNR_VERSION) 2>&1 | tail -1
