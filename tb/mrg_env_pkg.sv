@@ -12,6 +12,7 @@ package mrg_env_pkg;
   // a 1518-byte frame holds a 1472-byte UDP payload, a 20-byte datagram header and 1452 / 3 units
   localparam int LONGEST_RUN = 484;
   localparam int WINDOW_SLOTS = 256;
+  localparam int QUEUED_RUN = 30;
   localparam bit [79:0] FEED_NAME = "MRGFEED001";
   localparam bit [31:0] GROUP_A = 32'hEF0A_0001;
   localparam bit [31:0] GROUP_B = 32'hEF0A_0002;
@@ -1590,6 +1591,49 @@ package mrg_env_pkg;
       flag_handover_case(0);
       flag_handover_case(1);
       spare_wide_case(0);
+      queued_result_sweep();
+    endtask
+
+    // Line B sends a run of one-byte messages, and line A a good copy of it a few columns later, so that
+    // B's lane is granted about every other cycle and falls behind its port. A short frame may follow on
+    // B and then ends while the run's copies are still pending. A failing run must leave only through
+    // line A's copies.
+    task queued_run(bit bad, bit tail);
+      longint unsigned first = feed_seq;
+      mrg_packet run_b;
+      mrg_packet copy_a;
+      make_messages(first, QUEUED_RUN, 1, 1);
+      run_b = mcast_frame(1, first, QUEUED_RUN, 0, bad);
+      copy_a = mcast_frame(0, first, QUEUED_RUN);
+      send(1, run_b);
+      if (tail) begin
+        void'(make_message(first + QUEUED_RUN, 1));
+        send(1, mcast_frame(1, first + QUEUED_RUN, 1));
+      end
+      // a copy of A decided while A's own flag is high replaces B's copy instead of promoting it
+      if (bad)
+        model.count_range(CNT_SHADOW_PROMOTED, 0, QUEUED_RUN);
+      wait_columns(run_b, 4);
+      send(0, copy_a);
+      wait_end(run_b);
+      feed_seq = first + QUEUED_RUN + longint'(tail);
+    endtask
+
+    // Runs of B in the order failing run and short frame, good run and short frame, good run. Each run
+    // falls far enough behind that every frame's last word is queued in B's lane buffer, so the results
+    // step through the queue five at a time and sixteen rounds place a failing result at each of its
+    // positions. Results four and twelve places behind a failing one are good, and so is the one written
+    // right after it. The first three rounds pass, so that the results behind the first failing run are
+    // known.
+    task queued_result_sweep();
+      longint unsigned first = feed_seq;
+      for (int round = 0; round < 19; round++) begin
+        queued_run(round >= 3, 1);
+        queued_run(0, 1);
+        queued_run(0, 0);
+      end
+      wait_quiet(60);
+      board.require(first, feed_seq - 1);
     endtask
 
     // Line A's frame fails its FCS check, and line B carries good copies of the same messages, starting
