@@ -6,9 +6,10 @@ instances, each beside the PCS hard macros of its pair of 25GbE ports, which sit
 west edge. The function and the ports are given in the specification and the interface
 specification.
 
-Figures come from the final layout of commit b60947e (``make final handoff``, RTL of d632b7d) and
-its runs, as the Source column of each table names. They are refreshed from the final layout by the
-same targets, and each will change with the layout unless it is a limit or a floorplan setting.
+Figures come from the release layout, built from commit f3a9066 in a clean checkout (``make final
+handoff``, RTL of 6d39fc7), and its runs, as the Source column of each table or the text names. They
+are refreshed from the final layout by the same targets, and each will change with the layout unless
+it is a limit or a floorplan setting.
 
 
 Outline
@@ -23,29 +24,32 @@ Outline
      - Source
    * - die
      - 315.36 x 157.68 um (49,726 um2), origin at the south-west corner
-     - floorplan, unchanged since the first placement
+     - floorplan (``DIE_SIZE``), fixed since the RTL freeze
    * - core
      - 311.04 x 153.36 um (47,701 um2), 2.16 um inside the die on every side
      - floorplan
    * - utilization
-     - 52.9% of the core with the macros, against the specification's start of 52%
-     - ``make check-cells``, layout of b60947e
+     - 56.1% of the core with the macros, against the floorplan's start of 52%
+     - ``make check-cells``, layout of f3a9066
    * - keep-out
      - x 7.5 to 32.5 um, y 66.34 to 91.34 um
      - floorplan
    * - signal pins
      - 415 rectangles of 0.024 x 0.084 um, each on the die edge
-     - LEF of the hand-off
+     - LEF of the hand-off, layout of f3a9066
 
-The outline follows from the synthesized cell area at the starting utilization of 52%. The RTL
-that it was built for (d632b7d) is ready to be frozen.
+The outline follows from the synthesized cell area at the starting utilization of 52%, and has
+been fixed since the RTL freeze at d632b7d. The lane buffers, the pass flag and the spare slots
+added after the freeze (9625c64 and 6d39fc7) raised the utilization of the same core from 52.9% on
+the layout of b60947e to the figure above.
 
 
 Pins
 ----
 
 Pin positions count from the die's south-west corner. The hand-off lists every pin with its edge,
-layer and position in ``moraine_mrg.pins.csv``.
+layer and position in ``moraine_mrg.pins.csv``, from which the table below is taken (layout of
+f3a9066).
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +95,7 @@ Keep-out
 A keep-out of 25 x 25 um is centred 20 um inside the midpoint of the west edge, for the die's
 thermal and process monitor beside the SerDes. The block places no cells there and leaves M1 to M4
 free, and the LEF leaves it open on these layers. M5 to M7 cross it: the block's M5 and M6 straps,
-its M7 supply pins and some signal wires on M5 to M7 run over it (final DEF of b60947e).
+its M7 supply pins and some signal wires on M5 to M7 run over it (final DEF of f3a9066).
 
 
 Clocks
@@ -110,20 +114,20 @@ Clocks
    * - core_clk
      - NIC clock generator
      - 1.03125 GHz
-     - 249.1 ps, skew 23.6 ps
-     - 209.5 / 136.9 ps
+     - 253.5 ps, skew 22.8 ps
+     - 215.7 / 139.9 ps
      - limits 350 ps and 80 ps, macros included
    * - rxclk_a
      - PCS port A
      - 781.25 MHz
-     - 109.9 ps
-     - 103.9 / 66.7 ps
+     - 118.9 ps
+     - 112.6 / 69.2 ps
      - data on both edges, limit 350 ps
    * - rxclk_b
      - PCS port B
      - 781.25 MHz
-     - 96.8 ps
-     - 90.7 / 56.8 ps
+     - 106.8 ps
+     - 100.6 / 62.8 ps
      - data on both edges, limit 350 ps
    * - scan_clk
      - test pin
@@ -132,18 +136,19 @@ Clocks
      - not measured
      - shift only
 
-Insertion and skew come from ``make check-clock`` on the layout of b60947e, the mean arrivals from
-the hand-off sessions of that layout (``runs/handoff.rst``). The three functional clocks are
-asynchronous to each other, and the block has no generated clocks.
+Insertion and skew come from ``make check-clock`` on the layout of f3a9066. The mean arrivals come
+from the hand-off sessions of that layout (``references.csv`` in each session's reports), as the
+arrival at the clock's reference register midway between early and late. The three functional
+clocks are asynchronous to each other, and the block has no generated clocks.
 
 Each PCS port's clock and its 18 lanes must reach the block's pins matched, because the block
 matches each lane to its clock only from its pins on. The constraints take the data of each lane as
 valid from 160 ps before to 160 ps after each clock edge at the pins, so any skew between a lane and
 its clock that the PCS or the top adds must come out of that window. Inside the block every lane's
-pin-to-capture delay lies within +/-50 ps of its clock's insertion, with the worst lane at -23.8 ps,
-and the worst margin beyond the window is 72.0 ps of setup and 91.1 ps of hold over SS and FF. The
-table of all 72 capture flops is ``runs/lanes.rst`` (``make check-lanes``, layout of b60947e) and
-``moraine_mrg.lanes.rst`` in the hand-off.
+pin-to-capture delay lies within +/-50 ps of its clock's insertion, with the worst lane at -17.6 ps
+(rxb_lane[15], rising edge at FF), and the worst margin beyond the window is 55.7 ps of setup and
+98.3 ps of hold over SS and FF. The table of all 72 capture flops is ``moraine_mrg.lanes.rst`` in
+the hand-off (``make check-lanes``, layout of f3a9066).
 
 
 Resets
@@ -162,8 +167,9 @@ no hold check.
      - At the ports while asserted
      - After release
    * - rxa_rst_n
-     - port A takes no columns, and a frame in progress on it is dropped. Port B, replay, host_in_*,
-       host_out_* and out_* go on, and STATUS[1] reads 1.
+     - port A takes no columns, and a frame in progress on it is dropped. Messages of a passed frame
+       of port A that the window decided before the reset are still delivered on out_*. Port B,
+       replay, host_in_*, host_out_* and out_* go on, and STATUS[1] reads 1.
      - port A takes columns again from the next Start
    * - rxb_rst_n
      - the same for port B, with STATUS[2]
@@ -181,18 +187,22 @@ edges. A PCS that stops its clock in reset must restart it before the reset is r
 The top must bound each reset net from its source to the block's pin by a constraint of its own, in
 the same form as the block's (``set_max_delay -ignore_clock_latency``, no hold check), and take it
 from the chip's reset budget. The block's own part, from its pins to the synchronizers with their
-recovery time, uses at most 173.0 ps of its 969.7 ps at SS, on core_rst_n, whose slack is 796.7 ps
-(hand-off of the layout of b60947e).
+recovery time, uses at most 268.5 ps of its 969.7 ps at SS, on core_rst_n to the core_clk
+synchronizer, whose slack is 701.2 ps (``reset_paths.csv`` of the hand-off sessions, layout of
+f3a9066). These sessions time the pins without a driving cell. With the BUFx4_ASAP7_75t_R driver of
+the block's constraints the same path has 693.1 ps of slack (flow timing after the ECO, asynchronous
+group at SS, layout of f3a9066).
 
 The Liberty views hold the block's bound in another form. Each reset pin has a setup check against
 every clock whose synchronizer it reaches (core_rst_n against core_clk, rxclk_a and rxclk_b,
 rxa_rst_n against rxclk_a and core_clk, rxb_rst_n against rxclk_b and core_clk), and each check
-includes that clock's early insertion at the synchronizer, up to 195.3 ps for core_clk at SS and
-130.3 ps at FF. A top timed with the views therefore reads that much more slack on a reset pin than
+includes that clock's early insertion at the synchronizer, up to 201.8 ps for core_clk at SS and
+132.5 ps at FF. A top timed with the views therefore reads that much more slack on a reset pin than
 the block has, and must not take the views' reset arcs as the bound of its reset nets. ``make
-check-views`` compares each of these checks with the block's own path less that insertion, and
-finds them within 0.2 ps (hand-off of the layout of b60947e, run record Hand-off views, section
-Reset pins).
+check-views`` compares each of these checks with the block's own path less that insertion (run
+record Hand-off views, section Reset pins). On the layout of f3a9066 the 14 checks of SS and FF
+agree with the block within 0.01 ps (``reset_paths.csv`` of the hand-off sessions against
+``view_resets.csv`` of the view check).
 
 
 Ports and budgets
@@ -253,6 +263,17 @@ output, so no path runs from an input to an output without a register. scan_mode
 hold at most 400 flops each, and a chain of an odd number of flops inverts the data shifted through
 it, because the scan flops have inverted outputs only.
 
+The lane buffers, the pass flag and the spare slots added after the RTL freeze are internal. They
+add no port and change no pin position, budget or constraint. The interface specification gives the
+three changes that they make to the behaviour at the ports:
+
+* the messages of a passed frame that the window decided before an rx reset of its port are
+  delivered (sections Resets and Requests that meet),
+* a replay message replaces a pending multicast copy of the same slot instead of being dropped
+  (section Requests that meet),
+* the cancel-loss event names only the copies of the other line that were dropped, and no longer
+  those of replay (section Host stream).
+
 
 Power
 -----
@@ -262,10 +283,11 @@ apart, from y 2.151 to 155.529 um, with each VSS strap 0.99 um west of its VDD s
 carry the top's grid, which must connect to every M7 strap, and the block routes no signal above M7.
 
 The block's share of the chip's static IR drop is 2.5% of the supply on each rail, measured from
-its M7 pins, which is 17.5 mV at the typical corner (0.70 V). The whole sign-off of the layout of
-b60947e (``runs/signoff-whole.rst``, fourth run) measured 0.68% on VDD and 0.67% on VSS, with 128.1
-mW for the workload at TT and each SRAM counted at 3 mW. The drop of the top's grid adds to this,
-and the top must keep its drop to the block's pins within the share of the chip budget that is left.
+its M7 pins, which is 17.5 mV at the typical corner (0.70 V). The whole sign-off of the release
+layout (``runs/release-1.0.rst``, layout of f3a9066) measured 0.65% on VDD and 0.62% on VSS, with
+129.7 mW for the workload at TT and each SRAM counted at 3 mW. The drop of the top's grid adds to
+this, and the top must keep its drop to the block's pins within the share of the chip budget that is
+left.
 
 
 SRAM views
@@ -280,7 +302,8 @@ on them:
 * the GDS, in which the macros stay empty instances, because the kit has no layout for them.
 
 The port timing of the hand-off does not rest on them: no path from an input port reaches a macro,
-and no path from a macro reaches an output port (timing of the layout of b60947e, ``runs/handoff.rst``).
+and no path from a macro reaches an output port (path reports from the input ports through the macro
+pins and from the macro pins to the output ports, setup and hold at SS and FF, layout of f3a9066).
 
 
 Hand-off views
@@ -341,8 +364,12 @@ check-views`` and writes their result lines to ``moraine_mrg.record.txt``.
      - SS, FF
      - the commit at which the views were written and the result lines of the lane and view checks
 
-The Liberty views are held to the block's own timing at every port within 2 ps by ``make
-check-views`` (tests/README.rst, section Hand-off views), the reset pins after the synchronizer
-clock's insertion as given under Resets. The block's timer credits an output with
-the clock tree that its launching register shares with the budget's reference register, up to
-20.7 ps at SS, which a view cannot carry, so the views are that much pessimistic on such outputs.
+The Liberty views are held to the block's own timing at every port by ``make check-views``
+(tests/README.rst, section Hand-off views), within 7.5 ps for setup and recovery and 2 ps for hold,
+a quarter of the clock uncertainty that the top keeps for each check. The reset pins are compared
+after the synchronizer clock's insertion as given under Resets. On the layout of f3a9066 all 1638
+slacks of SS and FF pass, and the largest difference is +2.3 ps, on the setup of host_out_ready at
+SS, where the view reads more slack than the block (record of the hand-off). The block's timer
+credits an output with the clock tree that its launching register shares with the budget's
+reference register, up to 26.1 ps at SS (scan_out[17]), which a view cannot carry, so the views are
+that much pessimistic on such outputs.

@@ -1050,7 +1050,10 @@ outline from the synthesized netlist rather than from the estimate. It counts ea
 of its scan cell, adds the macros and the well taps of each row, divides by the utilization and
 makes the die exactly 2:1, with a margin of 2.16 um around the core. The floorplan of the first
 placement run gave the outline below. Three 42 um macros stacked in a column take 126 um of the
-153.36 um core height.
+153.36 um core height. The outline is fixed since the RTL freeze (``DIE_SIZE`` in the Makefile), and
+the utilization is measured against that core. The lane buffers and the window change raised the
+synthesized cells to 84,665, and the release layout fills 56% of the core with its cells and
+macros.
 
 .. list-table::
    :header-rows: 1
@@ -1225,10 +1228,14 @@ electrical rules, layout and IR drop. The project's own scripts cover what it do
 * the floorplan and scan rules on the placed design and the flow's settings (utilization, keep-out,
   pin sides, macro orientation, routing layers, chain count and length),
 * a scan shift simulation that flushes each chain,
-* a short four-state simulation in which no control output is unknown after reset.
+* a short four-state simulation in which no control output is unknown after reset,
+* each hand-off Liberty view read back at a top and its port slack held to the block's own within
+  a quarter of the clock uncertainty of each check (7.5 ps for setup and recovery, 2 ps for hold),
+  and the LEF's pins, obstructions and supply pins held to the floorplan.
 
 The window rules are model-checked as described in the next section. The testbench asserts the
-20-cycle latency bound in all runs, and its sustained workload run measures the throughput and gives
+20-cycle latency bound in all runs, reports the largest latency over the frames of the latency run
+as the figure that the sign-off holds to the specification's goal, and its sustained workload run measures the throughput and gives
 the activity for power.
 
 
