@@ -21,3 +21,6 @@ detailed route with queued writes first (02e54a0),detailed route,32.0,0,9.8,0,0,
 ECO on that routed database,eco,32.3,0,21.2,0,0,25232,signoff-whole.rst
 whole sign-off of the layout of 02e54a0,sign-off,36.1,,4.9,,0,,signoff-whole.rst
 whole sign-off of the layout of b60947e,sign-off,38.9,,12.7,,0,25232,signoff-whole.rst
+placement of a first draft of the window change (scratch flow),placement,26.4,0,-4.0,,,25723,window-release.rst
+ECO of the release layout (f3a9066),eco,30.1,0,20.1,0,0,26778,release-1.0.rst
+whole sign-off of the release layout (f3a9066),sign-off,28.7,,8.8,,0,26778,release-1.0.rst

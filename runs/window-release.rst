@@ -59,7 +59,8 @@ cell counts come from the flow's synthesis of each RTL.
 Layout
 ------
 
-A scratch flow of the new RTL on the fixed outline was read at placement. The worst setup path at
+A scratch flow of a first draft of the new RTL (before the review's fixes) on the fixed outline
+was read at placement. The worst setup path at
 SS was +26.4 ps in tcp_reassembly, unchanged logic. The worst path of the new logic ran from a lane
 buffer's read pointer through the buffer's output and the lane's parse to ``clear_next`` at +28.1 ps.
 No path of the window's new decision logic was among the worst.
@@ -76,4 +77,9 @@ Two faults of the flow showed on that layout and were fixed before the final bui
   median leaf arrival, with the buffer's delay measured in place. The skew after the tree fell to
   20.0 ps (memories between 250.4 and 260.9 ps, registers 243.9 to 263.9 ps).
 
-Not checked here: the scratch flow used the ECO stage's register names, not those of synthesis.
+The scratch flow used the ECO stage's register names, not those of synthesis. A third fault showed
+on the layout of the final RTL with the names from synthesis: the setup repair at placement moved an
+AO32 onto the port net of host_in_data[57], and the sign-off's electrical check found a port without
+its buffer. The nets between the ports and their buffers are now held (``db78be9``). The release
+layout of ``f3a9066`` then passed the whole sign-off, with setup +28.7 ps, hold +8.8 ps and a
+core_clk skew of 22.8 ps (``runs/release-1.0.rst``).
