@@ -1531,8 +1531,8 @@ Known limitations
 -----------------
 
 * A second copy that meets a slot which already holds a second copy, a long copy for a slot in the
-  far half of the window, and a long copy whose spare slot is in use are dropped. If the first frame is then cancelled, the message is missing although the other line
-  delivered it. The cancel-loss event names the range so that replay can recover it before the gap
+  far half of the window, and a long copy whose spare slot is in use are dropped. If the first
+  frame is then cancelled, the message is missing although the other line delivered it. The cancel-loss event names the range so that replay can recover it before the gap
   timer ends, and a gap record follows if it does not. A spare evicted by a line 128 sequences ahead
   is named by the cancel-loss event of its owner's line.
 * Full line rate on both ports is specified for messages of 8 bytes and more. When the lines are
@@ -1548,8 +1548,13 @@ Known limitations
   A frame of more than 256 messages (1-byte messages fill a 1518-byte frame with 484) therefore
   keeps only the first 256 from head on. Its later messages are dropped as beyond the window, because
   head cannot move past the frame's pending slots before its result is known, and are recovered by
-  replay, or reported by a gap record once later traffic starts the gap timer. The
-  first message of such a frame still meets the latency bound.
+  replay, or reported by a gap record once later traffic starts the gap timer. The first message
+  of such a frame still meets the latency bound.
+* A message that sets a tentative head is written pending even while its lane's pass flag is high,
+  and is committed by the flag in the next cycle, so that the gap record goes first.
+* Mutant 26 of the sign-off's draw (hdr_decode_b's output register waiting for the ready of its
+  previous word's consumer) survives. With the grant pauses that this specification allows, a lane
+  buffer is never full long enough for the difference to reach a port.
 * A frame that fails its check after setting a tentative head in resync frees all slots, including
   copies that the other line wrote meanwhile.
 * A replay message dropped as beyond the window is not read again. The host must restart the session
