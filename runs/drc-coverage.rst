@@ -157,3 +157,24 @@ union above holds for the layout of b60947e only. On the newer layout the two se
 (34.0%) without the default draw, which needs a whole sign-off run of that layout. ``make drc-seeds``
 repeats seeds 1 to 3 on the final build and counts the union again with the default draw of the whole
 sign-off run, which has to come from the same layout.
+
+
+Release layout
+--------------
+
+On the release layout of ``f3a9066`` seeds 1 and 2 ran side by side at ``-j 7`` each, after the
+whole sign-off of that layout, in 24 and 25 minutes::
+
+    signoff run signoff/moraine_mrg.toml --only drc --seed N -j 7 --out build/signoff/drc_seedN
+
+Both passed with no marker beyond the rules that stock blocks break (51,518 and 50,382 such markers
+not judged). ``scripts/drc_coverage.py`` over the whole run's draw and the two seeds gives::
+
+    run,status,windows,new,union,drc_violations,drc_stock_markers
+    build/signoff/moraine_mrg,pass,103,103,103,0,49657
+    build/signoff/drc_seed1,pass,103,72,175,0,51518
+    build/signoff/drc_seed2,pass,103,44,219,0,50382
+    union: 219 of 512 windows (42.8%)
+
+So 219 of the 512 windows of the release layout have been drawn and are clean. Seed 3 and later
+seeds were not run on it, and most of the die is not covered, as on the earlier layouts.
