@@ -1553,8 +1553,17 @@ Known limitations
 * A message that sets a tentative head is written pending even while its lane's pass flag is high,
   and is committed by the flag in the next cycle, so that the gap record goes first.
 * Mutant 26 of the sign-off's draw (hdr_decode_b's output register waiting for the ready of its
-  previous word's consumer) survives. With the grant pauses that this specification allows, a lane
-  buffer is never full long enough for the difference to reach a port.
+  previous word's consumer) survives. A change of consumer never meets a consumer that is not ready,
+  since a frame needs the register at its second payload word, at least 25 cycles after the
+  previous frame's last word, while tc_ready is low for at most 6 cycles after a segment and
+  mc_ready for at most 3. Within one multicast frame the mutant takes a word one cycle late while
+  lane buffer B is full. At the end of a frame that carries padding after its IP packet, this
+  delays lane B's pass flag by a cycle, so that the frame's messages leave a cycle later and a few
+  of line A's copies are kept as second copies instead of counted as duplicates. The difference
+  arises only with lane buffer B full, where no latency bound holds, and the split between second
+  copies and duplicates follows cycle timing that this specification does not fix, so no stated
+  property tells the mutant apart. Frame loss was the same in every trial of three sweeps of
+  one-byte overload (4,248 trials).
 * A frame that fails its check after setting a tentative head in resync frees all slots, including
   copies that the other line wrote meanwhile.
 * A replay message dropped as beyond the window is not read again. The host must restart the session
