@@ -375,8 +375,8 @@ $(BUILD)/%.png: $(BUILD)/%/$(DESIGN_NAME).def $(FLOW_DIR)/picture.tcl
 # DRC of the final layout on further draws of its windows, one run at a time, then the windows that
 # they and the whole sign-off run drew together
 PYTHON_EXE ?= python3
-DRC_SEEDS := 1 2 3
-DRC_JOBS := 8
+DRC_SEEDS := 1 2 3 4 5 6 7 8 9 10
+DRC_JOBS := 7
 DRC_RUNS := build/signoff/$(DESIGN_NAME) $(DRC_SEEDS:%=build/signoff/drc_seed%)
 drc-seeds: $(FINAL_GDS)
 	@for seed in $(DRC_SEEDS); do \

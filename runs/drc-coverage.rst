@@ -141,8 +141,156 @@ Windows drawn, numbered row x 32 + column from the south-west corner::
         367 371 377 390 392 394 396 400 423 426 427 429 432 433 434 438 439 441 444 450 451 455 456
         461 463 464 466 473 489 490 494 497 500
 
+Release layout
+--------------
+
+On the release layout of ``f3a9066`` ten further draws were made after its whole sign-off run, on
+the build of that run. Seeds 1 and 2 ran side by side at ``-j 7`` each. Seeds 3 to 8 then ran one
+after another at ``-j 7`` beside the release-bar run, and seeds 9 and 10 at ``-j 6`` beside them::
+
+    signoff run signoff/moraine_mrg.toml --only drc --seed N -j 7 --out build/signoff/drc_seedN
+
+Every draw passed with no marker judged. ``make drc-seeds`` repeats the ten seeds one after another
+and counts the union with the whole run's draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 8 10 10 12 16 20
+
+   * - Draw
+     - Windows
+     - New
+     - Union
+     - Result
+     - Markers judged
+     - Stock markers
+     - Time
+   * - default
+     - 103
+     - 103
+     - 103
+     - pass
+     - 0
+     - 49,657
+     - part of the 1 h 48 min run
+   * - seed 1
+     - 103
+     - 72
+     - 175
+     - pass
+     - 0
+     - 51,518
+     - 24 min
+   * - seed 2
+     - 103
+     - 44
+     - 219
+     - pass
+     - 0
+     - 50,382
+     - 25 min
+   * - seed 3
+     - 103
+     - 39
+     - 258
+     - pass
+     - 0
+     - 51,232
+     - 31.4 min
+   * - seed 4
+     - 103
+     - 23
+     - 281
+     - pass
+     - 0
+     - 51,421
+     - 29.4 min
+   * - seed 5
+     - 103
+     - 15
+     - 296
+     - pass
+     - 0
+     - 49,018
+     - 24.6 min
+   * - seed 6
+     - 103
+     - 10
+     - 306
+     - pass
+     - 0
+     - 50,508
+     - 25.1 min
+   * - seed 7
+     - 103
+     - 8
+     - 314
+     - pass
+     - 0
+     - 49,723
+     - 22.6 min
+   * - seed 8
+     - 103
+     - 10
+     - 324
+     - pass
+     - 0
+     - 51,096
+     - 28.7 min
+   * - seed 9
+     - 103
+     - 4
+     - 328
+     - pass
+     - 0
+     - 51,314
+     - 28.9 min
+   * - seed 10
+     - 103
+     - 6
+     - 334
+     - pass
+     - 0
+     - 48,243
+     - 29.0 min
+
+The union of the eleven draws (``scripts/drc_coverage.py`` over the eleven run folders, with the
+final DEF)::
+
+    union: 334 of 512 windows (65.2%)
+    windows with cells: 404, of which drawn 320 (79.2%)
+
+    ..#.###################..#......
+    ..########################..#...
+    .#######################.##.#...
+    ##########################..#..#
+    .#######################.#..#.##
+    ###############################.
+    ########################....#.#.
+    ...#############.##.####.#.##...
+    ...##########....#.##.#..#.##...
+    .############..#.##.#..###..#.#.
+    ###..########.##.##.#.########..
+    ..###########.##.##.#.#..#.##..#
+    ...##########..#.##.#.##.##....#
+    .#...#...####.##.###...#.#...#..
+    .#..#.....##..##.#..............
+    ...#...#..............#....#...#
+
+The release-bar run drew the same 103 windows as the whole run (``drc_coverage.py`` counts no new
+window in it). Each later seed added fewer new windows (72 for seed 1, 4 to 10 for seeds 6 to 10),
+because the draw favours the windows of dense logic. The windows over the memories on the east side
+and the rows along the south edge are still reached seldom.
+
 Open
 ----
+
+178 of the release layout's 512 windows, 84 of them with cells, have not been drawn by any run, so
+about a third of the die has no DRC result. The sign-off's draw reaches them too slowly for more seeds
+to close the gap in a reasonable time, and the project runs no DRC of its own beside the sign-off's.
+
+Earlier layouts
+---------------
 
 Half of the die, and two fifths of the windows that hold cells, have not been checked by any draw. More
 seeds add fewer new windows each, and the windows over the memories and along the south edge are
@@ -157,24 +305,3 @@ union above holds for the layout of b60947e only. On the newer layout the two se
 (34.0%) without the default draw, which needs a whole sign-off run of that layout. ``make drc-seeds``
 repeats seeds 1 to 3 on the final build and counts the union again with the default draw of the whole
 sign-off run, which has to come from the same layout.
-
-
-Release layout
---------------
-
-On the release layout of ``f3a9066`` seeds 1 and 2 ran side by side at ``-j 7`` each, after the
-whole sign-off of that layout, in 24 and 25 minutes::
-
-    signoff run signoff/moraine_mrg.toml --only drc --seed N -j 7 --out build/signoff/drc_seedN
-
-Both passed with no marker beyond the rules that stock blocks break (51,518 and 50,382 such markers
-not judged). ``scripts/drc_coverage.py`` over the whole run's draw and the two seeds gives::
-
-    run,status,windows,new,union,drc_violations,drc_stock_markers
-    build/signoff/moraine_mrg,pass,103,103,103,0,49657
-    build/signoff/drc_seed1,pass,103,72,175,0,51518
-    build/signoff/drc_seed2,pass,103,44,219,0,50382
-    union: 219 of 512 windows (42.8%)
-
-So 219 of the 512 windows of the release layout have been drawn and are clean. Seed 3 and later
-seeds were not run on it, and most of the die is not covered, as on the earlier layouts.
