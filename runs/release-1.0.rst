@@ -49,7 +49,7 @@ utilization of the core        52.9%                     56.1%
 workload power at TT           128.1 mW                  129.7 mW
 static IR drop, worst rail     0.68%                     0.65%
 bench latency_max_cycles       17                        16
-DRC windows drawn              103 of 512                103 of 512
+DRC windows drawn              103 of 512                103 of 512; 334 with seeds 1 to 10
 ============================== ========================= =========================
 
 The notes of the run that bear on what it proves: the SRAM timing and power views are typical only,
@@ -61,11 +61,25 @@ buffer's result queue) and 26 (hdr_decode_b's acceptance) survived, within the b
 Release bars
 ------------
 
-``signoff run signoff/moraine_mrg.toml --release`` compares the run's figures with the record, so it
-cannot record in the same run and has to follow the recorded one, and it takes about as long as a
-whole run (1 h 40 min on this machine). There was no time for it before this landing, beside the
-landing checks that had to run on the final commit. It was not run, and the release bars stand
-unchecked.
+The release bars ran after the recorded run, on a clone of ``8724c6c`` whose build folder held the
+layout, ECO and hand-off views that the clean run of ``f3a9066`` had built (the commits between them
+change no file that the layout is built from, and ``runs/signoff.csv`` is the recorded one)::
+
+    signoff run signoff/moraine_mrg.toml --release -j 8 --out build/signoff/release
+
+It took 2 h 12 min of wall time at 8 cores, beside DRC draws of other seeds at 6 and 7 cores. Every
+check passed, and every recorded figure was met again within the record's tolerance::
+
+    PASS  record       20 of 20 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 4866 s
+            note: survivor 26 (all): rtl/hdr_decode.sv:372: '!out_valid' stuck at 0 in ...
+    figures: ... setup_slack_ns=0.028678 hold_slack_ns=0.008757 power_mw=129.7 ...
+    SIGNOFF PASS moraine_mrg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The slack, power, cell and bench figures equal those of the recorded run. The bench of ``8724c6c``
+holds the case that kills mutants 9 and 107, so mutant 26 was the only survivor of this run. Its
+DRC is the same draw of 103 windows as the recorded run's.
 
 After the release commit
 ------------------------

@@ -24,3 +24,4 @@ whole sign-off of the layout of b60947e,sign-off,38.9,,12.7,,0,25232,signoff-who
 placement of a first draft of the window change (scratch flow),placement,26.4,0,-4.0,,,25723,window-release.rst
 ECO of the release layout (f3a9066),eco,30.1,0,20.1,0,0,26778,release-1.0.rst
 whole sign-off of the release layout (f3a9066),sign-off,28.7,,8.8,,0,26778,release-1.0.rst
+release bars on the release layout (f3a9066),sign-off,28.7,,8.8,,0,26778,release-1.0.rst
