@@ -77,6 +77,43 @@ check passed, and every recorded figure was met again within the record's tolera
     figures: ... setup_slack_ns=0.028678 hold_slack_ns=0.008757 power_mw=129.7 ...
     SIGNOFF PASS moraine_mrg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The checks of the run, in the order in which they ended (seconds from its start)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 102 s
+    PASS  design       14 of 14 items passed, 105 s
+    PASS  structure    6 of 6 items passed, 135 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        17 of 17 items passed, 225 s
+    PASS  placement    4 of 4 items passed, 267 s
+    PASS  crossings    5 of 5 items passed, 392 s
+    PASS  coverage     3 of 3 items passed, 451 s
+    PASS  equiv        6 of 6 items passed, 464 s
+    PASS  rtl          6 of 6 items passed, 1328 s
+    PASS  grid         7 of 7 items passed, 1828 s
+    PASS  lvs          7 of 7 items passed, 1962 s
+    PASS  electrical   13 of 13 items passed, 2441 s
+    PASS  parasitics   3 of 3 items passed, 2453 s
+    PASS  slack        39 of 39 items passed, 2464 s
+    PASS  corners      11 of 11 items passed, 2467 s
+    PASS  power        5 of 5 items passed, 3205 s
+    PASS  macros       11 of 11 items passed, 3224 s
+    PASS  gatesim      24 of 24 items passed, 3944 s
+    PASS  ir           2 of 2 items passed, 4382 s
+    PASS  drc          3 of 3 items passed, 4476 s
+    PASS  routing      6 of 6 items passed, 4840 s
+    PASS  mutants      2 of 2 items passed, 4866 s
+    PASS  exceptions   3 of 3 items passed, 7915 s
+    PASS  clocks       16 of 16 items passed, 7916 s
+    PASS  constrained  19 of 19 items passed, 7916 s
+    PASS  sdc          22 of 22 items passed, 7917 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+
 The slack, power, cell and bench figures equal those of the recorded run. The bench of ``8724c6c``
 holds the case that kills mutants 9 and 107, so mutant 26 was the only survivor of this run. Its
 DRC is the same draw of 103 windows as the recorded run's.
