@@ -222,4 +222,17 @@ machine that nothing else used at the time, passed all seven steps in 9 min 0 s:
     == signoff-function: pass (512 s)
     7 passed, 0 failed
 
-The later commits change only documents and records.
+The landing run of the release record, on a clean clone of ``6a3a960`` in the same way, passed all
+seven steps in 10 min 18 s, with the mutation check of ``signoff-function`` (590 s) setting the
+time::
+
+    == flow-to-placement: pass (107 s)
+    == flow-checks: pass (62 s)
+    == floorplan-rules: pass (10 s)
+    == equivalence-bad: pass (348 s)
+    == signoff-early: pass (510 s)
+    == signoff-function: pass (594 s)
+    landing checks took 618 s
+    7 passed, 0 failed
+
+The commits after ``6a3a960`` change only documents and records.
