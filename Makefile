@@ -94,6 +94,7 @@ PDN_DB := $(BUILD)/pdn/$(DESIGN_NAME).odb
 GPLACE_DB := $(BUILD)/gplace/$(DESIGN_NAME).odb
 STITCH_DB := $(BUILD)/stitch/$(DESIGN_NAME).odb
 PLACE_DB := $(BUILD)/place/$(DESIGN_NAME).odb
+SPARES_DB := $(BUILD)/spares/$(DESIGN_NAME).odb
 FLOORPLAN_PLAN := $(BUILD)/floorplan/plan.tcl
 SCAN_SWAPS := $(BUILD)/floorplan/scan_swaps.tcl
 SCAN_CHAINS_TCL := $(BUILD)/stitch/scan_chains.tcl
@@ -104,6 +105,8 @@ ROUTE_DB := $(BUILD)/route/$(DESIGN_NAME).odb
 ROUTE_SPEF := $(BUILD)/route/$(DESIGN_NAME).spef
 ECO_DB := $(BUILD)/eco/$(DESIGN_NAME).odb
 ECO_SPEF := $(BUILD)/eco/$(DESIGN_NAME).spef
+RECOVER_DB := $(BUILD)/recover/$(DESIGN_NAME).odb
+RECOVER_SPEF := $(BUILD)/recover/$(DESIGN_NAME).spef
 FINAL_DB := $(BUILD)/final/$(DESIGN_NAME).odb
 FINAL_DEF := $(BUILD)/final/$(DESIGN_NAME).def
 FINAL_GDS := $(BUILD)/final/$(DESIGN_NAME).gds
@@ -120,7 +123,7 @@ export SHIFT_SDC_FILE SLOW_LIB_FILES FAST_LIB_FILES FLOW_SDC CLOCK_WIRE_LAYER CL
 export PORT_HOLD_MARGIN LANE_DELAY_CELL LANE_TOLERANCE LANE_MAX_CELLS CTS_CLUSTER_DIAMETER POST_CTS_SETUP_MARGIN
 export MEMORY_CLOCK_CELL MEMORY_CLOCK_OFFSET MEMORY_CLOCK_CANDIDATES
 export GLOBAL_ROUTE_ADJUSTMENT FILL_CELLS CTS_DB GROUTE_DB ROUTE_DB ROUTE_SPEF FINAL_DB
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_DB ECO_SPEF
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_DB ECO_SPEF SPARES_DB RECOVER_DB RECOVER_SPEF
 
 include tools/tools.mk
 
@@ -144,7 +147,7 @@ define timing_reports
 	@column -s, -t $(BUILD)/$(1)/summary.csv
 endef
 
-.PHONY: signoff all synth floorplan pdn gplace stitch place timing cts groute route eco final gds handoff layout \
+.PHONY: signoff all synth floorplan pdn gplace stitch place spares timing cts groute route eco recover final gds handoff layout \
     ci-flow ci-early ci-floorplan ci-signoff equivalence equivalence-bad model clean tool-versions floorplan-check-bad \
     placement drc-seeds FORCE
 all: final
@@ -242,6 +245,15 @@ $(BUILD)/timing/summary.csv: $(BUILD)/timing/inputs.sha
 place: $(PLACE_DB) $(BUILD)/timing/summary.csv
 timing: $(BUILD)/timing/summary.csv
 
+# spare cells for metal-only changes, spread over the logic
+$(BUILD)/spares/inputs.sha: $(PLACE_DB) FORCE
+	@$(STAMP) $@ $(PLACE_DB) $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/load.tcl
+
+$(SPARES_DB): $(BUILD)/spares/inputs.sha
+	$(call run_stage,spares,spares)
+
+spares: $(SPARES_DB)
+
 # flow constraints: the functional mode with scan_en left free, so that the repairs behind the tree also mend
 # hold on the scan paths; the sign-off's modes hold it by case analysis
 $(FLOW_SDC): $(SDC_FILE)
@@ -250,8 +262,8 @@ $(FLOW_SDC): $(SDC_FILE)
 	@if cmp -s $< $@; then echo "flow constraints: no case analysis on scan_en in $<"; rm -f $@; exit 1; fi
 
 # clock trees, then setup and hold repair at both corners
-$(BUILD)/cts/inputs.sha: $(PLACE_DB) $(FLOW_SDC) FORCE
-	@$(STAMP) $@ $(PLACE_DB) $(FLOW_SDC) $(SHIFT_SDC_FILE) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/clock_report.tcl \
+$(BUILD)/cts/inputs.sha: $(SPARES_DB) $(FLOW_SDC) FORCE
+	@$(STAMP) $@ $(SPARES_DB) $(FLOW_SDC) $(SHIFT_SDC_FILE) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/clock_report.tcl \
 	    $(FLOW_DIR)/port_hold.tcl \
 	    --value "$(CLOCK_WIRE_LAYER) $(CLOCK_MUX_CELL) $(CTS_BUF_LIST) $(CTS_TOOL_ARGS) $(CTS_CLUSTER_DIAMETER)" \
 	    --value "$(MEMORY_CLOCK_CELL) $(MEMORY_CLOCK_OFFSET) $(MEMORY_CLOCK_CANDIDATES)" \
@@ -311,9 +323,22 @@ $(BUILD)/timing_eco/summary.csv: $(ECO_DB) $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/c
 
 eco: $(ECO_DB) $(BUILD)/timing_eco/summary.csv
 
+# leakage recovery on the routed layout: threshold voltage swaps where slack allows
+$(BUILD)/recover/inputs.sha: $(ECO_DB) FORCE
+	@$(STAMP) $@ $(ECO_DB) $(ECO_SPEF) $(FLOW_SDC) $(SHIFT_SDC_FILE) $(FLOW_DIR)/recover.tcl $(FLOW_DIR)/corners.tcl \
+	    $(FLOW_DIR)/modes.tcl
+
+$(RECOVER_DB): $(BUILD)/recover/inputs.sha
+	$(call run_stage,recover,recover)
+
+$(BUILD)/timing_recover/summary.csv: $(RECOVER_DB) $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+	$(call timing_reports,timing_recover,$(RECOVER_DB),$(RECOVER_SPEF))
+
+recover: $(RECOVER_DB) $(BUILD)/timing_recover/summary.csv
+
 # fillers, the final layout and its GDS
-$(BUILD)/final/inputs.sha: $(ECO_DB) FORCE
-	@$(STAMP) $@ $(ECO_DB) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/load.tcl --value "$(FILL_CELLS)"
+$(BUILD)/final/inputs.sha: $(RECOVER_DB) FORCE
+	@$(STAMP) $@ $(RECOVER_DB) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/load.tcl --value "$(FILL_CELLS)"
 
 $(FINAL_DEF): $(BUILD)/final/inputs.sha
 	$(call run_stage,final,final)
@@ -332,14 +357,14 @@ $(BUILD)/final/layout.png: $(FINAL_DEF) $(FLOW_DIR)/picture.tcl
 	@echo "picture: $@"
 
 final: $(BUILD)/timing_cts/summary.csv $(BUILD)/timing_groute/summary.csv $(BUILD)/timing_route/summary.csv \
-    $(BUILD)/timing_eco/summary.csv \
+    $(BUILD)/timing_eco/summary.csv $(BUILD)/timing_recover/summary.csv \
     $(FINAL_DEF) $(FINAL_GDS) $(BUILD)/final/layout.png
 gds: $(FINAL_GDS)
 layout: $(BUILD)/final/layout.png
 
 # hand-off views, each timing view written in a session with its corner alone
 # the views are timed without the driving cell, which the timing model would count into every arc
-$(HANDOFF)/views.done: $(FINAL_GDS) $(ECO_SPEF) $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/load.tcl scripts/pin_order.py \
+$(HANDOFF)/views.done: $(FINAL_GDS) $(RECOVER_SPEF) $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/load.tcl scripts/pin_order.py \
     $(SDC_FILE) $(SHIFT_SDC_FILE)
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
@@ -452,8 +477,8 @@ CHECK_DIR := $(BUILD)/checks
 CHECK_TIMEOUT := 900
 
 # layout for the clock and lane reports: the eco or routed database with its extracted parasitics, else the clock tree
-LAYOUT_DB ?= $(firstword $(wildcard $(ECO_DB) $(ROUTE_DB) $(CTS_DB)))
-LAYOUT_SPEF ?= $(if $(filter $(ECO_DB),$(LAYOUT_DB)),$(wildcard $(ECO_SPEF)),$(if $(filter $(ROUTE_DB),$(LAYOUT_DB)),$(wildcard $(ROUTE_SPEF))))
+LAYOUT_DB ?= $(firstword $(wildcard $(RECOVER_DB) $(ECO_DB) $(ROUTE_DB) $(CTS_DB)))
+LAYOUT_SPEF ?= $(if $(filter $(RECOVER_DB),$(LAYOUT_DB)),$(wildcard $(RECOVER_SPEF)),$(if $(filter $(ECO_DB),$(LAYOUT_DB)),$(wildcard $(ECO_SPEF)),$(if $(filter $(ROUTE_DB),$(LAYOUT_DB)),$(wildcard $(ROUTE_SPEF))))
 MAX_INSERTION_PS := 350
 MAX_SKEW_PS := 80
 MAX_LANE_MISMATCH_PS := 50

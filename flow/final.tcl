@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
-read_db $::env(ECO_DB)
+read_db $::env(RECOVER_DB)
 
 # every gap of every row is filled, taps stay
 filler_placement $::env(FILL_CELLS)

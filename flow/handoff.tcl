@@ -6,15 +6,15 @@ set name $::env(HANDOFF)/$::env(DESIGN_NAME)
 set block [ord::get_db_block]
 
 # the views are timed with the routed parasitics, read again behind the constraints so that their loads count
-read_spef $::env(ECO_SPEF)
+read_spef $::env(RECOVER_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(ECO_SPEF)
+read_spef $::env(RECOVER_SPEF)
 report_checks -path_delay min_max -digits 1 > $::env(REPORTS_DIR)/view_$corner.rpt
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $name.$corner.lib
-file copy -force $::env(ECO_SPEF) $name.$corner.spef
+file copy -force $::env(RECOVER_SPEF) $name.$corner.spef
 
 # abstract
 # Every routing layer up to the top one is blocked over the whole die, except where the floorplan leaves a layer
