@@ -717,6 +717,7 @@ module merge_window (
 
   sram_256x64 u_win_bank [7:0] (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (bank_ce),
     .we    (bank_we),
     .addr  (bank_addr),
@@ -726,6 +727,7 @@ module merge_window (
 
   sram_256x32 u_win_meta (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (meta_ce),
     .we    (meta_we),
     .addr  (bank_addr),

@@ -534,6 +534,7 @@ module moraine_mrg #(
   tcp_reassembly u_tcp_reassembly (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .a_valid         (tca_valid),
     .a_data          (tca_data),
     .a_keep          (tca_keep),

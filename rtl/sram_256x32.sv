@@ -1,5 +1,6 @@
 module sram_256x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -7,8 +8,18 @@ module sram_256x32 (
   output logic [31:0] rdata
 );
 
+  logic macro_clk;
+
+  // the macro draws its clock pin's energy on every edge, so its clock runs only in cycles that access it
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .clk_gated   (macro_clk)
+  );
+
   fakeram7_256x32 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

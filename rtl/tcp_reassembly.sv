@@ -1,6 +1,7 @@
 module tcp_reassembly (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        a_valid,
   input  logic [31:0] a_data,
   input  logic [3:0]  a_keep,
@@ -357,6 +358,7 @@ module tcp_reassembly (
 
   sram_256x64 u_seg_mem [8] (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (ring_ce),
     .we    (ring_we),
     .addr  (ring_addr),
