@@ -46,7 +46,7 @@ proc data_arrival {pin clock scene} {
     return [tcl::mathfunc::max {*}[lmap time [list $rise $fall] {expr {[string is double -strict $time] ? $time : 0}}]]
 }
 
-read_db $::env(PLACE_DB)
+read_db $::env(SPARES_DB)
 read_sdc -mode func $::env(FLOW_SDC)
 source $::env(SET_RC_TCL)
 # the tree is routed on M4 to M7, mostly M5, where the platform's default clock wire is three times too resistive
@@ -79,12 +79,23 @@ foreach {name x y} $roots {
     [$block findInst $name] setPlacementStatus FIRM
 }
 
-# memory clock pins come off before the tree, so that the builder does not give them a tree of their own
+# memory clock gates come off the clock before the tree, so that the builder does not give them a tree of their
+# own, and stand beside their memory's clock pin at a size that drives the pin
+set gate_master [[ord::get_db] findMaster $::env(MEMORY_GATE_CELL)]
 set memory_clocks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        set iterm [$inst findITerm clk]
-        lappend memory_clocks $iterm
+        set pin [$inst findITerm clk]
+        set gate [[[$pin getNet] getFirstOutput] getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            error "memory [$inst getName] has no clock gate of its own"
+        }
+        $gate swapMaster $gate_master
+        lassign [$pin getAvgXY] placed x y
+        $gate setLocation [expr {$x - round($::env(MEMORY_CLOCK_OFFSET) * $units)}] $y
+        $gate setPlacementStatus PLACED
+        set iterm [$gate findITerm CLK]
+        lappend memory_clocks $iterm $pin
         $iterm disconnect
     }
 }
@@ -92,10 +103,9 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     {*}$::env(CTS_TOOL_ARGS)
 
-# each memory clock pin gets a buffer of its own beside the pin; a memory on a leaf net itself would add its 25 fF
-# to a buffer sized for a few flops. The buffer is fed from one of the leaf nets nearest the memory or from that
-# leaf's parent, whichever brings the memory's arrival closest to the median arrival of the leaf nets, since a leaf
-# that hangs from a shallow level has a parent far earlier than its registers
+# each memory clock gate is fed from one of the leaf nets nearest the memory or from a net one or two levels
+# above it, whichever brings the memory's arrival closest to the median arrival of the leaf nets, since the gate
+# adds its own delay ahead of the memory
 proc pin_of {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -111,36 +121,33 @@ estimate_parasitics -placement
 set arrivals [lsort -real [lmap leaf $leaves {net_arrival $leaf}]]
 set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 
-set memory_clock_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_CELL)]
-set memory_buffers {}
-set index 0
-foreach iterm $memory_clocks {
-    lassign [$iterm getAvgXY] placed x y
+set memory_gates {}
+foreach {iterm pin} $memory_clocks {
+    lassign [$pin getAvgXY] placed x y
     set nearest [lrange [lsort -integer -index 1 [lmap leaf $leaves {
         lassign [[[$leaf getFirstOutput] getInst] getLocation] driver_x driver_y
         list $leaf [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     }]] 0 $::env(MEMORY_CLOCK_CANDIDATES)-1]
     set candidates {}
     foreach item $nearest {
-        set leaf [lindex $item 0]
-        lappend candidates $leaf [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+        set net [lindex $item 0]
+        for {set level 0} {$level < 3 && $net ne "NULL"} {incr level} {
+            lappend candidates $net
+            set driver [[$net getFirstOutput] getInst]
+            if {![string match BUF* [[$driver getMaster] getName]]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+        }
     }
-    set buffer [odb::dbInst_create $block $memory_clock_master memory_clock_buffer_$index]
-    $buffer setLocation [expr {$x - round($::env(MEMORY_CLOCK_OFFSET) * $units)}] $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block memory_clock_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [lindex $candidates 0]
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    lappend memory_buffers $buffer $iterm $candidates
-    incr index
+    $iterm connect [lindex $candidates 0]
+    lappend memory_gates $iterm $pin $candidates
 }
 
-# the buffer's own delay is measured on the nearest leaf, then each buffer moves to the best of its candidates
+# the gate's own delay is measured on the nearest leaf, then each gate moves to the best of its candidates
 estimate_parasitics -placement
-foreach {buffer iterm candidates} $memory_buffers {
-    set delay [expr {[sink_arrival [pin_of $iterm] core_clk ss rise] - [net_arrival [lindex $candidates 0]]}]
+foreach {iterm pin candidates} $memory_gates {
+    set delay [expr {[sink_arrival [pin_of $pin] core_clk ss rise] - [net_arrival [lindex $candidates 0]]}]
     set best ""
     foreach candidate [lsort -unique $candidates] {
         set error [expr {abs([net_arrival $candidate] + $delay - $target)}]
@@ -149,9 +156,9 @@ foreach {buffer iterm candidates} $memory_buffers {
             set best_error $error
         }
     }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $best
-    puts "memory clock [[$iterm getInst] getName] from [$best getName], expected\
+    $iterm disconnect
+    $iterm connect $best
+    puts "memory clock [[$pin getInst] getName] from [$best getName], expected\
         [format %.1f [expr {[net_arrival $best] + $delay}]] ps against a leaf median of [format %.1f $target] ps"
 }
 
