@@ -100,6 +100,107 @@ foreach fence $fences {
     }
 }
 
+# unit guides: a register belongs to the unit in its name, and every other cell to the unit of the nearest cell
+# that it drives, else of one that drives it; clock, scan and memory wrapper cells stay free
+set units [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL" || [regexp {\.u_(win_bank|win_meta|seg_mem)} $name]} {
+        continue
+    }
+    foreach guide $guides {
+        foreach pattern [lindex $guide 2] {
+            if {[string match $pattern $name]} {
+                dict set units $name [lindex $guide 0]
+                break
+            }
+        }
+    }
+}
+set skipped_pins {CLK SE SI}
+foreach direction {drivers loads} {
+    set frontier [dict keys $units]
+    while {[llength $frontier]} {
+        set following {}
+        foreach name $frontier {
+            set unit [dict get $units $name]
+            foreach iterm [[$block findInst $name] getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                if {$direction eq "drivers"} {
+                    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in $skipped_pins} {
+                        continue
+                    }
+                    set neighbours [$net getFirstOutput]
+                } else {
+                    if {![$iterm isOutputSignal]} {
+                        continue
+                    }
+                    set neighbours {}
+                    foreach load [$net getITerms] {
+                        if {[$load isInputSignal] && [[$load getMTerm] getName] ni $skipped_pins} {
+                            lappend neighbours $load
+                        }
+                    }
+                }
+                foreach other $neighbours {
+                    if {$other eq "NULL"} {
+                        continue
+                    }
+                    set other [$other getInst]
+                    set other_name [$other getName]
+                    if {[string match u_* $other_name] || [dict exists $units $other_name] || [$other getGroup] ne "NULL"
+                        || [[$other getMaster] isBlock]} {
+                        continue
+                    }
+                    dict set units $other_name $unit
+                    lappend following $other_name
+                }
+            }
+        }
+        set frontier $following
+    }
+}
+
+# each guide keeps its anchored side and is cut to its cells' area at the guide density
+set members [dict create]
+set areas [dict create]
+dict for {name unit} $units {
+    set master [[$block findInst $name] getMaster]
+    dict lappend members $unit $name
+    dict set areas $unit [expr {([dict exists $areas $unit] ? [dict get $areas $unit] : 0) \
+        + [$master getWidth] * [$master getHeight]}]
+}
+set density $::env(GUIDE_DENSITY)
+set guide_file [open $::env(RESULTS_DIR)/guides.tcl w]
+puts $guide_file "set guides {"
+foreach guide $guides {
+    lassign $guide name side patterns box
+    if {![dict exists $areas $name]} {
+        error "guide $name: no cell matches [join $patterns { }]"
+    }
+    set area [expr {[dict get $areas $name] / double([dbu 1.0]) / [dbu 1.0]}]
+    set need [expr {$area / $density}]
+    lassign $box x1 y1 x2 y2
+    set slot [expr {($x2 - $x1) * ($y2 - $y1)}]
+    if {$need > $slot} {
+        error "guide $name needs [format %.0f $need] um2 for [format %.0f $area] um2 of cells, its slot holds [format %.0f $slot] um2"
+    }
+    switch $side {
+        west { set x2 [expr {$x1 + ceil($need / ($y2 - $y1) / 0.054) * 0.054}] }
+        east { set x1 [expr {$x2 - ceil($need / ($y2 - $y1) / 0.054) * 0.054}] }
+        south { set y2 [expr {$y1 + ceil($need / ($x2 - $x1) / 0.27) * 0.27}] }
+        north { set y1 [expr {$y2 - ceil($need / ($x2 - $x1) / 0.27) * 0.27}] }
+    }
+    puts $guide_file "    {$name {[format {%.3f %.3f %.3f %.3f} $x1 $y1 $x2 $y2]} {[dict get $members $name]}}"
+    puts "guide $name: [llength [dict get $members $name]] cells, [format %.0f $area] um2 in [format %.0f $need] um2\
+        at density $density, box [format {%.2f %.2f %.2f %.2f} $x1 $y1 $x2 $y2]"
+}
+puts $guide_file "}"
+close $guide_file
+
 # taps
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
     -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan of moraine_mrg: die, macros, keep-out, capture fences and pins, from the synthesized netlist."""
+"""Floorplan of moraine_mrg: die, macros, keep-out, capture fences, unit guides and pins, from the synthesized netlist."""
 
 import argparse
 import json
@@ -211,6 +211,34 @@ def main():
     spread(pairs[:half], "south", "M5", (die[0] + middle_x - 10.0) / 2.0, (middle_x - 30.0 - die[0]) / half)
     spread(pairs[half:], "south", "M5", (middle_x + 10.0 + die[2]) / 2.0, (die[2] - 30.0 - middle_x) / half)
 
+    # unit guides along the data flow, west to east: front ends beside their capture fences, the filter and the
+    # session table beside the decoders, host_if under its pins, the reparsers and reassembly west of the rings, the
+    # window's logic between them and the window columns, out_stage east of the last column. Each slot keeps its
+    # anchored side and is cut to the unit's cell area at the guide density.
+    ring_left = min(p["x"] for p in placements if p["group"] == "segment")
+    ring_top = max(p["y"] for p in placements if p["group"] == "segment") + ring_height
+    window_columns = sorted({p["x"] for p in placements if p["group"] == "window"})
+    halo = 1.0
+    west = fences[0]["box"][2]
+    window_west = window_columns[0] - halo
+    guides = [
+        ("front_a", "west", ["u_rx_frame_a.*", "u_rx_fifo_a.*", "u_hdr_decode_a.*"],
+         [west, keepout[3] + halo, 45.0, 124.0]),
+        ("front_b", "west", ["u_rx_frame_b.*", "u_rx_fifo_b.*", "u_hdr_decode_b.*"],
+         [west, 30.0, 45.0, keepout[1] - halo]),
+        ("host_if", "north", ["u_host_if.*"], [west, 124.0, 68.0, core[3]]),
+        ("group_filter", "west", ["u_group_filter.*"], [45.0, 66.0, 80.0, 100.0]),
+        ("session_table", "west", ["u_session_table.*"], [45.0, 30.0, 80.0, 66.0]),
+        ("tcp_reassembly", "east", ["u_tcp_reassembly.*"], [35.0, core[1], ring_left - halo, 30.0]),
+        ("replay_reparser", "east", ["u_replay_reparser.*"], [80.0, 30.0, ring_left - halo, ring_top + halo]),
+        ("mcast_reparser", "east", ["u_mcast_reparser.*"], [68.0, 100.0, 118.0, core[3]]),
+        ("merge_window", "east", ["u_merge_window.*"], [118.0, ring_top + halo, window_west, core[3]]),
+        ("out_stage", "east", ["u_out_stage.*"], [window_columns[2] + column_width + halo, core[1], core[2], core[3]]),
+    ]
+    guides = [{"name": name, "side": side, "patterns": patterns,
+               "box": [snap(x1, SITE, up=True), snap(y1, ROW, up=True), snap(x2, SITE), snap(y2, ROW)]}
+              for name, side, patterns, (x1, y1, x2, y2) in guides]
+
     placed = {pin["name"] for pin in pins}
     missing = sorted(set(ports) - placed)
     if missing:
@@ -218,7 +246,8 @@ def main():
 
     plan = {"die": die, "core": core, "utilization": args.utilization, "cell_area": round(cell_area, 3),
             "macro_area": round(macro_area, 3), "keepout": keepout, "keepout_layers": ["M1", "M2", "M3", "M4"],
-            "macros": placements, "pins": pins, "fences": fences}
+            "macros": placements, "pins": pins, "fences": fences,
+            "guides": guides}
     Path(args.json).write_text(json.dumps(plan, indent=1) + "\n")
 
     def numbers(values):
@@ -233,6 +262,10 @@ def main():
     lines.append("set fences {")
     for fence in fences:
         lines.append(f"    {{{fence['name']} {{{fence['pattern']}}} {{{numbers(fence['box'])}}}}}")
+    lines.append("}")
+    lines.append("set guides {")
+    for guide in guides:
+        lines.append(f"    {{{guide['name']} {guide['side']} {{{' '.join(guide['patterns'])}}} {{{numbers(guide['box'])}}}}}")
     lines.append("}")
     lines.append("set pins {")
     for pin in pins:
