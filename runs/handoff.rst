@@ -247,7 +247,7 @@ flow and sign-off must run again once it is taken, since the layout is a new dra
 Not run or not checked
 ----------------------
 
-* ``make handoff`` in the shared checkout, whose build/flow is rebuilt by the lead.
+* ``make handoff`` in the main checkout, whose build/flow was being rebuilt by another run at the time.
 * The top-level use of the reset arcs: no top was timed with the views.
 * tests/README.rst still describes the bad case of ``check-views`` without its reset copy.
 * The GDS was copied from the final stage as before and not checked again.

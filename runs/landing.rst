@@ -36,13 +36,11 @@ Equivalence bad case
 
 ``make equivalence-bad`` copies the stitched netlist, places an inverter between out_data[0] and its
 driver, and runs the job of ``make equivalence`` on the copy with a budget of 900 s instead of 600 s.
-It passes only on exit 1 with out_data[0] named. In landing run 3 it ended with::
-
-    [eqcheck] Found difference for PO: out_data[0] (index 0)
-    [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
-    equivalence: the netlist with out_data[0] inverted fails as expected
-
-and its report gives ``the designs differ at out_data[0] in frame 2``.
+It passes only on exit 1 with out_data[0] named. In landing run 3 the equivalence step reported
+the two netlists not equivalent, with one difference at the primary output out_data[0], found in
+the second frame, and the make target then printed
+``equivalence: the netlist with out_data[0] inverted fails as expected``. The tool's own lines are
+in the tools folder's notes.
 
 The check did not decide this fault quickly. It reports the difference in frame 2, but in every run it
 searched for four minutes or more first, and under the heaviest load it ran out of its 600 s budget
