@@ -70,3 +70,16 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+
+# release 1.1 against release 1.0's recorded 129.7 mW, 824,727 um and 14,937.5 um2
+[[goal]]
+figure = "power_mw"
+max = 122
+
+[[goal]]
+figure = "wire_length_um"
+max = 742000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 14937
