@@ -201,6 +201,22 @@ foreach guide $guides {
 puts $guide_file "}"
 close $guide_file
 
+# totals, after the scan swap
+set counts [dict create guided [dict size $units] fenced 0 free 0 macros 0]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict incr counts macros
+    } elseif {[$inst getGroup] ne "NULL"} {
+        dict incr counts fenced
+    } elseif {![dict exists $units [$inst getName]]} {
+        dict incr counts free
+    }
+}
+dict with counts {
+    puts "guides: $guided cells in guides, $fenced in fences, $free free and $macros macros of [llength [$block getInsts]]\
+        instances, areas after the scan swap"
+}
+
 # taps
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
     -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
