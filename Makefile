@@ -80,7 +80,7 @@ GLOBAL_ROUTE_ADJUSTMENT := 0.25
 
 # eco on the routed database
 ECO_SETUP_MARGIN := 0
-ECO_HOLD_MARGIN := 20
+ECO_HOLD_MARGIN := 10
 
 # fill and stream
 FILL_CELLS := $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
