@@ -92,7 +92,7 @@ core_clk is the 25.78125 Gb/s line rate divided by 25. Each functional clock roo
 INVx1 on scan_mode and an AO22x1, so that case analysis on scan_mode blocks the unused clock at a
 known pin. A behavioural mux is mapped into a complex gate in which the unused clock still reaches
 the output. Clock gates are ``clock_gate`` instances of the kit cell ICGx1_ASAP7_75t_R, with their
-test enable tied to scan_en.
+test enable tied to scan_en. The flow upsizes the gates of the memories (section Clock trees).
 
 .. list-table::
    :header-rows: 1
@@ -1025,7 +1025,10 @@ Memories
 
 Each macro stands behind a wrapper (``sram_256x64``, ``sram_256x32``) with a model written for the
 project. On a clock edge with ce = 1 the word at addr is read into rdata, which then holds until the
-next access. With we = 1 the word is replaced whole. A read in the same cycle as a write to the same
+next access. The wrapper gates the macro's clock with ce through a clock gate of its own, since the
+macro's Liberty view charges 1.345 pJ of internal power to every transition of its clock pin, or
+2.77 mW a macro at 1.03125 GHz whether it is accessed or not. In scan shift the gate is open. With
+we = 1 the word is replaced whole. A read in the same cycle as a write to the same
 address returns the old word, and no unit relies on it. The Liberty views are typical only (access
 218 ps, setup and hold 50 ps). Every figure of a path to or from a macro is therefore an estimate,
 and such paths carry a 10% derate. Pins are on the west edge of each macro on M4, and each input
@@ -1088,14 +1091,25 @@ Placement
 
               north: host_in_*, host_out_*
    +-------------------------------------------------------------------+
-   | cap A  | host_if           | mcast_reparser         | bank  |     |
-   |        | front end A       | replay_reparser        | bank  | out |
-   | [keep- | group_filter      | merge_window logic     | bank  | _   |
-   |  out]  | session_table     +------------------------+ (3x3) | stg |
-   |        | front end B       | seg  seg  seg  seg     |       |     |
-   | cap B  | tcp_reassembly    | seg  seg  seg  seg     |       |     |
+   | cap A  | host_if      | mcast_    | merge_window logic  | bank |   |
+   |        | front end A  | reparser  |                     | bank | o |
+   | [keep- | group_filter |           +---------------------+ bank | u |
+   |  out]  | session_table| replay_   | seg  seg  seg  seg  |(3x3) | t |
+   |        | front end B  | reparser  | seg  seg  seg  seg  |      |   |
+   | cap B  | tcp_reassembly           |                     |      |   |
    +-------------------------------------------------------------------+
               south: core_clk, scan_clk, resets, scan_*        east: out_*
+
+The units are placed along the data flow, west to east. Each front end (rx_frame, rx_fifo and
+hdr_decode of its port) sits beside its capture region. group_filter and session_table sit east of
+the two decoders, and host_if under its pins at the north end of the front-end column.
+tcp_reassembly and replay_reparser sit west of the rings, whose pins face them, and mcast_reparser
+north of replay_reparser. The window's logic fills the strip between the reparsers and the first
+window column, north of the rings, and out_stage sits east of the last column beside the east pins.
+Against the first drawing, tcp_reassembly leaves the front-end column for the south-west of the
+rings, beside the rings' pins and replay_reparser, the units that it exchanges most wires with
+(1,496 nets with replay_reparser in release 1.0), and the window's logic moves north of the rings,
+where its write queue and decoded data reach the window columns without crossing a ring.
 
 The keep-out is 25 x 25 um, centered 20 um inside the midpoint of the west edge, for the die's
 thermal and process monitor. It holds no cells and blocks M1 to M4, and M5 to M7 may cross it. The
@@ -1104,12 +1118,87 @@ PCS A pins enter just north of it and the PCS B pins just south, each clock pin 
 sit in a fenced region beside its pins with their own small clock tree.
 
 The nine window macros stand in three columns of three in the east, pins facing west towards the
-reparsers, with a channel of about 9 um on each pin side for hold buffers. out_stage sits in a strip
-between the last column and the east pins. The eight rings stand in two rows of four in the south of
-the middle, pins facing west towards tcp_reassembly. The multicast path runs from the front ends to
-the window through the northern strip above the rings and crosses no macro. group_filter and
-session_table sit beside the two hdr_decode instances, and host_if at the north end of the front-end
-column, under its pins.
+window's logic, with a channel of about 9 um on each pin side for hold buffers and the read buses.
+The eight rings stand in two rows of four in the south of the middle, pins facing west towards
+replay_reparser and tcp_reassembly.
+
+Units are placed by guides, not fences. The floorplan script assigns every cell to a unit by query:
+a register by its instance name, and any other cell to the unit of the nearest cell that it drives,
+else of one that drives it. Clock, scan and memory wrapper cells stay free. Each unit gets a slot,
+which keeps the side named below and is cut to the unit's cell area at a density of 0.80
+(``GUIDE_DENSITY``). Global placement first solves the wire length of the whole design, then
+spreads each unit's cells evenly over its guide in the order that solution gave them, and goes on
+from there with its timing-driven placement. A unit may therefore leave its guide where its wires
+pull it. Fences were tried first and cost 40% of wire length (run record Placement along the data
+flow).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 12 14 18
+
+   * - Guide
+     - Units
+     - Side kept
+     - Cells
+     - Box at 0.80 (um)
+   * - front_a
+     - rx_frame_a, rx_fifo_a, hdr_decode_a
+     - west
+     - 3,807, 635 um2
+     - 10.8-36.0 x 92.3-123.9
+   * - front_b
+     - rx_frame_b, rx_fifo_b, hdr_decode_b
+     - west
+     - 3,682, 637 um2
+     - 10.8-33.5 x 30.2-65.3
+   * - host_if
+     - host_if
+     - north
+     - 6,838, 1,053 um2
+     - 10.8-68.0 x 132.3-155.5
+   * - group_filter
+     - group_filter
+     - west
+     - 4,241, 671 um2
+     - 45.0-69.9 x 66.2-99.9
+   * - session_table
+     - session_table
+     - west
+     - 4,919, 740 um2
+     - 45.0-71.0 x 30.2-65.9
+   * - tcp_reassembly
+     - tcp_reassembly
+     - east
+     - 8,718, 1,397 um2
+     - 64.0-126.9 x 2.2-30.0
+   * - replay_reparser
+     - replay_reparser
+     - east
+     - 8,768, 1,408 um2
+     - 96.5-126.9 x 30.2-88.3
+   * - mcast_reparser
+     - mcast_reparser
+     - east
+     - 9,113, 1,604 um2
+     - 81.8-118.0 x 100.2-155.5
+   * - merge_window
+     - merge_window, without its memories
+     - east
+     - 29,668, 4,265 um2
+     - 150.9-230.5 x 88.6-155.5
+   * - out_stage
+     - out_stage
+     - east
+     - 4,891, 914 um2
+     - 305.7-313.2 x 2.2-155.5
+
+The cell counts are those of the synthesized netlist of this release after the scan swap, before port
+buffers, clock trees and repair. Of its 84,822 instances, 84,645 cells are in guides, 72 in the
+capture fences and 88 clock, reset and scan cells are free, and 17 are macros. Slots that cannot
+hold their unit at the guide density stop the floorplan. A guide only seeds global placement, whose
+density target stays 0.62, so the guides need no room for the cells that repair adds. Placing the
+units along the flow costs wire in the window's slot logic, which is shortest as a compact block:
+the first layout of this placement routed about 11% more wire than release 1.0's free placement.
 
 Pins
 ~~~~
@@ -1153,8 +1242,12 @@ Clock trees
 
 core_clk is one tree with its root near the middle of the die. Its insertion must be at most 350 ps
 and its skew at most 80 ps over all core_clk sinks, macros included, which a project script
-measures. The SRAM clock pins are taken off the macro tree and hung on the register tree, so that
-the macros and the flops that they talk to share one tree and need fewer hold buffers. The rx trees
+measures. The memory clock gates are taken off the clock before the tree is built and hung on the
+register tree, so that the macros and the flops that they talk to share one tree and need fewer hold
+buffers. Each gate is upsized to ICGx4 (SLVT, ``MEMORY_GATE_CELL``) to drive the macro's clock pin,
+stands 2 um west of that pin, and is fed from the leaf net near the memory, or from a net one or
+two levels above it, whose arrival plus the gate's delay comes closest to the median arrival of the
+leaf nets. The rx trees
 are local to their capture regions and FIFO write sides, with insertion of at most 350 ps. At most
 35% of cells may be SLVT.
 
