@@ -20,6 +20,12 @@ interface specification. The reader worked concrete cases by hand and did not si
 DR-41 are its findings. DR-42 is a fault of the first RTL of the change found in simulation, and
 DR-43 and DR-44 are faults of it that merge_protocol found once it held the new rules.
 
+DR-45 to DR-50 come from a reading of the placement plan of release 1.1 (the Placement section with
+its guide table, and the floorplan that the plan builds) by a reader who had no part in it and had
+only the specification and the plan. The reader worked from the plan, the kit's LEF pitches and
+macro views by hand and ran nothing. The runs named in the last column are those of the run record
+Placement along the data flow.
+
 Testbench runs are named by their ``+test=`` argument. The 20-cycle latency assertion runs on every
 frame of every run.
 
@@ -408,6 +414,59 @@ frame of every run.
      - high
      - As DR-35: no replacement at a tentative head, and no drain while a tentative head stands.
      - merge_protocol in ``make model`` (variant in ``make counterexamples``)
+   * - DR-45
+     - Every ring has its pins on its west edge, so only u_seg_mem[0] and [4] face tcp_reassembly
+       and replay_reparser. The other six are reached over ring column 0 on M6 alone, since the
+       rows are 1.2 um apart and row 0 sits on the core edge: 828 nets against 1,387 tracks, 60%
+       raw and 91% with the global route's 0.25 adjustment.
+     - medium
+     - None in this release. The ring field is that of release 1.0, whose layout routed without a
+       marker. Run P1 routes it without a marker as well, and 13 of its 301 global-route
+       congestion markers (at most 4 tracks over) lie over ring column 0 and its east channel.
+     - run P1 (global and detailed route)
+   * - DR-46
+     - The merge_window guide keeps the east side of its slot, so 32.9 um of core between
+       mcast_reparser and the guide belong to no guide, and about 1,770 request-bus wires must
+       cross it.
+     - medium
+     - Tried and not taken. With the whole slot as the guide (run P2, together with DR-48) global
+       placement gave 797,867 um of wire against 771,548 um. The guide only seeds the placement,
+       and in run P1 the window's logic reaches west to the reparsers; the reparser slot buses to
+       the window take 6,859 and 7,459 um of routed wire.
+     - runs P1, P2
+   * - DR-47
+     - The window's logic lies north-west of the window macros. Across column 0 north of
+       y 88.56 um the writes of five banks and the read data to out_stage need 1,364 nets against
+       1,527 tracks (89%, 119% with the adjustment).
+     - medium
+     - None. Global placement puts the read-side logic beside the columns and out_stage in and
+       east of them. Run P1 routes without a marker, and its read data from the banks to
+       out_stage takes 23,105 um (42.6 um a net, 48.8 um in release 1.0).
+     - run P1 (global and detailed route)
+   * - DR-48
+     - Every guide is cut to exactly 0.80, which leaves no room for the about 13% of cells that
+       repair and the clock trees add, so the units would stand at 0.90 in their guides.
+     - medium
+     - Not taken, because a guide is a seed of global placement and not a fence, and the placer
+       spreads every unit to its density target of 0.62. A guide density of 0.70 gave 786,528 um
+       of wire at global placement (run P3) against 771,548 um at 0.80 (run P1).
+     - runs P1, P3
+   * - DR-49
+     - The 9.2 um channels between the macros leave row pieces under 14 um, where well taps can be
+       missing.
+     - medium
+     - No fault. A query of the floorplan database of run P1 found 2,646 row pieces under 14 um,
+       each with a tap (8,695 taps in all).
+     - run P1 (floorplan)
+   * - DR-50
+     - The plan did not say whether its areas were taken after the scan swap, and its guides held
+       84,645 cells against the 84,665 of release 1.0's netlist, which would leave 20 cells for
+       the 72 capture flops and the clock and reset cells.
+     - low
+     - The floorplan log now gives the cells in guides, in fences and free, and the macros,
+       against the netlist's instances: 84,645, 72, 88 and 17 of 84,822 for this release's
+       netlist, with areas after the scan swap. The guide table says so.
+     - run P1 (floorplan)
 
 The review also checked these cases and found them sound: A and B copies far apart, both reparsers
 on one slot back to back, a frame of several messages committed in one cycle, messages straddling
