@@ -1,6 +1,7 @@
 module mcast_lane (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [79:0]  session_name,
 
   input  logic         in_valid,
@@ -301,9 +302,22 @@ module mcast_lane (
 
   assign data_rotated = (word_data << (8 * write_offset[1:0])) | (word_data >> (32 - 8 * write_offset[1:0]));
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int j = 0; j < 64; j++) begin
+  // slot words of four bytes, each clocked only when it is written or cleared
+  logic [15:0] word_load;
+  logic [15:0] word_clk;
+
+  for (genvar w = 0; w < 16; w++) begin : g_slot_word
+    assign word_load[w] = advance && (|byte_enable[4*w +: 4] || slot_clear);
+
+    clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (word_load[w]),
+      .test_enable (scan_en),
+      .clk_gated   (word_clk[w])
+    );
+
+    always_ff @(posedge word_clk[w]) begin
+      for (int j = 4 * w; j < 4 * w + 4; j++) begin
         if (byte_enable[j]) begin
           slot[8*j +: 8] <= data_rotated[8*(j%4) +: 8];
         end else if (slot_clear) begin

@@ -120,6 +120,7 @@ module mcast_reparser (
   mcast_lane u_lane_a (
     .clk            (clk),
     .rst_n          (lane_a_clear_n),
+    .scan_en        (scan_en),
     .session_name   (session_name),
     .in_valid       (buf_a_valid),
     .in_data        (buf_a_data),
@@ -145,6 +146,7 @@ module mcast_reparser (
   mcast_lane u_lane_b (
     .clk            (clk),
     .rst_n          (lane_b_clear_n),
+    .scan_en        (scan_en),
     .session_name   (session_name),
     .in_valid       (buf_b_valid),
     .in_data        (buf_b_data),

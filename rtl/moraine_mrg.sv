@@ -579,6 +579,7 @@ module moraine_mrg #(
   replay_reparser u_replay_reparser (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .session_name    (session_name),
     .expected        (expected),
     .session_restart (session_restart),

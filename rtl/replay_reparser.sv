@@ -1,6 +1,7 @@
 module replay_reparser (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [79:0]  session_name,
   input  logic [31:0]  expected [8],
   input  logic [7:0]   session_restart,
@@ -330,10 +331,23 @@ module replay_reparser (
 
   assign data_rotated = (word << (8 * write_offset[2:0])) | (word >> (64 - 8 * write_offset[2:0]));
 
-  // a pass that ends the stream may leave bytes here, which the next message start clears
-  always_ff @(posedge clk) begin
-    if (pass_enable) begin
-      for (int j = 0; j < 64; j++) begin
+  // slot words of eight bytes, each clocked only when it is written or cleared. A pass that ends the stream
+  // may leave bytes here, which the next message start clears
+  logic [7:0] word_load;
+  logic [7:0] word_clk;
+
+  for (genvar w = 0; w < 8; w++) begin : g_slot_word
+    assign word_load[w] = pass_enable && (|byte_enable[8*w +: 8] || slot_clear);
+
+    clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (word_load[w]),
+      .test_enable (scan_en),
+      .clk_gated   (word_clk[w])
+    );
+
+    always_ff @(posedge word_clk[w]) begin
+      for (int j = 8 * w; j < 8 * w + 8; j++) begin
         if (byte_enable[j]) begin
           slot[8*j +: 8] <= data_rotated[8*(j%8) +: 8];
         end else if (slot_clear) begin
