@@ -92,6 +92,12 @@ GLOBAL_ROUTE_ADJUSTMENT := 0.25
 ECO_SETUP_MARGIN := 0
 ECO_HOLD_MARGIN := 10
 
+# leakage recovery: setup slack in ps that the threshold voltage swaps leave at the slow corner, and the hold
+# slack under which no swap may cost hold; leakage is summed from the typical libraries
+RECOVER_SETUP_MARGIN := 10
+RECOVER_HOLD_MARGIN := $(ECO_HOLD_MARGIN)
+TT_LIB_FILES := $(call corner_libs,TT)
+
 # fill and stream
 FILL_CELLS := $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -137,6 +143,7 @@ export MEMORY_GATE_CELL MEMORY_CLOCK_OFFSET MEMORY_CLOCK_CANDIDATES
 export GLOBAL_ROUTE_ADJUSTMENT FILL_CELLS CTS_DB GROUTE_DB ROUTE_DB ROUTE_SPEF FINAL_DB
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_DB ECO_SPEF SPARES_DB RECOVER_DB RECOVER_SPEF
 export SPARE_CELLS SPARE_TIE_CELLS SPARE_TILE SPARE_MIN_DENSITY SPARE_FOCUS_UNITS SPARE_FOCUS_SHARE SPARE_MAX_AREA
+export RECOVER_SETUP_MARGIN RECOVER_HOLD_MARGIN TT_LIB_FILES
 
 include tools/tools.mk
 
@@ -343,7 +350,9 @@ eco: $(ECO_DB) $(BUILD)/timing_eco/summary.csv
 # leakage recovery on the routed layout: threshold voltage swaps where slack allows
 $(BUILD)/recover/inputs.sha: $(ECO_DB) FORCE
 	@$(STAMP) $@ $(ECO_DB) $(ECO_SPEF) $(FLOW_SDC) $(SHIFT_SDC_FILE) $(FLOW_DIR)/recover.tcl $(FLOW_DIR)/corners.tcl \
-	    $(FLOW_DIR)/modes.tcl
+	    $(FLOW_DIR)/modes.tcl $(SET_RC_TCL) \
+	    --value "$(RECOVER_SETUP_MARGIN) $(RECOVER_HOLD_MARGIN) $(DONT_USE_CELLS) $(CLOCK_WIRE_LAYER) $(REMOVE_CELLS_FOR_EQY)" \
+	    --value "$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIBS) $(TT_LIB_FILES)"
 
 $(RECOVER_DB): $(BUILD)/recover/inputs.sha
 	$(call run_stage,recover,recover)
@@ -482,7 +491,8 @@ model:
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn gplace stitch place timing checks equivalence) \
-	    $(addprefix $(BUILD)/,cts groute route eco final handoff timing_cts timing_groute timing_route timing_eco) \
+	    $(addprefix $(BUILD)/,cts groute route eco recover final handoff) \
+	    $(addprefix $(BUILD)/,timing_cts timing_groute timing_route timing_eco timing_recover) \
 	    $(BUILD)/placed.def $(BUILD)/checks.pass $(BUILD)/equivalence.pass $(HANDOFF)
 
 FORCE:
