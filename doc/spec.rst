@@ -1200,6 +1200,56 @@ density target stays 0.62, so the guides need no room for the cells that repair 
 units along the flow costs wire in the window's slot logic, which is shortest as a compact block:
 the first layout of this placement routed about 11% more wire than release 1.0's free placement.
 
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells for metal-only changes after tape-out. A stage between placement and
+the clock tree (``flow/spares.tcl``) places them by query in clusters of nine cells: two INVx2, two
+NAND2x1, one NOR2x1, one AO22x1 and one DFFHQNx1 flop without scan, all RVT, with a TIEHI and a TIELO
+cell of their own. The core is cut into 40 um tiles, and every tile whose cells fill at least 30% of
+its rows gets a cluster at the cell nearest its cells' centroid. A tile where merge_window and the
+two reparsers hold at least half of the registers gets one cluster in each of its four 20 um
+quarters instead, so that the clusters are densest over the window's logic and the reparsers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Cell
+     - In a cluster
+     - In the block
+     - Inputs
+   * - INVx2_ASAP7_75t_R
+     - 2
+     - 112
+     - tied low
+   * - NAND2x1_ASAP7_75t_R
+     - 2
+     - 112
+     - tied low
+   * - NOR2x1_ASAP7_75t_R
+     - 1
+     - 56
+     - tied high
+   * - AO22x1_ASAP7_75t_R
+     - 1
+     - 56
+     - tied low
+   * - DFFHQNx1_ASAP7_75t_R
+     - 1
+     - 56
+     - D tied low, CLK on core_clk
+   * - TIEHIx1 and TIELOx1
+     - 1 each
+     - 56 each
+     - none
+
+Inputs are tied so that every series stack is off, and outputs are left open. The flops are clocked
+by core_clk, because a register with a tied clock is unclocked for the timing checks, so they are
+sinks of the core_clk tree. Spare cells are held in place and kept out of repair. The counts are
+those of the layout of this release (56 clusters, 504 cells, 49.8 um2), and change with the
+placement.
+
 Pins
 ~~~~
 
@@ -1247,9 +1297,15 @@ register tree, so that the macros and the flops that they talk to share one tree
 buffers. Each gate is upsized to ICGx4 (SLVT, ``MEMORY_GATE_CELL``) to drive the macro's clock pin,
 stands 2 um west of that pin, and is fed from the leaf net near the memory, or from a net one or
 two levels above it, whose arrival plus the gate's delay comes closest to the median arrival of the
-leaf nets. The rx trees
-are local to their capture regions and FIFO write sides, with insertion of at most 350 ps. At most
-35% of cells may be SLVT.
+leaf nets. The rx trees are local to their capture regions and FIFO write sides, with insertion of
+at most 350 ps.
+
+At most 35% of cells may be SLVT. Synthesis and repair use SLVT where a path needs it, and after the
+ECO a recovery stage (``flow/recover.tcl``) moves cells one threshold up, SLVT to LVT and LVT to
+RVT, where setup at SS in both modes keeps at least 10 ps (``RECOVER_SETUP_MARGIN``) or its slack
+before the swap, hold gets no worse where it is under the ECO's hold margin, and no slew or
+capacitance limit is broken. A swap keeps the cell's footprint and pins, so the routes stay as they
+are. Clock network cells, registers, held cells and the cells on port nets keep their threshold.
 
 Port budgets count from the mean clock arrival at the port registers, so the insertion cancels
 except for the OCV on it. The north outputs therefore keep their margin with RVT flops.
@@ -1258,7 +1314,7 @@ except for the OCV on it. The north outputs therefore keep their margin with RVT
 Scan
 ----
 
-All flops except those of the reset synchronizers are mux-D scan flops (SDFH, or SDFL for the
+All flops except those of the reset synchronizers and the spare flops are mux-D scan flops (SDFH, or SDFL for the
 falling-edge capture flops). These cells have inverted outputs only. Each stage inverts the shifted
 data, and the scan shift simulation allows for it. At most 400 flops are allowed a chain. The block
 has 48 chains (SCAN_CHAINS), which leaves room for 19,200 flops. The first synthesis has 17,168 scan
