@@ -38,6 +38,7 @@ CAUSES = [
     ("buffering", re.compile(r"^(rebuffer|split)\d+$")),
     ("rebuilt logic", re.compile(r"^remap\d+$")),
     ("electrical repair", re.compile(r"^(load_slew|max_cap|max_length|fanout|wire)\d+$")),
+    ("spare cells", re.compile(r"^spare_\d+_")),
     ("tap and end cells", re.compile(r"^(TAP_|PHY_EDGE_ROW)")),
     ("fill", re.compile(r"^(FILLER|DECAP)")),
 ]
