@@ -377,7 +377,7 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/def_to_gds.py
 	@tail -2 $(BUILD)/final/gds.log
 
 $(BUILD)/final/layout.png: $(FINAL_DEF) $(FLOW_DIR)/picture.tcl
-	@env PICTURE_DEF=$< PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=800 PICTURE_NETS=1 QT_QPA_PLATFORM=offscreen \
+	@env PICTURE_DEF=$< PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=1200 PICTURE_NETS=1 QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -no_splash $(FLOW_DIR)/picture.tcl > $(BUILD)/final/picture.log 2>&1 \
 	    || { tail -5 $(BUILD)/final/picture.log; exit 1; }
 	@echo "picture: $@"
@@ -505,7 +505,7 @@ CHECK_TIMEOUT := 900
 
 # layout for the clock and lane reports: the eco or routed database with its extracted parasitics, else the clock tree
 LAYOUT_DB ?= $(firstword $(wildcard $(RECOVER_DB) $(ECO_DB) $(ROUTE_DB) $(CTS_DB)))
-LAYOUT_SPEF ?= $(if $(filter $(RECOVER_DB),$(LAYOUT_DB)),$(wildcard $(RECOVER_SPEF)),$(if $(filter $(ECO_DB),$(LAYOUT_DB)),$(wildcard $(ECO_SPEF)),$(if $(filter $(ROUTE_DB),$(LAYOUT_DB)),$(wildcard $(ROUTE_SPEF))))
+LAYOUT_SPEF ?= $(if $(filter $(RECOVER_DB),$(LAYOUT_DB)),$(wildcard $(RECOVER_SPEF)),$(if $(filter $(ECO_DB),$(LAYOUT_DB)),$(wildcard $(ECO_SPEF)),$(if $(filter $(ROUTE_DB),$(LAYOUT_DB)),$(wildcard $(ROUTE_SPEF)))))
 MAX_INSERTION_PS := 350
 MAX_SKEW_PS := 80
 MAX_LANE_MISMATCH_PS := 50
@@ -585,12 +585,16 @@ check-lanes-bad:
 
 # port slack of each Liberty view, read back at a top that holds the view alone, against the block's own port slack at
 # the same corner; and the LEF against the floorplan
-# a quarter of the clock uncertainty that the top keeps for each check: 30 ps for setup, 8 ps for hold
-VIEW_SETUP_TOLERANCE_PS := 7.5
+# the view is held to the block without the paths through output-to-output arcs, which the timing model leaves
+# out; what those paths take from a port is held apart, to a quarter of the clock uncertainty that the top keeps
+# for each check (30 ps for setup, 8 ps for hold)
 VIEW_TOLERANCE_PS := 2
+VIEW_OMITTED_SETUP_PS := 7.5
+VIEW_OMITTED_HOLD_PS := 2
 ROUTING_LAYERS := M1 M2 M3 M4 M5 M6 M7
-VIEW_CHECK := python3 scripts/checks/view_compare.py --tolerance $(VIEW_TOLERANCE_PS) --setup-tolerance $(VIEW_SETUP_TOLERANCE_PS) --plan $(BUILD)/floorplan/plan.json \
-    --layers $(ROUTING_LAYERS) --supply-layer $(MAX_ROUTING_LAYER)
+VIEW_CHECK := python3 scripts/checks/view_compare.py --tolerance $(VIEW_TOLERANCE_PS) --omitted-setup $(VIEW_OMITTED_SETUP_PS) \
+    --omitted-hold $(VIEW_OMITTED_HOLD_PS) --plan $(BUILD)/floorplan/plan.json --layers $(ROUTING_LAYERS) \
+    --supply-layer $(MAX_ROUTING_LAYER)
 
 # view_timing,corner,liberty,folder: one view under the block's constraints of its corner, in a session of its own
 define view_timing
@@ -612,7 +616,8 @@ check-views:
 	    --lef $(HANDOFF)/$(DESIGN_NAME).lef --views $(HANDOFF)
 
 # the same on a copy of the SS view in which out_valid leaves 25 ps later, and a copy of the LEF with that pin on M5;
-# then on another copy of the SS view in which rxa_rst_n must arrive 25 ps earlier before rxclk_a
+# then on another copy of the SS view in which rxa_rst_n must arrive 25 ps earlier before rxclk_a; then on a copy of
+# the block's SS port slack in which paths left out of the view take 12 ps from host_out_ready
 VIEWS_BAD := tests/cases/views_bad
 VIEWS_BAD_DIR := $(CHECK_DIR)/views_bad
 check-views-bad:
@@ -636,6 +641,14 @@ check-views-bad:
 	    --view $(VIEWS_BAD_DIR)/reset/ss/view_ports.csv --block-resets $(BUILD)/handoff/ss/reports/reset_paths.csv \
 	    --view-resets $(VIEWS_BAD_DIR)/reset/ss/view_resets.csv --lef $(HANDOFF)/$(DESIGN_NAME).lef --views $(VIEWS_BAD_DIR)/reset)
 	@grep -q "rxa_rst_n setup against rxclk_a at ss is .* -2[0-9].[0-9] ps apart" $(CHECK_DIR)/views_bad_reset.log
+	@awk -f $(VIEWS_BAD)/omitted_paths.awk $(BUILD)/handoff/ss/reports/block_ports.csv > $(VIEWS_BAD_DIR)/block_ports.csv
+	@! cmp -s $(BUILD)/handoff/ss/reports/block_ports.csv $(VIEWS_BAD_DIR)/block_ports.csv || { echo "views: no setup of host_out_ready to change"; exit 1; }
+	$(call view_timing,ss,$(HANDOFF)/$(DESIGN_NAME).ss.lib,$(VIEWS_BAD_DIR)/omitted/ss)
+	$(call expect_failure,views_bad_omitted,$(VIEW_CHECK) --block $(VIEWS_BAD_DIR)/block_ports.csv \
+	    --view $(VIEWS_BAD_DIR)/omitted/ss/view_ports.csv --block-resets $(BUILD)/handoff/ss/reports/reset_paths.csv \
+	    --view-resets $(VIEWS_BAD_DIR)/omitted/ss/view_resets.csv --lef $(HANDOFF)/$(DESIGN_NAME).lef --views $(HANDOFF))
+	@grep -q "host_out_ready setup at ss is .* and 1[0-9].[0-9] ps more without the paths through output-to-output arcs" \
+	    $(CHECK_DIR)/views_bad_omitted.log
 	@echo "views: the bad views fail as expected"
 
 # SLVT share and utilization of the final layout

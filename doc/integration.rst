@@ -365,8 +365,11 @@ check-views`` and writes their result lines to ``moraine_mrg.record.txt``.
      - the commit at which the views were written and the result lines of the lane and view checks
 
 The Liberty views are held to the block's own timing at every port by ``make check-views``
-(tests/README.rst, section Hand-off views), within 7.5 ps for setup and recovery and 2 ps for hold,
-a quarter of the clock uncertainty that the top keeps for each check. The reset pins are compared
+(tests/README.rst, section Hand-off views), within 2 ps for setup, recovery and hold. The timing
+model leaves out the paths through the CON to SN arc of a full or half adder, so the block is timed
+for this comparison without those arcs, and what the left-out paths take from a port is held apart
+to a quarter of the clock uncertainty that the top keeps for each check (7.5 ps for setup, 2 ps for
+hold). On such a port the view reads that much more slack than the block has. The reset pins are compared
 after the synchronizer clock's insertion as given under Resets. On the layout of f3a9066 all 1638
 slacks of SS and FF pass, and the largest difference is +2.3 ps, on the setup of host_out_ready at
 SS, where the view reads more slack than the block (record of the hand-off). The block's timer

@@ -1379,7 +1379,8 @@ electrical rules, layout and IR drop. The project's own scripts cover what it do
 * a scan shift simulation that flushes each chain,
 * a short four-state simulation in which no control output is unknown after reset,
 * each hand-off Liberty view read back at a top and its port slack held to the block's own within
-  a quarter of the clock uncertainty of each check (7.5 ps for setup and recovery, 2 ps for hold),
+  2 ps, the block being timed as the view models it, and the slack of the paths that the view leaves
+  out held to a quarter of the clock uncertainty of each check (7.5 ps for setup, 2 ps for hold),
   and the LEF's pins, obstructions and supply pins held to the floorplan.
 
 The window rules are model-checked as described in the next section. The testbench asserts the

@@ -140,21 +140,44 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     dict set slacks [get_full_name $port] [list [get_property $port slack_max] [get_property $port slack_min]]
 }
 set sta_crpr_enabled 0
+set plain [dict create]
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    dict set plain [get_full_name $port] [list [get_property $port slack_max] [get_property $port slack_min]]
+}
+
+# again without the arcs from one output of a cell to another (CON to SN of the adders)
+# The timing model leaves out every path through such an arc, so the view is compared with this slack and the
+# difference to the full slack is the optimism of the view on that port.
+set omitted {}
+foreach cell [get_lib_cells */*] {
+    foreach arc_set [$cell timing_arc_sets] {
+        set from [get_name [$arc_set from]]
+        set to [get_name [$arc_set to]]
+        set cell_name [get_full_name $cell]
+        if {[get_property [get_lib_pins $cell_name/$from] direction] eq "output"
+            && [get_property [get_lib_pins $cell_name/$to] direction] eq "output"} {
+            set_disable_timing -from $from -to $to $cell
+            lappend omitted "[get_name $cell] $from-$to"
+        }
+    }
+}
+puts "handoff: [llength [lsort -unique $omitted]] output-to-output arcs off for the modelled slack: [lsort -unique $omitted]"
+
 set report [open $::env(REPORTS_DIR)/block_ports.csv w]
-puts $report "corner,port,setup_ps,hold_ps,setup_credit_ps,hold_credit_ps"
+puts $report "corner,port,setup_ps,hold_ps,setup_credit_ps,hold_credit_ps,setup_modelled_ps,hold_modelled_ps"
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     set port_name [get_full_name $port]
-    set setup [get_property $port slack_max]
-    set hold [get_property $port slack_min]
+    lassign [dict get $plain $port_name] setup hold
     lassign [dict get $slacks $port_name] setup_credited hold_credited
     set credits {}
-    foreach plain [list $setup $hold] credited [list $setup_credited $hold_credited] {
-        if {[string is double -strict $plain] && [string is double -strict $credited] && abs($plain) < 1e9} {
-            lappend credits [format %.2f [expr {$credited - $plain}]]
+    foreach without [list $setup $hold] credited [list $setup_credited $hold_credited] {
+        if {[string is double -strict $without] && [string is double -strict $credited] && abs($without) < 1e9} {
+            lappend credits [format %.2f [expr {$credited - $without}]]
         } else {
             lappend credits ""
         }
     }
-    puts $report [join [list $corner $port_name $setup $hold {*}$credits] ,]
+    puts $report [join [list $corner $port_name $setup $hold {*}$credits [get_property $port slack_max] \
+        [get_property $port slack_min]] ,]
 }
 close $report

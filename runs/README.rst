@@ -15,7 +15,8 @@ mode at FF after repair.
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures of the last whole
 sign-off run. ``layout.png`` is the final layout of that run's commit, drawn by ``make layout``
-with the macros, the keep-out and the clock wires, and ``placement.png`` the same layout's
+with the cells, the named macros, the keep-out, the clock tree down to its leaf buffers and the
+signal wires of M6 and M7, and ``placement.png`` the same layout's
 placement coloured by unit, drawn by ``make placement`` (``scripts/placement_picture.py``).
 ``lanes.rst`` is the lane table of that layout, written by ``make check-lanes
 LANE_TABLE_RST=runs/lanes.rst``.

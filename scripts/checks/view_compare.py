@@ -9,7 +9,8 @@ import math
 import re
 import sys
 
-BLOCK_COLUMNS = ["corner", "port", "setup_ps", "hold_ps", "setup_credit_ps", "hold_credit_ps"]
+BLOCK_COLUMNS = ["corner", "port", "setup_ps", "hold_ps", "setup_credit_ps", "hold_credit_ps", "setup_modelled_ps",
+                 "hold_modelled_ps"]
 VIEW_COLUMNS = ["corner", "port", "setup_ps", "hold_ps"]
 BLOCK_RESET_COLUMNS = ["corner", "port", "clock", "flop", "slack_ps", "insertion_ps", "margin_ps"]
 VIEW_RESET_COLUMNS = ["corner", "port", "clock", "slack_ps"]
@@ -41,6 +42,7 @@ def read_ports(path, columns):
         try:
             row = dict(zip(columns, line, strict=True))
             figures = {key: slack(row[key]) for key, _ in CHECKS}
+            figures.update({key: slack(row[key]) for key in row if key.endswith("_modelled_ps")})
             figures["credit"] = max((float(row[key]) for key in ("setup_credit_ps", "hold_credit_ps")
                                      if row.get(key)), default=0.0)
         except ValueError:
@@ -120,9 +122,12 @@ def compare_resets(block, view, block_paths, view_checks, tolerance):
     return failures, results, set(ports)
 
 
-def compare_timing(block, view, tolerances, resets):
+def compare_timing(block, view, tolerance, limits, resets):
+    """Each slack of the view against the block's slack without the paths that the timing model leaves out, and
+    the optimism of the view on those paths against its own limit."""
     failures = []
     worst = (0.0, "")
+    omitted = (0.0, "")
     compared = 0
     outside = 0
     for key in sorted(block):
@@ -133,23 +138,32 @@ def compare_timing(block, view, tolerances, resets):
         for column, check in CHECKS:
             if check == "setup" and key in resets:
                 continue
-            ours, theirs = block[key][column], view[key][column]
-            if math.isinf(ours) or math.isinf(theirs):
-                if ours != theirs:
-                    failures.append(f"{port} {check} at {corner} is {theirs:.1f} ps in the view and {ours:.1f} ps in"
-                                    " the block: one of them is untimed")
+            full = block[key][column]
+            ours = block[key][column.replace("_ps", "_modelled_ps")]
+            theirs = view[key][column]
+            if any(math.isinf(figure) for figure in (full, ours, theirs)):
+                if not full == ours == theirs:
+                    failures.append(f"{port} {check} at {corner} is {theirs:.1f} ps in the view, {ours:.1f} ps in the"
+                                    f" block as modelled and {full:.1f} ps in full: one of them is untimed")
                 continue
             compared += 1
             difference = theirs - ours
             if abs(difference) > abs(worst[0]):
                 worst = (difference, f"{port} {check} at {corner}")
-            if abs(difference) > tolerances[check]:
+            if abs(difference) > tolerance:
                 outside += 1
                 failures.append(f"{port} {check} at {corner} is {theirs:.1f} ps in the view and {ours:.1f} ps in the"
-                                f" block, {difference:+.1f} ps apart")
+                                f" block as modelled, {difference:+.1f} ps apart")
+            optimism = ours - full
+            if optimism > omitted[0]:
+                omitted = (optimism, f"{port} {check} at {corner}")
+            if optimism > limits[check]:
+                failures.append(f"{port} {check} at {corner} is {full:.1f} ps in the block, and {optimism:.1f} ps more"
+                                f" without the paths through output-to-output arcs, which the view leaves out"
+                                f" (at most {limits[check]:g} ps)")
     for key in sorted(set(view) - set(block)):
         failures.append(f"{key[1]} is in the view at {key[0]} but not in the block")
-    return failures, worst, compared, outside
+    return failures, worst, omitted, compared, outside
 
 
 def parse_lef(path):
@@ -257,8 +271,12 @@ def main():
                         help="reset paths of the block with the capturing clock's insertion, one CSV per corner")
     parser.add_argument("--view-resets", nargs="+", required=True,
                         help="slack of the view's reset checks per capturing clock, one CSV per corner")
-    parser.add_argument("--tolerance", type=float, required=True, help="hold, ps")
-    parser.add_argument("--setup-tolerance", type=float, required=True, help="setup and recovery, ps")
+    parser.add_argument("--tolerance", type=float, required=True,
+                        help="view against the block as modelled, setup, recovery and hold, ps")
+    parser.add_argument("--omitted-setup", type=float, required=True,
+                        help="optimism of the view on paths that it leaves out, setup, ps")
+    parser.add_argument("--omitted-hold", type=float, required=True,
+                        help="optimism of the view on paths that it leaves out, hold, ps")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--plan", required=True, help="the floorplan's JSON")
     parser.add_argument("--layers", nargs="+", required=True, help="routing layers of the block")
@@ -288,13 +306,13 @@ def main():
     if reset_corners != corners:
         fail(f"the block's reset paths are reported at {' '.join(reset_corners)}, its ports at {' '.join(corners)}")
 
-    tolerances = {"setup": args.setup_tolerance, "hold": args.tolerance}
-    reset_failures, reset_results, resets = compare_resets(block, view, block_resets, view_resets, args.setup_tolerance)
-    failures, worst, compared, outside = compare_timing(block, view, tolerances, resets)
+    limits = {"setup": args.omitted_setup, "hold": args.omitted_hold}
+    reset_failures, reset_results, resets = compare_resets(block, view, block_resets, view_resets, args.tolerance)
+    failures, worst, omitted, compared, outside = compare_timing(block, view, args.tolerance, limits, resets)
     failures = reset_failures + failures
     for difference, name, _ in reset_results:
         compared += 1
-        outside += abs(difference) > args.setup_tolerance
+        outside += abs(difference) > args.tolerance
         if abs(difference) > abs(worst[0]):
             worst = (difference, name)
     lef_failures, planned = compare_lef(args.lef, args.plan, args.layers, args.supply_layer)
@@ -305,11 +323,12 @@ def main():
     insertion = max((credit for _, _, credit in reset_results), default=0.0)
     verdict = "FAIL" if failures or lef_failures else "PASS"
     faults = f"{len(lef_failures)} fault{'' if len(lef_failures) == 1 else 's'}"
-    print(f"views: {compared - outside} of {compared} port slacks at {', '.join(corners)} within +/-{args.setup_tolerance:g} ps"
-          f" (setup) and +/-{args.tolerance:g} ps (hold)"
-          f" of the block's (worst {worst[0]:+.1f} ps, {worst[1] or 'none'}; the block's reference credit of up to"
-          f" {credit:.1f} ps left out; reset pins compared after the synchronizer clock's insertion, up to"
-          f" {insertion:.1f} ps), LEF of {planned} pins with {faults}, {args.views} {verdict}")
+    print(f"views: {compared - outside} of {compared} port slacks at {', '.join(corners)} within +/-{args.tolerance:g} ps"
+          f" of the block as modelled (worst {worst[0]:+.1f} ps, {worst[1] or 'none'}; the block's reference credit"
+          f" of up to {credit:.1f} ps left out; reset pins compared after the synchronizer clock's insertion, up to"
+          f" {insertion:.1f} ps), paths left out of the view worth up to {omitted[0]:.1f} ps"
+          f" ({omitted[1] or 'none'}; at most {args.omitted_setup:g} ps setup, {args.omitted_hold:g} ps hold),"
+          f" LEF of {planned} pins with {faults}, {args.views} {verdict}")
     sys.exit(1 if failures or lef_failures else 0)
 
 
