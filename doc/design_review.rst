@@ -464,8 +464,8 @@ frame of every run.
        the 72 capture flops and the clock and reset cells.
      - low
      - The floorplan log now gives the cells in guides, in fences and free, and the macros,
-       against the netlist's instances: 84,645, 72, 88 and 17 of 84,822 for this release's
-       netlist, with areas after the scan swap. The guide table says so.
+       against the netlist's instances: 84,645, 72, 88 and 17 of 84,822 for the netlist of run P1,
+       with areas after the scan swap. The guide table says so.
      - run P1 (floorplan)
 
 The review also checked these cases and found them sound: A and B copies far apart, both reparsers

@@ -1055,8 +1055,8 @@ makes the die exactly 2:1, with a margin of 2.16 um around the core. The floorpl
 placement run gave the outline below. Three 42 um macros stacked in a column take 126 um of the
 153.36 um core height. The outline is fixed since the RTL freeze (``DIE_SIZE`` in the Makefile), and
 the utilization is measured against that core. The lane buffers and the window change raised the
-synthesized cells to 84,665, and the release layout fills 56% of the core with its cells and
-macros.
+synthesized cells to 84,665, and release 1.0's layout filled 56% of the core with its cells and
+macros. The clock gates of release 1.1 bring the synthesized cells to 84,746.
 
 .. list-table::
    :header-rows: 1
@@ -1144,56 +1144,56 @@ flow).
    * - front_a
      - rx_frame_a, rx_fifo_a, hdr_decode_a
      - west
-     - 3,807, 635 um2
-     - 10.8-36.0 x 92.3-123.9
+     - 3,849, 639 um2
+     - 10.8-36.1 x 92.3-123.9
    * - front_b
      - rx_frame_b, rx_fifo_b, hdr_decode_b
      - west
-     - 3,682, 637 um2
-     - 10.8-33.5 x 30.2-65.3
+     - 3,662, 635 um2
+     - 10.8-33.4 x 30.2-65.3
    * - host_if
      - host_if
      - north
-     - 6,838, 1,053 um2
-     - 10.8-68.0 x 132.3-155.5
+     - 6,588, 1,043 um2
+     - 10.8-68.0 x 132.6-155.5
    * - group_filter
      - group_filter
      - west
-     - 4,241, 671 um2
+     - 4,236, 671 um2
      - 45.0-69.9 x 66.2-99.9
    * - session_table
      - session_table
      - west
-     - 4,919, 740 um2
+     - 4,871, 739 um2
      - 45.0-71.0 x 30.2-65.9
    * - tcp_reassembly
      - tcp_reassembly
      - east
-     - 8,718, 1,397 um2
-     - 64.0-126.9 x 2.2-30.0
+     - 8,815, 1,401 um2
+     - 63.8-126.9 x 2.2-30.0
    * - replay_reparser
      - replay_reparser
      - east
-     - 8,768, 1,408 um2
-     - 96.5-126.9 x 30.2-88.3
+     - 8,999, 1,421 um2
+     - 96.2-126.9 x 30.2-88.3
    * - mcast_reparser
      - mcast_reparser
      - east
-     - 9,113, 1,604 um2
-     - 81.8-118.0 x 100.2-155.5
+     - 9,297, 1,633 um2
+     - 81.0-118.0 x 100.2-155.5
    * - merge_window
      - merge_window, without its memories
      - east
-     - 29,668, 4,265 um2
-     - 150.9-230.5 x 88.6-155.5
+     - 29,358, 4,249 um2
+     - 151.2-230.5 x 88.6-155.5
    * - out_stage
      - out_stage
      - east
-     - 4,891, 914 um2
+     - 4,911, 915 um2
      - 305.7-313.2 x 2.2-155.5
 
 The cell counts are those of the synthesized netlist of this release after the scan swap, before port
-buffers, clock trees and repair. Of its 84,822 instances, 84,645 cells are in guides, 72 in the
+buffers, clock trees and repair. Of its 84,763 instances, 84,586 cells are in guides, 72 in the
 capture fences and 88 clock, reset and scan cells are free, and 17 are macros. Slots that cannot
 hold their unit at the guide density stop the floorplan. A guide only seeds global placement, whose
 density target stays 0.62, so the guides need no room for the cells that repair adds. Placing the
