@@ -1209,7 +1209,8 @@ NAND2x1, one NOR2x1, one AO22x1 and one DFFHQNx1 flop without scan, all RVT, wit
 cell of their own. The core is cut into 40 um tiles, and every tile whose cells fill at least 30% of
 its rows gets a cluster at the cell nearest its cells' centroid. A tile where merge_window and the
 two reparsers hold at least half of the registers gets one cluster in each of its four 20 um
-quarters instead, so that the clusters are densest over the window's logic and the reparsers.
+quarters instead, so that the clusters are densest over the window's logic and the reparsers. A
+place within 10 um of an earlier one is dropped.
 
 .. list-table::
    :header-rows: 1
