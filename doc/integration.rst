@@ -6,10 +6,11 @@ instances, each beside the PCS hard macros of its pair of 25GbE ports, which sit
 west edge. The function and the ports are given in the specification and the interface
 specification.
 
-Figures come from the release layout, built from commit f3a9066 in a clean checkout (``make final
-handoff``, RTL of 6d39fc7), and its runs, as the Source column of each table or the text names. They
-are refreshed from the final layout by the same targets, and each will change with the layout unless
-it is a limit or a floorplan setting.
+Figures come from the layout of release 1.1 at commit 4f68a7c, built in a clean checkout (``make
+final handoff``, RTL of d075562), and its runs, as the Source column of each table or the text
+names. The layout and the hand-off views were written at 9159763, which the hand-off record names,
+and 4f68a7c changes only the sign-off goals. Figures are refreshed from the final layout by the same
+targets, and each will change with the layout unless it is a limit or a floorplan setting.
 
 
 Outline
@@ -30,18 +31,18 @@ Outline
      - floorplan
    * - utilization
      - 56.1% of the core with the macros, against the floorplan's start of 52%
-     - ``make check-cells``, layout of f3a9066
+     - ``make check-cells``, layout of 4f68a7c
    * - keep-out
      - x 7.5 to 32.5 um, y 66.34 to 91.34 um
      - floorplan
    * - signal pins
      - 415 rectangles of 0.024 x 0.084 um, each on the die edge
-     - LEF of the hand-off, layout of f3a9066
+     - LEF of the hand-off, layout of 4f68a7c
 
 The outline follows from the synthesized cell area at the starting utilization of 52%, and has
 been fixed since the RTL freeze at d632b7d. The lane buffers, the pass flag and the spare slots
 added after the freeze (9625c64 and 6d39fc7) raised the utilization of the same core from 52.9% on
-the layout of b60947e to the figure above.
+the layout of b60947e to 56.1% on that of f3a9066, and release 1.1 keeps that figure.
 
 
 Pins
@@ -49,7 +50,7 @@ Pins
 
 Pin positions count from the die's south-west corner. The hand-off lists every pin with its edge,
 layer and position in ``moraine_mrg.pins.csv``, from which the table below is taken (layout of
-f3a9066).
+4f68a7c).
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +96,26 @@ Keep-out
 A keep-out of 25 x 25 um is centred 20 um inside the midpoint of the west edge, for the die's
 thermal and process monitor beside the SerDes. The block places no cells there and leaves M1 to M4
 free, and the LEF leaves it open on these layers. M5 to M7 cross it: the block's M5 and M6 straps,
-its M7 supply pins and some signal wires on M5 to M7 run over it (final DEF of f3a9066).
+its M7 supply pins and some signal wires on M5 to M7 run over it (final DEF of 4f68a7c).
+
+
+Spare cells
+-----------
+
+The block carries spare cells for metal-only changes, in clusters of nine RVT cells: two INVx2, two
+NAND2x1, a NOR2x1, an AO22x1 and a DFFHQNx1 flop without scan, with a TIEHI and a TIELO cell of the
+cluster's own. The layout of 4f68a7c holds 58 clusters (522 cells, 51.6 um2). They are spread over
+the logic, one in each 40 um tile whose rows are at least 30% filled, and one in each 20 um quarter
+of a tile where merge_window and the two reparsers hold at least half of the registers, which gives
+50 clusters in quarters and 8 in whole tiles. The rule is given in the specification, section Spare
+cells.
+
+Every input is tied to the cluster's tie cells, high on the NOR2 and low on all others, so that no
+series stack conducts, and every output is left open. The flops take their clock from core_clk and
+are sinks of its tree, because a register with a tied clock would be reported unclocked. Spare cells
+are held in place and kept out of repair, and the hand-off netlist names them
+``spare_<cluster>_<cell>`` (``spare_0_nand2_1``, ``spare_0_tiehi``). A metal-only change uses them
+by connecting a spare's pins by metal and removing its inputs' connection to the tie cell.
 
 
 Clocks
@@ -114,20 +134,20 @@ Clocks
    * - core_clk
      - NIC clock generator
      - 1.03125 GHz
-     - 253.5 ps, skew 22.8 ps
-     - 215.7 / 139.9 ps
+     - 270.3 ps, skew 54.4 ps
+     - 211.7 / 136.0 ps
      - limits 350 ps and 80 ps, macros included
    * - rxclk_a
      - PCS port A
      - 781.25 MHz
-     - 118.9 ps
-     - 112.6 / 69.2 ps
+     - 99.6 ps
+     - 93.2 / 59.1 ps
      - data on both edges, limit 350 ps
    * - rxclk_b
      - PCS port B
      - 781.25 MHz
      - 106.8 ps
-     - 100.6 / 62.8 ps
+     - 100.9 / 65.2 ps
      - data on both edges, limit 350 ps
    * - scan_clk
      - test pin
@@ -136,19 +156,19 @@ Clocks
      - not measured
      - shift only
 
-Insertion and skew come from ``make check-clock`` on the layout of f3a9066. The mean arrivals come
-from the hand-off sessions of that layout (``references.csv`` in each session's reports), as the
-arrival at the clock's reference register midway between early and late. The three functional
-clocks are asynchronous to each other, and the block has no generated clocks.
+Insertion and skew come from ``make check-clock``, and the mean arrivals from the hand-off sessions
+(``references.csv`` in each session's reports), both on the layout of 4f68a7c. A mean arrival is the
+arrival at the clock's reference register midway between early and late. The three functional clocks
+are asynchronous to each other, and the block has no generated clocks.
 
 Each PCS port's clock and its 18 lanes must reach the block's pins matched, because the block
 matches each lane to its clock only from its pins on. The constraints take the data of each lane as
 valid from 160 ps before to 160 ps after each clock edge at the pins, so any skew between a lane and
 its clock that the PCS or the top adds must come out of that window. Inside the block every lane's
-pin-to-capture delay lies within +/-50 ps of its clock's insertion, with the worst lane at -17.6 ps
-(rxb_lane[15], rising edge at FF), and the worst margin beyond the window is 55.7 ps of setup and
-98.3 ps of hold over SS and FF. The table of all 72 capture flops is ``moraine_mrg.lanes.rst`` in
-the hand-off (``make check-lanes``, layout of f3a9066).
+pin-to-capture delay lies within +/-50 ps of its clock's insertion, with the worst lane at -21.5 ps
+(rxb_lane[6], rising edge at FF), and the worst margin beyond the window is 55.8 ps of setup and
+97.9 ps of hold over SS and FF. The table of all 72 capture flops is ``moraine_mrg.lanes.rst`` in
+the hand-off (``make check-lanes``, layout of 4f68a7c).
 
 
 Resets
@@ -187,20 +207,21 @@ edges. A PCS that stops its clock in reset must restart it before the reset is r
 The top must bound each reset net from its source to the block's pin by a constraint of its own, in
 the same form as the block's (``set_max_delay -ignore_clock_latency``, no hold check), and take it
 from the chip's reset budget. The block's own part, from its pins to the synchronizers with their
-recovery time, uses at most 268.5 ps of its 969.7 ps at SS, on core_rst_n to the core_clk
-synchronizer, whose slack is 701.2 ps (``reset_paths.csv`` of the hand-off sessions, layout of
-f3a9066). These sessions time the pins without a driving cell. With the BUFx4_ASAP7_75t_R driver of
-the block's constraints the same path has 693.1 ps of slack (flow timing after the ECO, asynchronous
-group at SS, layout of f3a9066).
+recovery time, uses at most 386.7 ps of its 969.7 ps at SS, on core_rst_n to the rxclk_a
+synchronizer (u_reset_sync_rxa.rst_n), whose slack is 583.0 ps (``reset_paths.csv`` of the hand-off
+sessions, layout of 4f68a7c). The path to the core_clk synchronizer, the worst on the layout of
+f3a9066, now has 675.6 ps. These sessions time the pins without a driving cell. With the
+BUFx4_ASAP7_75t_R driver of the block's constraints the worst path is the same and has 571.2 ps of
+slack (flow timing after the leakage recovery, asynchronous group at SS, layout of 4f68a7c).
 
 The Liberty views hold the block's bound in another form. Each reset pin has a setup check against
 every clock whose synchronizer it reaches (core_rst_n against core_clk, rxclk_a and rxclk_b,
 rxa_rst_n against rxclk_a and core_clk, rxb_rst_n against rxclk_b and core_clk), and each check
-includes that clock's early insertion at the synchronizer, up to 201.8 ps for core_clk at SS and
-132.5 ps at FF. A top timed with the views therefore reads that much more slack on a reset pin than
+includes that clock's early insertion at the synchronizer, up to 196.5 ps for core_clk at SS and
+126.3 ps at FF. A top timed with the views therefore reads that much more slack on a reset pin than
 the block has, and must not take the views' reset arcs as the bound of its reset nets. ``make
 check-views`` compares each of these checks with the block's own path less that insertion (run
-record Hand-off views, section Reset pins). On the layout of f3a9066 the 14 checks of SS and FF
+record Hand-off views, section Reset pins). On the layout of 4f68a7c the 14 checks of SS and FF
 agree with the block within 0.01 ps (``reset_paths.csv`` of the hand-off sessions against
 ``view_resets.csv`` of the view check).
 
@@ -264,8 +285,9 @@ hold at most 400 flops each, and a chain of an odd number of flops inverts the d
 it, because the scan flops have inverted outputs only.
 
 The lane buffers, the pass flag and the spare slots added after the RTL freeze are internal. They
-add no port and change no pin position, budget or constraint. The interface specification gives the
-three changes that they make to the behaviour at the ports:
+add no port and change no pin position, budget or constraint, and neither do the clock gates and
+spare cells of release 1.1. The interface specification gives the three changes that they make to
+the behaviour at the ports:
 
 * the messages of a passed frame that the window decided before an rx reset of its port are
   delivered (sections Resets and Requests that meet),
@@ -293,25 +315,32 @@ left.
 SRAM views
 ----------
 
-The kit's views of the 17 SRAM macros are typical only, and their Liberty holds no power. What rests
-on them:
+The kit's views of the 17 SRAM macros are typical only. Their Liberty charges an internal power of
+1.345 pJ to each transition of the clock pin and a leakage of about 129 uW to each macro, and the
+sign-off's power analysis adds 3 mW a macro on top (``macro_mw`` of its power settings). The clock
+gate in each SRAM wrapper, an ICGx4 placed beside the macro's clock pin, stops that pin in every
+cycle that does not access the macro, so the clock-pin power follows the accesses. In scan shift the
+gate is open. What rests on these views:
 
 * the slack of paths into, out of and through the macros inside the block, which are derated by 10%
   early and late in place of slow and fast views,
-* the power of the block (3 mW a macro) and with it the IR drop, which are estimates,
+* the power of the macros and with it the block's power and IR drop, which are estimates,
 * the GDS, in which the macros stay empty instances, because the kit has no layout for them.
 
 The port timing of the hand-off does not rest on them: no path from an input port reaches a macro,
-and no path from a macro reaches an output port (path reports from the input ports through the macro
-pins and from the macro pins to the output ports, setup and hold at SS and FF, layout of f3a9066).
+and no path from a macro reaches an output port. This was read on the layout of 4f68a7c in the
+functional and the shift mode, setup and hold at SS and FF, with unconstrained paths included, by
+path queries from the input ports to the macros' input pins and from the macros' output pins to the
+output ports.
 
 
 Hand-off views
 --------------
 
-``make handoff`` builds all views into build/handoff from the ECO and final databases, writing each
-timing view in a session with its corner alone. It then runs ``make check-lanes`` and ``make
-check-views`` and writes their result lines to ``moraine_mrg.record.txt``.
+``make handoff`` builds all views into build/handoff from the final database and the parasitics of
+the leakage-recovery stage, writing each timing view in a session with its corner alone. It then
+runs ``make check-lanes`` and ``make check-views`` and writes their result lines to
+``moraine_mrg.record.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -364,15 +393,16 @@ check-views`` and writes their result lines to ``moraine_mrg.record.txt``.
      - SS, FF
      - the commit at which the views were written and the result lines of the lane and view checks
 
-The Liberty views are held to the block's own timing at every port by ``make check-views``
-(tests/README.rst, section Hand-off views), within 2 ps for setup, recovery and hold. The timing
-model leaves out the paths through the CON to SN arc of a full or half adder, so the block is timed
-for this comparison without those arcs, and what the left-out paths take from a port is held apart
-to a quarter of the clock uncertainty that the top keeps for each check (7.5 ps for setup, 2 ps for
-hold). On such a port the view reads that much more slack than the block has. The reset pins are compared
-after the synchronizer clock's insertion as given under Resets. On the layout of f3a9066 all 1638
-slacks of SS and FF pass, and the largest difference is +2.3 ps, on the setup of host_out_ready at
-SS, where the view reads more slack than the block (record of the hand-off). The block's timer
-credits an output with the clock tree that its launching register shares with the budget's
-reference register, up to 26.1 ps at SS (scan_out[17]), which a view cannot carry, so the views are
-that much pessimistic on such outputs.
+The Liberty views are held to the block's own timing at every port by ``make check-views`` (Own
+checks, section Hand-off views), within 2 ps for setup, recovery and hold. The timing model leaves
+out the paths through the CON to SN arc of a full or half adder, so the block is timed for this
+comparison without those arcs, and what the left-out paths take from a port is held apart to a
+quarter of the clock uncertainty that the top keeps for each check (7.5 ps for setup, 2 ps for
+hold). On such a port the view reads that much more slack than the block has. The reset pins are
+compared after the synchronizer clock's insertion as given under Resets. On the layout of 4f68a7c
+all 1638 slacks of SS and FF pass. The largest difference is -0.8 ps, on the setup of scan_out[10]
+at SS, where the view reads less slack than the block, and the left-out paths take nothing from any
+port (record of the hand-off). The block's timer credits an output with the clock tree that its
+launching register shares with the budget's reference register, up to 25.1 ps at SS (scan_out[35]
+and scan_out[36]), which a view cannot carry, so the views are that much pessimistic on such
+outputs.

@@ -1222,33 +1222,33 @@ place within 10 um of an earlier one is dropped.
      - Inputs
    * - INVx2_ASAP7_75t_R
      - 2
-     - 112
+     - 116
      - tied low
    * - NAND2x1_ASAP7_75t_R
      - 2
-     - 112
+     - 116
      - tied low
    * - NOR2x1_ASAP7_75t_R
      - 1
-     - 56
+     - 58
      - tied high
    * - AO22x1_ASAP7_75t_R
      - 1
-     - 56
+     - 58
      - tied low
    * - DFFHQNx1_ASAP7_75t_R
      - 1
-     - 56
+     - 58
      - D tied low, CLK on core_clk
    * - TIEHIx1 and TIELOx1
      - 1 each
-     - 56 each
+     - 58 each
      - none
 
 Inputs are tied so that every series stack is off, and outputs are left open. The flops are clocked
 by core_clk, because a register with a tied clock is unclocked for the timing checks, so they are
 sinks of the core_clk tree. Spare cells are held in place and kept out of repair. The counts are
-those of the layout of this release (56 clusters, 504 cells, 49.8 um2), and change with the
+those of the layout of this release (58 clusters, 522 cells, 51.6 um2), and change with the
 placement.
 
 Pins
