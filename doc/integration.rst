@@ -305,9 +305,11 @@ apart, from y 2.151 to 155.529 um, with each VSS strap 0.99 um west of its VDD s
 carry the top's grid, which must connect to every M7 strap, and the block routes no signal above M7.
 
 The block's share of the chip's static IR drop is 2.5% of the supply on each rail, measured from
-its M7 pins, which is 17.5 mV at the typical corner (0.70 V). The whole sign-off of the release
-layout (``runs/release-1.0.rst``, layout of f3a9066) measured 0.65% on VDD and 0.62% on VSS, with
-129.7 mW for the workload at TT and each SRAM counted at 3 mW. The drop of the top's grid adds to
+its M7 pins, which is 17.5 mV at the typical corner (0.70 V). The whole sign-off of release 1.1
+(``runs/release-1.1.rst``, layout of 4f68a7c) measured 0.78% on VDD and 0.68% on VSS, with 86.1 mW
+for the workload at TT and each SRAM counted at 3 mW (release 1.0: 0.65% and 0.62% at 129.7 mW).
+Of the 86.1 mW, 51.0 mW is that flat 3 mW a macro, 8.0 mW the macros' own Liberty power and
+27.1 mW the standard cells. The drop of the top's grid adds to
 this, and the top must keep its drop to the block's pins within the share of the chip budget that is
 left.
 

@@ -25,3 +25,9 @@ placement of a first draft of the window change (scratch flow),placement,26.4,0,
 ECO of the release layout (f3a9066),eco,30.1,0,20.1,0,0,26778,release-1.0.rst
 whole sign-off of the release layout (f3a9066),sign-off,28.7,,8.8,,0,26778,release-1.0.rst
 release bars on the release layout (f3a9066),sign-off,28.7,,8.8,,0,26778,release-1.0.rst
+data-flow placement P1 at global placement,placement,,,,0.099,,,placement-1.1.rst
+data-flow placement P1 after the ECO (hold margin 20 ps),eco,4.5,0,19.4,0,0,26778,placement-1.1.rst
+data-flow placement P1 after the ECO (hold margin 10 ps),eco,4.5,0,12.4,0,0,26586,placement-1.1.rst
+slot assembly registers gated by word (P7) after the ECO,eco,33.9,0,12.6,0,0,26679,release-1.1.rst
+spare cells and leakage recovery (P8) after the recovery,recover,8.8,0,12.0,0,0,26795,release-1.1.rst
+whole sign-off of release 1.1 (4f68a7c),sign-off,17.6,,7.6,,0,26766,release-1.1.rst
