@@ -103,6 +103,58 @@ The verdict lines of the own checks::
     -0.8 ps, scan_out[10] setup at ss; ...), paths left out of the view worth up to 0.0 ps (none;
     ...), LEF of 415 pins with 0 faults, build/handoff PASS
 
+Release bars
+------------
+
+The release bars ran after the recorded run, in the same checkout moved forward to ``8bc3d59``, whose
+only change against ``4f68a7c`` is the record (``runs/signoff.csv``), on the build that the recorded
+run had judged::
+
+    signoff run signoff/moraine_mrg.toml --release -j 8 --out build/signoff/release
+
+It took 1 h 36 min of wall time at 8 jobs, alone on the machine, and ended::
+
+    SIGNOFF PASS moraine_mrg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure of the record was met again within its tolerance (record, 20 of 20 items) and every
+goal with a bound (goals, 6 of 6 items). The checks of the run, in the order in which they ended
+(seconds from its start)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 88 s
+    PASS  design       14 of 14 items passed, 88 s
+    PASS  structure    6 of 6 items passed, 106 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        17 of 17 items passed, 208 s
+    PASS  crossings    5 of 5 items passed, 326 s
+    PASS  grid         7 of 7 items passed, 348 s
+    PASS  equiv        6 of 6 items passed, 422 s
+    PASS  coverage     3 of 3 items passed, 424 s
+    PASS  rtl          6 of 6 items passed, 979 s
+    PASS  placement    4 of 4 items passed, 1237 s
+    PASS  lvs          7 of 7 items passed, 1483 s
+    PASS  electrical   13 of 13 items passed, 2329 s
+    PASS  parasitics   3 of 3 items passed, 2338 s
+    PASS  slack        39 of 39 items passed, 2346 s
+    PASS  corners      11 of 11 items passed, 2348 s
+    PASS  power        5 of 5 items passed, 2460 s
+    PASS  gatesim      24 of 24 items passed, 2904 s
+    PASS  ir           2 of 2 items passed, 2957 s
+    PASS  macros       11 of 11 items passed, 3122 s
+    PASS  routing      6 of 6 items passed, 3601 s
+    PASS  drc          3 of 3 items passed, 3690 s
+    PASS  mutants      2 of 2 items passed, 3804 s
+    PASS  exceptions   3 of 3 items passed, 5782 s
+    PASS  clocks       16 of 16 items passed, 5782 s
+    PASS  constrained  19 of 19 items passed, 5782 s
+    PASS  sdc          22 of 22 items passed, 5783 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+
 Figures against release 1.0
 ---------------------------
 
@@ -252,8 +304,6 @@ of M6 and M7 dimmed. ``runs/placement.png`` is the same layout's placement colou
 Not run or not checked
 ----------------------
 
-* The release bars (``signoff run --release``) were not run on this layout in this release's
-  work: the recorded run ended too late for a run of about two hours before the work was handed in.
 * Of the 522 spare cells, the DRC draw of the sign-off covers those in its windows only, as for every
   other cell. A run of single checks on an earlier layout with spares (built from the placement of
   run P1) passed structure, equivalence, RTL, LVS, placement, DRC and routing; the sign-off's clock

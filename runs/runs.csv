@@ -31,3 +31,4 @@ data-flow placement P1 after the ECO (hold margin 10 ps),eco,4.5,0,12.4,0,0,2658
 slot assembly registers gated by word (P7) after the ECO,eco,33.9,0,12.6,0,0,26679,release-1.1.rst
 spare cells and leakage recovery (P8) after the recovery,recover,8.8,0,12.0,0,0,26795,release-1.1.rst
 whole sign-off of release 1.1 (4f68a7c),sign-off,17.6,,7.6,,0,26766,release-1.1.rst
+release bars on the release 1.1 layout (4f68a7c),sign-off,17.6,,7.6,,0,26766,release-1.1.rst
