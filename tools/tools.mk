@@ -10,7 +10,11 @@ PNR_VERSION := laypnr --version
 CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW) -no_gate_clones
 # its own checks of a routed design
 ROUTE_CHECKS_TCL := tools/route_checks.tcl
-export CTS_TOOL_ARGS ROUTE_CHECKS_TCL
+# the metal-only ECO of release 1.2 at a thread count of its own, and the router's setting that keeps the nets that it
+# routes from scratch below the frozen layers
+ECO_PNR = laypnr -exit -no_init -no_splash -threads $(ECO_THREADS)
+ECO_LAYERS_TCL := tools/eco_layers.tcl
+export CTS_TOOL_ARGS ROUTE_CHECKS_TCL ECO_LAYERS_TCL
 
 # equivalence of the placed netlist with the RTL
 EQUIV := eqcheck
@@ -102,3 +106,34 @@ tool-versions:
 
 # simulation of the scan and reset testbenches, four-state and without cell timing
 SIM := poppy sim -nospecify --threads 2
+
+# release 1.2: the ECO'd netlist against the patched RTL synthesized with release 1.1's settings, registers free,
+# since the spare flops carry the new registers under names of their own
+ECO_EQUIV_DIR = $(shell mkdir -p $(ECO_BUILD) && realpath $(ECO_BUILD))/equivalence
+
+$(ECO_BUILD)/equivalence.pass: $(ECO_FINAL_DEF) $(ECO_SYNTH) tools/strip_scan_outputs.py
+	@echo "== eco equivalence"
+	@rm -rf $(ECO_EQUIV_DIR)
+	@mkdir -p $(ECO_EQUIV_DIR)/in
+	@python3 tools/strip_scan_outputs.py $(ECO_SYNTH) $(ECO_EQUIV_DIR)/in/reference.v
+	@python3 tools/strip_scan_outputs.py $(ECO_FINAL)/$(DESIGN_NAME).v $(ECO_EQUIV_DIR)/in/eco.v
+	@{ echo "input_paths: [in/reference.v, in/eco.v]"; \
+	  echo "verilog_design1_top: '$(DESIGN_NAME)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_NAME)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIB_FILES) $(MACRO_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(EQUIV_CLOCKS)]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 900"; \
+	  echo "report_json: report.json"; \
+	  echo "trace_vcd: difference.vcd"; \
+	  echo "log_file: eqcheck.log"; } > $(ECO_EQUIV_DIR)/job.yaml
+	@cd $(ECO_EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; \
+	    if [ $$status -ne 0 ]; then echo "eco equivalence: exit $$status, not proved"; exit 1; fi
+	@touch $@
+
+eco-equivalence: $(ECO_BUILD)/equivalence.pass
+.PHONY: eco-equivalence
