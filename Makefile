@@ -129,6 +129,14 @@ FINAL_DB := $(BUILD)/final/$(DESIGN_NAME).odb
 FINAL_DEF := $(BUILD)/final/$(DESIGN_NAME).def
 FINAL_GDS := $(BUILD)/final/$(DESIGN_NAME).gds
 HANDOFF := build/handoff
+# the layout that the hand-off views are written from, and the folder of their sessions under the build
+HANDOFF_DB = $(FINAL_DB)
+HANDOFF_DEF = $(FINAL_DEF)
+HANDOFF_GDS = $(FINAL_GDS)
+HANDOFF_SPEF = $(RECOVER_SPEF)
+HANDOFF_NETLIST = $(BUILD)/final/$(DESIGN_NAME).v
+VIEW_STAGE := handoff
+VIEW_WORK = $(BUILD)/$(VIEW_STAGE)
 STAMP := python3 scripts/stamp.py
 
 export DESIGN_NAME THREADS PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS FLOW_DIR SDC_FILE SDC_HELPER_DIR
@@ -390,18 +398,19 @@ layout: $(BUILD)/final/layout.png
 
 # hand-off views, each timing view written in a session with its corner alone
 # the views are timed without the driving cell, which the timing model would count into every arc
-$(HANDOFF)/views.done: $(FINAL_GDS) $(RECOVER_SPEF) $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/load.tcl scripts/pin_order.py \
+$(HANDOFF)/views.done: $(HANDOFF_GDS) $(HANDOFF_SPEF) $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/load.tcl scripts/pin_order.py \
     $(SDC_FILE) $(SHIFT_SDC_FILE)
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
-	@grep -v '^set_driving_cell' $(SDC_FILE) > $(BUILD)/final/view.sdc || true
-	@if cmp -s $(SDC_FILE) $(BUILD)/final/view.sdc; then echo "views: no set_driving_cell in $(SDC_FILE)"; exit 1; fi
-	$(call run_stage,handoff/ss,handoff,VIEW_CORNER=ss VIEW_SDC=$(BUILD)/final/view.sdc HANDOFF=$(HANDOFF))
-	$(call run_stage,handoff/ff,handoff,VIEW_CORNER=ff VIEW_SDC=$(BUILD)/final/view.sdc HANDOFF=$(HANDOFF) LIB_FILES="$(FAST_LIB_FILES)")
-	@cp $(FINAL_GDS) $(BUILD)/final/$(DESIGN_NAME).v $(HANDOFF)/
+	@mkdir -p $(VIEW_WORK)
+	@grep -v '^set_driving_cell' $(SDC_FILE) > $(VIEW_WORK)/view.sdc || true
+	@if cmp -s $(SDC_FILE) $(VIEW_WORK)/view.sdc; then echo "views: no set_driving_cell in $(SDC_FILE)"; exit 1; fi
+	$(call run_stage,$(VIEW_STAGE)/ss,handoff,VIEW_CORNER=ss VIEW_SDC=$(VIEW_WORK)/view.sdc HANDOFF=$(HANDOFF) FINAL_DB=$(HANDOFF_DB) RECOVER_SPEF=$(HANDOFF_SPEF))
+	$(call run_stage,$(VIEW_STAGE)/ff,handoff,VIEW_CORNER=ff VIEW_SDC=$(VIEW_WORK)/view.sdc HANDOFF=$(HANDOFF) FINAL_DB=$(HANDOFF_DB) RECOVER_SPEF=$(HANDOFF_SPEF) LIB_FILES="$(FAST_LIB_FILES)")
+	@cp $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF)/
 	@cp $(SDC_FILE) $(HANDOFF)/$(DESIGN_NAME).func.sdc
 	@cp $(SHIFT_SDC_FILE) $(HANDOFF)/$(DESIGN_NAME).shift.sdc
-	@python3 scripts/pin_order.py $(FINAL_DEF) > $(HANDOFF)/$(DESIGN_NAME).pins.csv
+	@python3 scripts/pin_order.py $(HANDOFF_DEF) > $(HANDOFF)/$(DESIGN_NAME).pins.csv
 	@rm -f $(CHECK_DIR)/lanes.csv $(LANE_TABLE_RST)
 	@mkdir -p $(CHECK_DIR)
 	-@$(MAKE) --no-print-directory check-lanes | tee $(CHECK_DIR)/lanes.log
@@ -486,6 +495,11 @@ SIGNOFF_JOBS ?=
 ci-signoff:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants $(SIGNOFF_JOBS:%=-j %)
 
+# the same for release 1.2's configuration, on the copies that the eco/ patches make
+ci-eco-signoff: eco-sources
+	signoff run signoff/$(DESIGN_NAME)_eco.toml --only lock,design,bench,coverage,mutants $(SIGNOFF_JOBS:%=-j %) \
+	    --out build/signoff/$(DESIGN_NAME)_eco_function
+
 model:
 	$(MAKE) -C model/murphi
 
@@ -531,12 +545,12 @@ XRESET_CHECK := python3 scripts/checks/reset_x.py --simulator "$(SIM)" \
 # run_report,stage,script,environment,check: a report session at one corner, whose failure fails the check
 define run_report
 	@test -n "$(LAYOUT_DB)" || { echo "$(4): no routed or clock-tree database FAIL"; exit 1; }
-	@mkdir -p $(BUILD)/$(1)
-	@rm -f $(BUILD)/$(1)/report.csv
-	@env REPORTS_DIR=$(BUILD)/$(1) REPORT_FILE=$(BUILD)/$(1)/report.csv CHECK_DB=$(LAYOUT_DB) \
+	@mkdir -p $(CHECK_DIR)/$(1)
+	@rm -f $(CHECK_DIR)/$(1)/report.csv
+	@env REPORTS_DIR=$(CHECK_DIR)/$(1) REPORT_FILE=$(CHECK_DIR)/$(1)/report.csv CHECK_DB=$(LAYOUT_DB) \
 	    CHECK_SPEF="$(LAYOUT_SPEF)" MODE_SDC=$(SDC_FILE) LIB_FILES="$(SLOW_LIB_FILES)" ADDITIONAL_LIBS="$(MACRO_LIBS)" \
-	    $(3) timeout $(CHECK_TIMEOUT) $(PNR) $(FLOW_DIR)/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
-	    || { tail -5 $(BUILD)/$(1)/$(2).log; echo "$(4): $(2) did not finish on $(LAYOUT_DB) FAIL"; exit 1; }
+	    $(3) timeout $(CHECK_TIMEOUT) $(PNR) $(FLOW_DIR)/$(2).tcl > $(CHECK_DIR)/$(1)/$(2).log 2>&1 \
+	    || { tail -5 $(CHECK_DIR)/$(1)/$(2).log; echo "$(4): $(2) did not finish on $(LAYOUT_DB) FAIL"; exit 1; }
 endef
 
 # expect_failure,name,command: the command must fail; its log stays for the greps that follow
@@ -555,8 +569,8 @@ checks:
 
 # core_clk insertion and skew over every sink, and the insertion of each forwarded clock
 check-clock:
-	$(call run_report,checks/clock_ss,clock_insertion,CORNER=ss,clock trees)
-	$(call run_report,checks/clock_ff,clock_insertion,CORNER=ff LIB_FILES="$(FAST_LIB_FILES)",clock trees)
+	$(call run_report,clock_ss,clock_insertion,CORNER=ss,clock trees)
+	$(call run_report,clock_ff,clock_insertion,CORNER=ff LIB_FILES="$(FAST_LIB_FILES)",clock trees)
 	@$(CLOCK_CHECK) $(CHECK_DIR)/clock_ss/report.csv $(CHECK_DIR)/clock_ff/report.csv \
 	    --database "$(LAYOUT_NAME)"
 
@@ -571,8 +585,8 @@ check-clock-bad:
 
 # setup and hold margin and data-to-clock mismatch of every lane and capture edge
 check-lanes:
-	$(call run_report,checks/lanes_ss,lane_report,CORNER=ss,lanes)
-	$(call run_report,checks/lanes_ff,lane_report,CORNER=ff LIB_FILES="$(FAST_LIB_FILES)",lanes)
+	$(call run_report,lanes_ss,lane_report,CORNER=ss,lanes)
+	$(call run_report,lanes_ff,lane_report,CORNER=ff LIB_FILES="$(FAST_LIB_FILES)",lanes)
 	@$(LANE_CHECK) $(CHECK_DIR)/lanes_ss/report.csv $(CHECK_DIR)/lanes_ff/report.csv --csv $(CHECK_DIR)/lanes.csv \
 	    --rst $(LANE_TABLE_RST) --database "$(LAYOUT_NAME)"
 
@@ -600,8 +614,8 @@ VIEW_CHECK := python3 scripts/checks/view_compare.py --tolerance $(VIEW_TOLERANC
 define view_timing
 	@mkdir -p $(3)
 	@rm -f $(3)/view_ports.csv $(3)/view_resets.csv
-	@env VIEW_LIB=$(2) VIEW_NETLIST=$(HANDOFF)/$(DESIGN_NAME).v BLOCK_SDC=$(BUILD)/handoff/$(1)/reports/block.sdc \
-	    REFERENCES=$(BUILD)/handoff/$(1)/reports/references.csv CORNER=$(1) REPORTS_DIR=$(3) \
+	@env VIEW_LIB=$(2) VIEW_NETLIST=$(HANDOFF)/$(DESIGN_NAME).v BLOCK_SDC=$(VIEW_WORK)/$(1)/reports/block.sdc \
+	    REFERENCES=$(VIEW_WORK)/$(1)/reports/references.csv CORNER=$(1) REPORTS_DIR=$(3) \
 	    REPORT_FILE=$(3)/view_ports.csv RESET_REPORT_FILE=$(3)/view_resets.csv timeout $(CHECK_TIMEOUT) $(PNR) $(FLOW_DIR)/view_timing.tcl > $(3)/view_timing.log 2>&1 \
 	    || { tail -5 $(3)/view_timing.log; echo "views: the view at $(1) was not timed FAIL"; exit 1; }
 endef
@@ -609,9 +623,9 @@ endef
 check-views:
 	$(call view_timing,ss,$(HANDOFF)/$(DESIGN_NAME).ss.lib,$(CHECK_DIR)/views_ss)
 	$(call view_timing,ff,$(HANDOFF)/$(DESIGN_NAME).ff.lib,$(CHECK_DIR)/views_ff)
-	@$(VIEW_CHECK) --block $(BUILD)/handoff/ss/reports/block_ports.csv $(BUILD)/handoff/ff/reports/block_ports.csv \
+	@$(VIEW_CHECK) --block $(VIEW_WORK)/ss/reports/block_ports.csv $(VIEW_WORK)/ff/reports/block_ports.csv \
 	    --view $(CHECK_DIR)/views_ss/view_ports.csv $(CHECK_DIR)/views_ff/view_ports.csv \
-	    --block-resets $(BUILD)/handoff/ss/reports/reset_paths.csv $(BUILD)/handoff/ff/reports/reset_paths.csv \
+	    --block-resets $(VIEW_WORK)/ss/reports/reset_paths.csv $(VIEW_WORK)/ff/reports/reset_paths.csv \
 	    --view-resets $(CHECK_DIR)/views_ss/view_resets.csv $(CHECK_DIR)/views_ff/view_resets.csv \
 	    --lef $(HANDOFF)/$(DESIGN_NAME).lef --views $(HANDOFF)
 
@@ -627,8 +641,8 @@ check-views-bad:
 	@sed -f $(VIEWS_BAD)/pin_layer.sed $(HANDOFF)/$(DESIGN_NAME).lef > $(VIEWS_BAD_DIR)/$(DESIGN_NAME).lef
 	@! cmp -s $(HANDOFF)/$(DESIGN_NAME).lef $(VIEWS_BAD_DIR)/$(DESIGN_NAME).lef || { echo "views: no pin out_valid to move"; exit 1; }
 	$(call view_timing,ss,$(VIEWS_BAD_DIR)/$(DESIGN_NAME).ss.lib,$(VIEWS_BAD_DIR)/ss)
-	$(call expect_failure,views_bad,$(VIEW_CHECK) --block $(BUILD)/handoff/ss/reports/block_ports.csv \
-	    --view $(VIEWS_BAD_DIR)/ss/view_ports.csv --block-resets $(BUILD)/handoff/ss/reports/reset_paths.csv \
+	$(call expect_failure,views_bad,$(VIEW_CHECK) --block $(VIEW_WORK)/ss/reports/block_ports.csv \
+	    --view $(VIEWS_BAD_DIR)/ss/view_ports.csv --block-resets $(VIEW_WORK)/ss/reports/reset_paths.csv \
 	    --view-resets $(VIEWS_BAD_DIR)/ss/view_resets.csv --lef $(VIEWS_BAD_DIR)/$(DESIGN_NAME).lef --views $(VIEWS_BAD_DIR))
 	@grep -q "out_valid setup at ss is .* -2[0-9].[0-9] ps apart" $(CHECK_DIR)/views_bad.log
 	@grep -q "out_valid hold at ss is .* +2[0-9].[0-9] ps apart" $(CHECK_DIR)/views_bad.log
@@ -637,15 +651,15 @@ check-views-bad:
 	@awk -f $(VIEWS_BAD)/late_reset.awk $(HANDOFF)/$(DESIGN_NAME).ss.lib > $(VIEWS_BAD_DIR)/reset/$(DESIGN_NAME).ss.lib
 	@! cmp -s $(HANDOFF)/$(DESIGN_NAME).ss.lib $(VIEWS_BAD_DIR)/reset/$(DESIGN_NAME).ss.lib || { echo "views: no reset arc of rxa_rst_n to change"; exit 1; }
 	$(call view_timing,ss,$(VIEWS_BAD_DIR)/reset/$(DESIGN_NAME).ss.lib,$(VIEWS_BAD_DIR)/reset/ss)
-	$(call expect_failure,views_bad_reset,$(VIEW_CHECK) --block $(BUILD)/handoff/ss/reports/block_ports.csv \
-	    --view $(VIEWS_BAD_DIR)/reset/ss/view_ports.csv --block-resets $(BUILD)/handoff/ss/reports/reset_paths.csv \
+	$(call expect_failure,views_bad_reset,$(VIEW_CHECK) --block $(VIEW_WORK)/ss/reports/block_ports.csv \
+	    --view $(VIEWS_BAD_DIR)/reset/ss/view_ports.csv --block-resets $(VIEW_WORK)/ss/reports/reset_paths.csv \
 	    --view-resets $(VIEWS_BAD_DIR)/reset/ss/view_resets.csv --lef $(HANDOFF)/$(DESIGN_NAME).lef --views $(VIEWS_BAD_DIR)/reset)
 	@grep -q "rxa_rst_n setup against rxclk_a at ss is .* -2[0-9].[0-9] ps apart" $(CHECK_DIR)/views_bad_reset.log
-	@awk -f $(VIEWS_BAD)/omitted_paths.awk $(BUILD)/handoff/ss/reports/block_ports.csv > $(VIEWS_BAD_DIR)/block_ports.csv
-	@! cmp -s $(BUILD)/handoff/ss/reports/block_ports.csv $(VIEWS_BAD_DIR)/block_ports.csv || { echo "views: no setup of host_out_ready to change"; exit 1; }
+	@awk -f $(VIEWS_BAD)/omitted_paths.awk $(VIEW_WORK)/ss/reports/block_ports.csv > $(VIEWS_BAD_DIR)/block_ports.csv
+	@! cmp -s $(VIEW_WORK)/ss/reports/block_ports.csv $(VIEWS_BAD_DIR)/block_ports.csv || { echo "views: no setup of host_out_ready to change"; exit 1; }
 	$(call view_timing,ss,$(HANDOFF)/$(DESIGN_NAME).ss.lib,$(VIEWS_BAD_DIR)/omitted/ss)
 	$(call expect_failure,views_bad_omitted,$(VIEW_CHECK) --block $(VIEWS_BAD_DIR)/block_ports.csv \
-	    --view $(VIEWS_BAD_DIR)/omitted/ss/view_ports.csv --block-resets $(BUILD)/handoff/ss/reports/reset_paths.csv \
+	    --view $(VIEWS_BAD_DIR)/omitted/ss/view_ports.csv --block-resets $(VIEW_WORK)/ss/reports/reset_paths.csv \
 	    --view-resets $(VIEWS_BAD_DIR)/omitted/ss/view_resets.csv --lef $(HANDOFF)/$(DESIGN_NAME).lef --views $(HANDOFF))
 	@grep -q "host_out_ready setup at ss is .* and 1[0-9].[0-9] ps more without the paths through output-to-output arcs" \
 	    $(CHECK_DIR)/views_bad_omitted.log
@@ -678,8 +692,9 @@ check-scan-bad:
 	@echo "scan shift: the cut chain fails as expected"
 
 # no control output unknown after each reset alone, in a four-state simulation of the RTL
+XRESET_SOURCES ?= $(RTL_FILES)
 check-xreset:
-	@$(XRESET_CHECK) --work $(CHECK_DIR)/xreset --sources $(RTL_FILES)
+	@$(XRESET_CHECK) --work $(CHECK_DIR)/xreset --sources $(XRESET_SOURCES)
 
 # the same on a copy of the RTL whose output stage leaves out_gap out of its reset
 XRESET_RTL := $(CHECK_DIR)/xreset_rtl
@@ -701,3 +716,282 @@ signoff: final handoff
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_JOBS:%=-j %) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
+
+# release 1.2: a functional change made in metal and vias on release 1.1's routed database, with its spare cells
+# the patches in eco/ apply to copies of rtl/, tb/ and model/ under the release's build folder
+ECO_BUILD := build/release-1.2
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+$(ECO_SRC)/inputs.sha: FORCE
+	@$(STAMP) $@ $(ECO_PATCHES) $(RTL_LIST) $(RTL_FILES) $(wildcard tb/* model/*.sv model/murphi/*)
+
+$(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
+	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl tb model $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -p1 -s -d $(ECO_SRC) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	@echo "eco: applied $(notdir $(ECO_PATCHES))"
+	@touch $@
+
+eco-sources: $(ECO_SRC)/applied
+ECO_RTL_LIST := $(ECO_SRC)/files.f
+
+$(ECO_RTL_LIST): $(ECO_SRC)/applied
+	@sed -e 's|//.*||' -e 's|\#.*||' -e '/^ *$$/d' -e 's|^ *|$(ECO_SRC)/|' $(RTL_LIST) > $@
+
+# the patched RTL synthesized with release 1.1's settings: the reference of the ECO's equivalence
+ECO_SYNTH := $(ECO_BUILD)/synth/$(DESIGN_NAME).v
+
+$(ECO_BUILD)/synth/inputs.sha: $(ECO_RTL_LIST) FORCE
+	@$(STAMP) $@ $(ECO_RTL_LIST) $(ECO_RTL_FILES) tools/synth.tcl $(SDC_FILE) \
+	    --value "$(SLOW_LIB_FILES) $(MACRO_LIBS) $(SYNTH_DONT_USE)"
+
+$(ECO_SYNTH): $(ECO_BUILD)/synth/inputs.sha
+	@echo "== eco synth"
+	@mkdir -p $(ECO_BUILD)/synth
+	@env SYNTH_DIR=$(ECO_BUILD)/synth SYNTH_LIBS="$(SLOW_LIB_FILES)" MACRO_LIBS="$(MACRO_LIBS)" \
+	    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" RTL_LIST=$(ECO_RTL_LIST) \
+	    /usr/bin/time -v -o $(ECO_BUILD)/synth/time.log $(SYNTH) > $(ECO_BUILD)/synth/synth.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/synth/synth.log; exit 1; }
+	@python3 scripts/checks/cell_count.py $@ --max-slvt $(MAX_SLVT_PERCENT) > $(ECO_BUILD)/synth/cells.txt \
+	    || { cat $(ECO_BUILD)/synth/cells.txt; exit 1; }
+	@head -3 $(ECO_BUILD)/synth/cells.txt
+
+eco-synth: $(ECO_SYNTH)
+
+# release 1.2's window pipeline model, run from the patched copy with the sizes of model/murphi
+ECO_MURPHI := $(ECO_SRC)/model/murphi
+ECO_MURPHI_BUILD ?= $(abspath $(ECO_BUILD)/murphi)
+ECO_MURPHI_THREADS ?= 4
+ECO_MODEL_TIME_LIMIT ?= 300
+ECO_PIPELINE = cd $(ECO_MURPHI) && MURPHI_THREADS=$(ECO_MURPHI_THREADS) MURPHI_BUILD=$(ECO_MURPHI_BUILD) \
+    sh ./check.sh window_pipeline
+
+eco_off = -e 's/^  $(1): true;/  $(1): false;/'
+ECO_PIPELINE_RESET = -e 's/^  NSEQ: 3;/  NSEQ: 2;/' -e 's/^  REPLAY_MAX: 1;/  REPLAY_MAX: 0;/' \
+    -e 's/^  RX_RESET: false;/  RX_RESET: true;/'
+ECO_PIPELINE_THREE_SLOTS = -e 's/^  SLOTS: 2;/  SLOTS: 3;/' -e 's/^  REPLAY_MAX: 1;/  REPLAY_MAX: 0;/'
+ECO_SPARE_BYPASS_COVER = -e '/cover "drain from the spare bypassed from a write register"/d'
+ECO_NO_RESET_COVERS = -e '/cover "owner freed by an eviction in the cycle its first frame fails"/d' \
+    -e '/cover "second copy takes over in the cycle it is written"/d'
+
+# five sequences let head cross a block in the cycle before a far-end grant
+ECO_PIPELINE_FAR = -e 's/^  NSEQ: 3;/  NSEQ: 5;/' -e 's/^  REPLAY_MAX: 1;/  REPLAY_MAX: 0;/'
+
+# no sequence reaches the next block while NSEQ is at most SLOTS
+ECO_NEXT_BLOCK_COVERS = -e '/cover "next-block message dropped as beyond"/d' \
+    -e '/cover "far end written into a slot drained one or two cycles before"/d'
+ECO_RELEASE_1_1 = $(call eco_off,FAR_END_AT_DECISION) $(ECO_NEXT_BLOCK_COVERS) \
+    -e '/cover "grant held after head crossed a block"/d'
+
+.PHONY: eco-sources eco-synth eco-model eco-model-sizes eco-model-counterexamples eco-model-release-1.1
+
+eco-model: eco-sources
+	@timeout $(ECO_MODEL_TIME_LIMIT) $(MAKE) --no-print-directory eco-model-sizes; \
+	status=$$?; [ $$status -ne 124 ] || echo "eco-model: FAIL, not finished within $(ECO_MODEL_TIME_LIMIT) s"; exit $$status
+	@$(MAKE) --no-print-directory eco-model-counterexamples
+	@$(MAKE) --no-print-directory eco-model-release-1.1
+
+eco-model-sizes:
+	@$(ECO_PIPELINE) window_pipeline pass $(ECO_SPARE_BYPASS_COVER) $(ECO_NO_RESET_COVERS)
+	@$(ECO_PIPELINE) window_pipeline_reset pass $(ECO_PIPELINE_RESET) $(ECO_SPARE_BYPASS_COVER) \
+	    $(ECO_NEXT_BLOCK_COVERS)
+	@$(ECO_PIPELINE) window_pipeline_3slots pass $(ECO_PIPELINE_THREE_SLOTS) $(ECO_SPARE_BYPASS_COVER) \
+	    $(ECO_NO_RESET_COVERS) $(ECO_NEXT_BLOCK_COVERS)
+	@$(ECO_PIPELINE) window_pipeline_far pass $(ECO_PIPELINE_FAR) $(ECO_SPARE_BYPASS_COVER) $(ECO_NO_RESET_COVERS)
+
+# release 1.1's rules and each part of the change undone give their counterexamples, and so do the
+# rule changes of model/murphi under release 1.2's rules
+eco-model-counterexamples:
+	@$(ECO_PIPELINE) release_1_1_far_end "far end dropped as beyond" $(ECO_RELEASE_1_1)
+	@$(ECO_PIPELINE) release_1_1_far_end_far "far end dropped as beyond" $(ECO_PIPELINE_FAR) $(ECO_RELEASE_1_1)
+	@$(ECO_PIPELINE) no_pause_after_crossing "far end dropped as beyond" $(ECO_PIPELINE_FAR) \
+	    $(call eco_off,PAUSE_AFTER_CROSSING)
+	@$(ECO_PIPELINE) next_block_spare "spare outside the window" $(call eco_off,NEXT_BLOCK_NO_SPARE)
+	@$(MAKE) --no-print-directory -C $(ECO_MURPHI) pipeline_counterexamples MURPHI_THREADS=$(ECO_MURPHI_THREADS) \
+	    MURPHI_BUILD=$(ECO_MURPHI_BUILD)
+
+# with the switch off and without the new check, the patched model is release 1.1's at its three sizes
+eco-model-release-1.1:
+	@$(ECO_PIPELINE) release_1_1 pass $(ECO_RELEASE_1_1) -e '/"far end dropped as beyond"/d' \
+	    $(ECO_SPARE_BYPASS_COVER) $(ECO_NO_RESET_COVERS)
+	@$(ECO_PIPELINE) release_1_1_reset pass $(ECO_RELEASE_1_1) -e '/"far end dropped as beyond"/d' \
+	    $(ECO_PIPELINE_RESET) $(ECO_SPARE_BYPASS_COVER)
+	@$(ECO_PIPELINE) release_1_1_3slots pass $(ECO_RELEASE_1_1) -e '/"far end dropped as beyond"/d' \
+	    $(ECO_PIPELINE_THREE_SLOTS) $(ECO_SPARE_BYPASS_COVER) $(ECO_NO_RESET_COVERS)
+
+# release 1.2 layout: the gate patch mapped onto release 1.1's spare cells, then wired in the lower metal layers
+# on release 1.1's final database with every other wire held
+ECO_PATCH := eco/patch.json
+ECO_MAP := $(ECO_BUILD)/patch
+ECO_EDITS := $(ECO_MAP)/edits.tcl
+ECO_FINAL := $(ECO_BUILD)/final
+ECO_FINAL_DB := $(ECO_FINAL)/$(DESIGN_NAME).odb
+ECO_FINAL_DEF := $(ECO_FINAL)/$(DESIGN_NAME).def
+ECO_FINAL_GDS := $(ECO_FINAL)/$(DESIGN_NAME).gds
+ECO_FINAL_SPEF := $(ECO_FINAL)/$(DESIGN_NAME).spef
+ECO_TOP_LAYER := M6
+ECO_FROZEN_LAYERS := M7
+ECO_THREADS := 4
+export ECO_TOP_LAYER
+
+$(ECO_MAP)/inputs.sha: $(FINAL_DEF) FORCE
+	@$(STAMP) $@ $(ECO_PATCH) scripts/eco_patch.py scripts/netlist.py $(FINAL_DEF) $(BUILD)/final/$(DESIGN_NAME).v
+
+$(ECO_EDITS): $(ECO_MAP)/inputs.sha
+	@mkdir -p $(ECO_MAP)
+	@python3 scripts/eco_patch.py --patch $(ECO_PATCH) --netlist $(BUILD)/final/$(DESIGN_NAME).v --def $(FINAL_DEF) \
+	    --lef $(SC_LEF) $(ADDITIONAL_LEFS) --edits $@.new --netlist-out $(ECO_MAP)/$(DESIGN_NAME).v \
+	    --table $(ECO_MAP)/spares.csv && mv $@.new $@
+
+$(ECO_FINAL)/inputs.sha: $(ECO_EDITS) $(FINAL_GDS) FORCE
+	@$(STAMP) $@ $(ECO_EDITS) $(FINAL_DB) $(FLOW_DIR)/metal_eco.tcl $(FLOW_DIR)/load.tcl $(ROUTE_CHECKS_TCL) \
+	    $(ECO_LAYERS_TCL) --value "$(ECO_TOP_LAYER) $(MIN_ROUTING_LAYER) $(REMOVE_CELLS_FOR_EQY) $(FILL_CELLS)"
+
+$(ECO_FINAL_DEF): $(ECO_FINAL)/inputs.sha
+	@echo "== metal eco"
+	@mkdir -p $(ECO_FINAL)/reports
+	@env THREADS=$(ECO_THREADS) RESULTS_DIR=$(ECO_FINAL) REPORTS_DIR=$(ECO_FINAL)/reports LIB_FILES="$(SLOW_LIB_FILES)" \
+	    ADDITIONAL_LIBS="$(MACRO_LIBS)" ECO_START_DB=$(FINAL_DB) ECO_EDITS=$(ECO_EDITS) \
+	    /usr/bin/time -v -o $(ECO_FINAL)/time.log $(ECO_PNR) $(FLOW_DIR)/metal_eco.tcl > $(ECO_FINAL)/metal_eco.log 2>&1 \
+	    || { tail -20 $(ECO_FINAL)/metal_eco.log; rm -f $@; exit 1; }
+	@grep -E '^(metal eco|router markers|wiring faults|antenna violations)' $(ECO_FINAL)/metal_eco.log
+	@! grep -qE '^(router markers|wiring faults|antenna violations): [1-9]' $(ECO_FINAL)/metal_eco.log || { rm -f $@; exit 1; }
+
+# every net outside the changed set keeps its wires, and the changed ones stay off the frozen layers
+$(ECO_FINAL)/compare.pass: $(ECO_FINAL_DEF) scripts/eco_compare.py
+	@python3 scripts/eco_compare.py $(FINAL_DEF) $(ECO_FINAL_DEF) --changed $(ECO_FINAL)/reports/changed_nets.txt \
+	    --lef $(TECH_LEF) --frozen $(ECO_FROZEN_LAYERS) --csv $(ECO_FINAL)/reports/layers.csv \
+	    > $(ECO_FINAL)/reports/compare.txt; status=$$?; tail -25 $(ECO_FINAL)/reports/compare.txt; exit $$status
+	@touch $@
+
+$(ECO_FINAL_GDS): $(ECO_FINAL_DEF) scripts/def_to_gds.py
+	@echo "== metal eco gds"
+	@klayout -zz -r scripts/def_to_gds.py -rd def=$(ECO_FINAL_DEF) -rd gds=$@ -rd top=$(DESIGN_NAME) \
+	    -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd cells="$(GDS_FILES)" \
+	    -rd allow_empty="$(GDS_ALLOW_EMPTY)" > $(ECO_FINAL)/gds.log 2>&1 || { tail -20 $(ECO_FINAL)/gds.log; exit 1; }
+	@tail -2 $(ECO_FINAL)/gds.log
+
+$(ECO_FINAL_SPEF): $(ECO_FINAL_DEF) $(FLOW_DIR)/metal_eco_parasitics.tcl
+	$(call run_stage,../release-1.2/parasitics,metal_eco_parasitics,PARASITICS_DB=$(ECO_FINAL_DB) PARASITICS_SPEF=$@)
+
+$(ECO_BUILD)/timing/summary.csv: $(ECO_FINAL_SPEF) $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+	$(call timing_reports,../release-1.2/timing,$(ECO_FINAL_DB),$(ECO_FINAL_SPEF))
+
+# the routed layout with the nets of the change highlighted, whole and around merge_window
+ECO_PICTURE_AREA := 100 80 230 158
+$(ECO_FINAL)/layout.png: $(ECO_FINAL_DEF) $(FLOW_DIR)/picture.tcl
+	@env PICTURE_DEF=$< PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=1200 PICTURE_NETS=1 QT_QPA_PLATFORM=offscreen \
+	    PICTURE_HIGHLIGHT=$(ECO_FINAL)/reports/changed_nets.txt \
+	    openroad -gui -no_splash $(FLOW_DIR)/picture.tcl > $(ECO_FINAL)/picture.log 2>&1 \
+	    || { tail -5 $(ECO_FINAL)/picture.log; exit 1; }
+	@env PICTURE_DEF=$< PICTURE_FILE=$(abspath $(ECO_FINAL))/layout_window.png PICTURE_WIDTH=1200 PICTURE_NETS=1 \
+	    QT_QPA_PLATFORM=offscreen PICTURE_HIGHLIGHT=$(ECO_FINAL)/reports/changed_nets.txt PICTURE_AREA="$(ECO_PICTURE_AREA)" \
+	    openroad -gui -no_splash $(FLOW_DIR)/picture.tcl > $(ECO_FINAL)/picture_window.log 2>&1 \
+	    || { tail -5 $(ECO_FINAL)/picture_window.log; exit 1; }
+	@echo "pictures: $@ $(ECO_FINAL)/layout_window.png"
+
+eco-picture: $(ECO_FINAL)/layout.png
+.PHONY: eco-picture
+
+eco-layout: $(ECO_SYNTH) $(ECO_FINAL)/compare.pass $(ECO_FINAL_GDS) $(ECO_BUILD)/timing/summary.csv
+
+# the same comparison on a copy of the ECO's DEF in which one wire of host_in_data[0], a net that the change
+# leaves alone, is 72 nm longer
+ECO_COMPARE_BAD := $(ECO_BUILD)/checks/compare_bad
+eco-compare-bad: $(ECO_FINAL)/compare.pass
+	@mkdir -p $(ECO_COMPARE_BAD)
+	@awk -v net='host_in_data[0]' '$$1 == "-" { inside = ($$2 == net) } \
+	    inside && !done && match($$0, /\( \* [0-9]+ \)/) { \
+	        $$0 = substr($$0, 1, RSTART - 1) "( * " substr($$0, RSTART + 4, RLENGTH - 6) + 72 " )" substr($$0, RSTART + RLENGTH); \
+	        done = 1 } { print }' $(ECO_FINAL_DEF) > $(ECO_COMPARE_BAD)/$(DESIGN_NAME).def
+	@! cmp -s $(ECO_FINAL_DEF) $(ECO_COMPARE_BAD)/$(DESIGN_NAME).def || { echo "eco compare: no wire of host_in_data[0] to move"; exit 1; }
+	@if python3 scripts/eco_compare.py $(FINAL_DEF) $(ECO_COMPARE_BAD)/$(DESIGN_NAME).def \
+	    --changed $(ECO_FINAL)/reports/changed_nets.txt --lef $(TECH_LEF) > $(ECO_COMPARE_BAD)/compare.log 2>&1; then \
+	    cat $(ECO_COMPARE_BAD)/compare.log; echo "eco compare: passed a bad input"; exit 1; fi
+	@tail -3 $(ECO_COMPARE_BAD)/compare.log
+	@grep -qF 'net host_in_data[0] outside the changed set has another wire' $(ECO_COMPARE_BAD)/compare.log
+	@echo "eco compare: the moved wire fails as expected"
+
+# hand-off views of the release 1.2 layout, and the project's own checks on it
+ECO_HANDOFF := $(ECO_BUILD)/handoff
+ECO_OVERRIDES := HANDOFF=$(ECO_HANDOFF) HANDOFF_DB=$(ECO_FINAL_DB) HANDOFF_DEF=$(ECO_FINAL_DEF) \
+    HANDOFF_GDS=$(ECO_FINAL_GDS) HANDOFF_SPEF=$(ECO_FINAL_SPEF) HANDOFF_NETLIST=$(ECO_FINAL)/$(DESIGN_NAME).v \
+    VIEW_STAGE=../release-1.2/views CHECK_DIR=$(ECO_BUILD)/checks LAYOUT_DB=$(ECO_FINAL_DB) LAYOUT_SPEF=$(ECO_FINAL_SPEF) \
+    CELLS_DEF=$(ECO_FINAL_DEF) SCAN_NETLISTS="$(BUILD)/stitch/$(DESIGN_NAME).v $(ECO_FINAL)/$(DESIGN_NAME).v" \
+    XRESET_SOURCES="$(ECO_RTL_FILES)"
+
+eco-handoff: eco-layout
+	@$(MAKE) --no-print-directory handoff $(ECO_OVERRIDES)
+
+eco-checks:
+	@$(MAKE) --no-print-directory checks $(ECO_OVERRIDES)
+
+# release 1.2's sign-off: release 1.1's database rebuilt if needed, the ECO, its views, the sign-off of the ECO's
+# configuration and the own checks
+eco-signoff: eco-handoff
+	@status=0; \
+	signoff run signoff/$(DESIGN_NAME)_eco.toml $(SIGNOFF_JOBS:%=-j %) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-compare-bad || status=1; \
+	exit $$status
+
+.PHONY: eco-layout eco-compare-bad eco-handoff eco-checks eco-signoff
+
+# worst setup path at SS and hold path at FF through each spare cell that the change uses and each moved pin
+ECO_MOVED_PINS := u_merge_window.head_jumped/D _121199_/B _134518_/B1 _102813_/C1
+eco-paths: $(ECO_FINAL_SPEF)
+	@mkdir -p $(ECO_BUILD)/paths
+	@for corner in ss ff; do \
+	    libs="$(SLOW_LIB_FILES)"; [ $$corner = ff ] && libs="$(FAST_LIB_FILES)"; \
+	    env REPORTS_DIR=$(ECO_BUILD)/paths REPORT_FILE=$(ECO_BUILD)/paths/$$corner.csv PATHS_DB=$(ECO_FINAL_DB) \
+	        PATHS_SPEF=$(ECO_FINAL_SPEF) MODE_SDC=$(SDC_FILE) CORNER=$$corner LIB_FILES="$$libs" ADDITIONAL_LIBS="$(MACRO_LIBS)" \
+	        SPARES_CSV=$(ECO_MAP)/spares.csv MOVED_PINS="$(ECO_MOVED_PINS)" \
+	        $(PNR) $(FLOW_DIR)/metal_eco_paths.tcl > $(ECO_BUILD)/paths/$$corner.log 2>&1 \
+	        || { tail -5 $(ECO_BUILD)/paths/$$corner.log; exit 1; }; \
+	done
+	@sort -t, -k3,3n $(ECO_BUILD)/paths/ss.csv | head -6 | column -s, -t
+	@sort -t, -k3,3n $(ECO_BUILD)/paths/ff.csv | head -6 | column -s, -t
+
+.PHONY: eco-paths
+
+# DRC of release 1.2's layout on further draws of its windows, then the windows that hold the wires that the
+# change added or removed, drawn or not
+ECO_DRC_SEEDS ?= 1 2
+ECO_DRC_RUNS = build/signoff/$(DESIGN_NAME)_eco $(ECO_DRC_SEEDS:%=build/signoff/eco_drc_seed%)
+eco-drc-seeds: $(ECO_FINAL_GDS)
+	@for seed in $(ECO_DRC_SEEDS); do \
+	    echo "== drc, seed $$seed"; \
+	    signoff run signoff/$(DESIGN_NAME)_eco.toml --only drc --seed $$seed -j $(DRC_JOBS) \
+	        --out build/signoff/eco_drc_seed$$seed > build/signoff/eco_drc_seed$$seed.log 2>&1; \
+	    grep -E '^(PASS|FAIL|ERROR) +drc|note: the deck|^SIGNOFF' build/signoff/eco_drc_seed$$seed.log; \
+	done
+	@$(PYTHON_EXE) scripts/drc_coverage.py $(ECO_DRC_RUNS) --nets $(ECO_FINAL)/reports/changed_nets.txt \
+	    --nets-def $(ECO_FINAL_DEF) --start-def $(FINAL_DEF)
+
+.PHONY: eco-drc-seeds
+
+# the bench of release 1.2 on release 1.1's RTL: its far-end case must fail there, with msg_beyond counting the
+# far-end messages that release 1.2 writes
+ECO_BENCH_R11 := $(ECO_BUILD)/bench-1.1
+eco-bench-release-1.1: eco-sources
+	@mkdir -p $(ECO_BENCH_R11)
+	@python3 -c 'import json, sys; d = json.load(open("eco/design.json")); \
+	    d["files"] = [f.replace("$(ECO_SRC)/", "") for f in d["files"]]; \
+	    d["bench"]["plusargs"] = [p for p in d["bench"]["plusargs"] if "far_end" in p]; \
+	    json.dump(d, open("$(ECO_BENCH_R11)/design.json", "w"), indent=2)'
+	@sed -e 's|^design = .*|design = "$(ECO_BENCH_R11)/design.json"|' -e 's|^name = .*||' \
+	    signoff/$(DESIGN_NAME)_eco.toml > $(ECO_BENCH_R11)/$(DESIGN_NAME)_eco.toml
+	@if signoff run $(ECO_BENCH_R11)/$(DESIGN_NAME)_eco.toml --only bench -j 4 --out $(ECO_BENCH_R11)/run \
+	    > $(ECO_BENCH_R11)/run.log 2>&1; then cat $(ECO_BENCH_R11)/run.log; \
+	    echo "bench: the far-end case passed on release 1.1's RTL"; exit 1; fi
+	@grep -E '^(PASS|FAIL|ERROR) +bench' $(ECO_BENCH_R11)/run.log
+	@grep -rh 'BENCH FAIL' $(ECO_BENCH_R11)/run | grep -m 3 'far end'
+	@grep -rqh 'msg_beyond +[1-9]' $(ECO_BENCH_R11)/run
+	@echo "bench: the far-end case fails on release 1.1's RTL as expected"
+
+.PHONY: eco-bench-release-1.1

@@ -59,6 +59,17 @@ if {$routed} {
     }
 }
 
+# nets of a metal-only change, drawn over everything else
+set changed {}
+if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
+    set list [open $::env(PICTURE_HIGHLIGHT)]
+    set changed [split [string trim [read $list]] "\n"]
+    close $list
+    foreach name $changed {
+        gui::highlight_net $name 3
+    }
+}
+
 # legend in a strip below the die
 set legend [expr {$y1 - 4}]
 gui::add_label [expr {$x1 + 2}] $legend [format "%.2f x %.2f um" [expr {$x2 - $x1}] [expr {$y2 - $y1}]] "top left" white 10
@@ -70,5 +81,13 @@ if {$routed} {
     gui::add_label [expr {$x1 + 222}] $legend "signal wires on M6 and M7" "top left" "#90a8d0" 10
 }
 
+if {[llength $changed]} {
+    gui::add_label [expr {$x1 + 2}] [expr {$legend - 5}] "nets of the metal-only change ([llength $changed])" "top left" "#40c0ff" 10
+}
+if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
+    lassign $::env(PICTURE_AREA) x1 y1 x2 y2
+    save_image -area [list $x1 $y1 $x2 $y2] -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)
+    exit
+}
 save_image -area [list $x1 [expr {$y1 - 12}] $x2 $y2] -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)
 exit

@@ -60,6 +60,59 @@ def logic_windows(path, die, columns, rows):
     return cells
 
 
+def net_segments(path, nets, required=True):
+    """Wire segments and vias of the named nets, from the routing of the DEF, as (net, layer, x1, y1, x2, y2, via)."""
+    units = 1000.0
+    segments = set()
+    found = set()
+
+    with open(path) as lines:
+        for line in lines:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            if line.startswith("NETS"):
+                break
+        net = None
+        for line in lines:
+            if line.startswith("END NETS"):
+                break
+            words = line.split()
+            if words[:1] == ["-"]:
+                name = words[1].replace("\\", "")
+                net = name if name in nets else None
+                if net:
+                    found.add(net)
+                continue
+            if net is None:
+                continue
+            layer = re.search(r"\b(?:ROUTED|NEW|FIXED)\s+(\S+)", line)
+            if not layer:
+                continue
+            via = re.search(r"\)\s*([A-Za-z]\S*)\s*;?\s*$", line)
+            previous = None
+            for match in re.finditer(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", line):
+                x = previous[0] if match.group(1) == "*" else int(match.group(1)) / units
+                y = previous[1] if match.group(2) == "*" else int(match.group(2)) / units
+                start = previous or (x, y)
+                segments.add((net, layer.group(1), *start, x, y, via.group(1) if via else ""))
+                previous = (x, y)
+    missing = set(nets) - found
+    if missing and required:
+        sys.exit(f"drc coverage: {len(missing)} nets are not in {path}, first {sorted(missing)[0]}")
+    return segments
+
+
+def segment_windows(segments, die, columns, rows):
+    windows = {}
+    pitch_x, pitch_y = die.width() / columns, die.height() / rows
+    for net, _, x1, y1, x2, y2, _ in segments:
+        for row in range(int((min(y1, y2) - die.bottom) // pitch_y), int((max(y1, y2) - die.bottom) // pitch_y) + 1):
+            for column in range(int((min(x1, x2) - die.left) // pitch_x), int((max(x1, x2) - die.left) // pitch_x) + 1):
+                if 0 <= row < rows and 0 <= column < columns:
+                    windows.setdefault((row, column), set()).add(net)
+    return windows
+
+
 def report_of(run):
     path = run / "report.json"
     if not path.exists():
@@ -83,6 +136,9 @@ def main():
     parser.add_argument("runs", nargs="+", help="sign-off output folders with a drc check")
     parser.add_argument("--map", action="store_true", help="print the die's windows, north up")
     parser.add_argument("--def", dest="def_file", help="also count the windows that hold cells of this DEF")
+    parser.add_argument("--nets", help="a file of net names: name the windows that hold their wires, drawn or not")
+    parser.add_argument("--nets-def", help="the DEF whose routing places the nets of --nets")
+    parser.add_argument("--start-def", help="count only the wires of --nets that differ from this DEF's")
     parser.add_argument("--list", action="store_true",
                         help="print each run's windows as row * columns + column, from the south-west corner")
     args = parser.parse_args()
@@ -127,6 +183,22 @@ def main():
         logic = logic_windows(args.def_file, die, columns, rows)
         print(f"windows with cells: {len(logic)}, of which drawn {len(logic & union)} "
               f"({100.0 * len(logic & union) / len(logic):.1f}%)")
+    if args.nets:
+        if not args.nets_def:
+            sys.exit("drc coverage: --nets needs --nets-def")
+        nets = [line.strip() for line in open(args.nets) if line.strip()]
+        segments = net_segments(args.nets_def, set(nets))
+        if args.start_def:
+            before = net_segments(args.start_def, set(nets), required=False)
+            segments = segments ^ before
+        windows = segment_windows(segments, die, columns, rows)
+        undrawn = sorted(set(windows) - union)
+        print(f"windows with the nets' wires: {len(windows)}, drawn {len(set(windows) & union)}, "
+              f"not drawn {len(undrawn)}")
+        for row, column in sorted(windows):
+            state = "drawn" if (row, column) in union else "not drawn"
+            print(f"window {row * columns + column} (row {row}, column {column}): {state}, "
+                  f"{len(windows[(row, column)])} nets")
     if args.list:
         for name, cells in drawn_by.items():
             print(f"{name}: " + " ".join(str(row * columns + column) for row, column in sorted(cells)))
