@@ -26,6 +26,12 @@ only the specification and the plan. The reader worked from the plan, the kit's 
 macro views by hand and ran nothing. The runs named in the last column are those of the run record
 Placement along the data flow.
 
+DR-51 to DR-61 come from a reading of release 1.2's change by a reader who had no part in it and had
+only the specification's Window and Spare cells sections, the run record of the window pipeline model
+of release 1.2, the netlist plan of the metal-only ECO with its gate patch, and the RTL change. The
+reader worked cases by hand and with a script of its own on a window of 16 slots, and ran nothing on
+the design. The runs named are those of the run records of release 1.2.
+
 Testbench runs are named by their ``+test=`` argument. The 20-cycle latency assertion runs on every
 frame of every run.
 
@@ -467,6 +473,85 @@ frame of every run.
        against the netlist's instances: 84,645, 72, 88 and 17 of 84,822 for the netlist of run P1,
        with areas after the scan swap. The guide table says so.
      - run P1 (floorplan)
+   * - DR-51
+     - The Decisions table classes a sequence whose bit 8 differs from the lap bit as late before
+       the beyond row, so a next-block sequence that fails the lap check (head 0x100, message
+       0x200) reads as late, while the RTL counts it in msg_beyond. A plain beyond sequence (head
+       0x102, message 0x301) has read so since release 1.1.
+     - medium
+     - The Decisions table states late and beyond against head at the decision, with the copy's
+       classes named in the Pipeline section.
+     - far_end case of the malformed run (msg_beyond and msg_late checked per trial)
+   * - DR-52
+     - The Pipeline section said the slot of a next-block message is free at its decision. The
+       other line's copy of the same sequence, decided a cycle earlier, can already hold it
+       (drains of 0x100 and 0x101, both lanes sending 0x200 of 40 bytes: B's copy is dropped as a
+       duplicate and A's cancel-loss record takes it).
+     - low
+     - Text corrected: the slot holds no older sequence, and a copy decided in the cycle before is
+       met by the second-copy rules. Such a copy lies 254 or 255 ahead, where no spare is taken.
+     - window_pipeline model, release 1.2 sizes
+   * - DR-53
+     - Head's carry and the decision's nets of the patch were chosen by reading the netlist. If
+       the carry were that of the increment only, a gap skip across a block (0x1F0 to 0x210) would
+       get no pause.
+     - high
+     - The sign-off's equiv check of the ECO'd netlist against the resynthesized patched RTL, and its
+       rtl check against the patched RTL, prove every net of the patch, the skip's carry included.
+       The carry net was also simulated with random skip states and offsets.
+     - sign-off equiv and rtl checks of the recorded run of release 1.2
+   * - DR-54
+     - Lane A's next-block compare is the OR of five partial compares, which the sampling barely
+       tests in the high bits.
+     - medium
+     - Proved by the sign-off's equiv check, which does not sample.
+     - sign-off equiv check of the recorded run of release 1.2
+   * - DR-55
+     - The new spare flops run on the ungated core clock, and the RTL's decision registers might
+       be on the gated index clock.
+     - low
+     - No fault. The decision fields other than the data are loaded every cycle on the core clock,
+       as the spare flops are, and the sign-off's equiv check compares them so.
+     - sign-off equiv check of the recorded run of release 1.2
+   * - DR-56
+     - The plan gave no timing or physical results, and the beyond term now waits for the
+       decision's fit path instead of a register.
+     - medium
+     - The routed ECO is timed at both corners and both modes and judged by the whole sign-off
+       (run record Metal-only ECO of release 1.2). The beyond term's path ends at beyond_seen with
+       slack to spare.
+     - eco layout timing, sign-off slack
+   * - DR-57
+     - The spare flops are not in a scan chain, so the new logic loses scan coverage.
+     - low
+     - Accepted and listed: a metal-only change cannot stitch them without moving the chains.
+     - none (listed in the README)
+   * - DR-58
+     - head_jumped might have readers other than the grant, which would now see every crossing.
+     - low
+     - No fault: grant_open is its only reader in the RTL.
+     - none (RTL read)
+   * - DR-59
+     - Near 2^64 the next block wraps to 0, so a sequence can be below head and in the next block
+       at once, and both late and fitting.
+     - low
+     - Listed as a known limitation: sequences are not expected to come within 512 of 2^64. The
+       in-window class of release 1.1 has the same overlap.
+     - none (Known limitations)
+   * - DR-60
+     - The model never combines an rx reset or replay after two drains with a next-block write, and
+       no counter is modelled.
+     - medium
+     - The bench's far_end case drives replay after one and two drains and checks the counters.
+       An rx reset beside a next-block write is not covered and is listed.
+     - far_end case of the malformed run
+   * - DR-61
+     - The index row said head's bits where the copy's are compared, and the pause after a
+       crossing gap skip adds a cycle to the longest stretch without a message grant.
+     - low
+     - Text corrected. The added cycle is one of the four of a skip that crosses a block, within
+       the lanes' stall allowance.
+     - none (text)
 
 The review also checked these cases and found them sound: A and B copies far apart, both reparsers
 on one slot back to back, a frame of several messages committed in one cycle, messages straddling

@@ -6,6 +6,13 @@ instances, each beside the PCS hard macros of its pair of 25GbE ports, which sit
 west edge. The function and the ports are given in the specification and the interface
 specification.
 
+Release 1.2 is release 1.1's layout with a change of the window made in metal and vias on spare
+cells (``make eco-handoff`` writes its views into ``build/release-1.2/handoff``). Its cells, places,
+pins, outline and clock tree are release 1.1's, so the figures below hold for both releases unless a
+row names release 1.2. Release 1.2's lane table and view check give the same figures as release
+1.1's (worst lane mismatch -21.5 ps, views within 2 ps of the block, worst -0.8 ps), from the
+recorded run of release 1.2 (run record Release 1.2).
+
 Figures come from the layout of release 1.1 at commit 4f68a7c, built in a clean checkout (``make
 final handoff``, RTL of d075562), and its runs, as the Source column of each table or the text
 names. The layout and the hand-off views were written at 9159763, which the hand-off record names,
@@ -116,6 +123,12 @@ are sinks of its tree, because a register with a tied clock would be reported un
 are held in place and kept out of repair, and the hand-off netlist names them
 ``spare_<cluster>_<cell>`` (``spare_0_nand2_1``, ``spare_0_tiehi``). A metal-only change uses them
 by connecting a spare's pins by metal and removing its inputs' connection to the tie cell.
+
+Release 1.2 uses 23 spare cells of nine clusters around merge_window (spare_16, 24 to 27 and 34 to
+37): eight AO22x1, four DFFHQNx1, six INVx2, four NOR2x1 and one NAND2x1. Its layout leaves 499
+spare cells: 110 INVx2, 115 NAND2x1, 54 NOR2x1, 50 AO22x1 and 54 flops, with the 116 tie cells, all
+of which still drive a spare input. ``build/release-1.2/patch/spares.csv`` lists the cells used and
+their places.
 
 
 Clocks
@@ -295,6 +308,10 @@ the behaviour at the ports:
   (section Requests that meet),
 * the cancel-loss event names only the copies of the other line that were dropped, and no longer
   those of replay (section Host stream).
+
+Release 1.2 changes one more: a message whose sequence lies in the window against head at its
+decision is written, where release 1.1 could drop it as beyond right after a drain and count it in
+msg_beyond (section Requests that meet). No port, pin, budget or constraint changes.
 
 
 Power

@@ -605,7 +605,8 @@ counts after the clear.
      - messages dropped as late
    * - 13
      - msg_beyond
-     - messages dropped as beyond the window
+     - messages dropped as beyond the window, against head at their decision (release 1.2) or
+       against the copy of head at their grant (release 1.1)
    * - 14
      - msg_delivered
      - messages whose last word was transferred on the merged output, gap records excluded
@@ -711,6 +712,12 @@ Requests that meet
    * - an rx reset asserted while a message of that port is granted or in the window's stages
      - the message is discarded. A copy of the other line decided in the cycle of the cancel sees
        the slot as it was before the cancel.
+   * - a message at the far end of the window, granted while head moves by drains or a gap skip
+     - release 1.2: a message whose sequence lies in the window against head at its decision is
+       decided as in the window, whatever head did in the cycles before, and may be written into a
+       slot drained one or two cycles earlier. Release 1.1: a message more than 255 ahead of head
+       as it was in the cycle before its grant is dropped as beyond and counted in msg_beyond,
+       although it may lie in the window at its decision.
    * - a write of HEAD and a message decided in the same cycle
      - the write wins and frees the slot. Later messages are decided against the new head.
    * - a host write to a FILTER entry, a SESSION entry or CONTROL that a frame is using

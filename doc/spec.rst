@@ -446,7 +446,10 @@ A request then passes these stages:
      - Work
    * - index
      - the grant cycle. The sequence is classed as below head, in the window (sequence - head in 0
-       to 255) or beyond, against a copy of head that is one cycle old.
+       to 255), in the next block or beyond, against a copy of head that is one cycle old. A
+       sequence is in the next block when it is not in the window, its bits 63:8 are one more than
+       the copy's and its bits 7:0 are not below the copy's (release 1.2; release 1.1 classes these
+       as beyond).
    * - decision
      - the next cycle. The slot's state, the lap bit and the class give the outcome, and the state
        is updated at the end of the cycle. A request to the same slot in the next cycle sees the
@@ -460,8 +463,38 @@ A request then passes these stages:
 The old copy of head is safe because head moves forward by less than a lap between jumps, and a
 sequence that head has passed meanwhile fails the lap check and is late. No request is granted in a
 cycle in which head can jump (a HEAD write, a tentative head set or restored) nor in the cycle after
-it, so that the copy has caught up. A side effect is that a message at the far end of the window can
-be dropped as beyond right after a drain, because it was classed against the older head.
+it, so that the copy has caught up.
+
+Head can also move forward between the copy's cycle, the one before the grant, and the decision, by
+a drain in each of the two cycles or by a gap skip and a drain, which is at most 256 sequences. A message that was beyond the
+copy can then lie at the far end of the window against head at its decision. In release 1.2 such a
+message is written, as follows:
+
+* no request is granted in the cycle after head's bit 8 has changed, which is the cycle after a
+  drain or a gap skip has taken head across a multiple of 256. Head and its copy then lie in one
+  block of 256 at every grant.
+* a sequence of the next block is decided as in the window when its bit 8 matches the slot's lap
+  bit at the decision, and as beyond the window otherwise. Against head at the decision it lies
+  0 to 511 ahead, where the lap bit tells the two cases apart exactly.
+* a sequence that fits only through the next block never takes the spare slot, because its offset
+  against the copy says nothing of its place against head at the decision. After two drains it lies
+  254 or 255 ahead of head, and after a gap skip and a drain it can lie anywhere in the window.
+
+Every other sequence beyond the copy is beyond head at the decision too, since head stays within
+the copy's block until the grant and moves by at most one drain in the grant cycle. A message whose
+sequence lies in the window against head at its decision is therefore decided as in the window,
+whatever the drains and the gap skip did in the cycles before, and msg_beyond counts only messages
+beyond head at their decision and messages for a spare whose owner lives on it. Its slot was drained
+in one of the two cycles before the decision, or passed by the gap skip, so it holds no older
+sequence and any bank read of it has been made. It is free, or holds a copy of the same sequence
+that the other line's message wrote in the cycle before, which the rules of second copies then
+meet as usual. Its write is queued like any other. The
+pause after a crossing costs one grant cycle in 256 drains at most, 0.4% of the cycles at the drain
+rate of one a cycle, and one after a gap skip that crosses.
+
+Release 1.1 classes the next block as beyond and grants in the cycle after a crossing. A message
+at the far end of the window can then be dropped as beyond right after a drain, because it was
+classed against the older head, and is counted in msg_beyond.
 
 The decision, the drain condition, the read bypass and the arbitration use the register values at
 the start of the cycle.
@@ -483,10 +516,12 @@ Decisions
        beyond the window after a gap
      - written, and sets a tentative head (see Resync)
      - msg_accepted
-   * - sequence below head, or sequence bit 8 differs from the slot's lap bit
+   * - sequence below head (release 1.2: at the decision; release 1.1: below the copy of head, or
+       in the window at the index stage with bit 8 differing from the slot's lap bit)
      - dropped as late
      - msg_late
-   * - sequence at head + 256 or beyond
+   * - sequence at head + 256 or beyond (release 1.2: against head at the decision; release 1.1:
+       against the copy of head at the index stage)
      - dropped as beyond the window
      - msg_beyond
    * - slot is a spare whose owner lives on it (its first frame failed)
@@ -1248,8 +1283,14 @@ place within 10 um of an earlier one is dropped.
 Inputs are tied so that every series stack is off, and outputs are left open. The flops are clocked
 by core_clk, because a register with a tied clock is unclocked for the timing checks, so they are
 sinks of the core_clk tree. Spare cells are held in place and kept out of repair. The counts are
-those of the layout of this release (58 clusters, 522 cells, 51.6 um2), and change with the
+those of the layout of release 1.1 (58 clusters, 522 cells, 51.6 um2), and change with the
 placement.
+
+Release 1.2 uses 23 of them in nine clusters around merge_window (eight AO22, four flops, six
+inverters, four NOR2 and one NAND2) for its change of the window, wired in metal and vias on release
+1.1's layout. The cells are picked nearest to the nets that they join, and the four flops carry the
+next-block registers of the three sources and a copy of bit 1 of the decided source. The run record
+Metal-only ECO of release 1.2 gives the gates and their places.
 
 Pins
 ~~~~
@@ -1535,6 +1576,18 @@ model took 82 s and the pipeline model 184 s.
      - 28 s
      - pass
 
+Release 1.2's rules (section Pipeline) are a variant of window_pipeline, which ``make eco-model`` runs
+from the patched copy of the model. A constant selects the rules of either release. The variant adds
+the next-block class, the decision against the lap bit, the pause after head crosses a block and the
+rule that a next-block sequence takes no spare, and two checks: a message in the window against head
+at its decision is not dropped as beyond, and no spare lies outside the window. It passes every check
+at the three sizes above and at a fourth one, two slots with sequences 0 to 4 and no replay, at which
+head can cross a block in the cycle before a far-end grant (10,888,135 states in 101 s). With release
+1.1's rules the new check fails at the main size, in three cycles (head 0 is drained while replay's
+copy of 2 is classed against the copy of head, then dropped although it lies in the window of head
+1), and so do the variants without the pause (far size) and with spares for the next block (spare
+outside the window). The figures are those of the run record Window pipeline model of release 1.2.
+
 The first versions of the rules failed in nine cases. Each became a rule of this specification and a
 testbench case, and ``make counterexamples`` in model/murphi undoes each rule and requires its
 counterexample again. Under the bank schedule the two-slot pipeline model no longer reaches cases 6
@@ -1719,8 +1772,11 @@ Known limitations
   copies that the other line wrote meanwhile.
 * A replay message dropped as beyond the window is not read again. The host must restart the session
   to recover it.
-* A message at the far end of the window can be dropped as beyond right after a drain, because the
-  index stage compares against a head one cycle old.
+* Sequences are not expected to come within 512 of 2^64. There the window's next block wraps to 0,
+  and a sequence can be below the copy of head and in its window or next block at once.
+* Release 1.1 only: a message at the far end of the window can be dropped as beyond right after a
+  drain, because the index stage compares against a head one cycle old. Release 1.2 decides it
+  against head at its decision (Pipeline).
 * A frame whose rx clock stops before the Terminate column is written to the FIFO is aborted and
   counted as an error, although all its bytes were on the pins.
 * LATENCY_MAX counts modulo 2^23 cycles (8.1 ms).
