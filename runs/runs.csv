@@ -32,3 +32,13 @@ slot assembly registers gated by word (P7) after the ECO,eco,33.9,0,12.6,0,0,266
 spare cells and leakage recovery (P8) after the recovery,recover,8.8,0,12.0,0,0,26795,release-1.1.rst
 whole sign-off of release 1.1 (4f68a7c),sign-off,17.6,,7.6,,0,26766,release-1.1.rst
 release bars on the release 1.1 layout (4f68a7c),sign-off,17.6,,7.6,,0,26766,release-1.1.rst
+release 1.2 try 1: pause as XNOR into the grant (routing stage alone),eco,-188.1,,,,0,26766,metal-eco-1.2.rst
+release 1.2 try 2: pause in a spare flop beside head (routing stage alone),eco,-140.8,,,,0,26766,metal-eco-1.2.rst
+release 1.2 try 3: pause in head_jumped; a flag flop per source (routing stage alone),eco,-140.1,,,,0,26766,metal-eco-1.2.rst
+release 1.2 try 4: spare term from the in-window register (routing stage alone),eco,-20.5,,,,0,26766,metal-eco-1.2.rst
+release 1.2 try 5: source bits from their buffered copies (routing stage alone),eco,9.7,0,,,0,26766,metal-eco-1.2.rst
+release 1.2 try 6: source decode from a late net (make eco-layout),eco,-355.9,,,,0,26766,metal-eco-1.2.rst
+release 1.2 try 7: source bits from INVx1 copies (make eco-layout),eco,-272.5,,,,0,26766,metal-eco-1.2.rst
+release 1.2 try 8: lane A's source decode loaded (make eco-layout),eco,-17.4,,,,0,26766,metal-eco-1.2.rst
+release 1.2 try 9: copy of source bit 1 in a spare flop (make eco-layout),eco,9.1,0,12.3,,0,26766,metal-eco-1.2.rst
+whole sign-off of release 1.2 (37457a0),sign-off,17.8,,8.1,,0,26766,release-1.2.rst

@@ -17,3 +17,23 @@ moraine_mrg,setup_slack_ns,0.017577
 moraine_mrg,synth_cells,84746
 moraine_mrg,timed_endpoints,75822
 moraine_mrg,wire_length_um,927353
+moraine_mrg_eco,bench_cycles,18961
+moraine_mrg_eco,bench_drain_words_per_kcycle,1000
+moraine_mrg_eco,bench_latency_max_cycles,16
+moraine_mrg_eco,bench_latency_overload_frames,0
+moraine_mrg_eco,bench_rx_lost_frames,0
+moraine_mrg_eco,cell_area_um2,14925.4
+moraine_mrg_eco,core_area_um2,47701.1
+moraine_mrg_eco,die_area_um2,49726
+moraine_mrg_eco,excepted_endpoints,200
+moraine_mrg_eco,exceptions,13
+moraine_mrg_eco,hold_change_ps,0.452
+moraine_mrg_eco,hold_slack_ns,0.00805
+moraine_mrg_eco,max_delays_ns,0.9697
+moraine_mrg_eco,period_ns,0.9697
+moraine_mrg_eco,power_mw,86.1535
+moraine_mrg_eco,setup_change_ps,0.212
+moraine_mrg_eco,setup_slack_ns,0.017789
+moraine_mrg_eco,synth_cells,84432
+moraine_mrg_eco,timed_endpoints,75830
+moraine_mrg_eco,wire_length_um,928034
