@@ -961,13 +961,19 @@ eco-paths: $(ECO_FINAL_SPEF)
 
 # DRC of release 1.2's layout on further draws of its windows, then the windows that hold the wires that the
 # change added or removed, drawn or not
-ECO_DRC_SEEDS ?= 1 2
+# The seeds run side by side, ECO_DRC_JOBS cores each. Seeds 1, 2, 8 and 9 together draw every window that holds
+# a changed wire (runs/release-1.2.rst, section DRC of the changed wires).
+ECO_DRC_SEEDS ?= 1 2 8 9
+ECO_DRC_JOBS ?= 3
 ECO_DRC_RUNS = build/signoff/$(DESIGN_NAME)_eco $(ECO_DRC_SEEDS:%=build/signoff/eco_drc_seed%)
 eco-drc-seeds: $(ECO_FINAL_GDS)
 	@for seed in $(ECO_DRC_SEEDS); do \
 	    echo "== drc, seed $$seed"; \
-	    signoff run signoff/$(DESIGN_NAME)_eco.toml --only drc --seed $$seed -j $(DRC_JOBS) \
-	        --out build/signoff/eco_drc_seed$$seed > build/signoff/eco_drc_seed$$seed.log 2>&1; \
+	    signoff run signoff/$(DESIGN_NAME)_eco.toml --only drc --seed $$seed -j $(ECO_DRC_JOBS) \
+	        --out build/signoff/eco_drc_seed$$seed > build/signoff/eco_drc_seed$$seed.log 2>&1 & \
+	done; wait
+	@for seed in $(ECO_DRC_SEEDS); do \
+	    echo "seed $$seed:"; \
 	    grep -E '^(PASS|FAIL|ERROR) +drc|note: the deck|^SIGNOFF' build/signoff/eco_drc_seed$$seed.log; \
 	done
 	@$(PYTHON_EXE) scripts/drc_coverage.py $(ECO_DRC_RUNS) --nets $(ECO_FINAL)/reports/changed_nets.txt \
