@@ -127,7 +127,7 @@ def report_of(run):
         if match:
             drawn = (int(match.group(1)), int(match.group(2)))
     figures = {name: value.get("value") for name, value in check.get("figures", {}).items()}
-    layout = [digest for name, digest in report.get("inputs", {}).items() if name.endswith((".def", ".odb"))]
+    layout = {name: digest for name, digest in report.get("inputs", {}).items() if name.endswith((".def", ".odb"))}
     return check.get("status"), drawn, figures, layout
 
 
@@ -172,10 +172,19 @@ def main():
         if status != "pass":
             failed = True
 
-    if len({tuple(layout) for layout in layouts.values()}) > 1:
-        print("drc coverage: the runs name different layouts in their reports: "
-              + ", ".join(f"{name} {' '.join(digest[:12] for digest in layout)}" for name, layout in layouts.items()))
+    # A whole run also lists the layout that a frozen check starts from, which a run of the drc check alone
+    # doesn't read: the runs must share a layout file, and agree on every file that they name alike.
+    common = set.intersection(*(set(layout) for layout in layouts.values()))
+    if not common:
+        print("drc coverage: the runs name no layout file in common: "
+              + ", ".join(f"{name} {' '.join(sorted(layout))}" for name, layout in layouts.items()))
         failed = True
+    for path in sorted(set().union(*layouts.values())):
+        digests = {layout[path] for layout in layouts.values() if path in layout}
+        if len(digests) > 1:
+            print(f"drc coverage: the runs name different contents of {path}: "
+                  + ", ".join(f"{name} {layout[path][:12]}" for name, layout in layouts.items() if path in layout))
+            failed = True
 
     total = columns * rows
     print(f"union: {len(union)} of {total} windows ({100.0 * len(union) / total:.1f}%)")
