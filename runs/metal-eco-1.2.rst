@@ -200,8 +200,8 @@ Equivalence
 -----------
 
 The sign-off's equiv check (ECO'd netlist against the resynthesized patched RTL) and its rtl check
-(against the patched RTL) passed on the layout of ``9e65d06`` before the recorded run (6 of 6 items
-each). The equivalence tool's own run (``make eco-equivalence``, mode replace) ends INCONCLUSIVE
+(against the patched RTL) passed on this layout in a run of ``--only equiv,rtl`` before the recorded
+run, and again in the recorded run of ``f723127`` (6 of 6 items each). The equivalence tool's own run (``make eco-equivalence``, mode replace) ends INCONCLUSIVE
 (exit 2): it pairs no spare flop with the register of the RTL that it carries, since their names differ,
 and gives up its search after 700 s. A run of mode settled and one of mode reset with the three resets
 named ended the same way. This is listed as open; the sign-off's checks stand.

@@ -14,7 +14,7 @@ its wiring are in the run record Metal-only ECO of release 1.2.
 Run from a clean checkout
 -------------------------
 
-Each recorded run cloned the commit into a new folder whose ``build`` linked to an empty folder, and
+The recorded run cloned ``f723127`` into a new folder whose ``build`` linked to an empty folder, and
 ran alone on the machine at 8 threads::
 
     make eco-signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record
@@ -24,9 +24,51 @@ maps the gate patch, wires it on release 1.1's final database, extracts, times a
 hand-off views of the new layout, then runs the sign-off of ``moraine_mrg_eco.toml`` and the own
 checks (``make eco-checks``, and the net comparison's bad case).
 
-The first run, of ``9e65d06`` from 00:30, rebuilt release 1.1's layout byte for byte (its final DEF
-equals that of the release 1.1 build) and the ECO's layout equal to the development build's. Its
-sign-off passed every check up to and including equiv, routing and drc, and failed rtl::
+It ran once, from 04:47 to 05:44 (56 min 57 s wall time, 15.7 GB the largest process), and ended::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 52 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    6 of 6 items passed, 108 s
+    PASS  bench        17 of 17 items passed, 118 s
+    PASS  design       14 of 14 items passed, 255 s
+    PASS  frozen       9 of 9 items passed, 424 s
+    PASS  coverage     3 of 3 items passed, 432 s
+    PASS  grid         7 of 7 items passed, 484 s
+    PASS  lvs          7 of 7 items passed, 588 s
+    PASS  placement    4 of 4 items passed, 758 s
+    PASS  crossings    5 of 5 items passed, 1095 s
+    PASS  power        5 of 5 items passed, 1147 s
+    PASS  macros       11 of 11 items passed, 1202 s
+    PASS  electrical   13 of 13 items passed, 1268 s
+    PASS  parasitics   3 of 3 items passed, 1270 s
+    PASS  rtl          6 of 6 items passed, 1274 s
+    PASS  slack        39 of 39 items passed, 1276 s
+    PASS  corners      11 of 11 items passed, 1277 s
+    PASS  gatesim      24 of 24 items passed, 1686 s
+    PASS  ir           2 of 2 items passed, 1814 s
+    PASS  drc          3 of 3 items passed, 1943 s
+    PASS  routing      6 of 6 items passed, 2069 s
+    PASS  mutants      2 of 2 items passed, 2107 s
+    PASS  equiv        6 of 6 items passed, 2235 s
+    PASS  exceptions   3 of 3 items passed, 2855 s
+    PASS  constrained  19 of 19 items passed, 2856 s
+    PASS  clocks       16 of 16 items passed, 2856 s
+    PASS  sdc          22 of 22 items passed, 2856 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS moraine_mrg_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+and the own checks (clock trees, lanes, cells, scan shift, reset X, views, each with its bad case)
+and the net comparison's bad case all passed, each bad case failing as expected. The figures it wrote
+to ``runs/signoff.csv`` under the name ``moraine_mrg_eco`` equal, to the last digit, those of an
+earlier run of the same sources.
+
+Why the configuration lists a retimed register: an earlier run of the same build, before the entry
+was there, passed every check up to and including equiv, routing and drc, and failed rtl::
 
     FAIL  rtl          4 of 6 items passed, 4032 s
             fail registers: 2330 of 18216 registers' next states differ from the RTL: u_merge_window.beyond_seen, ...
@@ -36,52 +78,9 @@ sign-off passed every check up to and including equiv, routing and drc, and fail
 
 spare_35_dffhqn_1 is the copy of the decided source's bit 1 that the ECO puts beside the decision.
 The same check on the same netlist and RTL had paired it and passed (6 of 6 items, a run of ``--only
-equiv,rtl`` at 6 jobs) before the recorded run, so the pairing of a register that the RTL lacks is
-not certain from run to run. The run was stopped, the source register was listed under
-``[[retimed]]`` with its reason (the rtl check alone then passed, 6 of 6 items in 190 s), and the
-second run started from a clean clone of ``37457a0`` at 02:12.
-
-The second run took 1 h 48 min from the clone to the end of the own checks. The sign-off ended::
-
-    N/A   lock         there is no ../shared/lock, so nothing was compared
-    N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  size         2 of 2 items passed, 128 s
-    N/A   antenna      the kit has no antenna rules
-    PASS  structure    6 of 6 items passed, 166 s
-    PASS  bench        17 of 17 items passed, 223 s
-    PASS  crossings    5 of 5 items passed, 385 s
-    PASS  design       14 of 14 items passed, 395 s
-    PASS  frozen       9 of 9 items passed, 733 s
-    PASS  coverage     3 of 3 items passed, 736 s
-    PASS  grid         7 of 7 items passed, 1131 s
-    PASS  lvs          7 of 7 items passed, 1230 s
-    PASS  placement    4 of 4 items passed, 1334 s
-    PASS  rtl          6 of 6 items passed, 1697 s
-    PASS  electrical   13 of 13 items passed, 1855 s
-    PASS  parasitics   3 of 3 items passed, 1855 s
-    PASS  slack        39 of 39 items passed, 1861 s
-    PASS  corners      11 of 11 items passed, 1863 s
-    PASS  power        5 of 5 items passed, 2053 s
-    PASS  macros       11 of 11 items passed, 2157 s
-    PASS  gatesim      24 of 24 items passed, 2206 s
-    PASS  ir           2 of 2 items passed, 2623 s
-    PASS  routing      6 of 6 items passed, 3258 s
-    PASS  drc          3 of 3 items passed, 3373 s
-    PASS  mutants      2 of 2 items passed, 3429 s
-    PASS  equiv        6 of 6 items passed, 3468 s
-    PASS  exceptions   3 of 3 items passed, 5372 s
-    PASS  constrained  19 of 19 items passed, 5374 s
-    PASS  clocks       16 of 16 items passed, 5374 s
-    PASS  sdc          22 of 22 items passed, 5374 s
-    N/A   levels       no macro is a hardened block with a gds and no netlist
-    PASS  goals        10 of 10 items passed, 0 s
-    N/A   faults       no [[fault]] is listed for this run
-    N/A   record       20 figures were written to runs/signoff.csv, not compared
-    SIGNOFF PASS moraine_mrg_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
-
-and the own checks (clock trees, lanes, cells, scan shift, reset X, views, each with its bad case)
-and the net comparison's bad case all passed, each bad case failing as expected. ``runs/signoff.csv`` holds the run's figures under the
-name ``moraine_mrg_eco``.
+equiv,rtl`` at 6 jobs) before, so the pairing of a register that the RTL lacks is not certain from
+run to run. The source register is therefore listed under ``[[retimed]]`` with its reason; the rtl
+check alone then passed (6 of 6 items in 190 s), as it did in the recorded run.
 
 Figures against release 1.1
 ---------------------------
@@ -199,7 +198,33 @@ tree are release 1.1's, as the frozen check shows.
 Paths through the changed cone
 ------------------------------
 
-The report of the worst paths through the changed cone (``make eco-paths``) was not run on the recorded build.
+``make eco-paths`` times the recorded build's ECO layout in functional mode, with its extracted
+parasitics, one corner a session, and lists the worst path through each changed pin (spare outputs and
+the four moved pins). It ran on the build of the recorded run after that run had ended. The worst
+setup paths at SS (slack in ps; 27 pins in all, ``build/release-1.2/paths/ss.csv``)::
+
+    pin                           check  slack_ps  startpoint                           endpoint
+    spare_26_ao22_1/Y             max    19.6      u_merge_window.slot_occupied_93_/QN  u_merge_window.head_jumped/D
+    u_merge_window.head_jumped/D  max    19.6      u_merge_window.slot_occupied_93_/QN  u_merge_window.head_jumped/D
+    _121199_/B                    max    35.5      u_merge_window.dec_src_0_/QN         u_merge_window.slot_full_26_/D
+    spare_34_ao22_1/Y             max    35.5      u_merge_window.dec_src_0_/QN         u_merge_window.slot_full_26_/D
+    spare_24_dffhqn_1/QN          max    37.8      spare_24_dffhqn_1/QN                 u_merge_window.slot_full_26_/D
+    _134518_/B1                   max    69.6      u_merge_window.slot_occupied_93_/QN  u_merge_window.beyond_seen/D
+
+and the worst hold paths at FF (``ff.csv``)::
+
+    pin                check  slack_ps  startpoint                                endpoint
+    spare_16_nor2_1/Y  min    85.7      u_mcast_reparser.u_lane_b.msg_seq_6_/QN   spare_24_dffhqn_1/D
+    spare_25_nor2_1/Y  min    108.4     u_replay_reparser.out_seq_7_/QN           spare_37_dffhqn_1/D
+    spare_25_ao22_1/Y  min    118.7     u_mcast_reparser.u_lane_a.msg_seq_61_/QN  spare_34_dffhqn_1/D
+
+The worst setup through a changed pin is the new head_jumped term (the carry out of head's bits 7:0
+through spare_36_inv_1 and spare_26_ao22_1), 19.6 ps; the decision's write of slot_full through the
+decided source's copies keeps 35.5 ps, and the cone's worst hold is 85.7 ps. These are the flow's own
+timing sessions, not the sign-off's. The sign-off's worst setup of the block, +17.8 ps at SS in func,
+runs from u_merge_window.slot_alt_225_/QN to u_merge_window.slot_full_42_/D, and its worst hold,
++8.1 ps, is in shift mode at FF; neither report was searched for a path through a changed pin beyond
+the worst one of each pin above.
 
 DRC of the changed wires
 ------------------------
@@ -207,10 +232,32 @@ DRC of the changed wires
 The sign-off's DRC draws 103 of the die's 512 windows of about 10 um. 31 windows hold a wire or
 via that the change added or removed (``scripts/drc_coverage.py --nets``, comparing the changed nets'
 routing in release 1.2's DEF with release 1.1's), all around merge_window in rows 11 to 14 and
-columns 11 to 20. The recorded run drew 12 of them (364, 367, 369, 370, 371, 400, 401, 402, 403, 428, 460, 463), with no marker beyond the
-stock rules. No further seeds were drawn (``make eco-drc-seeds``), since a draw takes 25 to 48 minutes
-on this machine and the session had no time left; windows 365, 366, 368, 395, 396, 397, 398, 399, 427, 429, 430, 431, 432, 433, 434, 435, 436, 461, 462 were not drawn. The router
-reported no marker on the changed nets and none in the whole design.
+columns 11 to 20. The recorded run drew 12 of them (364, 367, 369, 370, 371, 400, 401, 402, 403,
+428, 460, 463).
+
+To draw the other 19, seeds 1 to 13 and 15 of the drc check were started on the recorded build, two
+at a time while the release bars ran, and stopped as soon as each had written its 103 window clips (a few minutes each), and the
+clips' places were read with the functions of ``scripts/drc_coverage.py``. Seeds 1, 2, 8 and 9
+together hold every one of the 19, so those four ran to the end, side by side at 3 cores each, from
+06:50 to 07:12 (``make eco-drc-seeds``, whose default seeds they now are). Each passed (3 of 3
+items, 1,222 to 1,250 s) with no marker beyond the stock rules. The coverage over the release run's
+folder and the four seeds::
+
+    run,status,windows,new,union,drc_violations,drc_stock_markers
+    build/signoff/moraine_mrg_eco,pass,103,103,103,0,53745
+    build/signoff/eco_drc_seed1,pass,103,72,175,0,53885
+    build/signoff/eco_drc_seed2,pass,103,45,220,0,54016
+    build/signoff/eco_drc_seed8,pass,103,32,252,0,52698
+    build/signoff/eco_drc_seed9,pass,103,24,276,0,54452
+    union: 276 of 512 windows (53.9%)
+    windows with the nets' wires: 31, drawn 31, not drawn 0
+
+So every window that holds a changed wire has been drawn, and none holds a marker beyond the stock
+rules. The router reported no marker on the changed nets and none in the whole design. The first
+reading of the coverage failed, because the release run's report names release 1.1's final DEF (the
+frozen check's start) beside release 1.2's, and the script required the same list of layouts in
+every run; it now requires every layout file that two runs both name to have the same content, and
+was seen to fail on a copy of a seed's report with another digest for release 1.2's DEF.
 
 Bench case on release 1.1's RTL
 -------------------------------
@@ -220,7 +267,10 @@ trials in which head moves by drains while replay presents messages at head + 25
 against the copy of head, with head at 253 to 0 in its block, crossing a multiple of 256 on the first,
 second or third drain, and a heartbeat frame for a drain in each of the two cycles before the
 decision. It checks that every message from head on is delivered in order, that msg_beyond does not
-move and that the counters add up. On release 1.2's RTL the whole bench passes (17 of 17 items). On
+move and that the counters add up. On release 1.2's RTL the whole bench passes (17 of 17 items), and
+the sign-off's gatesim ran the case on the resynthesized netlist and on the ECO'd final netlist
+(items ``synth/test=malformed,then=far_end`` and ``final/test=malformed,then=far_end``), passing from
+seeds 1 to 3 and the all-ones start in the recorded run and again under the release bars. On
 release 1.1's RTL, with the patched bench and model, it failed 30 of 53 trials before its failure
 limit, every one with msg_beyond at +1 or +2::
 
@@ -249,9 +299,48 @@ pairs no spare flop with the RTL register that it carries (run record Metal-only
 Release bars
 ------------
 
-``signoff run signoff/moraine_mrg_eco.toml --release`` was not run. The first recorded run failed the
-rtl check and had to be started again, and the release bars (about 1 h 36 min for release 1.1) did not
-fit in the session after the second. It is the next step, on the build of the second run.
+On the build of the recorded run, after it had ended and its sign-off folder had been copied aside,
+``signoff run signoff/moraine_mrg_eco.toml --release -j 8`` ran from 05:50 to 06:41 (50 min 56 s)
+and ended::
+
+    N    /    A                   r    e    b    u    i    l    t                                  n    o         [    [    r    e    b    u    i    l    t    ]    ]         v    i    e    w         i    s         l    i    s    t    e    d    
+    P    A    S    S              l    o    c    k                                                 2         o    f         2         i    t    e    m    s         p    a    s    s    e    d    ,         0         s    
+    P    A    S    S              s    i    z    e                                                 2         o    f         2         i    t    e    m    s         p    a    s    s    e    d    ,         5    6         s    
+    N    /    A                   a    n    t    e    n    n    a                                  t    h    e         k    i    t         h    a    s         n    o         a    n    t    e    n    n    a         r    u    l    e    s    
+    P    A    S    S              s    t    r    u    c    t    u    r    e                        6         o    f         6         i    t    e    m    s         p    a    s    s    e    d    ,         1    1    8         s    
+    P    A    S    S              b    e    n    c    h                                            1    7         o    f         1    7         i    t    e    m    s         p    a    s    s    e    d    ,         1    2    7         s    
+    P    A    S    S              d    e    s    i    g    n                                       1    4         o    f         1    4         i    t    e    m    s         p    a    s    s    e    d    ,         2    7    1         s    
+    P    A    S    S              p    l    a    c    e    m    e    n    t                        4         o    f         4         i    t    e    m    s         p    a    s    s    e    d    ,         3    3    3         s    
+    P    A    S    S              c    o    v    e    r    a    g    e                             3         o    f         3         i    t    e    m    s         p    a    s    s    e    d    ,         3    7    0         s    
+    P    A    S    S              f    r    o    z    e    n                                       9         o    f         9         i    t    e    m    s         p    a    s    s    e    d    ,         4    2    4         s    
+    P    A    S    S              c    r    o    s    s    i    n    g    s                        5         o    f         5         i    t    e    m    s         p    a    s    s    e    d    ,         7    0    6         s    
+    P    A    S    S              g    r    i    d                                                 7         o    f         7         i    t    e    m    s         p    a    s    s    e    d    ,         8    7    1         s    
+    P    A    S    S              l    v    s                                                      7         o    f         7         i    t    e    m    s         p    a    s    s    e    d    ,         9    4    4         s    
+    P    A    S    S              r    t    l                                                      6         o    f         6         i    t    e    m    s         p    a    s    s    e    d    ,         9    5    6         s    
+    P    A    S    S              m    a    c    r    o    s                                       1    1         o    f         1    1         i    t    e    m    s         p    a    s    s    e    d    ,         1    1    1    4         s    
+    P    A    S    S              e    l    e    c    t    r    i    c    a    l                   1    3         o    f         1    3         i    t    e    m    s         p    a    s    s    e    d    ,         1    2    9    5         s    
+    P    A    S    S              p    a    r    a    s    i    t    i    c    s                   3         o    f         3         i    t    e    m    s         p    a    s    s    e    d    ,         1    2    9    8         s    
+    P    A    S    S              s    l    a    c    k                                            3    9         o    f         3    9         i    t    e    m    s         p    a    s    s    e    d    ,         1    3    0    4         s    
+    P    A    S    S              c    o    r    n    e    r    s                                  1    1         o    f         1    1         i    t    e    m    s         p    a    s    s    e    d    ,         1    3    0    5         s    
+    P    A    S    S              p    o    w    e    r                                            5         o    f         5         i    t    e    m    s         p    a    s    s    e    d    ,         1    4    1    2         s    
+    P    A    S    S              g    a    t    e    s    i    m                                  2    4         o    f         2    4         i    t    e    m    s         p    a    s    s    e    d    ,         1    9    2    0         s    
+    P    A    S    S              i    r                                                           2         o    f         2         i    t    e    m    s         p    a    s    s    e    d    ,         2    0    3    5         s    
+    P    A    S    S              d    r    c                                                      3         o    f         3         i    t    e    m    s         p    a    s    s    e    d    ,         2    1    9    6         s    
+    P    A    S    S              r    o    u    t    i    n    g                                  6         o    f         6         i    t    e    m    s         p    a    s    s    e    d    ,         2    3    3    2         s    
+    P    A    S    S              m    u    t    a    n    t    s                                  2         o    f         2         i    t    e    m    s         p    a    s    s    e    d    ,         2    3    7    8         s    
+    P    A    S    S              e    q    u    i    v                                            6         o    f         6         i    t    e    m    s         p    a    s    s    e    d    ,         2    4    1    4         s    
+    P    A    S    S              e    x    c    e    p    t    i    o    n    s                   3         o    f         3         i    t    e    m    s         p    a    s    s    e    d    ,         3    0    3    4         s    
+    P    A    S    S              c    o    n    s    t    r    a    i    n    e    d              1    9         o    f         1    9         i    t    e    m    s         p    a    s    s    e    d    ,         3    0    3    5         s    
+    P    A    S    S              c    l    o    c    k    s                                       1    6         o    f         1    6         i    t    e    m    s         p    a    s    s    e    d    ,         3    0    3    5         s    
+    P    A    S    S              s    d    c                                                      2    2         o    f         2    2         i    t    e    m    s         p    a    s    s    e    d    ,         3    0    3    5         s    
+    N    /    A                   l    e    v    e    l    s                                       n    o         m    a    c    r    o         i    s         a         h    a    r    d    e    n    e    d         b    l    o    c    k         w    i    t    h         a         g    d    s         a    n    d         n    o         n    e    t    l    i    s    t    
+    P    A    S    S              g    o    a    l    s                                            1    0         o    f         1    0         i    t    e    m    s         p    a    s    s    e    d    ,         0         s    
+    N    /    A                   f    a    u    l    t    s                                       n    o         [    [    f    a    u    l    t    ]    ]         i    s         l    i    s    t    e    d         f    o    r         t    h    i    s         r    u    n    
+    P    A    S    S              r    e    c    o    r    d                                       2    2         o    f         2    2         i    t    e    m    s         p    a    s    s    e    d    ,         0         s    
+    S    I    G    N    O    F    F         P    A    S    S         m    o    r    a    i    n    e    _    m    r    g    _    e    c    o    :         3    0         p    a    s    s    e    d    ;         n    o    t         a    p    p    l    i    c    a    b    l    e    :         a    n    t    e    n    n    a    ,         r    e    b    u    i    l    t    ,         l    e    v    e    l    s    ,         f    a    u    l    t    s    
+
+with every recorded figure met again (record, 22 of 22 items). The lock check compared the project's
+copies of the specification's limits; the rtl check passed again with the retimed entry.
 
 Findings of release 1.1's review
 --------------------------------
@@ -270,7 +359,6 @@ Findings of release 1.1's review
 Not run
 -------
 
-* the release bars (above) and further DRC draws (above);
 * the equivalence tool's proof of the ECO, which ends INCONCLUSIVE (run record Metal-only ECO of
   release 1.2);
 * the landing checks on the final commit: they last ran on ``4f0c84b`` (8 steps passed, 1,122 s);

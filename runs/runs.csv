@@ -41,4 +41,5 @@ release 1.2 try 6: source decode from a late net (make eco-layout),eco,-355.9,,,
 release 1.2 try 7: source bits from INVx1 copies (make eco-layout),eco,-272.5,,,,0,26766,metal-eco-1.2.rst
 release 1.2 try 8: lane A's source decode loaded (make eco-layout),eco,-17.4,,,,0,26766,metal-eco-1.2.rst
 release 1.2 try 9: copy of source bit 1 in a spare flop (make eco-layout),eco,9.1,0,12.3,,0,26766,metal-eco-1.2.rst
-whole sign-off of release 1.2 (37457a0),sign-off,17.8,,8.1,,0,26766,release-1.2.rst
+whole sign-off of release 1.2 (f723127),sign-off,17.8,,8.1,,0,26766,release-1.2.rst
+release bars on the release 1.2 layout (f723127),sign-off,17.8,,8.1,,0,26766,release-1.2.rst
