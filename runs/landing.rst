@@ -234,3 +234,25 @@ time::
     7 passed, 0 failed
 
 The commits after ``6a3a960`` change only documents and records.
+
+Landing run of release 1.2
+--------------------------
+
+``.ci/run`` on a clean clone of ``fd4b5bc`` with an empty build folder and an empty HOME, with
+nothing else running, passed all eight steps in 555 s (9 min 15 s of wall time from the shell), with
+the mutation check of the ECO configuration (``signoff-eco-function``, three jobs) setting the
+time::
+
+    == install: pass (1 s)
+    == flow-to-placement: pass (44 s)
+    == flow-checks: pass (25 s)
+    == floorplan-rules: pass (3 s)
+    == equivalence-bad: pass (135 s)
+    == signoff-early: pass (224 s)
+    == signoff-function: pass (303 s)
+    == signoff-eco-function: pass (554 s)
+    landing checks took 555 s
+    8 passed, 0 failed
+
+Mutant 27 (``u_hdr_decode_b.out_free``) survives in both function steps, as the README lists. The
+commit after ``fd4b5bc`` changes documents and records only.

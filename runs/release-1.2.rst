@@ -361,6 +361,5 @@ Not run
 
 * the equivalence tool's proof of the ECO, which ends INCONCLUSIVE (run record Metal-only ECO of
   release 1.2);
-* the landing checks on the final commit: they last ran on ``4f0c84b`` (8 steps passed, 1,122 s);
 * the far-end case with a lane carrying the far-end message, and an rx reset beside a next-block write
   (review row DR-60).
