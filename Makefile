@@ -495,11 +495,6 @@ SIGNOFF_JOBS ?=
 ci-signoff:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants $(SIGNOFF_JOBS:%=-j %)
 
-# the same for release 1.2's configuration, on the copies that the eco/ patches make
-ci-eco-signoff: eco-sources
-	signoff run signoff/$(DESIGN_NAME)_eco.toml --only lock,design,bench,coverage,mutants $(SIGNOFF_JOBS:%=-j %) \
-	    --out build/signoff/$(DESIGN_NAME)_eco_function
-
 model:
 	$(MAKE) -C model/murphi
 
@@ -717,116 +712,28 @@ signoff: final handoff
 	$(MAKE) checks || status=1; \
 	exit $$status
 
-# release 1.2: a functional change made in metal and vias on release 1.1's routed database, with its spare cells
-# the patches in eco/ apply to copies of rtl/, tb/ and model/ under the release's build folder
-ECO_BUILD := build/release-1.2
-ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+# metal-only change: a gate patch mapped onto the spare cells of a released layout, then wired in the lower metal
+# layers on that layout's final database with every other wire held (release 1.2 was made so, at commit f723127)
+# ECO_BASE holds the released layout's final database, DEF, GDS and netlist, built from a checkout of the release's
+# commit; this checkout holds the changed RTL, whose synthesis is the reference of the change's equivalence.
+# ECO_CONFIG is the change's sign-off configuration, with a [frozen] table against the released DEF.
+ECO_BUILD := build/metal-eco
+ECO_BASE ?= $(ECO_BUILD)/base
+ECO_PATCH ?=
+ECO_CONFIG ?=
+ECO_BASE_DB := $(ECO_BASE)/$(DESIGN_NAME).odb
+ECO_BASE_DEF := $(ECO_BASE)/$(DESIGN_NAME).def
+ECO_BASE_GDS := $(ECO_BASE)/$(DESIGN_NAME).gds
+ECO_BASE_NETLIST := $(ECO_BASE)/$(DESIGN_NAME).v
+ECO_SYNTH := $(SYNTH_NETLIST)
 
-$(ECO_SRC)/inputs.sha: FORCE
-	@$(STAMP) $@ $(ECO_PATCHES) $(RTL_LIST) $(RTL_FILES) $(wildcard tb/* model/*.sv model/murphi/*)
+eco-inputs:
+	@test -n "$(ECO_PATCH)" || { echo "metal eco: ECO_PATCH names no gate patch"; exit 1; }
+	@test -f "$(ECO_PATCH)" || { echo "metal eco: no gate patch $(ECO_PATCH)"; exit 1; }
+	@for file in $(ECO_BASE_DB) $(ECO_BASE_DEF) $(ECO_BASE_GDS) $(ECO_BASE_NETLIST); do \
+	    test -f $$file || { echo "metal eco: no released layout file $$file"; exit 1; }; done
+.PHONY: eco-inputs
 
-$(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
-	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model
-	@mkdir -p $(ECO_SRC)
-	@cp -r rtl tb model $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	    patch -p1 -s -d $(ECO_SRC) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
-	done
-	@echo "eco: applied $(notdir $(ECO_PATCHES))"
-	@touch $@
-
-eco-sources: $(ECO_SRC)/applied
-ECO_RTL_LIST := $(ECO_SRC)/files.f
-
-$(ECO_RTL_LIST): $(ECO_SRC)/applied
-	@sed -e 's|//.*||' -e 's|\#.*||' -e '/^ *$$/d' -e 's|^ *|$(ECO_SRC)/|' $(RTL_LIST) > $@
-
-# the patched RTL synthesized with release 1.1's settings: the reference of the ECO's equivalence
-ECO_SYNTH := $(ECO_BUILD)/synth/$(DESIGN_NAME).v
-
-$(ECO_BUILD)/synth/inputs.sha: $(ECO_RTL_LIST) FORCE
-	@$(STAMP) $@ $(ECO_RTL_LIST) $(ECO_RTL_FILES) tools/synth.tcl $(SDC_FILE) \
-	    --value "$(SLOW_LIB_FILES) $(MACRO_LIBS) $(SYNTH_DONT_USE)"
-
-$(ECO_SYNTH): $(ECO_BUILD)/synth/inputs.sha
-	@echo "== eco synth"
-	@mkdir -p $(ECO_BUILD)/synth
-	@env SYNTH_DIR=$(ECO_BUILD)/synth SYNTH_LIBS="$(SLOW_LIB_FILES)" MACRO_LIBS="$(MACRO_LIBS)" \
-	    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" RTL_LIST=$(ECO_RTL_LIST) \
-	    /usr/bin/time -v -o $(ECO_BUILD)/synth/time.log $(SYNTH) > $(ECO_BUILD)/synth/synth.log 2>&1 \
-	    || { tail -20 $(ECO_BUILD)/synth/synth.log; exit 1; }
-	@python3 scripts/checks/cell_count.py $@ --max-slvt $(MAX_SLVT_PERCENT) > $(ECO_BUILD)/synth/cells.txt \
-	    || { cat $(ECO_BUILD)/synth/cells.txt; exit 1; }
-	@head -3 $(ECO_BUILD)/synth/cells.txt
-
-eco-synth: $(ECO_SYNTH)
-
-# release 1.2's window pipeline model, run from the patched copy with the sizes of model/murphi
-ECO_MURPHI := $(ECO_SRC)/model/murphi
-ECO_MURPHI_BUILD ?= $(abspath $(ECO_BUILD)/murphi)
-ECO_MURPHI_THREADS ?= 4
-ECO_MODEL_TIME_LIMIT ?= 300
-ECO_PIPELINE = cd $(ECO_MURPHI) && MURPHI_THREADS=$(ECO_MURPHI_THREADS) MURPHI_BUILD=$(ECO_MURPHI_BUILD) \
-    sh ./check.sh window_pipeline
-
-eco_off = -e 's/^  $(1): true;/  $(1): false;/'
-ECO_PIPELINE_RESET = -e 's/^  NSEQ: 3;/  NSEQ: 2;/' -e 's/^  REPLAY_MAX: 1;/  REPLAY_MAX: 0;/' \
-    -e 's/^  RX_RESET: false;/  RX_RESET: true;/'
-ECO_PIPELINE_THREE_SLOTS = -e 's/^  SLOTS: 2;/  SLOTS: 3;/' -e 's/^  REPLAY_MAX: 1;/  REPLAY_MAX: 0;/'
-ECO_SPARE_BYPASS_COVER = -e '/cover "drain from the spare bypassed from a write register"/d'
-ECO_NO_RESET_COVERS = -e '/cover "owner freed by an eviction in the cycle its first frame fails"/d' \
-    -e '/cover "second copy takes over in the cycle it is written"/d'
-
-# five sequences let head cross a block in the cycle before a far-end grant
-ECO_PIPELINE_FAR = -e 's/^  NSEQ: 3;/  NSEQ: 5;/' -e 's/^  REPLAY_MAX: 1;/  REPLAY_MAX: 0;/'
-
-# no sequence reaches the next block while NSEQ is at most SLOTS
-ECO_NEXT_BLOCK_COVERS = -e '/cover "next-block message dropped as beyond"/d' \
-    -e '/cover "far end written into a slot drained one or two cycles before"/d'
-ECO_RELEASE_1_1 = $(call eco_off,FAR_END_AT_DECISION) $(ECO_NEXT_BLOCK_COVERS) \
-    -e '/cover "grant held after head crossed a block"/d'
-
-.PHONY: eco-sources eco-synth eco-model eco-model-sizes eco-model-counterexamples eco-model-release-1.1
-
-eco-model: eco-sources
-	@timeout $(ECO_MODEL_TIME_LIMIT) $(MAKE) --no-print-directory eco-model-sizes; \
-	status=$$?; [ $$status -ne 124 ] || echo "eco-model: FAIL, not finished within $(ECO_MODEL_TIME_LIMIT) s"; exit $$status
-	@$(MAKE) --no-print-directory eco-model-counterexamples
-	@$(MAKE) --no-print-directory eco-model-release-1.1
-
-eco-model-sizes:
-	@$(ECO_PIPELINE) window_pipeline pass $(ECO_SPARE_BYPASS_COVER) $(ECO_NO_RESET_COVERS)
-	@$(ECO_PIPELINE) window_pipeline_reset pass $(ECO_PIPELINE_RESET) $(ECO_SPARE_BYPASS_COVER) \
-	    $(ECO_NEXT_BLOCK_COVERS)
-	@$(ECO_PIPELINE) window_pipeline_3slots pass $(ECO_PIPELINE_THREE_SLOTS) $(ECO_SPARE_BYPASS_COVER) \
-	    $(ECO_NO_RESET_COVERS) $(ECO_NEXT_BLOCK_COVERS)
-	@$(ECO_PIPELINE) window_pipeline_far pass $(ECO_PIPELINE_FAR) $(ECO_SPARE_BYPASS_COVER) $(ECO_NO_RESET_COVERS)
-
-# release 1.1's rules and each part of the change undone give their counterexamples, and so do the
-# rule changes of model/murphi under release 1.2's rules
-eco-model-counterexamples:
-	@$(ECO_PIPELINE) release_1_1_far_end "far end dropped as beyond" $(ECO_RELEASE_1_1)
-	@$(ECO_PIPELINE) release_1_1_far_end_far "far end dropped as beyond" $(ECO_PIPELINE_FAR) $(ECO_RELEASE_1_1)
-	@$(ECO_PIPELINE) no_pause_after_crossing "far end dropped as beyond" $(ECO_PIPELINE_FAR) \
-	    $(call eco_off,PAUSE_AFTER_CROSSING)
-	@$(ECO_PIPELINE) next_block_spare "spare outside the window" $(call eco_off,NEXT_BLOCK_NO_SPARE)
-	@$(MAKE) --no-print-directory -C $(ECO_MURPHI) pipeline_counterexamples MURPHI_THREADS=$(ECO_MURPHI_THREADS) \
-	    MURPHI_BUILD=$(ECO_MURPHI_BUILD)
-
-# with the switch off and without the new check, the patched model is release 1.1's at its three sizes
-eco-model-release-1.1:
-	@$(ECO_PIPELINE) release_1_1 pass $(ECO_RELEASE_1_1) -e '/"far end dropped as beyond"/d' \
-	    $(ECO_SPARE_BYPASS_COVER) $(ECO_NO_RESET_COVERS)
-	@$(ECO_PIPELINE) release_1_1_reset pass $(ECO_RELEASE_1_1) -e '/"far end dropped as beyond"/d' \
-	    $(ECO_PIPELINE_RESET) $(ECO_SPARE_BYPASS_COVER)
-	@$(ECO_PIPELINE) release_1_1_3slots pass $(ECO_RELEASE_1_1) -e '/"far end dropped as beyond"/d' \
-	    $(ECO_PIPELINE_THREE_SLOTS) $(ECO_SPARE_BYPASS_COVER) $(ECO_NO_RESET_COVERS)
-
-# release 1.2 layout: the gate patch mapped onto release 1.1's spare cells, then wired in the lower metal layers
-# on release 1.1's final database with every other wire held
-ECO_PATCH := eco/patch.json
 ECO_MAP := $(ECO_BUILD)/patch
 ECO_EDITS := $(ECO_MAP)/edits.tcl
 ECO_FINAL := $(ECO_BUILD)/final
@@ -839,24 +746,24 @@ ECO_FROZEN_LAYERS := M7
 ECO_THREADS := 4
 export ECO_TOP_LAYER
 
-$(ECO_MAP)/inputs.sha: $(FINAL_DEF) FORCE
-	@$(STAMP) $@ $(ECO_PATCH) scripts/eco_patch.py scripts/netlist.py $(FINAL_DEF) $(BUILD)/final/$(DESIGN_NAME).v
+$(ECO_MAP)/inputs.sha: eco-inputs FORCE
+	@$(STAMP) $@ $(ECO_PATCH) scripts/eco_patch.py scripts/netlist.py $(ECO_BASE_DEF) $(ECO_BASE_NETLIST)
 
 $(ECO_EDITS): $(ECO_MAP)/inputs.sha
 	@mkdir -p $(ECO_MAP)
-	@python3 scripts/eco_patch.py --patch $(ECO_PATCH) --netlist $(BUILD)/final/$(DESIGN_NAME).v --def $(FINAL_DEF) \
+	@python3 scripts/eco_patch.py --patch $(ECO_PATCH) --netlist $(ECO_BASE_NETLIST) --def $(ECO_BASE_DEF) \
 	    --lef $(SC_LEF) $(ADDITIONAL_LEFS) --edits $@.new --netlist-out $(ECO_MAP)/$(DESIGN_NAME).v \
 	    --table $(ECO_MAP)/spares.csv && mv $@.new $@
 
-$(ECO_FINAL)/inputs.sha: $(ECO_EDITS) $(FINAL_GDS) FORCE
-	@$(STAMP) $@ $(ECO_EDITS) $(FINAL_DB) $(FLOW_DIR)/metal_eco.tcl $(FLOW_DIR)/load.tcl $(ROUTE_CHECKS_TCL) \
+$(ECO_FINAL)/inputs.sha: $(ECO_EDITS) FORCE
+	@$(STAMP) $@ $(ECO_EDITS) $(ECO_BASE_DB) $(FLOW_DIR)/metal_eco.tcl $(FLOW_DIR)/load.tcl $(ROUTE_CHECKS_TCL) \
 	    $(ECO_LAYERS_TCL) --value "$(ECO_TOP_LAYER) $(MIN_ROUTING_LAYER) $(REMOVE_CELLS_FOR_EQY) $(FILL_CELLS)"
 
 $(ECO_FINAL_DEF): $(ECO_FINAL)/inputs.sha
 	@echo "== metal eco"
 	@mkdir -p $(ECO_FINAL)/reports
 	@env THREADS=$(ECO_THREADS) RESULTS_DIR=$(ECO_FINAL) REPORTS_DIR=$(ECO_FINAL)/reports LIB_FILES="$(SLOW_LIB_FILES)" \
-	    ADDITIONAL_LIBS="$(MACRO_LIBS)" ECO_START_DB=$(FINAL_DB) ECO_EDITS=$(ECO_EDITS) \
+	    ADDITIONAL_LIBS="$(MACRO_LIBS)" ECO_START_DB=$(ECO_BASE_DB) ECO_EDITS=$(ECO_EDITS) \
 	    /usr/bin/time -v -o $(ECO_FINAL)/time.log $(ECO_PNR) $(FLOW_DIR)/metal_eco.tcl > $(ECO_FINAL)/metal_eco.log 2>&1 \
 	    || { tail -20 $(ECO_FINAL)/metal_eco.log; rm -f $@; exit 1; }
 	@grep -E '^(metal eco|router markers|wiring faults|antenna violations)' $(ECO_FINAL)/metal_eco.log
@@ -864,7 +771,7 @@ $(ECO_FINAL_DEF): $(ECO_FINAL)/inputs.sha
 
 # every net outside the changed set keeps its wires, and the changed ones stay off the frozen layers
 $(ECO_FINAL)/compare.pass: $(ECO_FINAL_DEF) scripts/eco_compare.py
-	@python3 scripts/eco_compare.py $(FINAL_DEF) $(ECO_FINAL_DEF) --changed $(ECO_FINAL)/reports/changed_nets.txt \
+	@python3 scripts/eco_compare.py $(ECO_BASE_DEF) $(ECO_FINAL_DEF) --changed $(ECO_FINAL)/reports/changed_nets.txt \
 	    --lef $(TECH_LEF) --frozen $(ECO_FROZEN_LAYERS) --csv $(ECO_FINAL)/reports/layers.csv \
 	    > $(ECO_FINAL)/reports/compare.txt; status=$$?; tail -25 $(ECO_FINAL)/reports/compare.txt; exit $$status
 	@touch $@
@@ -877,10 +784,10 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) scripts/def_to_gds.py
 	@tail -2 $(ECO_FINAL)/gds.log
 
 $(ECO_FINAL_SPEF): $(ECO_FINAL_DEF) $(FLOW_DIR)/metal_eco_parasitics.tcl
-	$(call run_stage,../release-1.2/parasitics,metal_eco_parasitics,PARASITICS_DB=$(ECO_FINAL_DB) PARASITICS_SPEF=$@)
+	$(call run_stage,../metal-eco/parasitics,metal_eco_parasitics,PARASITICS_DB=$(ECO_FINAL_DB) PARASITICS_SPEF=$@)
 
 $(ECO_BUILD)/timing/summary.csv: $(ECO_FINAL_SPEF) $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
-	$(call timing_reports,../release-1.2/timing,$(ECO_FINAL_DB),$(ECO_FINAL_SPEF))
+	$(call timing_reports,../metal-eco/timing,$(ECO_FINAL_DB),$(ECO_FINAL_SPEF))
 
 # the routed layout with the nets of the change highlighted, whole and around merge_window
 ECO_PICTURE_AREA := 100 80 230 158
@@ -910,20 +817,20 @@ eco-compare-bad: $(ECO_FINAL)/compare.pass
 	        $$0 = substr($$0, 1, RSTART - 1) "( * " substr($$0, RSTART + 4, RLENGTH - 6) + 72 " )" substr($$0, RSTART + RLENGTH); \
 	        done = 1 } { print }' $(ECO_FINAL_DEF) > $(ECO_COMPARE_BAD)/$(DESIGN_NAME).def
 	@! cmp -s $(ECO_FINAL_DEF) $(ECO_COMPARE_BAD)/$(DESIGN_NAME).def || { echo "eco compare: no wire of host_in_data[0] to move"; exit 1; }
-	@if python3 scripts/eco_compare.py $(FINAL_DEF) $(ECO_COMPARE_BAD)/$(DESIGN_NAME).def \
+	@if python3 scripts/eco_compare.py $(ECO_BASE_DEF) $(ECO_COMPARE_BAD)/$(DESIGN_NAME).def \
 	    --changed $(ECO_FINAL)/reports/changed_nets.txt --lef $(TECH_LEF) > $(ECO_COMPARE_BAD)/compare.log 2>&1; then \
 	    cat $(ECO_COMPARE_BAD)/compare.log; echo "eco compare: passed a bad input"; exit 1; fi
 	@tail -3 $(ECO_COMPARE_BAD)/compare.log
 	@grep -qF 'net host_in_data[0] outside the changed set has another wire' $(ECO_COMPARE_BAD)/compare.log
 	@echo "eco compare: the moved wire fails as expected"
 
-# hand-off views of the release 1.2 layout, and the project's own checks on it
+# hand-off views of the changed layout, and the project's own checks on it
 ECO_HANDOFF := $(ECO_BUILD)/handoff
 ECO_OVERRIDES := HANDOFF=$(ECO_HANDOFF) HANDOFF_DB=$(ECO_FINAL_DB) HANDOFF_DEF=$(ECO_FINAL_DEF) \
     HANDOFF_GDS=$(ECO_FINAL_GDS) HANDOFF_SPEF=$(ECO_FINAL_SPEF) HANDOFF_NETLIST=$(ECO_FINAL)/$(DESIGN_NAME).v \
-    VIEW_STAGE=../release-1.2/views CHECK_DIR=$(ECO_BUILD)/checks LAYOUT_DB=$(ECO_FINAL_DB) LAYOUT_SPEF=$(ECO_FINAL_SPEF) \
-    CELLS_DEF=$(ECO_FINAL_DEF) SCAN_NETLISTS="$(BUILD)/stitch/$(DESIGN_NAME).v $(ECO_FINAL)/$(DESIGN_NAME).v" \
-    XRESET_SOURCES="$(ECO_RTL_FILES)"
+    VIEW_STAGE=../metal-eco/views CHECK_DIR=$(ECO_BUILD)/checks LAYOUT_DB=$(ECO_FINAL_DB) LAYOUT_SPEF=$(ECO_FINAL_SPEF) \
+    CELLS_DEF=$(ECO_FINAL_DEF) \
+    SCAN_NETLISTS="$(ECO_FINAL)/$(DESIGN_NAME).v"
 
 eco-handoff: eco-layout
 	@$(MAKE) --no-print-directory handoff $(ECO_OVERRIDES)
@@ -931,11 +838,11 @@ eco-handoff: eco-layout
 eco-checks:
 	@$(MAKE) --no-print-directory checks $(ECO_OVERRIDES)
 
-# release 1.2's sign-off: release 1.1's database rebuilt if needed, the ECO, its views, the sign-off of the ECO's
-# configuration and the own checks
+# the change's sign-off: the ECO, its views, the sign-off of the change's configuration and the own checks
 eco-signoff: eco-handoff
+	@test -n "$(ECO_CONFIG)" || { echo "metal eco: ECO_CONFIG names no sign-off configuration"; exit 1; }
 	@status=0; \
-	signoff run signoff/$(DESIGN_NAME)_eco.toml $(SIGNOFF_JOBS:%=-j %) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_JOBS:%=-j %) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory eco-compare-bad || status=1; \
 	exit $$status
@@ -943,7 +850,8 @@ eco-signoff: eco-handoff
 .PHONY: eco-layout eco-compare-bad eco-handoff eco-checks eco-signoff
 
 # worst setup path at SS and hold path at FF through each spare cell that the change uses and each moved pin
-ECO_MOVED_PINS := u_merge_window.head_jumped/D _121199_/B _134518_/B1 _102813_/C1
+# ECO_MOVED_PINS names the pins whose nets the change moved (release 1.2: u_merge_window.head_jumped/D and three more)
+ECO_MOVED_PINS ?=
 eco-paths: $(ECO_FINAL_SPEF)
 	@mkdir -p $(ECO_BUILD)/paths
 	@for corner in ss ff; do \
@@ -959,17 +867,18 @@ eco-paths: $(ECO_FINAL_SPEF)
 
 .PHONY: eco-paths
 
-# DRC of release 1.2's layout on further draws of its windows, then the windows that hold the wires that the
+# DRC of the changed layout on further draws of its windows, then the windows that hold the wires that the
 # change added or removed, drawn or not
-# The seeds run side by side, ECO_DRC_JOBS cores each. Seeds 1, 2, 8 and 9 together draw every window that holds
-# a changed wire (runs/release-1.2.rst, section DRC of the changed wires).
+# The seeds run side by side, ECO_DRC_JOBS cores each. For release 1.2, seeds 1, 2, 8 and 9 together drew every
+# window that holds a changed wire (runs/release-1.2.rst, section DRC of the changed wires).
 ECO_DRC_SEEDS ?= 1 2 8 9
 ECO_DRC_JOBS ?= 3
-ECO_DRC_RUNS = build/signoff/$(DESIGN_NAME)_eco $(ECO_DRC_SEEDS:%=build/signoff/eco_drc_seed%)
+ECO_DRC_RUNS = build/signoff/$(basename $(notdir $(ECO_CONFIG))) $(ECO_DRC_SEEDS:%=build/signoff/eco_drc_seed%)
 eco-drc-seeds: $(ECO_FINAL_GDS)
+	@test -n "$(ECO_CONFIG)" || { echo "metal eco: ECO_CONFIG names no sign-off configuration"; exit 1; }
 	@for seed in $(ECO_DRC_SEEDS); do \
 	    echo "== drc, seed $$seed"; \
-	    signoff run signoff/$(DESIGN_NAME)_eco.toml --only drc --seed $$seed -j $(ECO_DRC_JOBS) \
+	    signoff run $(ECO_CONFIG) --only drc --seed $$seed -j $(ECO_DRC_JOBS) \
 	        --out build/signoff/eco_drc_seed$$seed > build/signoff/eco_drc_seed$$seed.log 2>&1 & \
 	done; wait
 	@for seed in $(ECO_DRC_SEEDS); do \
@@ -977,27 +886,6 @@ eco-drc-seeds: $(ECO_FINAL_GDS)
 	    grep -E '^(PASS|FAIL|ERROR) +drc|note: the deck|^SIGNOFF' build/signoff/eco_drc_seed$$seed.log; \
 	done
 	@$(PYTHON_EXE) scripts/drc_coverage.py $(ECO_DRC_RUNS) --nets $(ECO_FINAL)/reports/changed_nets.txt \
-	    --nets-def $(ECO_FINAL_DEF) --start-def $(FINAL_DEF)
+	    --nets-def $(ECO_FINAL_DEF) --start-def $(ECO_BASE_DEF)
 
 .PHONY: eco-drc-seeds
-
-# the bench of release 1.2 on release 1.1's RTL: its far-end case must fail there, with msg_beyond counting the
-# far-end messages that release 1.2 writes
-ECO_BENCH_R11 := $(ECO_BUILD)/bench-1.1
-eco-bench-release-1.1: eco-sources
-	@mkdir -p $(ECO_BENCH_R11)
-	@python3 -c 'import json, sys; d = json.load(open("eco/design.json")); \
-	    d["files"] = [f.replace("$(ECO_SRC)/", "") for f in d["files"]]; \
-	    d["bench"]["plusargs"] = [p for p in d["bench"]["plusargs"] if "far_end" in p]; \
-	    json.dump(d, open("$(ECO_BENCH_R11)/design.json", "w"), indent=2)'
-	@sed -e 's|^design = .*|design = "$(ECO_BENCH_R11)/design.json"|' -e 's|^name = .*||' \
-	    signoff/$(DESIGN_NAME)_eco.toml > $(ECO_BENCH_R11)/$(DESIGN_NAME)_eco.toml
-	@if signoff run $(ECO_BENCH_R11)/$(DESIGN_NAME)_eco.toml --only bench -j 4 --out $(ECO_BENCH_R11)/run \
-	    > $(ECO_BENCH_R11)/run.log 2>&1; then cat $(ECO_BENCH_R11)/run.log; \
-	    echo "bench: the far-end case passed on release 1.1's RTL"; exit 1; fi
-	@grep -E '^(PASS|FAIL|ERROR) +bench' $(ECO_BENCH_R11)/run.log
-	@grep -rh 'BENCH FAIL' $(ECO_BENCH_R11)/run | grep -m 3 'far end'
-	@grep -rqh 'msg_beyond +[1-9]' $(ECO_BENCH_R11)/run
-	@echo "bench: the far-end case fails on release 1.1's RTL as expected"
-
-.PHONY: eco-bench-release-1.1

@@ -81,7 +81,7 @@
       "+test=stalls",
       "+test=gap",
       "+test=outage",
-      "+test=malformed",
+      "+test=malformed +then=far_end",
       "+test=host",
       "+test=latency"
     ]

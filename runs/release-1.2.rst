@@ -303,41 +303,41 @@ On the build of the recorded run, after it had ended and its sign-off folder had
 ``signoff run signoff/moraine_mrg_eco.toml --release -j 8`` ran from 05:50 to 06:41 (50 min 56 s)
 and ended::
 
-    N    /    A                   r    e    b    u    i    l    t                                  n    o         [    [    r    e    b    u    i    l    t    ]    ]         v    i    e    w         i    s         l    i    s    t    e    d    
-    P    A    S    S              l    o    c    k                                                 2         o    f         2         i    t    e    m    s         p    a    s    s    e    d    ,         0         s    
-    P    A    S    S              s    i    z    e                                                 2         o    f         2         i    t    e    m    s         p    a    s    s    e    d    ,         5    6         s    
-    N    /    A                   a    n    t    e    n    n    a                                  t    h    e         k    i    t         h    a    s         n    o         a    n    t    e    n    n    a         r    u    l    e    s    
-    P    A    S    S              s    t    r    u    c    t    u    r    e                        6         o    f         6         i    t    e    m    s         p    a    s    s    e    d    ,         1    1    8         s    
-    P    A    S    S              b    e    n    c    h                                            1    7         o    f         1    7         i    t    e    m    s         p    a    s    s    e    d    ,         1    2    7         s    
-    P    A    S    S              d    e    s    i    g    n                                       1    4         o    f         1    4         i    t    e    m    s         p    a    s    s    e    d    ,         2    7    1         s    
-    P    A    S    S              p    l    a    c    e    m    e    n    t                        4         o    f         4         i    t    e    m    s         p    a    s    s    e    d    ,         3    3    3         s    
-    P    A    S    S              c    o    v    e    r    a    g    e                             3         o    f         3         i    t    e    m    s         p    a    s    s    e    d    ,         3    7    0         s    
-    P    A    S    S              f    r    o    z    e    n                                       9         o    f         9         i    t    e    m    s         p    a    s    s    e    d    ,         4    2    4         s    
-    P    A    S    S              c    r    o    s    s    i    n    g    s                        5         o    f         5         i    t    e    m    s         p    a    s    s    e    d    ,         7    0    6         s    
-    P    A    S    S              g    r    i    d                                                 7         o    f         7         i    t    e    m    s         p    a    s    s    e    d    ,         8    7    1         s    
-    P    A    S    S              l    v    s                                                      7         o    f         7         i    t    e    m    s         p    a    s    s    e    d    ,         9    4    4         s    
-    P    A    S    S              r    t    l                                                      6         o    f         6         i    t    e    m    s         p    a    s    s    e    d    ,         9    5    6         s    
-    P    A    S    S              m    a    c    r    o    s                                       1    1         o    f         1    1         i    t    e    m    s         p    a    s    s    e    d    ,         1    1    1    4         s    
-    P    A    S    S              e    l    e    c    t    r    i    c    a    l                   1    3         o    f         1    3         i    t    e    m    s         p    a    s    s    e    d    ,         1    2    9    5         s    
-    P    A    S    S              p    a    r    a    s    i    t    i    c    s                   3         o    f         3         i    t    e    m    s         p    a    s    s    e    d    ,         1    2    9    8         s    
-    P    A    S    S              s    l    a    c    k                                            3    9         o    f         3    9         i    t    e    m    s         p    a    s    s    e    d    ,         1    3    0    4         s    
-    P    A    S    S              c    o    r    n    e    r    s                                  1    1         o    f         1    1         i    t    e    m    s         p    a    s    s    e    d    ,         1    3    0    5         s    
-    P    A    S    S              p    o    w    e    r                                            5         o    f         5         i    t    e    m    s         p    a    s    s    e    d    ,         1    4    1    2         s    
-    P    A    S    S              g    a    t    e    s    i    m                                  2    4         o    f         2    4         i    t    e    m    s         p    a    s    s    e    d    ,         1    9    2    0         s    
-    P    A    S    S              i    r                                                           2         o    f         2         i    t    e    m    s         p    a    s    s    e    d    ,         2    0    3    5         s    
-    P    A    S    S              d    r    c                                                      3         o    f         3         i    t    e    m    s         p    a    s    s    e    d    ,         2    1    9    6         s    
-    P    A    S    S              r    o    u    t    i    n    g                                  6         o    f         6         i    t    e    m    s         p    a    s    s    e    d    ,         2    3    3    2         s    
-    P    A    S    S              m    u    t    a    n    t    s                                  2         o    f         2         i    t    e    m    s         p    a    s    s    e    d    ,         2    3    7    8         s    
-    P    A    S    S              e    q    u    i    v                                            6         o    f         6         i    t    e    m    s         p    a    s    s    e    d    ,         2    4    1    4         s    
-    P    A    S    S              e    x    c    e    p    t    i    o    n    s                   3         o    f         3         i    t    e    m    s         p    a    s    s    e    d    ,         3    0    3    4         s    
-    P    A    S    S              c    o    n    s    t    r    a    i    n    e    d              1    9         o    f         1    9         i    t    e    m    s         p    a    s    s    e    d    ,         3    0    3    5         s    
-    P    A    S    S              c    l    o    c    k    s                                       1    6         o    f         1    6         i    t    e    m    s         p    a    s    s    e    d    ,         3    0    3    5         s    
-    P    A    S    S              s    d    c                                                      2    2         o    f         2    2         i    t    e    m    s         p    a    s    s    e    d    ,         3    0    3    5         s    
-    N    /    A                   l    e    v    e    l    s                                       n    o         m    a    c    r    o         i    s         a         h    a    r    d    e    n    e    d         b    l    o    c    k         w    i    t    h         a         g    d    s         a    n    d         n    o         n    e    t    l    i    s    t    
-    P    A    S    S              g    o    a    l    s                                            1    0         o    f         1    0         i    t    e    m    s         p    a    s    s    e    d    ,         0         s    
-    N    /    A                   f    a    u    l    t    s                                       n    o         [    [    f    a    u    l    t    ]    ]         i    s         l    i    s    t    e    d         f    o    r         t    h    i    s         r    u    n    
-    P    A    S    S              r    e    c    o    r    d                                       2    2         o    f         2    2         i    t    e    m    s         p    a    s    s    e    d    ,         0         s    
-    S    I    G    N    O    F    F         P    A    S    S         m    o    r    a    i    n    e    _    m    r    g    _    e    c    o    :         3    0         p    a    s    s    e    d    ;         n    o    t         a    p    p    l    i    c    a    b    l    e    :         a    n    t    e    n    n    a    ,         r    e    b    u    i    l    t    ,         l    e    v    e    l    s    ,         f    a    u    l    t    s    
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 56 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    6 of 6 items passed, 118 s
+    PASS  bench        17 of 17 items passed, 127 s
+    PASS  design       14 of 14 items passed, 271 s
+    PASS  placement    4 of 4 items passed, 333 s
+    PASS  coverage     3 of 3 items passed, 370 s
+    PASS  frozen       9 of 9 items passed, 424 s
+    PASS  crossings    5 of 5 items passed, 706 s
+    PASS  grid         7 of 7 items passed, 871 s
+    PASS  lvs          7 of 7 items passed, 944 s
+    PASS  rtl          6 of 6 items passed, 956 s
+    PASS  macros       11 of 11 items passed, 1114 s
+    PASS  electrical   13 of 13 items passed, 1295 s
+    PASS  parasitics   3 of 3 items passed, 1298 s
+    PASS  slack        39 of 39 items passed, 1304 s
+    PASS  corners      11 of 11 items passed, 1305 s
+    PASS  power        5 of 5 items passed, 1412 s
+    PASS  gatesim      24 of 24 items passed, 1920 s
+    PASS  ir           2 of 2 items passed, 2035 s
+    PASS  drc          3 of 3 items passed, 2196 s
+    PASS  routing      6 of 6 items passed, 2332 s
+    PASS  mutants      2 of 2 items passed, 2378 s
+    PASS  equiv        6 of 6 items passed, 2414 s
+    PASS  exceptions   3 of 3 items passed, 3034 s
+    PASS  constrained  19 of 19 items passed, 3035 s
+    PASS  clocks       16 of 16 items passed, 3035 s
+    PASS  sdc          22 of 22 items passed, 3035 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS moraine_mrg_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 with every recorded figure met again (record, 22 of 22 items). The lock check compared the project's
 copies of the specification's limits; the rtl check passed again with the retimed entry.

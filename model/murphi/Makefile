@@ -24,6 +24,16 @@ NO_RESET_COVERS = -e '/cover "owner freed by an eviction in the cycle its first 
 
 off = -e 's/^  $(1): true;/  $(1): false;/'
 
+# five sequences let head cross a block in the cycle before a far-end grant
+PIPELINE_FAR = -e 's/^  NSEQ: 3;/  NSEQ: 5;/' -e 's/^  REPLAY_MAX: 1;/  REPLAY_MAX: 0;/'
+
+# no sequence reaches the next block while NSEQ is at most SLOTS
+NEXT_BLOCK_COVERS = -e '/cover "next-block message dropped as beyond"/d' \
+    -e '/cover "far end written into a slot drained one or two cycles before"/d'
+
+# release 1.1's rules: a far-end message decided against head could be dropped as beyond
+RELEASE_1_1 = $(call off,FAR_END_AT_DECISION) $(NEXT_BLOCK_COVERS) -e '/cover "grant held after head crossed a block"/d'
+
 .NOTPARALLEL:
 .PHONY: all merge_protocol window_pipeline protocol_sizes pipeline_sizes counterexamples \
     protocol_counterexamples pipeline_counterexamples clean
@@ -45,9 +55,11 @@ protocol_sizes:
 
 pipeline_sizes:
 	@$(CHECK) window_pipeline window_pipeline pass $(SPARE_BYPASS_COVER) $(NO_RESET_COVERS)
-	@$(CHECK) window_pipeline window_pipeline_reset pass $(PIPELINE_RESET) $(SPARE_BYPASS_COVER)
+	@$(CHECK) window_pipeline window_pipeline_reset pass $(PIPELINE_RESET) $(SPARE_BYPASS_COVER) \
+	    $(NEXT_BLOCK_COVERS)
 	@$(CHECK) window_pipeline window_pipeline_3slots pass $(PIPELINE_THREE_SLOTS) $(SPARE_BYPASS_COVER) \
-	    $(NO_RESET_COVERS)
+	    $(NO_RESET_COVERS) $(NEXT_BLOCK_COVERS)
+	@$(CHECK) window_pipeline window_pipeline_far pass $(PIPELINE_FAR) $(SPARE_BYPASS_COVER) $(NO_RESET_COVERS)
 
 # each rule change undone must give its counterexample, and a stopped gap timer a deadlock
 counterexamples: protocol_counterexamples pipeline_counterexamples
@@ -77,6 +89,11 @@ protocol_counterexamples:
 	    $(call off,TENTATIVE_HEAD_NOT_REPLACED) $(call off,NO_DRAIN_WHILE_TENTATIVE)
 
 pipeline_counterexamples:
+	@$(CHECK) window_pipeline release_1_1_far_end "far end dropped as beyond" $(RELEASE_1_1)
+	@$(CHECK) window_pipeline release_1_1_far_end_far "far end dropped as beyond" $(PIPELINE_FAR) $(RELEASE_1_1)
+	@$(CHECK) window_pipeline no_pause_after_crossing "far end dropped as beyond" $(PIPELINE_FAR) \
+	    $(call off,PAUSE_AFTER_CROSSING)
+	@$(CHECK) window_pipeline next_block_spare "spare outside the window" $(call off,NEXT_BLOCK_NO_SPARE)
 	@$(CHECK) window_pipeline no_lap_check "occupied slot outside the window" \
 	    $(call off,LAP_CHECK)
 	@$(CHECK) window_pipeline no_half_match "drained data is not the head sequence" \
