@@ -10,7 +10,7 @@ PNR_VERSION := laypnr --version
 CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW) -no_gate_clones
 # its own checks of a routed design
 ROUTE_CHECKS_TCL := tools/route_checks.tcl
-# the metal-only ECO of release 1.2 at a thread count of its own, and the router's setting that keeps the nets that it
+# a metal-only change at a thread count of its own, and the router's setting that keeps the nets that it
 # routes from scratch below the frozen layers
 ECO_PNR = laypnr -exit -no_init -no_splash -threads $(ECO_THREADS)
 ECO_LAYERS_TCL := tools/eco_layers.tcl
@@ -107,8 +107,8 @@ tool-versions:
 # simulation of the scan and reset testbenches, four-state and without cell timing
 SIM := poppy sim -nospecify --threads 2
 
-# release 1.2: the ECO'd netlist against the patched RTL synthesized with release 1.1's settings, registers free,
-# since the spare flops carry the new registers under names of their own
+# a metal-only change: the changed netlist against the changed RTL synthesized with the project's settings,
+# registers free, since spare flops carry new registers under names of their own
 ECO_EQUIV_DIR = $(shell mkdir -p $(ECO_BUILD) && realpath $(ECO_BUILD))/equivalence
 
 $(ECO_BUILD)/equivalence.pass: $(ECO_FINAL_DEF) $(ECO_SYNTH) tools/strip_scan_outputs.py
