@@ -40,7 +40,8 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
-synthesize -stages $results/stages
+# SYNTH_OPTIONS from the Makefile: release 2.0 builds for speed at the highest effort
+synthesize -stages $results/stages {*}[expr {[info exists ::env(SYNTH_OPTIONS)] ? $::env(SYNTH_OPTIONS) : ""}]
 report_results
 write_netlist $results/$design.v
 
