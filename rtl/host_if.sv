@@ -121,10 +121,12 @@ module host_if #(parameter int N_FILTER = 32) (
         end
 
         RECEIVE_REST: begin
+          // the second word is taken while it waits too, so that host_in_valid does not reach the 64 enables;
+          // the value of the cycle that takes it stays, and reg_wdata is read only after DECODE
+          if (host_in_ready && request_words == 2'd1) begin
+            reg_wdata <= host_in_data;
+          end
           if (take) begin
-            if (request_words == 2'd1) begin
-              reg_wdata <= host_in_data;
-            end
             if (request_words != 2'd3) begin
               request_words <= request_words + 2'd1;
             end
@@ -202,7 +204,13 @@ module host_if #(parameter int N_FILTER = 32) (
       second_valid   <= 1'b0;
       second_data    <= '0;
       out_is_reply   <= 1'b0;
-    end else if (out_free) begin
+    end else begin
+      // second_data is read only while second_valid is high, so it follows the word that would be taken
+      // in every cycle in which it is empty, and host_out_ready does not reach its enables
+      if (!second_valid) begin
+        second_data <= reply_valid ? reg_wdata : queue_seq[queue_head];
+      end
+      if (out_free) begin
       if (second_valid) begin
         host_out_valid <= 1'b1;
         host_out_data  <= second_data;
@@ -213,18 +221,17 @@ module host_if #(parameter int N_FILTER = 32) (
         host_out_data  <= reply_word;
         host_out_last  <= reply_error || request_opcode != OP_READ;
         second_valid   <= !reply_error && request_opcode == OP_READ;
-        second_data    <= reg_wdata;
         out_is_reply   <= 1'b1;
       end else if (queue_pop) begin
         host_out_valid <= 1'b1;
         host_out_data  <= {queue_type[queue_head], 24'h0, queue_info[queue_head]};
         host_out_last  <= 1'b0;
         second_valid   <= 1'b1;
-        second_data    <= queue_seq[queue_head];
         out_is_reply   <= 1'b0;
       end else begin
         host_out_valid <= 1'b0;
         host_out_last  <= 1'b0;
+      end
       end
     end
   end
