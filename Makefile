@@ -25,6 +25,9 @@ FAST_LIB_FILES := $(call corner_libs,FF)
 
 # synthesis
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# release 2.0: built for speed at the highest effort, which met 853.333 ps at placement where the default missed it
+# by 157 ps, with fewer cells (runs/speed-grade-2.0.rst)
+SYNTH_OPTIONS := -goal speed -effort max
 SDC_FILE := constraints/func.sdc
 SHIFT_SDC_FILE := constraints/shift.sdc
 SDC_HELPER_DIR := /opt/signoff
@@ -53,7 +56,9 @@ CELL_PAD_IN_SITES_GLOBAL_PLACEMENT := 0
 CELL_PAD_IN_SITES_DETAIL_PLACEMENT := 0
 REMOVE_CELLS_FOR_EQY := TAPCELL*
 PLACE_REPAIR_TIMING := 1
-SETUP_SLACK_MARGIN := 0
+# release 2.0: placement repairs setup to 20 ps past zero; on the same netlist the routed worst slack went from -1.8 to
+# -1.0 ps against a margin of 0, though placement's own figure read worse (runs/speed-grade-2.0.rst)
+SETUP_SLACK_MARGIN := 20
 
 # spare cells for metal-only changes
 SPARE_CELLS := INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
@@ -89,7 +94,9 @@ LANE_MAX_CELLS := 8
 GLOBAL_ROUTE_ADJUSTMENT := 0.25
 
 # eco on the routed database
-ECO_SETUP_MARGIN := 0
+# release 2.0: the ECO repairs setup to 10 ps past zero, which took the last host port paths of the routed layout
+# from -0.7 ps to +0.4 ps (runs/speed-grade-2.0.rst)
+ECO_SETUP_MARGIN := 10
 ECO_HOLD_MARGIN := 10
 
 # leakage recovery: setup slack in ps that the threshold voltage swaps leave at the slow corner, and the hold
@@ -183,13 +190,13 @@ all: final
 # synthesis
 $(BUILD)/synth/inputs.sha: FORCE
 	@$(STAMP) $@ $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(SDC_FILE) \
-	    --value "$(SLOW_LIB_FILES) $(MACRO_LIBS) $(SYNTH_DONT_USE)"
+	    --value "$(SLOW_LIB_FILES) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(SYNTH_OPTIONS)"
 
 $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha
 	@echo "== synth"
 	@mkdir -p $(BUILD)/synth
 	@env SYNTH_DIR=$(BUILD)/synth SYNTH_LIBS="$(SLOW_LIB_FILES)" MACRO_LIBS="$(MACRO_LIBS)" \
-	    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" RTL_LIST=$(RTL_LIST) \
+	    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_OPTIONS="$(SYNTH_OPTIONS)" RTL_LIST=$(RTL_LIST) \
 	    /usr/bin/time -v -o $(BUILD)/synth/time.log $(SYNTH) > $(BUILD)/synth/synth.log 2>&1 \
 	    || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	@python3 scripts/checks/cell_count.py $(SYNTH_NETLIST) --max-slvt $(MAX_SLVT_PERCENT) > $(BUILD)/synth/cells.txt \
@@ -517,12 +524,15 @@ LAYOUT_DB ?= $(firstword $(wildcard $(RECOVER_DB) $(ECO_DB) $(ROUTE_DB) $(CTS_DB
 LAYOUT_SPEF ?= $(if $(filter $(RECOVER_DB),$(LAYOUT_DB)),$(wildcard $(RECOVER_SPEF)),$(if $(filter $(ECO_DB),$(LAYOUT_DB)),$(wildcard $(ECO_SPEF)),$(if $(filter $(ROUTE_DB),$(LAYOUT_DB)),$(wildcard $(ROUTE_SPEF)))))
 MAX_INSERTION_PS := 350
 MAX_SKEW_PS := 80
+# release 2.0's goal for core_clk skew, reported by the check; the specification's limit above is its bar
+GOAL_SKEW_PS := 30
 MAX_LANE_MISMATCH_PS := 50
 LANES_PER_PORT := 18
 LANE_TABLE_RST ?= $(CHECK_DIR)/lanes.rst
 LAYOUT_NAME = $(LAYOUT_DB) with $(if $(LAYOUT_SPEF),$(LAYOUT_SPEF),parasitics estimated from placement)
 CLOCK_CHECK := python3 scripts/checks/clock_check.py --corners ss ff --core-clock core_clk \
-    --forwarded rxclk_a rxclk_b --max-insertion $(MAX_INSERTION_PS) --max-skew $(MAX_SKEW_PS)
+    --forwarded rxclk_a rxclk_b --max-insertion $(MAX_INSERTION_PS) --max-skew $(MAX_SKEW_PS) \
+    --goal-skew $(GOAL_SKEW_PS)
 LANE_CHECK := python3 scripts/checks/lane_table.py --corners ss ff --lanes $(LANES_PER_PORT) \
     --ports rxa_lane rxb_lane --max-mismatch $(MAX_LANE_MISMATCH_PS)
 
@@ -574,6 +584,7 @@ check-clock-bad:
 	$(call expect_failure,clock_bad,$(CLOCK_CHECK) $(CLOCK_BAD)/ss.csv $(CLOCK_BAD)/ff.csv --database $(CLOCK_BAD))
 	@grep -q "core_clk skew at ss is 95.0 ps" $(CHECK_DIR)/clock_bad.log
 	@grep -q "rxclk_b insertion at ff is 380.2 ps" $(CHECK_DIR)/clock_bad.log
+	@grep -q "core_clk skew goal of 30 ps missed (95.0 ps)" $(CHECK_DIR)/clock_bad.log
 	$(call expect_failure,clock_unparsed,$(CLOCK_CHECK) $(CLOCK_BAD)/ss.csv $(CLOCK_BAD)/unparsed.csv --database $(CLOCK_BAD))
 	@grep -q "line 3 of $(CLOCK_BAD)/unparsed.csv does not parse" $(CHECK_DIR)/clock_unparsed.log
 	@echo "clock trees: the bad cases fail as expected"

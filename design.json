@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.9697,
-      "target_ns": 0.9697
+      "period_ns": 0.853333,
+      "target_ns": 0.853333
     },
     {
       "port": "rxclk_a",

@@ -1,5 +1,5 @@
 # clocks
-create_clock -name core_clk -period 969.7 [get_ports core_clk]
+create_clock -name core_clk -period 853.333 [get_ports core_clk]
 create_clock -name rxclk_a -period 1280 [get_ports rxclk_a]
 create_clock -name rxclk_b -period 1280 [get_ports rxclk_b]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -87,7 +87,7 @@ set_output_delay {*}$rxb_tree -min 0 [get_ports {scan_out[47]}]
 # the reset pins are asynchronous and reach only the reset synchronizers
 set reset_ports [get_ports {core_rst_n rxa_rst_n rxb_rst_n}]
 # bounded to one core period, so that assertion reaches every synchronizer within a cycle
-set_max_delay 969.7 -ignore_clock_latency -from $reset_ports
+set_max_delay 853.333 -ignore_clock_latency -from $reset_ports
 # no hold check, since the synchronizers release the reset on their own clock
 set_false_path -hold -from $reset_ports
 
@@ -100,15 +100,15 @@ foreach port {a b} {
     set read_pointer [get_cells $fifo.rd_gray*]
     set entries [get_cells $fifo.entry*]
     # write pointer into the core, at most one core period apart between bits
-    set_max_delay 969.7 -ignore_clock_latency -from $write_pointer -to [get_cells $fifo.u_wr_gray_sync.meta*]
+    set_max_delay 853.333 -ignore_clock_latency -from $write_pointer -to [get_cells $fifo.u_wr_gray_sync.meta*]
     # write pointer synchronizer, released by its second stage
     set_false_path -hold -from $write_pointer -to [get_cells $fifo.u_wr_gray_sync.meta*]
     # read pointer back to the rx side, at most one core period apart between bits
-    set_max_delay 969.7 -ignore_clock_latency -from $read_pointer -to [get_cells $fifo.u_rd_gray_sync.meta*]
+    set_max_delay 853.333 -ignore_clock_latency -from $read_pointer -to [get_cells $fifo.u_rd_gray_sync.meta*]
     # read pointer synchronizer, released by its second stage
     set_false_path -hold -from $read_pointer -to [get_cells $fifo.u_rd_gray_sync.meta*]
     # entries settle within a core period, well before the synchronized pointer lets them be read
-    set_max_delay 969.7 -ignore_clock_latency -from $entries -to [get_cells $fifo.rd_data*]
+    set_max_delay 853.333 -ignore_clock_latency -from $entries -to [get_cells $fifo.rd_data*]
     # entries hold still while they are read, so no hold check
     set_false_path -hold -from $entries -to [get_cells $fifo.rd_data*]
 }

@@ -26,7 +26,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.03125 GHz
+     - core clock, 1.03125 GHz; release 2.0 also at 1.171875 GHz
    * - rxclk_a, rxclk_b
      - in
      - 1

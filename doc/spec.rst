@@ -8,7 +8,8 @@ Copies that arrive twice are dropped, missing sequences are timed out and report
 configures the block and reads its counters over an in-band packet stream. The NIC carries four
 instances, one for each pair of ports.
 
-The block is one flat level, ``moraine_mrg``, in ASAP7 at 1.03125 GHz. It contains 17 SRAM macros
+The block is one flat level, ``moraine_mrg``, in ASAP7 at 1.03125 GHz; release 2.0 is also built
+for the 1.171875 GHz speed grade (see Clocks). It contains 17 SRAM macros
 and about 80,000 standard cells, which is more than the 50,000 of the requirements' estimate (see
 Units). A single level was chosen because the two hard timing problems of the block, the capture
 lanes and the window decision, would each cross any partition boundary drawn through them, and
@@ -63,8 +64,8 @@ Clocks and modes
      - Drives
    * - core_clk
      - NIC clock generator
-     - 1.03125 GHz
-     - 969.7 ps
+     - 1.03125 GHz (line rate / 25); release 2.0 also 1.171875 GHz (line rate / 22)
+     - 969.7 ps; 853.33 ps
      - rising
      - all logic after the rx FIFOs
    * - rxclk_a
@@ -305,7 +306,7 @@ the column is dropped and the next column written is marked with overflow_before
 
 core_clk runs 1.03125 / 0.78125 = 1.32 times as fast as the rx clocks. Reading one column a cycle,
 the core side needs only 76% of its cycles to keep up and the FIFO stays near empty while the reader
-runs. The write side sees an entry as freed only after the read pointer has crossed back through its
+runs. At the 1.171875 GHz grade the ratio is 1.5 and the core side needs 67% of its cycles. The write side sees an entry as freed only after the read pointer has crossed back through its
 synchronizer. At the worst clock phases this round trip covers about 6 columns of the 8, which
 leaves about 2 columns of slack. The chain behind the FIFO (rx_frame, hdr_decode) may therefore
 stall for at most two consecutive cycles at a time, and must then catch up with its spare 24%. On the multicast path
@@ -981,8 +982,31 @@ next column.
      - 1 cycle
      - cycle 17
 
-Cycle 17 starts 16 periods after cycle 1. The total is 3290 + 16 x 969.7 = 18,805 ps, or 19.4
-cycles. This leaves 0.6 cycles (590 ps) in the worst case. When the Terminate shares the FCS's
+Cycle 17 starts 16 periods after cycle 1, and cycle 1 starts one period after the write pointer's
+clock to Q at 2320 ps. At both speed grades:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.03125 GHz (969.7 ps)
+     - 1.171875 GHz (853.33 ps)
+   * - cycle 1 (write pointer caught)
+     - 3290 ps
+     - 3173 ps
+   * - cycle 17, first word launched: 2320 + 17 periods
+     - 18,805 ps, 19.39 cycles
+     - 16,827 ps, 19.72 cycles
+   * - the bound of 20 cycles
+     - 19,394 ps
+     - 17,067 ps
+   * - left in the worst case
+     - 590 ps (0.61 cycles)
+     - 240 ps (0.28 cycles)
+
+The first two rows are in rx time and do not scale with core_clk, so the faster grade leaves less of
+the bound. No stage can be added on this path at either grade. When the Terminate shares the FCS's
 column, the first row is 640 ps or 1280 ps instead. Without a lost grant cycle the word leaves two
 cycles earlier. The bound leaves no room for another stage on this path. The window must therefore
 take a request into its decision in the cycle after its grant and read a head committed in that
@@ -1023,7 +1047,8 @@ pass flag, which does not wait for the messages queued in the lane or the lane b
      - 1 cycle
      - cycle 16
 
-This path ends at 3290 + 15 x 969.7 = 17,836 ps, or 18.4 cycles, whatever the number of messages
+This path ends at 2320 + 16 periods: 17,835 ps or 18.4 cycles at 969.7 ps, and 15,973 ps or 18.7
+cycles at 853.33 ps, whatever the number of messages
 that the frame's last words complete and whatever the other port does, as long as the lane buffer is
 not full when the last word leaves hdr_decode. When the first message is completed by the last word,
 the pass flag is high by the message's decision (it rises in the cycle after the lane's input
@@ -1772,6 +1797,14 @@ Known limitations
   copies that the other line wrote meanwhile.
 * A replay message dropped as beyond the window is not read again. The host must restart the session
   to recover it.
+* Replay is granted in any cycle in which neither lane requests, also between a frame's last message
+  and its token. At 1.171875 GHz the core reads the rx FIFO faster than the wire fills it, and a
+  lane's token can come a cycle or more after its last message: a replay message at head + 256 can
+  then be granted in that gap and decided while head's slot still waits for the token, so it is beyond
+  head at its decision and dropped (Pipeline), where at 969.7 ps the token followed the message and the
+  replay message was decided after head had moved. The bench's far-end case expects the write and
+  fails at 853.33 ps. Holding replay from a lane's last message until its token would write it; that is
+  an arbitration change not made in release 2.0.
 * Sequences are not expected to come within 512 of 2^64. There the window's next block wraps to 0,
   and a sequence can be below the copy of head and in its window or next block at once.
 * Release 1.1 only: a message at the far end of the window can be dropped as beyond right after a

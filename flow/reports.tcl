@@ -73,6 +73,9 @@ close $ends
 # worst paths, and what is left unconstrained
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 1 > $name.setup.rpt
+# the ten worst setup paths with their input pins, whose lines carry the wire delays, for depth and wire share
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format full \
+    -fields {input_pins} -digits 1 > $name.paths.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 1 > $name.hold.rpt
 check_setup -verbose > $name.check_setup.rpt

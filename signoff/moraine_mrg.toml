@@ -71,16 +71,41 @@ modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
-# release 1.1 against release 1.0's recorded 129.7 mW, 824,727 um and 14,937.5 um2
+# release 2.0, the 1.171875 GHz speed grade (line rate / 22): core_clk at 853.333 ps in func mode
+[[goal]]
+figure = "period_ns"
+max = 0.8534
+
+# workload power at the new clock (release 1.1: 86.1 mW at 1.03125 GHz)
 [[goal]]
 figure = "power_mw"
 max = 122
 
-# the goal of at most 742,000 um is missed by every placement along the data flow that was tried, so the
-# figure is reported without a bound (run record Placement along the data flow)
+# routed wire, reported without a bound
 [[goal]]
 figure = "wire_length_um"
 
+# cell area with spare cells in the same outline (release 1.1: 14,925.4 um2)
 [[goal]]
 figure = "cell_area_um2"
-max = 14937
+max = 16400
+
+# the bench again at the 1.03125 GHz grade's period, which a layout that meets 853.333 ps serves too; its first
+# +period_ns is the one that the bench reads
+[[extra_bench]]
+top = "tb_moraine_mrg"
+files = ["model/mrg_model_pkg.sv", "tb/mrg_bench_if.sv", "tb/mrg_bench_pkg.sv", "tb/mrg_env_pkg.sv", "tb/tb_moraine_mrg.sv"]
+plusargs = [
+    "+period_ns=0.9697 +test=workload",
+    "+period_ns=0.9697 +test=copies",
+    "+period_ns=0.9697 +test=fcs_error",
+    "+period_ns=0.9697 +test=replay",
+    "+period_ns=0.9697 +test=resets",
+    "+period_ns=0.9697 +test=rx_stop",
+    "+period_ns=0.9697 +test=stalls",
+    "+period_ns=0.9697 +test=gap",
+    "+period_ns=0.9697 +test=outage",
+    "+period_ns=0.9697 +test=malformed +then=far_end",
+    "+period_ns=0.9697 +test=host",
+    "+period_ns=0.9697 +test=latency",
+]

@@ -22,6 +22,7 @@ def main():
     parser.add_argument("--forwarded", nargs="+", required=True, help="forwarded clocks")
     parser.add_argument("--max-insertion", type=float, required=True, help="ps, every clock")
     parser.add_argument("--max-skew", type=float, required=True, help="ps, the core clock")
+    parser.add_argument("--goal-skew", type=float, help="ps, the core clock's skew goal, reported beside the limit")
     parser.add_argument("--database", required=True, help="the layout that was timed, for the summary")
     args = parser.parse_args()
 
@@ -73,6 +74,10 @@ def main():
                f" skew {worst.get(args.core_clock, (0, 0))[1]:.1f} ps"]
     figures += [f"{clock} insertion {worst.get(clock, (0, 0))[0]:.1f} ps" for clock in args.forwarded]
     verdict = "FAIL" if failures else "PASS"
+    if args.goal_skew is not None:
+        core_skew = worst.get(args.core_clock, (0, 0))[1]
+        met = "met" if core_skew <= args.goal_skew else "missed"
+        print(f"clock trees: {args.core_clock} skew goal of {args.goal_skew:g} ps {met} ({core_skew:.1f} ps)")
     print(f"clock trees: {', '.join(figures)} (worst of {', '.join(args.corners)}; limits {args.max_insertion:g} ps"
           f" and {args.max_skew:g} ps), {args.database} {verdict}")
     sys.exit(1 if failures else 0)
