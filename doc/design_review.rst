@@ -32,6 +32,13 @@ of release 1.2, the netlist plan of the metal-only ECO with its gate patch, and 
 reader worked cases by hand and with a script of its own on a window of 16 slots, and ran nothing on
 the design. The runs named are those of the run records of release 1.2.
 
+DR-62 is a fault of the first RTL of release 2.0's replay wait, found in simulation. DR-63 to DR-69
+come from a reading of the wait by a reader who had no part in it and had only the specification's
+Window, Pipeline, Decisions, Throughput and Latency sections, the plan of the change with its rule
+at register level, and the results of the window pipeline model and the bench at that point. The
+reader worked cases by hand and with a script of its own on a window of 8 slots, and ran nothing on
+the design.
+
 Testbench runs are named by their ``+test=`` argument. The 20-cycle latency assertion runs on every
 frame of every run.
 
@@ -552,6 +559,73 @@ frame of every run.
      - Text corrected. The added cycle is one of the four of a skip that crosses a block, within
        the lanes' stall allowance.
      - none (text)
+   * - DR-62
+     - The first form of the replay wait counted every held cycle toward its bound of 15, also
+       those in which a lane had the grant anyway. The lead lane's 110 to 150 messages took the
+       count to 15 before the gap between its last message and its token, and the far-end
+       message at head + 256 was still granted in the gap and dropped as beyond at 853.33 ps.
+     - high
+     - The count advances only in replay's turns, cycles in which replay would have had the grant.
+     - far_end case of the malformed run at 853.33 ps
+   * - DR-63
+     - The count stayed at its bound from one replay message to the next while the wait's
+       condition held, so after one far message had waited 15 turns, the next one, at head + 256,
+       was granted at once and dropped although its lane's token came a few cycles later.
+     - high
+     - The count starts again at each replay grant, so each message waits up to 15 turns.
+       Throughput and Known limitations give the per-message bound.
+     - bound run of ``tests/replay_wait``, at both periods
+   * - DR-64
+     - The wait ends in the cycle after the token's decision, whatever the drain did. A drain
+       delayed by a queued write or out_ready low, or a frame that holds head and the next slot
+       pending, lets a far-end message be decided before head has moved far enough.
+     - low
+     - Listed as a known limitation. Waiting for head's slot to drain would put the slot state at
+       head into the grant.
+     - none (Known limitations)
+   * - DR-65
+     - After a backward head jump (HEAD write, tentative head restored), the registered class is
+       the one against the old copy, so a far message can pass as in the window in the first
+       grant cycle.
+     - low
+     - The class is not trusted in the cycle after a head jump or a block crossing: the message
+       counts as new and waits a turn while the condition holds.
+     - window_pipeline in ``make model`` (the crossing pause); no bench case for the jump
+   * - DR-66
+     - The priority between a lane's reset and a grant on frame_open was not stated.
+     - low
+     - A lane in reset has no grant, and its reset closes the frame. Text added.
+     - none (text)
+   * - DR-67
+     - The wait also holds where nothing can commit head: a frame whose pass flag is high, a
+       frame that holds nothing at head, or a message far beyond reach. It costs one turn for each
+       new replay message while a frame is open, which at full rate is nearly always.
+     - low
+     - Not changed. Replay's decisions at 8-byte messages fall from 0.42 to about 0.21 a cycle,
+       more than its 0.14 bank cycles (Throughput).
+     - none (Throughput)
+   * - DR-68
+     - No property of the window pipeline model tells the wait from no wait, and the model's one
+       replay message and bound of 1 cannot show DR-63.
+     - medium
+     - The model shows that the wait breaks none of its checks and adds no deadlock. The further
+       bench ``tests/replay_wait`` drives a far message behind a late token, the bound under long
+       frames on both lines and a lane reset while a token is due. Built against the window of
+       before the wait, all six of its runs fail.
+     - far_tail, bound and reset_tail of ``tests/replay_wait``, at both periods
+   * - DR-69
+     - The text said that an in-window message waits only in its first cycle, omitting the
+       token's decision cycle and messages below head, and that the class is against the copy,
+       where it is the registered class of the cycle before.
+     - low
+     - Text corrected.
+     - none (text)
+
+The review of the replay wait also checked these cases and found them sound: the nominal far-end
+case with the drain in the cycle after the token's decision, a drain that crosses a block, a far
+message presented in the token's grant cycle or decision cycle, lanes never waiting on replay, the
+gap skip and forward head jumps, slot reuse, spares and second copies, pass flags and rx lane
+resets, latency and the stated throughput figures.
 
 The review also checked these cases and found them sound: A and B copies far apart, both reparsers
 on one slot back to back, a frame of several messages committed in one cycle, messages straddling

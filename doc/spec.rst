@@ -92,8 +92,10 @@ core_clk is the 25.78125 Gb/s line rate divided by 25. Each functional clock roo
 ``clock_mux`` that selects scan_clk while scan_mode is high. The mux is built from kit cells, an
 INVx1 on scan_mode and an AO22x1, so that case analysis on scan_mode blocks the unused clock at a
 known pin. A behavioural mux is mapped into a complex gate in which the unused clock still reaches
-the output. Clock gates are ``clock_gate`` instances of the kit cell ICGx1_ASAP7_75t_R, with their
-test enable tied to scan_en. The flow upsizes the gates of the memories (section Clock trees).
+the output. Clock gates are ``clock_gate`` instances of the kit cell ICGx1_ASAP7_75t_SL, with their
+test enable tied to scan_en. Release 2.0 takes the SLVT gate for its enable setup time (34 ps at SS
+against 57 ps for the RVT gate of earlier releases), because the enables of the slot word gates of
+the multicast lanes arrive late in the cycle. The flow upsizes the gates of the memories (section Clock trees).
 
 .. list-table::
    :header-rows: 1
@@ -492,6 +494,30 @@ that the other line's message wrote in the cycle before, which the rules of seco
 meet as usual. Its write is queued like any other. The
 pause after a crossing costs one grant cycle in 256 drains at most, 0.4% of the cycles at the drain
 rate of one a cycle, and one after a gap skip that crosses.
+
+Replay is granted in a cycle in which neither lane requests. At 969.7 ps a lane's token follows its
+frame's last message, and the pass flag is high by that message's decision, so a replay message
+granted after the lane's messages meets head after it has moved. At 853.33 ps the core reads the rx
+FIFO faster than the wire fills it, and the token, which waits for the frame's check, can come one
+cycle or more after the last message. A replay message granted in that gap is decided while head's
+slot still waits for the token, and one at head + 256 is then beyond head at its decision and
+dropped. In release 2.0 replay therefore waits while a lane's frame may still commit head:
+
+* a lane's frame is open from the grant of a message to the grant of its token, and the wait also
+  covers the cycle in which a token is in the decision stage, so that a drain can move head before
+  the replay message's decision. A lane in reset closes its frame and has no grant.
+* only a replay message that lay beyond the window or in the next block against the copy of head in
+  the cycle before waits, or one whose class is not yet known because it is new or because head
+  jumped or crossed a block in the cycle before. The class is registered, so that the grant stays
+  off the comparator path.
+* each message waits at most 15 of replay's turns (cycles in which replay would have had the
+  grant), so that replay is never held for good by a long frame. The count starts again with the
+  next message.
+
+A replay message that the wait does not hold, in the window against the copy, waits one cycle when
+it is new while a lane's frame is open or a token is decided. The messages that wait longer lie
+beyond the copy, and would be dropped as beyond if decided before head moves. The wait covers one
+drain, in the cycle after the token's decision. The window pipeline model has the wait.
 
 Release 1.1 classes the next block as beyond and grants in the cycle after a crossing. A message
 at the far end of the window can then be dropped as beyond right after a drain, because it was
@@ -906,7 +932,11 @@ up to 31 bytes are written as second copies in the upper half, and longer ones a
 unique message costs two writes and one read. A second copy whose own frame has already passed
 replaces the first copy instead, at the same cost. When the lines are far apart, the second
 copy finds its slot full and costs nothing. Full rate is specified for messages of 8 bytes and more,
-which leaves at least 0.42 decisions and 0.14 bank cycles a cycle for replay.
+which leaves at least 0.42 decisions and 0.14 bank cycles a cycle for replay. Release 2.0's replay
+wait (Pipeline) takes some of those decision cycles while a lane's frame is open: one cycle for each
+new replay message, and up to 15 for one beyond the copy of head. At full rate a frame is open
+nearly always, which halves replay's decisions at 8-byte messages to about 0.21 a cycle, still more
+than its 0.14 bank cycles.
 
 After a frame of 145 messages commits, its slots drain in the bank cycles that writes leave free.
 With writes taking at most 0.57 bank cycles, the drain gets at least 0.43, and the backlog clears
@@ -1797,14 +1827,11 @@ Known limitations
   copies that the other line wrote meanwhile.
 * A replay message dropped as beyond the window is not read again. The host must restart the session
   to recover it.
-* Replay is granted in any cycle in which neither lane requests, also between a frame's last message
-  and its token. At 1.171875 GHz the core reads the rx FIFO faster than the wire fills it, and a
-  lane's token can come a cycle or more after its last message: a replay message at head + 256 can
-  then be granted in that gap and decided while head's slot still waits for the token, so it is beyond
-  head at its decision and dropped (Pipeline), where at 969.7 ps the token followed the message and the
-  replay message was decided after head had moved. The bench's far-end case expects the write and
-  fails at 853.33 ps. Holding replay from a lane's last message until its token would write it; that is
-  an arbitration change not made in release 2.0.
+* Release 2.0's replay wait lasts at most 15 of a message's turns, and ends in the cycle after the
+  token's decision. A far-end replay message is still decided before head moves, and dropped as
+  beyond, when the lane's token comes later than that, when the drain of head is delayed past that
+  cycle (a queued write, out_ready low), or when the frame holds head and the next slot pending, so
+  that head must move twice.
 * Sequences are not expected to come within 512 of 2^64. There the window's next block wraps to 0,
   and a sequence can be below the copy of head and in its window or next block at once.
 * Release 1.1 only: a message at the far end of the window can be dropped as beyond right after a

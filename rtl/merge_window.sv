@@ -62,6 +62,7 @@ module merge_window (
   localparam logic [15:0] ADDR_GAP_TIMEOUT = 16'h0002;
   localparam logic [15:0] ADDR_HEAD = 16'h0003;
   localparam logic [1:0]  DRAIN_WAIT_LIMIT = 2'd2;
+  localparam logic [3:0]  REPLAY_HOLD_MAX = 4'd15;
 
   typedef struct packed {
     logic [7:0]   slot;
@@ -149,6 +150,14 @@ module merge_window (
   logic         grant_r;
   logic         grant_any;
   logic         grant_message;
+  logic         frame_open_a;
+  logic         frame_open_b;
+  logic         replay_known;
+  logic         replay_far;
+  logic         replay_wait;
+  logic         replay_turn;
+  logic         replay_hold;
+  logic [3:0]   replay_held;
   logic         a_in_window;
   logic         b_in_window;
   logic         r_in_window;
@@ -363,7 +372,16 @@ module merge_window (
   assign grant_open = rst_n && !(wq_count == 2'd2 && dec_message) && !clear_all && !tentative_candidate && !head_jumped;
   assign grant_a = grant_open && a_request && (!b_request || last_was_b);
   assign grant_b = grant_open && b_request && (!a_request || !last_was_b);
-  assign grant_r = grant_open && skip_idle && rr_valid && !a_request && !b_request;
+  // a replay message waits while a lane's frame may still commit head, from the grant of the lane's first message
+  // until the cycle after its token's decision, when head can have moved: a message whose class against the copy
+  // was beyond the window or in the next block in the cycle before, or is not yet known because the message is
+  // new, for at most REPLAY_HOLD_MAX cycles in which replay would have had the grant, counted for each message.
+  // The class is taken from the cycle before, so that the grant stays off the comparator path, and is not
+  // trusted in the cycle after a head jump or crossing, when the copy lagged the head.
+  assign replay_wait = (frame_open_a || frame_open_b || (dec_valid && dec_token)) && (!replay_known || replay_far);
+  assign replay_hold = replay_wait && replay_held != REPLAY_HOLD_MAX;
+  assign replay_turn = grant_open && skip_idle && rr_valid && !a_request && !b_request;
+  assign grant_r = replay_turn && !replay_hold;
   assign grant_any = grant_a || grant_b || grant_r;
   assign grant_message = (grant_a && !ra_eof) || (grant_b && !rb_eof) || grant_r;
   assign ra_ready = grant_a;
@@ -380,6 +398,35 @@ module merge_window (
     end else begin
       next_seq = rr_seq;
       next_data = rr_data;
+    end
+  end
+
+  // a lane's frame is open from the grant of a message until the grant of its token
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_open_a <= 1'b0;
+      frame_open_b <= 1'b0;
+      replay_known <= 1'b0;
+      replay_far <= 1'b0;
+      replay_held <= '0;
+    end else begin
+      if (!lane_a_rst_n) begin
+        frame_open_a <= 1'b0;
+      end else if (grant_a) begin
+        frame_open_a <= !ra_eof;
+      end
+      if (!lane_b_rst_n) begin
+        frame_open_b <= 1'b0;
+      end else if (grant_b) begin
+        frame_open_b <= !rb_eof;
+      end
+      replay_known <= rr_valid && !grant_r && !head_jumped;
+      replay_far <= !r_in_window && !r_below;
+      if (!(rr_valid && replay_wait) || grant_r) begin
+        replay_held <= '0;
+      end else if (replay_turn && replay_held != REPLAY_HOLD_MAX) begin
+        replay_held <= replay_held + 4'd1;
+      end
     end
   end
 

@@ -2,7 +2,8 @@ RUMUR ?= rumur
 CC ?= cc
 MURPHI_THREADS ?= 2
 MURPHI_BUILD ?= $(abspath ../../build/murphi)
-TIME_LIMIT ?= 300
+# seconds for all sizes of a model; the pipeline model's four took 244 s with four threads
+TIME_LIMIT ?= 600
 
 export RUMUR CC MURPHI_THREADS MURPHI_BUILD
 CHECK = sh ./check.sh
@@ -26,6 +27,10 @@ off = -e 's/^  $(1): true;/  $(1): false;/'
 
 # five sequences let head cross a block in the cycle before a far-end grant
 PIPELINE_FAR = -e 's/^  NSEQ: 3;/  NSEQ: 5;/' -e 's/^  REPLAY_MAX: 1;/  REPLAY_MAX: 0;/'
+
+# sizes without replay reach no replay hold
+NO_REPLAY_COVERS = -e '/cover "replay held while a token is due"/d' -e '/cover "replay held while a token is decided"/d' \
+    -e '/cover "replay granted at the bound while a token is due"/d'
 
 # no sequence reaches the next block while NSEQ is at most SLOTS
 NEXT_BLOCK_COVERS = -e '/cover "next-block message dropped as beyond"/d' \
@@ -56,10 +61,11 @@ protocol_sizes:
 pipeline_sizes:
 	@$(CHECK) window_pipeline window_pipeline pass $(SPARE_BYPASS_COVER) $(NO_RESET_COVERS)
 	@$(CHECK) window_pipeline window_pipeline_reset pass $(PIPELINE_RESET) $(SPARE_BYPASS_COVER) \
-	    $(NEXT_BLOCK_COVERS)
+	    $(NEXT_BLOCK_COVERS) $(NO_REPLAY_COVERS)
 	@$(CHECK) window_pipeline window_pipeline_3slots pass $(PIPELINE_THREE_SLOTS) $(SPARE_BYPASS_COVER) \
-	    $(NO_RESET_COVERS) $(NEXT_BLOCK_COVERS)
-	@$(CHECK) window_pipeline window_pipeline_far pass $(PIPELINE_FAR) $(SPARE_BYPASS_COVER) $(NO_RESET_COVERS)
+	    $(NO_RESET_COVERS) $(NEXT_BLOCK_COVERS) $(NO_REPLAY_COVERS)
+	@$(CHECK) window_pipeline window_pipeline_far pass $(PIPELINE_FAR) $(SPARE_BYPASS_COVER) $(NO_RESET_COVERS) \
+	    $(NO_REPLAY_COVERS)
 
 # each rule change undone must give its counterexample, and a stopped gap timer a deadlock
 counterexamples: protocol_counterexamples pipeline_counterexamples

@@ -29,6 +29,11 @@ const
   PAUSE_AFTER_CROSSING: true;
   NEXT_BLOCK_NO_SPARE: true;
 
+  -- release 2.0: replay waits while a lane's frame may still commit head, for a message beyond the copy or not yet
+  -- classed, at most REPLAY_HOLD_MAX of each message's turns (15 in the design)
+  REPLAY_WAITS_FOR_TOKEN: true;
+  REPLAY_HOLD_MAX: 1;
+
 type
   seq_t: 0..NSEQ - 1;
   head_t: 0..NSEQ + SLOTS;
@@ -94,6 +99,7 @@ type
     pass: boolean;
     reset: boolean;
     reset_held: boolean;
+    open: boolean;
   end;
 
 var
@@ -119,6 +125,9 @@ var
   head_committed: boolean;
   head_full_before: boolean;
   head_skipped: boolean;
+  replay_known: boolean;
+  replay_far: boolean;
+  replay_held: 0..REPLAY_HOLD_MAX;
 
 function lap_of(s: head_t): 0..1;
 begin
@@ -307,6 +316,7 @@ begin
     decision_stage.class := classify(lane[l].seq);
     decision_stage.near := near_half(lane[l].seq);
   end;
+  lane[l].open := !decision_stage.token;
   lane[l].request := false;
   undefine lane[l].token;
   undefine lane[l].seq;
@@ -355,10 +365,14 @@ begin
     lane[l].pass := false;
     lane[l].reset := false;
     lane[l].reset_held := false;
+    lane[l].open := false;
   end;
   replay_request := false;
   undefine replay_seq;
   replay_left := REPLAY_MAX;
+  replay_known := false;
+  replay_far := false;
+  replay_held := 0;
 end;
 end;
 
@@ -464,8 +478,19 @@ ruleset out_ready: boolean; timer_ends: boolean do
       head_full: boolean; head_fresh: boolean; next_full: boolean; read_slot: slot_t; consumed: boolean;
       drain_first: boolean; drained: boolean; skipped: boolean; head_start: head_t; skip_start: skip_t;
       granted: boolean; v: value_t; i: slot_t; stage_busy: boolean; class: class_t; lapped: boolean;
+      lane_open: array[line_t] of boolean; replay_start: boolean; replay_wait: boolean; replay_hold: boolean;
+      replay_turn: boolean; far_now: boolean; replay_granted: boolean;
   begin
     d := decision_stage;
+    -- replay's hold, on the registers at the start of the cycle, and the class of its message against the copy
+    for l: line_t do lane_open[l] := lane[l].open; end;
+    replay_start := replay_request;
+    far_now := replay_request & (classify(replay_seq) = NEXT_BLOCK | classify(replay_seq) = BEYOND);
+    replay_wait := REPLAY_WAITS_FOR_TOKEN & ((exists l: line_t do lane_open[l] end) | (d.valid & d.token))
+                   & (!replay_known | replay_far);
+    replay_hold := replay_wait & replay_held != REPLAY_HOLD_MAX;
+    replay_turn := false;
+    replay_granted := false;
     stage_busy := d.valid & !d.token;
     old := slot;
     head_start := head;
@@ -816,7 +841,14 @@ ruleset out_ready: boolean; timer_ends: boolean do
           end;
         end;
       end;
-      if !granted & replay_request & skip_start = SKIP_IDLE then
+      replay_turn := !granted & replay_request & skip_start = SKIP_IDLE;
+      if replay_turn & replay_hold then
+        cover "replay held while a token is due" true;
+        cover "replay held while a token is decided" d.valid & d.token & !(exists l: line_t do lane_open[l] end);
+        if replay_held < REPLAY_HOLD_MAX then replay_held := replay_held + 1; end;
+      elsif replay_turn then
+        cover "replay granted at the bound while a token is due" replay_wait;
+        replay_granted := true;
         decision_stage.valid := true;
         decision_stage.replay := true;
         decision_stage.token := false;
@@ -840,6 +872,13 @@ ruleset out_ready: boolean; timer_ends: boolean do
     index_head := head_start;
     head_skipped := FAR_END_AT_DECISION & skipped;
 
+    -- replay's registers: whether the message stays presented, its class in this cycle and the count of its turns held
+    replay_known := replay_start & !replay_granted & !lapped;
+    replay_far := far_now;
+    if !(replay_start & replay_wait) | replay_granted then
+      replay_held := 0;
+    end;
+
     -- pass flags fall once the token is in the output register, and lanes in reset are flushed
     for l: line_t do
       if PASS_FLAG_FALLS_AT_TOKEN & token_waits[l] then
@@ -856,6 +895,7 @@ ruleset out_ready: boolean; timer_ends: boolean do
         undefine lane[l].short;
         lane[l].pass := false;
         lane[l].reset_held := true;
+        lane[l].open := false;
       end;
     end;
   end;
