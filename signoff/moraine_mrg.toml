@@ -109,3 +109,18 @@ plusargs = [
     "+period_ns=0.9697 +test=host",
     "+period_ns=0.9697 +test=latency",
 ]
+
+# release 2.0's replay wait: a far-end replay message behind a late token, the bound of 15 turns under long frames on
+# both lines, and a lane reset while the token is due, at both periods
+[[extra_bench]]
+top = "replay_wait_tb"
+files = ["model/mrg_model_pkg.sv", "tb/mrg_bench_if.sv", "tb/mrg_bench_pkg.sv", "tb/mrg_env_pkg.sv",
+    "tests/replay_wait/replay_wait_probe_if.sv", "tests/replay_wait/replay_wait_pkg.sv", "tests/replay_wait/replay_wait_tb.sv"]
+plusargs = [
+    "+test=far_tail",
+    "+test=bound",
+    "+test=reset_tail",
+    "+period_ns=0.9697 +test=far_tail",
+    "+period_ns=0.9697 +test=bound",
+    "+period_ns=0.9697 +test=reset_tail",
+]
