@@ -24,6 +24,11 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
+# a hold buffer at a data pin that a port path shares takes setup back from it, so setup is repaired once more,
+# keeping the hold buffers, and hold after it
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
 # cells that the repair left as they were keep their place
 set new_insts {}
 set kept_insts {}

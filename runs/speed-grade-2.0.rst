@@ -403,12 +403,44 @@ One trial built the tree with the tree builder's skew bound at 20 ps instead of 
 of skew (goal 30 ps, limit 80 ps); the skew plan of the clock-tree record is not carried out in
 release 2.0.
 
+Clock gates
+-----------
+
+With the replay wait in the RTL, a clean build at 8 threads (the sign-off's count) drew another
+netlist, and after the detailed route its five failing endpoints were the enables of lane B's slot
+word gates, from the lane buffer's read pointer through 27 cells::
+
+    u_mcast_reparser.u_buffer_b.read_ptr_2_ -> u_mcast_reparser.u_lane_b.g_slot_word[3].u_word_gate.u_icg/ENA
+      data arrival 926.5 ps, required 922.4 ps, of which the gate's library setup time takes 66.3 ps
+      slack -4.1 ps
+
+The ECO's repair stopped at -0.8 ps (-0.3 ps after the leakage recovery), since the gates are not
+among the cells that the repairs may choose. The gate was the kit's ICGx1 in RVT, whose enable
+setup at SS is 57 ps at a sharp edge; the SLVT gate's is 34 ps. ``clock_gate`` now instantiates
+ICGx1_ASAP7_75t_SL. On the clean build at 8 threads that followed, the worst setup slack at SS
+was -0.7 ps after the tree (a host port), -21.3 ps at global route and +2.4 ps after the detailed
+route, and the word gates' enables had +2.6 ps and more.
+
+ECO
+---
+
+On that layout the ECO took setup from +2.4 ps to -3.5 ps: its hold repair put a buffer of 29.6 ps
+at the data pin of ``u_out_stage.out_data_8_`` for a path from ``u_out_stage.slot_data_1_456_``, and
+the port path from ``out_ready`` through the same pin lost it::
+
+    out_ready -> u_out_stage.out_data_8_/D, 13 cells, hold46948 (46.8 ps) and hold66524 (29.6 ps)
+      on the path, slack -3.5 ps at SS
+
+After the ECO the hold slack at that pin was +31.1 ps at FF, more than the margin of 10 ps. The ECO
+now repairs setup once more after hold, keeping the hold buffers, and then hold again
+(``flow/eco.tcl``). On the same routed layout that gave +4.1 ps of setup at SS and +12.1 ps of hold at
+FF after the ECO, and +4.1 ps and +12.0 ps after the leakage recovery.
+
 The bench at 853.333 ps
 -----------------------
 
 At the new period the locked bench passes every run but one: the run ``+test=malformed
-+then=far_end`` fails in its far-end part, on the folded RTL before any change of release 2.0 and
-after it alike. In each of its trials the message at head + 256 (or head + 255 and 256) is counted
++then=far_end`` fails in its far-end part, on the folded RTL and with host_if's change alike. In each of its trials the message at head + 256 (or head + 255 and 256) is counted
 beyond instead of accepted::
 
     far end: head 12884898559 (255 in its block), lead line A, no heartbeat, replay 12884898815 to
@@ -428,9 +460,43 @@ more later because the core reads the rx FIFO faster than the wire fills it::
 
 The first line is at 969.7 ps, the second at 853.333 ps, both the first trial of the case (head's
 low 12 bits 767); ``a`` and ``b`` are the lanes' grants and ``eofa`` and ``eofb`` their token grants
-over the eight cycles before, newest on the right. The probe is not part of the project. The message is then decided while head's slot still waits for its token, so against head
-at its decision it lies 256 ahead and the specification's rules drop it as beyond. The bench's case
-was built on the order that 969.7 ps gives. Holding replay from a lane's last message until its token
-would write the message; that needs a signal from hdr_decode through the lane buffer to the window,
-an arbitration change that release 2.0 does not make (specification, Known limitations). The run
-stays in the bench as a listed miss, and the sign-off's bench check fails on it.
+over the eight cycles before, newest on the right. The probe is not part of the project.
+
+The message is decided while head's slot still waits for the token, so against head at its decision
+it lies 256 ahead and the rules drop it as beyond. The bench's case was built on the order that
+969.7 ps gives, where the token follows the last message and the pass flag is high by its decision.
+
+Replay wait
+-----------
+
+Release 2.0 therefore holds replay while a lane's frame may still commit head (specification,
+Pipeline): from the grant of a lane's message to the grant of its token and through the token's
+decision, for a replay message that lies beyond the window or in the next block against the copy, or
+is new, for at most 15 of replay's turns in a row. The class is registered from the cycle before, so
+the grant does not wait for the comparators.
+
+The first form counted every held cycle toward the bound, also those in which a lane had the grant
+anyway. The lead lane's 110 to 150 late messages took the count to 15 before the gap, and the case
+still failed, as the probe showed (``held`` is the count, ``hold`` the wait)::
+
+    PROBE t=571000 head=767 ga=1 ea=0 gb=0 eb=1 rr_valid=1 gr=0 open=10 known=1 far=1 held=15 hold=0 dec_valid=1 dec_token=0 drain=0
+    PROBE t=591000 head=767 ga=0 ea=0 gb=0 eb=1 rr_valid=1 gr=1 open=10 known=1 far=1 held=15 hold=0 dec_valid=1 dec_token=0 drain=0
+
+The count now advances only in replay's turns, the cycles in which replay would have had the grant.
+With that, every trial of the case passes at 853.333 ps::
+
+    far end: head 12884898559 (255 in its block), lead line A, no heartbeat, replay 12884898815 to
+    12884898815 (head + 256 to 256): accepted +257, duplicate +0, late +137, beyond +0, replay +1,
+    delivered +257, gap records +0
+
+A reading of the wait by a reviewer who had no part in it (design review, DR-63 to DR-69) found
+that the count stayed at its bound from one replay message to the next, so that after one far message
+had waited its 15 turns the next went unheld; the count now starts again at each replay grant. It
+also found that the registered class is stale in the cycle after a backward head jump; the message
+then counts as new. The locked bench passes all twelve runs with the reviewed form at 853.333 ps (the
+sign-off's bench check) and at 969.7 ps (the same check on a copy of design.json with that period). The window pipeline model has the wait
+(``REPLAY_WAITS_FOR_TOKEN``, a bound of one turn at its size); its main size grew from 7,647,124 to
+13,088,138 states and passes, as do its other three sizes and every counterexample variant, and its three new covers are reached: replay held while a token is due,
+held by a token in the decision stage alone, and granted at the bound. No property of the model
+tells the wait from no wait; the model shows that the wait breaks none of its checks and adds no
+deadlock.
