@@ -6,6 +6,13 @@ instances, each beside the PCS hard macros of its pair of 25GbE ports, which sit
 west edge. The function and the ports are given in the specification and the interface
 specification.
 
+Release 2.0 is a new layout for the 1.171875 GHz speed grade (core_clk at 853.333 ps), in the same
+outline, with the same pins, memories and port budgets. It serves the 1.03125 GHz grade as well,
+since the block's period is a longest period: a top may clock it at 969.7 ps or at 853.333 ps, with
+the same budgets at the ports in ns and the same views. The views are timed at 853.333 ps; at 969.7 ps
+every setup check gains 116.4 ps and hold checks are unchanged. The reset bound of one core period is
+853.333 ps in the release 2.0 constraints.
+
 Release 1.2 is release 1.1's layout with a change of the window made in metal and vias on spare
 cells (``make eco-handoff`` writes its views into ``build/release-1.2/handoff``). Its cells, places,
 pins, outline and clock tree are release 1.1's, so the figures below hold for both releases unless a
