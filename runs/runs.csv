@@ -43,3 +43,17 @@ release 1.2 try 8: lane A's source decode loaded (make eco-layout),eco,-17.4,,,,
 release 1.2 try 9: copy of source bit 1 in a spare flop (make eco-layout),eco,9.1,0,12.3,,0,26766,metal-eco-1.2.rst
 whole sign-off of release 1.2 (f723127),sign-off,17.8,,8.1,,0,26766,release-1.2.rst
 release bars on the release 1.2 layout (f723127),sign-off,17.8,,8.1,,0,26766,release-1.2.rst
+release 2.0 first trial at 853.333 ps (release 1.1 flow),placement,-156.8,-63985,-3.4,,,,speed-grade-2.0.rst
+release 2.0 synthesis -effort high,placement,-135.7,-44262,-2.6,,,,speed-grade-2.0.rst
+release 2.0 synthesis -goal speed,placement,-108.0,-22749,-3.2,,,,speed-grade-2.0.rst
+release 2.0 synthesis -goal speed -effort high,placement,-116.8,-27748,-4.1,,,,speed-grade-2.0.rst
+release 2.0 synthesis -goal speed -effort max,placement,5.0,0,-4.0,,,,speed-grade-2.0.rst
+release 2.0 synthesis for speed at highest effort (make final),recover,-1.0,-2.1,11.6,,,26793,speed-grade-2.0.rst
+release 2.0 placement repair to 20 ps,route,-1.0,-1.0,,,,,speed-grade-2.0.rst
+release 2.0 tree builder's skew bound 20 ps,route,-25.8,-1111.3,,,,,speed-grade-2.0.rst
+release 2.0 host_if enables restructured,placement,-28.2,-317.3,-2.1,,,,speed-grade-2.0.rst
+release 2.0 host_if and ECO repair to 10 ps,recover,0.5,0,12.3,,,,speed-grade-2.0.rst
+release 2.0 replay wait (first form; 7 threads),recover,9.9,0,12.2,,,,speed-grade-2.0.rst
+release 2.0 replay wait as reviewed (8 threads),recover,-0.3,-0.3,12.1,,,,speed-grade-2.0.rst
+release 2.0 SLVT clock gate cell,recover,-2.9,-2.9,12.0,,,,speed-grade-2.0.rst
+release 2.0 ECO repairs setup again after hold,recover,4.1,0,12.0,,,,speed-grade-2.0.rst

@@ -110,8 +110,9 @@ plusargs = [
     "+period_ns=0.9697 +test=latency",
 ]
 
-# release 2.0's replay wait: a far-end replay message behind a late token, the bound of 15 turns under long frames on
-# both lines, and a lane reset while the token is due, at both periods
+# release 2.0's replay wait: a far-end replay message behind a late token and replay under long frames on both
+# lines, at both periods, with outcomes checked at the ports; tests/replay_wait/run.sh also watches the window's
+# ports and runs the lane reset case, which the mutation runs' netlist cannot serve
 [[extra_bench]]
 top = "replay_wait_tb"
 files = ["model/mrg_model_pkg.sv", "tb/mrg_bench_if.sv", "tb/mrg_bench_pkg.sv", "tb/mrg_env_pkg.sv",
@@ -119,8 +120,6 @@ files = ["model/mrg_model_pkg.sv", "tb/mrg_bench_if.sv", "tb/mrg_bench_pkg.sv", 
 plusargs = [
     "+test=far_tail",
     "+test=bound",
-    "+test=reset_tail",
     "+period_ns=0.9697 +test=far_tail",
     "+period_ns=0.9697 +test=bound",
-    "+period_ns=0.9697 +test=reset_tail",
 ]

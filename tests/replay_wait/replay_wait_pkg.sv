@@ -20,6 +20,9 @@ package replay_wait_pkg;
   class replay_wait_bench extends mrg_bench;
 
     virtual replay_wait_probe_if probe;
+    // the window's ports are watched only where the bench is built with REPLAY_WAIT_PROBE; without it the
+    // runs check outcomes alone, as in the sign-off's mutation runs, whose netlist has no such nets
+    bit probed;
 
     // grants at the window's ports
     bit lane_open[2];
@@ -86,6 +89,9 @@ package replay_wait_pkg;
       bit turn;
       bit fresh;
       longint unsigned seq;
+
+      if (!probed)
+        return;
 
       // A lane's frame is open from a message's grant to its token's grant, and the cycle in which the
       // token is decided counts too. A port reset closes it, because the lane then sends no token.
@@ -340,7 +346,9 @@ package replay_wait_pkg;
         seen = $sformatf("no token, port in reset %0d cycles after head's message", reset_cycle[lead] - head_grant);
       else
         seen = "no token";
-      if (head_grant < 0 || !replay_present.exists(far) || !replay_grant.exists(far))
+      if (!probed)
+        seen = "not watched";
+      else if (head_grant < 0 || !replay_present.exists(far) || !replay_grant.exists(far))
         bench_fail($sformatf("bench: %s: head's message or head + 256 not seen at the window", what));
       else begin
         longint closed = (token >= 0) ? token + 1 : reset_cycle[lead];
@@ -394,7 +402,7 @@ package replay_wait_pkg;
             trial++;
           end
       $display("tail: head + 256 waited behind an open frame in %0d of %0d trials", tail_waits, trial);
-      if (tail_waits < trial / 2)
+      if (probed && tail_waits < trial / 2)
         bench_fail($sformatf("bench: head + 256 waited behind an open frame in only %0d of %0d trials", tail_waits, trial));
 
       for (int shift = -9; shift <= 3; shift++) begin
@@ -490,6 +498,8 @@ package replay_wait_pkg;
       first_present = replay_present.exists(next_block) ? replay_present[next_block] : 0;
       for (int i = 0; i < next_count + beyond_count; i++) begin
         longint unsigned seq = (i < next_count) ? next_block + longint'(i) : beyond + longint'(i - next_count);
+        if (!probed)
+          continue;
         if (!replay_grant.exists(seq)) begin
           bench_fail($sformatf("window: %s: replay message %0d never granted", what, seq));
           continue;
@@ -512,14 +522,16 @@ package replay_wait_pkg;
                what, far_stretch_most, far_open_grants, latest, busy_until);
 
       // the first far message meets open frames throughout, so it waits the whole bound
-      if (!replay_grant.exists(next_block) || replay_held[next_block] != replay_open_held[next_block])
+      if (!probed)
+        ;
+      else if (!replay_grant.exists(next_block) || replay_held[next_block] != replay_open_held[next_block])
         bench_fail($sformatf("bench: %s: the frames did not stay open while %0d waited", what, next_block));
       else if (replay_open_held[next_block] != WAIT_TURNS)
         bench_fail($sformatf("window: %s: replay message %0d held %0d turns while frames stayed open, not %0d", what,
                              next_block, replay_open_held[next_block], WAIT_TURNS));
-      if (far_open_grants == 0)
+      if (probed && far_open_grants == 0)
         bench_fail($sformatf("window: %s: no far message granted while a frame was open", what));
-      if (latest < 0 || latest >= busy_until)
+      if (probed && (latest < 0 || latest >= busy_until))
         bench_fail($sformatf("window: %s: replay done in cycle %0d, lanes busy until %0d", what, latest, busy_until));
       counters_check(what, longint'(fill_count), longint'(2 * frames * RATE_COUNT + next_count + beyond_count + fill_count), change);
       board.require(head, head + longint'(fill_count - 1));
@@ -604,6 +616,11 @@ package replay_wait_pkg;
       longint unsigned last = head;
       int delays[3] = '{2, 5, 8};
       int trial = 0;
+      // the port reset is timed from the grant of head's message, which only the watched ports show
+      if (!probed) begin
+        bench_fail("bench: reset_tail needs the window's ports, which this build does not watch");
+        return;
+      end
       configure(head, 100000);
       for (int s = 0; s < 2; s++) begin
         tail_origin[s] = 32'h0F00_0000 + 32'h0100_0000 * 32'(s);

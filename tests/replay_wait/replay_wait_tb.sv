@@ -140,6 +140,7 @@ module replay_wait_tb;
   );
 
   // window ports
+`ifdef REPLAY_WAIT_PROBE
   assign probe.lane_valid[0] = dut.wa_valid;
   assign probe.lane_ready[0] = dut.wa_ready;
   assign probe.lane_eof[0] = dut.wa_eof;
@@ -153,6 +154,7 @@ module replay_wait_tb;
   assign probe.replay_valid = dut.wr_valid;
   assign probe.replay_ready = dut.wr_ready;
   assign probe.replay_seq = dut.wr_seq;
+`endif
 
   replay_wait_bench bench;
   real core_half;
@@ -190,6 +192,9 @@ module replay_wait_tb;
     void'($value$plusargs("test=%s", name));
     #0.001;
     bench = new(bus, probe, name, core_half);
+`ifdef REPLAY_WAIT_PROBE
+    bench.probed = 1;
+`endif
     bench.run_wait();
   end
 

@@ -8,7 +8,7 @@ mkdir -p "$out"
 verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir "$out/obj" --cc --main --exe \
     --prefix Vbench --top-module replay_wait_tb -o bench --x-initial unique --x-assign unique \
-    --output-groups 4 --output-split-cfuncs 1000 -Imodel -Itb -Irtl -I. -f tests/replay_wait/files.f \
+    --output-groups 4 --output-split-cfuncs 1000 -DREPLAY_WAIT_PROBE -Imodel -Itb -Irtl -I. -f tests/replay_wait/files.f \
     > "$out/build.log" 2>&1
 make -s -C "$out/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= > "$out/compile.log" 2>&1
 
