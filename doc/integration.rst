@@ -9,9 +9,10 @@ specification.
 Release 2.0 is a new layout for the 1.171875 GHz speed grade (core_clk at 853.333 ps), in the same
 outline, with the same pins, memories and port budgets. It serves the 1.03125 GHz grade as well,
 since the block's period is a longest period: a top may clock it at 969.7 ps or at 853.333 ps, with
-the same budgets at the ports in ns and the same views. The views are timed at 853.333 ps; at 969.7 ps
-every setup check gains 116.4 ps and hold checks are unchanged. The reset bound of one core period is
-853.333 ps in the release 2.0 constraints.
+the same budgets at the ports in ns and the same views. The hand-off SDC clocks core_clk at 853.333 ps; at 969.7 ps every
+setup check on core_clk gains 116.4 ps and hold checks are unchanged. The reset bound of one core
+period is 853.333 ps in the release 2.0 constraints. The clock and lane figures below are release
+2.0's; the other tables give release 1.1's layout where they name it.
 
 Release 1.2 is release 1.1's layout with a change of the window made in metal and vias on spare
 cells (``make eco-handoff`` writes its views into ``build/release-1.2/handoff``). Its cells, places,
@@ -153,21 +154,21 @@ Clocks
      - Notes
    * - core_clk
      - NIC clock generator
-     - 1.03125 GHz
-     - 270.3 ps, skew 54.4 ps
-     - 211.7 / 136.0 ps
+     - 1.171875 GHz, or 1.03125 GHz
+     - 271.7 ps, skew 42.9 ps
+     - 215.0 / 141.4 ps
      - limits 350 ps and 80 ps, macros included
    * - rxclk_a
      - PCS port A
      - 781.25 MHz
-     - 99.6 ps
-     - 93.2 / 59.1 ps
+     - 121.6 ps
+     - 115.5 / 75.4 ps
      - data on both edges, limit 350 ps
    * - rxclk_b
      - PCS port B
      - 781.25 MHz
-     - 106.8 ps
-     - 100.9 / 65.2 ps
+     - 114.5 ps
+     - 104.5 / 67.4 ps
      - data on both edges, limit 350 ps
    * - scan_clk
      - test pin
@@ -177,7 +178,7 @@ Clocks
      - shift only
 
 Insertion and skew come from ``make check-clock``, and the mean arrivals from the hand-off sessions
-(``references.csv`` in each session's reports), both on the layout of 4f68a7c. A mean arrival is the
+(``references.csv`` in each session's reports), both on release 2.0's layout (cc9d748). A mean arrival is the
 arrival at the clock's reference register midway between early and late. The three functional clocks
 are asynchronous to each other, and the block has no generated clocks.
 
@@ -185,10 +186,11 @@ Each PCS port's clock and its 18 lanes must reach the block's pins matched, beca
 matches each lane to its clock only from its pins on. The constraints take the data of each lane as
 valid from 160 ps before to 160 ps after each clock edge at the pins, so any skew between a lane and
 its clock that the PCS or the top adds must come out of that window. Inside the block every lane's
-pin-to-capture delay lies within +/-50 ps of its clock's insertion, with the worst lane at -21.5 ps
-(rxb_lane[6], rising edge at FF), and the worst margin beyond the window is 55.8 ps of setup and
-97.9 ps of hold over SS and FF. The table of all 72 capture flops is ``moraine_mrg.lanes.rst`` in
-the hand-off (``make check-lanes``, layout of 4f68a7c).
+pin-to-capture delay lies within +/-50 ps of its clock's insertion, with the worst lane at -20.2 ps
+(rxa_lane[0], rising edge at FF), and the worst margin beyond the window is 55.5 ps of setup and
+101.2 ps of hold over SS and FF. The table of all 72 capture flops is ``moraine_mrg.lanes.rst`` in
+the hand-off (``make check-lanes``, release 2.0's layout of cc9d748; release 1.1's worst lane was
+-21.5 ps).
 
 
 Resets

@@ -256,3 +256,23 @@ time::
 
 Mutant 27 (``u_hdr_decode_b.out_free``) survives in both function steps, as the README lists. The
 commit after ``fd4b5bc`` changes documents and records only.
+
+Landing run of release 2.0
+--------------------------
+
+``bash .ci/run`` on a clean clone of ``cc9d748`` in a new folder, with ``build`` linked to an empty folder
+and an empty home folder, ran beside the release bars and the further DRC seeds of release 2.0 on this
+machine. It no longer has the steps of release 1.2's patched copies::
+
+    == install: pass (0 s)
+    == flow-to-placement: pass (217 s)
+    == flow-checks: pass (52 s)
+    == floorplan-rules: pass (8 s)
+    == equivalence-bad: pass (277 s)
+    == signoff-early: pass (336 s)
+    == signoff-function: pass (635 s)
+    landing checks took 635 s
+    7 passed, 0 failed
+
+signoff-function now runs the further benches too (the bench at 969.7 ps and ``tests/replay_wait``) in
+its coverage and mutants, and flow-to-placement synthesizes for speed at the highest effort.

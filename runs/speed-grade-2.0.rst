@@ -500,3 +500,11 @@ sign-off's bench check) and at 969.7 ps (the same check on a copy of design.json
 held by a token in the decision stage alone, and granted at the bound. No property of the model
 tells the wait from no wait; the model shows that the wait breaks none of its checks and adds no
 deadlock.
+
+Result
+------
+
+853.333 ps was met without a change of floorplan or clock tree: by synthesis for speed, host_if's
+enables, the SLVT clock gate and the ECO's second setup pass, with the replay wait for the bench's
+far-end case. The recorded run of ``cc9d748`` read +4.6 ps of setup at func SS and +11.8 ps of hold
+at FF in the sign-off, against +4.1 ps and +12.0 ps in the flow's own timing (record Release 2.0).
