@@ -218,8 +218,8 @@ no hold check.
      - as for rxa_rst_n
    * - core_rst_n
      - host_in_ready, host_out_valid and out_valid are low. Both rx domains are held in reset too.
-     - host_in_ready rises in the second core_clk cycle, and out_valid stays low until the first
-       message
+     - host_in_ready rises at the third core_clk rising edge after core_rst_n rises, so the first
+       word can be taken at the fourth. out_valid stays low until the first message
 
 The full effect of each reset is given in the interface specification, section Resets. Each
 forwarded rx clock must have at least one rising edge while its port is held in reset, by its own

@@ -201,8 +201,8 @@ or bad. It is bad when any of these holds:
    * - stall
      - no column for more than 4 consecutive core_clk cycles after the Start (the frame ends)
 
-A frame ends at once on an Error or unexpected control character, an overflow, a new Start or its
-381st full data column. After a frame ends on a fault, its remaining columns up to the next Start
+A frame ends at once on a preamble fault, an Error or unexpected control character, an overflow, a
+new Start or its 381st full data column. After a frame ends on a fault, its remaining columns up to the next Start
 are ignored, and so are the bytes after a Terminate. A frame whose only fault is its FCS counts in
 rx_X_bad_fcs. A frame with any other fault, runts and giants included, counts in rx_X_errors only. A
 frame that ends before its first data column is counted by its fault and forwards nothing. The FCS
@@ -456,7 +456,7 @@ against its pending slots, and names every sequence that the cancel lost in this
 include sequences that were delivered. The window raises its events one a cycle, in the order gap,
 cancel loss of line A, cancel loss of line B.
 
-The event queue holds 4 events. An event raised while the queue holds 4 is lost and counted in
+The event queue holds 4 events besides the packet being sent on host_out_*. An event raised while the queue holds 4 is lost and counted in
 event_lost, even when an event leaves the queue in that cycle. Events raised in the same cycle enter
 the queue in the order window, reassembly, replay. Replies and events are sent as whole packets, not
 interleaved, and a reply goes ahead of waiting events.
@@ -541,7 +541,9 @@ Addresses are word indices. Unused bits read 0 and are ignored on write.
    * - 0x203 + 4s
      - SESSION[s].STATUS
      - RO
-     - [0] error, [2:1] number of held ranges, [63:32] parse position
+     - [0] error, [2:1] number of held ranges, [63:32] parse position: TCP sequence of the first
+       byte of the next unit to parse (a datagram header or a message's length field), the failed
+       unit's after a replay error, the written value after an EXPECTED write.
      - 0
    * - 0x300 + c
      - COUNTER[c]
@@ -674,8 +676,8 @@ rxa_rst_n or rxb_rst_n and during core_rst_n.
        tables and counters return to their reset values, all slots are free and the window is in
        resync with no head. host_in_ready, host_out_valid and out_valid are low. A host packet in
        progress is discarded.
-     - host_in_ready rises in the second cycle after release, and the first word taken is the
-       first word of a packet. out_valid stays low until the first message. HEAD reads 0 until a
+     - host_in_ready rises at the third core_clk rising edge after core_rst_n rises, so the first
+       word can be taken at the fourth. The first word taken is the first word of a packet. out_valid stays low until the first message. HEAD reads 0 until a
        head is set.
 
 
@@ -727,7 +729,9 @@ Requests that meet
      - the name is compared with the register value of the cycle of the comparison
    * - a write of SESSION[s].EXPECTED while a segment of session s is in progress
      - the segment is discarded. A replay message already presented to the window is still
-       delivered, and parsing restarts at the value written.
+       delivered, and parsing restarts at the value written. A segment is in progress from the
+       cycle its first payload word reaches reassembly until its end is applied. A segment whose
+       first payload word arrives later is applied against the written value.
    * - segments of one session from both ports
      - applied in the order their frame checks complete, port A first in the same cycle
    * - a write of GAP_TIMEOUT while the gap timer runs
@@ -738,7 +742,8 @@ Requests that meet
      - the event counts after the clear
    * - a host write and a read of one register
      - executed in the order received. The read returns the written value unless the block has
-       changed the register since (HEAD, counters, LATENCY_MAX).
+       changed the register since (HEAD, counters, LATENCY_MAX, SESSION[s].EXPECTED,
+       SESSION[s].STATUS).
    * - a reply and an event on host_out
      - whole packets, the reply first when both are waiting
    * - several events in one cycle

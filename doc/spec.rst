@@ -844,7 +844,8 @@ position, and the limit is then the written value + 2048. A segment writes nothi
      - expected moves to the segment end, limited to base + 2048, then over each held range that
        it now reaches
    * - starts beyond expected
-     - becomes or extends a held range, limited to base + 2048
+     - becomes or extends a held range, limited to base + 2048. A segment that overlaps or touches
+       a held range extends it.
    * - needs a third held range, or has bytes at base + 2048 or beyond
      - those bytes are dropped, and replay_dropped counts the segment. One replay-drop event names
        the session and a sequence, which is the segment start when the whole segment or a third
@@ -931,8 +932,8 @@ When the two lines are close, most second copies arrive while the first frame is
 up to 31 bytes are written as second copies in the upper half, and longer ones as spares, so each
 unique message costs two writes and one read. A second copy whose own frame has already passed
 replaces the first copy instead, at the same cost. When the lines are far apart, the second
-copy finds its slot full and costs nothing. Full rate is specified for messages of 8 bytes and more,
-which leaves at least 0.42 decisions and 0.14 bank cycles a cycle for replay. Release 2.0's replay
+copy finds its slot full and costs nothing. Full rate, on one port or on both, is specified for
+messages of 8 bytes and more, which leaves at least 0.42 decisions and 0.14 bank cycles a cycle for replay. Release 2.0's replay
 wait (Pipeline) takes some of those decision cycles while a lane's frame is open: one cycle for each
 new replay message, and up to 15 for one beyond the copy of head. At full rate a frame is open
 nearly always, which halves replay's decisions at 8-byte messages to about 0.21 a cycle, still more
@@ -1085,9 +1086,9 @@ the pass flag is high by the message's decision (it rises in the cycle after the
 register holds the word, or after the lane queues the token behind the message, and stays high until
 the token is in the output register), so the message is written full, and the first table holds. The buffer is full only when the window takes the lane's
 messages more slowly than the port delivers their words for more than 21 cycles' worth of words.
-At one decision a cycle this happens to one port alone only for messages below 2 bytes over long
-runs (see Throughput), and to both ports together whenever their messages need more than one
-decision a cycle over such a span.
+Below 8 bytes, where no full rate is specified, one port alone can fill it over long runs (see
+Throughput). Both ports together fill it whenever their messages need more than one decision a
+cycle over such a span.
 
 Memories
 --------
