@@ -5,6 +5,7 @@
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_edge_sync.sv",
     "rtl/sram_256x64.sv",
     "rtl/sram_256x32.sv",
     "rtl/rx_capture.sv",

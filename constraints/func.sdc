@@ -84,7 +84,8 @@ set_output_delay {*}$rxb_tree -max 320 [get_ports {scan_out[47]}]
 set_output_delay {*}$rxb_tree -min 0 [get_ports {scan_out[47]}]
 
 # resets
-# the reset pins are asynchronous and reach only the reset synchronizers
+# the reset pins are asynchronous; core_rst_n reaches only the clear of the reset synchronizers, and each
+# rx reset pin only the first stage of its two synchronizers, into core_clk and into its own rx clock
 set reset_ports [get_ports {core_rst_n rxa_rst_n rxb_rst_n}]
 # bounded to one core period, so that assertion reaches every synchronizer within a cycle
 set_max_delay 853.333 -ignore_clock_latency -from $reset_ports

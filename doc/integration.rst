@@ -197,9 +197,11 @@ Resets
 ------
 
 core_rst_n, rxa_rst_n and rxb_rst_n are active low and asynchronous, and may be asserted and
-released in any order. Each is released through a synchronizer in every domain that uses it, and
-the block bounds the path from each pin to its synchronizers to one core_clk period (969.7 ps) with
-no hold check.
+released in any order. core_rst_n resets every domain at once and is released through a two-flop
+synchronizer in each. An rx reset pin is taken through synchronizers into core_clk and into its rx
+clock, so that it acts on the port on clock edges while the rest of the block runs. A pulse of any
+width resets the port's core-domain logic, for at least 9 core_clk cycles. The block bounds the path
+from each pin to its synchronizers to one core_clk period (853.333 ps) with no hold check.
 
 .. list-table::
    :header-rows: 1
@@ -222,9 +224,10 @@ no hold check.
        word can be taken at the fourth. out_valid stays low until the first message
 
 The full effect of each reset is given in the interface specification, section Resets. Each
-forwarded rx clock must have at least one rising edge while its port is held in reset, by its own
-reset or by core_rst_n, because the write side of the port's receive FIFO is cleared only on rxclk
-edges. A PCS that stops its clock in reset must restart it before the reset is released.
+forwarded rx clock must have at least one rising edge while core_rst_n is asserted, because the
+write side of the port's receive FIFO is cleared only on rxclk edges. It must also have at least two
+rising edges while its own rxa_rst_n or rxb_rst_n is asserted, so that the rx domain takes the reset.
+A PCS that stops its clock in reset must restart it that long before the reset is released.
 
 The top must bound each reset net from its source to the block's pin by a constraint of its own, in
 the same form as the block's (``set_max_delay -ignore_clock_latency``, no hold check), and take it

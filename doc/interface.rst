@@ -644,13 +644,18 @@ by a reset before they reach the window are not counted either.
 Resets
 ------
 
-A port is out of reset when its rx-domain and core-domain resets have both been released, two edges
-of each clock after its pin reset rises. No port accepts a transfer while the logic behind it is in
+An rx reset pin reaches the port's core-domain logic at the second or third core_clk rising edge after
+it falls, and its rx domain at the second or third rising edge of its rxclk. A pulse of any width
+resets the core-domain logic, for at least 9 core_clk cycles, and one shorter than an rxclk cycle
+can miss the rx domain, whose columns the core-domain logic then discards. The rx domain is released at the
+second rxclk rising edge after the pin rises, and the core-domain logic at the third or fourth
+core_clk rising edge, before the first column captured after release reaches it. A port is out of
+reset when both domains have released it. No port accepts a transfer while the logic behind it is in
 reset.
 
-The write side of each receive FIFO is cleared on rxclk edges only. Each rx clock must therefore
-have at least one rising edge while its port's rx domain is in reset, which is the case during
-rxa_rst_n or rxb_rst_n and during core_rst_n.
+The write side of each receive FIFO is cleared by core_rst_n alone, on rxclk edges only. Each rx
+clock must therefore have at least one rising edge while core_rst_n is asserted, and at least two
+while its own port's reset pin is asserted, so that its rx domain takes the reset.
 
 .. list-table::
    :header-rows: 1
@@ -660,8 +665,8 @@ rxa_rst_n or rxb_rst_n and during core_rst_n.
      - While asserted
      - After release
    * - rxa_rst_n
-     - Port A capture, FIFO, frame check, header decode and multicast lane with its lane buffer are
-       cleared. A frame in progress on port A is dropped and not counted, its messages still in the
+     - Port A's FIFO writes no column and discards what it holds. Frame check, header decode and
+       multicast lane with its lane buffer are cleared. A frame in progress on port A is dropped and not counted, its messages still in the
        lane, the lane buffer or the window's stages are discarded, all slots pending for port A are
        cancelled as by a failed frame (with a cancel-loss event where one applies), and a TCP segment in progress from port
        A is discarded. STATUS[1] is 1. Port B, replay, the window, the registers, the

@@ -118,23 +118,43 @@ the multicast lanes arrive late in the cycle. The flow upsizes the gates of the 
 Resets
 ------
 
-Each domain has an active-low asynchronous reset pin: core_rst_n, rxa_rst_n and rxb_rst_n. Each pin
-is released through a ``reset_sync`` in its own domain, which asserts at once and releases after two
-clock edges. The rx resets are also synchronized into core_clk (``rxa_rst_core_n``,
-``rxb_rst_core_n``), and the core reset into each rx domain. The flops of the reset synchronizers
-are the only flops with an asynchronous reset. All other flops have a synchronous active-low reset
-of its own domain, because no ASAP7 scan flop has an asynchronous one.
+Each domain has an active-low asynchronous reset pin: core_rst_n, rxa_rst_n and rxb_rst_n. The core
+reset is taken by a ``reset_sync`` in core_clk and in each rx clock, which asserts at once and releases
+after two clock edges. It clears every control register of the domain, so an assertion that falls
+anywhere in a cycle leaves no mixed state behind. The flops of these three synchronizers and the
+first flop of each ``reset_edge_sync`` below are the only flops with an asynchronous reset. All other flops have a synchronous active-low reset of their own
+domain, because no ASAP7 scan flop has an asynchronous one.
 
-An rx domain is in reset while its own pin reset or the core reset is asserted. The core-domain part
-of a port (FIFO read side, rx_frame, hdr_decode and the port's lane of mcast_reparser) is in reset
-while core_rst_n or the synchronized rx reset of that port is asserted. While it is, the window does
-not grant that port's lane, and the lane's items already in the window's index and decision stages
-are discarded.
+An rx reset acts on a port while the rest of the core goes on, so its assertion must reach running
+logic on clock edges alone. Each rx reset pin is taken into core_clk by a ``reset_edge_sync``
+(``rxa_rst_core_n``, ``rxb_rst_core_n``). Its first flop is cleared by the pin at once and holds even
+a pulse shorter than a cycle until the next edge, and the two flops behind it assert the output at
+the second or third core_clk rising edge after the pin falls and release it at the third or fourth
+after the pin rises, but not before it has been asserted for 9 cycles. Into its own rx clock the pin is taken by a two-flop ``sync_2ff``
+(``rxa_rst_rx_n``, ``rxb_rst_rx_n``), which asserts at the second or third rxclk rising edge after
+the pin falls and releases at the second after it rises. The paths behind the synchronizers are
+ordinary paths of their clock. A pulse shorter than an rxclk cycle can miss the rx domain, which then
+keeps writing its FIFO while the core domain discards the columns.
 
-The write side of each FIFO is cleared on rxclk edges only, so each rx clock must have at least one
-rising edge while its domain is in reset. Otherwise the read side, which is cleared on core_clk, can
-leave reset facing a write pointer that was never cleared. This holds for a core reset too, which
-reaches the write sides through the synchronized copy. What a reset of each domain alone does, and
+The core-domain part of a port (FIFO read side, rx_frame, hdr_decode and the port's lane of
+mcast_reparser) is in reset while the core reset or the port's ``rxX_rst_core_n`` is asserted. While
+it is, the window does not grant that port's lane, and the lane's items already in the window's index
+and decision stages are discarded. The rx domain of a port is in reset while its ``rxX_rst_rx_n`` is
+asserted, which the core reset also forces.
+
+The two domains of a port enter and leave an rx reset at different times, and the receive FIFO keeps
+them consistent. A port reset never moves the FIFO pointers, so neither side sees the other's pointer
+jump. In reset the write side writes no column, and the read side reads every column that arrives
+and discards it. The core domain stays in reset for at least 9 cycles, long enough to discard every
+column that the write side wrote before it entered reset, so a frame cut by the reset never reaches
+the port's logic with a gap in it. On release the core domain leaves reset first. A column that the
+write side writes after its release is read no earlier than two rxclk and two core_clk periods after
+the pin rises, and the core domain has left reset within four core_clk periods, which is shorter
+because a core_clk period is shorter than an rxclk period at both speed grades. The port's logic
+then starts on the first Start after its own release. Only the core reset clears the pointers, on
+both sides. The write side is cleared on rxclk edges only, so each rx clock must have at
+least one rising edge while the core reset is asserted. Otherwise the read side, which is cleared on
+core_clk, can leave reset facing a write pointer that was never cleared. What a reset of each domain alone does, and
 when each interface accepts its first transfer after release, is given in the interface
 specification, section Resets.
 
@@ -828,11 +848,14 @@ A payload byte of a segment of session s is written into the ring when its seque
 [expected, base + 2048) and no held range covers it. Bytes below expected are not written. A corrupt
 retransmission cannot change committed data, and unparsed bytes are not overwritten. Partial first
 and last words are merged by read-modify-write, because the macros have no byte mask. Bytes are
-written as the segment streams in, before its frame check result. The limit base + 2048 is taken
-when the segment starts and held for the whole segment, which can only drop bytes that a later base
-would have allowed. For two cycles after a restart of the session, base can still hold the old parse
-position, and the limit is then the written value + 2048. A segment writes nothing from its byte
-4088 on, which no segment that passes the frame check reaches.
+written as the segment streams in, before its frame check result. The limit base + 2048 follows base
+while the segment streams in. It lags base by a few cycles, which can only lower it, because base
+moves back only at a restart, and a restart discards the segment in progress. Once a byte of the
+segment has been refused for the limit, every later byte of the segment is refused too, so the
+segment writes one range that ends at its first refused byte. That byte is the limit that the
+segment's end and its drop event take. For two cycles after a restart of the session, base can still
+hold the old parse position, and the limit is then the written value + 2048. A segment writes
+nothing from its byte 4088 on, which no segment that passes the frame check reaches.
 
 .. list-table::
    :header-rows: 1
@@ -848,8 +871,8 @@ position, and the limit is then the written value + 2048. A segment writes nothi
        a held range extends it.
    * - needs a third held range, or has bytes at base + 2048 or beyond
      - those bytes are dropped, and replay_dropped counts the segment. One replay-drop event names
-       the session and a sequence, which is the segment start when the whole segment or a third
-       range is dropped, and base + 2048 otherwise.
+       the session and a sequence, which is the segment start when a third range is needed, and
+       the first byte refused for the limit otherwise.
    * - lies wholly below expected
      - no change
 
@@ -1451,10 +1474,14 @@ Crossings
    * - rx reset pins
      - core_clk
      - rxa_rst_core_n, rxb_rst_core_n
-     - reset_sync
-   * - core reset pin
+     - reset_edge_sync
+   * - rx reset pins
      - rxclk_a, rxclk_b
-     - core reset of each rx domain
+     - rxa_rst_rx_n, rxb_rst_rx_n
+     - sync_2ff
+   * - core reset pin
+     - core_clk, rxclk_a, rxclk_b
+     - core reset of each domain
      - reset_sync
 
 Crossings are bounded by set_max_delay -ignore_clock_latency with set_false_path -hold, not by clock

@@ -944,6 +944,11 @@ package mrg_model_pkg;
       next_seq = seq + 1;
     endfunction
 
+    // a gap event's info is the record's count, saturated at 0xFFFF_FFFF
+    function bit [31:0] gap_info(longint unsigned count);
+      return (count > 64'hFFFF_FFFF) ? 32'hFFFF_FFFF : 32'(count);
+    endfunction
+
     function void gap(longint unsigned first, longint unsigned count);
       gaps++;
       if (count == 0)
@@ -954,7 +959,7 @@ package mrg_model_pkg;
       gap_count.push_back(count);
       gap_event_seen.push_back(0);
       for (int i = 0; i < unmatched_gap_events.size(); i++)
-        if (unmatched_gap_events[i].seq == first && unmatched_gap_events[i].info == 32'(count)) begin
+        if (unmatched_gap_events[i].seq == first && unmatched_gap_events[i].info == gap_info(count)) begin
           gap_event_seen[gap_event_seen.size() - 1] = 1;
           unmatched_gap_events.delete(i);
           break;
@@ -965,7 +970,7 @@ package mrg_model_pkg;
 
     function void gap_event(mrg_event e);
       for (int i = 0; i < gap_first.size(); i++)
-        if (!gap_event_seen[i] && gap_first[i] == e.seq && 32'(gap_count[i]) == e.info) begin
+        if (!gap_event_seen[i] && gap_first[i] == e.seq && gap_info(gap_count[i]) == e.info) begin
           gap_event_seen[i] = 1;
           return;
         end

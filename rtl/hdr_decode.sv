@@ -125,6 +125,7 @@ module hdr_decode #(
   logic [15:0] remaining_after;
   logic [2:0]  form_count;
   logic [15:0] high_half;
+  logic [1:0]  high_keep;
   logic        payload_on;
   logic        payload_start;
   logic        form_word;
@@ -354,7 +355,7 @@ module hdr_decode #(
       if (take && payload_start) begin
         payload_on <= 1'b1;
       end
-      if (take && frm_eop && (payload_on || payload_start) && (remaining_after == 16'd1 || remaining_after == 16'd2)) begin
+      if (take && frm_eop && (payload_on || payload_start) && frm_keep[2] && remaining_after != 16'd0) begin
         flush_pending <= 1'b1;
       end else if (form_tail) begin
         flush_pending <= 1'b0;
@@ -365,6 +366,7 @@ module hdr_decode #(
   always_ff @(posedge clk) begin
     if (take) begin
       high_half <= frm_data[31:16];
+      high_keep <= frm_keep[3:2];
     end
   end
 
@@ -383,13 +385,14 @@ module hdr_decode #(
     end
   end
 
+  // a last word carries fcs bytes above its keep, so the last two payload words are clipped to frm_keep
   always_ff @(posedge clk) begin
     if (form_word) begin
       held_data <= {frm_data[15:0], high_half};
-      held_keep <= keep_of(form_count);
+      held_keep <= keep_of(form_count) & {frm_keep[1:0], 2'b11};
     end else if (form_tail) begin
       held_data <= {16'd0, high_half};
-      held_keep <= keep_of(remaining[2:0]);
+      held_keep <= {2'b00, high_keep[1] && remaining != 16'd1, high_keep[0]};
     end
   end
 

@@ -623,9 +623,10 @@ module merge_window (
 
       // commit or cancel, with the shadow copy taking over when the first frame fails
       // a second copy held in the spare keeps its data there when it takes over
+      // once its frame has passed, a cancel of its line belongs to a later frame or a reset
       if (occupied && !full) begin
         if (own_cancel) begin
-          if (shadow && !other_cancel) begin
+          if (shadow && (shadow_done || !other_cancel)) begin
             tag = !tag;
             upper = !alt;
             full = shadow_done || other_commit;
@@ -640,7 +641,7 @@ module merge_window (
           alt = alt && !shadow;
           shadow = 1'b0;
           shadow_done = 1'b0;
-        end else if (shadow && other_cancel) begin
+        end else if (shadow && !shadow_done && other_cancel) begin
           shadow = 1'b0;
           shadow_done = 1'b0;
           alt = 1'b0;
@@ -1177,7 +1178,7 @@ module merge_window (
   always_ff @(posedge clk) begin
     if (send_gap_event) begin
       evt_type <= EVT_GAP;
-      evt_info <= record_count[31:0];
+      evt_info <= record_count[63:32] != 32'd0 ? 32'hFFFF_FFFF : record_count[31:0];
       evt_seq <= record_first;
     end else if (loss_sent[0]) begin
       evt_type <= EVT_CANCEL_LOSS;

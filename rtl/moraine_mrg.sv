@@ -65,20 +65,18 @@ module moraine_mrg #(
   );
 
   // resets
-  // an rx write side is held in reset by its own pin and by the core reset, so both
-  // are combined ahead of the synchronizer in that domain
+  // only the core reset is asserted at once, in domains whose every control register it clears; an rx
+  // reset acts while the logic around it runs, so it asserts and releases on clock edges, in core_clk
+  // through a synchronizer that also holds a pulse shorter than a cycle
   logic rst_n;
+  logic rxa_core_rst_n;
+  logic rxb_core_rst_n;
   logic rxa_rst_rx_n;
   logic rxb_rst_rx_n;
   logic rxa_rst_core_n;
   logic rxb_rst_core_n;
-  logic rxa_async_n;
-  logic rxb_async_n;
   logic port_a_rst_n;
   logic port_b_rst_n;
-
-  assign rxa_async_n = rxa_rst_n & core_rst_n;
-  assign rxb_async_n = rxb_rst_n & core_rst_n;
 
   reset_sync u_reset_sync_core (
     .clk         (clk),
@@ -88,26 +86,42 @@ module moraine_mrg #(
 
   reset_sync u_reset_sync_rxa (
     .clk         (rxa_clk),
-    .rst_async_n (rxa_async_n),
-    .rst_n       (rxa_rst_rx_n)
+    .rst_async_n (core_rst_n),
+    .rst_n       (rxa_core_rst_n)
   );
 
   reset_sync u_reset_sync_rxb (
     .clk         (rxb_clk),
-    .rst_async_n (rxb_async_n),
-    .rst_n       (rxb_rst_rx_n)
+    .rst_async_n (core_rst_n),
+    .rst_n       (rxb_core_rst_n)
   );
 
-  reset_sync u_reset_sync_rxa_core (
+  sync_2ff u_sync_rxa_rst_rx (
+    .clk   (rxa_clk),
+    .rst_n (rxa_core_rst_n),
+    .d     (rxa_rst_n),
+    .q     (rxa_rst_rx_n)
+  );
+
+  sync_2ff u_sync_rxb_rst_rx (
+    .clk   (rxb_clk),
+    .rst_n (rxb_core_rst_n),
+    .d     (rxb_rst_n),
+    .q     (rxb_rst_rx_n)
+  );
+
+  reset_edge_sync u_reset_sync_rxa_core (
     .clk         (clk),
     .rst_async_n (rxa_rst_n),
-    .rst_n       (rxa_rst_core_n)
+    .rst_n       (rst_n),
+    .rst_sync_n  (rxa_rst_core_n)
   );
 
-  reset_sync u_reset_sync_rxb_core (
+  reset_edge_sync u_reset_sync_rxb_core (
     .clk         (clk),
     .rst_async_n (rxb_rst_n),
-    .rst_n       (rxb_rst_core_n)
+    .rst_n       (rst_n),
+    .rst_sync_n  (rxb_rst_core_n)
   );
 
   assign port_a_rst_n = rst_n & rxa_rst_core_n;
@@ -158,14 +172,16 @@ module moraine_mrg #(
   );
 
   rx_fifo u_rx_fifo_a (
-    .wr_clk    (rxa_clk),
-    .wr_rst_n  (rxa_rst_rx_n),
-    .wr_column (rxa_column),
-    .rd_clk    (clk),
-    .rd_rst_n  (port_a_rst_n),
-    .rd_valid  (rxa_col_valid),
-    .rd_data   (rxa_col_data),
-    .rd_ready  (rxa_col_ready)
+    .wr_clk        (rxa_clk),
+    .wr_rst_n      (rxa_core_rst_n),
+    .wr_port_rst_n (rxa_rst_rx_n),
+    .wr_column     (rxa_column),
+    .rd_clk        (clk),
+    .rd_rst_n      (rst_n),
+    .rd_port_rst_n (port_a_rst_n),
+    .rd_valid      (rxa_col_valid),
+    .rd_data       (rxa_col_data),
+    .rd_ready      (rxa_col_ready)
   );
 
   rx_frame u_rx_frame_a (
@@ -210,14 +226,16 @@ module moraine_mrg #(
   );
 
   rx_fifo u_rx_fifo_b (
-    .wr_clk    (rxb_clk),
-    .wr_rst_n  (rxb_rst_rx_n),
-    .wr_column (rxb_column),
-    .rd_clk    (clk),
-    .rd_rst_n  (port_b_rst_n),
-    .rd_valid  (rxb_col_valid),
-    .rd_data   (rxb_col_data),
-    .rd_ready  (rxb_col_ready)
+    .wr_clk        (rxb_clk),
+    .wr_rst_n      (rxb_core_rst_n),
+    .wr_port_rst_n (rxb_rst_rx_n),
+    .wr_column     (rxb_column),
+    .rd_clk        (clk),
+    .rd_rst_n      (rst_n),
+    .rd_port_rst_n (port_b_rst_n),
+    .rd_valid      (rxb_col_valid),
+    .rd_data       (rxb_col_data),
+    .rd_ready      (rxb_col_ready)
   );
 
   rx_frame u_rx_frame_b (

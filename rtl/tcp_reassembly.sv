@@ -97,6 +97,7 @@ module tcp_reassembly (
   logic [11:0] seg_count          [2];
   logic [13:0] seg_last           [2];
   logic [11:0] seg_limit          [2];
+  logic        seg_cut            [2];
   logic        seg_void           [2];
   logic        seg_far            [2];
   logic        seg_good           [2];
@@ -129,6 +130,7 @@ module tcp_reassembly (
   logic [63:0] check_data     [2];
   logic [7:0]  check_keep     [2];
   logic [12:0] check_offset   [2];
+  logic [7:0]  over_limit     [2];
   logic [7:0]  writable       [2];
   logic        check_free     [2];
 
@@ -141,6 +143,8 @@ module tcp_reassembly (
   logic        access_full  [2];
   logic        access_empty [2];
   logic        access_merge [2];
+  logic        access_cut   [2];
+  logic [11:0] access_limit [2];
   logic        access_hold  [2];
   logic        access_go    [2];
   logic        access_done  [2];
@@ -154,6 +158,9 @@ module tcp_reassembly (
   logic [31:0] start_seq;
   logic [13:0] start_position;
   logic [11:0] start_limit;
+
+  // limit of each segment in progress
+  logic [11:0] follow_limit [2];
 
   // segment end, one port at a time
   logic        end_port;
@@ -271,6 +278,24 @@ module tcp_reassembly (
     end
   end
 
+  // limit in progress
+  // expected never runs more than 2048 bytes ahead of base, so the low 12 bits of the
+  // difference are exact. the limit reaches the check stage a cycle late, which can only
+  // lower it, because base only grows while a segment streams in.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      logic [2:0]  s;
+      logic [11:0] lag;
+      s   = seg_session[p];
+      lag = base[s][11:0] - expected[s][11:0];
+      if (session_restart[s] || restart_late[s] || !lag[11]) begin
+        follow_limit[p] = WINDOW;
+      end else begin
+        follow_limit[p] = {1'b0, lag[10:0]};
+      end
+    end
+  end
+
   // input stage
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -312,8 +337,9 @@ module tcp_reassembly (
           held = held | (from_boundary(first, offset, held_start[s][k]) & ~from_boundary(first, offset, held_end[s][k]));
         end
       end
-      writable[p] = check_keep[p] & from_boundary(first, offset, 12'd0) & ~from_boundary(first, offset, seg_limit[p]) & ~held;
-      if (seg_void[p] || seg_far[p]) begin
+      over_limit[p] = check_keep[p] & from_boundary(first, offset, seg_limit[p]);
+      writable[p]   = check_keep[p] & from_boundary(first, offset, 12'd0) & ~over_limit[p] & ~held;
+      if (seg_void[p] || seg_far[p] || seg_cut[p] || (access_valid[p] && access_cut[p])) begin
         writable[p] = '0;
       end
       check_free[p] = !check_valid[p] || access_free[p];
@@ -579,6 +605,7 @@ module tcp_reassembly (
         seg_count[p]          <= '0;
         seg_last[p]           <= '0;
         seg_limit[p]          <= '0;
+        seg_cut[p]            <= 1'b0;
         seg_void[p]           <= 1'b1;
         seg_far[p]            <= 1'b0;
         seg_good[p]           <= 1'b0;
@@ -600,6 +627,8 @@ module tcp_reassembly (
         access_full[p]        <= 1'b0;
         access_empty[p]       <= 1'b0;
         access_merge[p]       <= 1'b0;
+        access_cut[p]         <= 1'b0;
+        access_limit[p]       <= '0;
         commit_wait[p]        <= 1'b0;
       end
     end else begin
@@ -615,10 +644,22 @@ module tcp_reassembly (
           seg_session[p]        <= in_session[p];
           seg_first_seq[p]      <= in_seq[p];
           seg_first_position[p] <= start_position;
-          seg_limit[p]          <= start_limit;
           seg_void[p]           <= restart_now[in_session[p]];
         end else if (restart_now[seg_session[p]] || (end_commit && end_port == 1'(p))) begin
           seg_void[p] <= 1'b1;
+        end
+
+        // the limit stops at the first refused byte, so the segment writes one range. the stop
+        // is taken from the access stage, which holds the limit that its word met, to keep the
+        // check stage's compare off this path.
+        if (take[p] && in_sop[p]) begin
+          seg_limit[p] <= start_limit;
+          seg_cut[p]   <= 1'b0;
+        end else if (!seg_cut[p] && access_valid[p] && access_cut[p]) begin
+          seg_limit[p] <= access_limit[p];
+          seg_cut[p]   <= 1'b1;
+        end else if (!seg_cut[p]) begin
+          seg_limit[p] <= follow_limit[p];
         end
         if (take[p] && in_eop[p]) begin
           seg_good[p] <= in_good[p];
@@ -674,6 +715,8 @@ module tcp_reassembly (
           access_full[p]  <= &writable[p];
           access_empty[p] <= ~|writable[p];
           access_merge[p] <= 1'b0;
+          access_cut[p]   <= |over_limit[p];
+          access_limit[p] <= seg_limit[p];
         end else if (access_done[p]) begin
           access_valid[p] <= 1'b0;
           access_merge[p] <= 1'b0;

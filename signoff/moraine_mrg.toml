@@ -25,9 +25,15 @@ model = ["model/sram/fakeram7_256x32.v"]
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "rxa_rst_n", "rxb_rst_n"]
+from = ["rxa_rst_n", "rxb_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, released through a two-flop reset synchronizer in each domain"
+reason = "rx reset pins, each into core_clk and into its own rx clock through a three-flop synchronizer whose first flop holds the pulse and whose last asserts and releases the port's reset on that clock's edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "core reset pin, asserted at once by a two-flop reset synchronizer in each domain, whose output clears every control register of that domain, and released after two edges"
 
 # receive FIFOs between each rx clock and core_clk; the layout names register bits as u_a.q_3_
 [[crossing]]
@@ -122,4 +128,24 @@ plusargs = [
     "+test=bound",
     "+period_ns=0.9697 +test=far_tail",
     "+period_ns=0.9697 +test=bound",
+]
+
+# the gap event's info, second copies whose frame has passed, replay at line rate, datagrams cut short by
+# their frame and rx reset pulses, at both periods and at the block's ports; tests/further/run.sh also
+# runs reset_phase, which watches the design's reset nets
+[[extra_bench]]
+top = "further_tb"
+files = ["model/mrg_model_pkg.sv", "tb/mrg_bench_if.sv", "tb/mrg_bench_pkg.sv", "tb/mrg_env_pkg.sv",
+    "tests/further/further_probe_if.sv", "tests/further/further_pkg.sv", "tests/further/further_tb.sv"]
+plusargs = [
+    "+test=gap_info",
+    "+test=second_copy",
+    "+test=tcp_stream",
+    "+test=short_datagram",
+    "+test=reset_pulse",
+    "+period_ns=0.9697 +test=gap_info",
+    "+period_ns=0.9697 +test=second_copy",
+    "+period_ns=0.9697 +test=tcp_stream",
+    "+period_ns=0.9697 +test=short_datagram",
+    "+period_ns=0.9697 +test=reset_pulse",
 ]

@@ -409,7 +409,8 @@ begin
         end;
         clear_slot(i);
       end;
-    elsif e.state = PENDING & e.shadow != NO_SHADOW & e.shadow_tag = l then
+    elsif e.state = PENDING & e.shadow = SHADOW_PENDING & e.shadow_tag = l then
+      -- a second copy whose frame has passed is no longer pending, and a later cancel of its line leaves it
       if good then
         e.shadow := SHADOW_COMMITTED;
       else
@@ -418,6 +419,8 @@ begin
         undefine e.upper_data;
         release_spare(i);
       end;
+    elsif e.state = PENDING & e.shadow = SHADOW_COMMITTED & e.shadow_tag = l & !good then
+      cover "passed second copy kept through a cancel of its line" true;
     end;
     end;
   end;
