@@ -713,14 +713,26 @@ check-xreset-bad:
 	@grep -q "after core_rst_n: [0-9]* unknown samples, first out_gap" $(CHECK_DIR)/xreset_bad.log
 	@echo "reset x: the RTL without the reset of out_gap fails as expected"
 
+# further testbenches that watch nets inside the design, which the sign-off's flattened netlist lacks, so
+# they run here from the RTL; each run.sh prints one line a run and fails when any run fails
+FURTHER_BENCHES := tests/replay_wait/run.sh tests/further/run.sh
+further-benches:
+	@failed=""; \
+	for bench in $(FURTHER_BENCHES); do \
+	    sh $$bench || failed="$$failed $$bench"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "further benches failed:$$failed"; exit 1; fi
+.PHONY: further-benches
+
 # whole sign-off from a clean checkout: every stage to GDS and the hand-off views, the sign-off
-# command, then the project's own checks; both run, and either failing fails the target
+# command, the project's own checks and the further benches; all run, and any failing fails the target
 # a release run adds --record, and --release for the release bars
 SIGNOFF_ARGS ?=
 signoff: final handoff
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_JOBS:%=-j %) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) further-benches || status=1; \
 	exit $$status
 
 # metal-only change: a gate patch mapped onto the spare cells of a released layout, then wired in the lower metal

@@ -612,7 +612,8 @@ frame of every run.
        bench ``tests/replay_wait`` drives a far message behind a late token, the bound under long
        frames on both lines and a lane reset while a token is due. Built against the window of
        before the wait, all six of its runs fail.
-     - far_tail, bound and reset_tail of ``tests/replay_wait``, at both periods
+     - far_tail, bound and reset_tail of ``tests/replay_wait``, at both periods, in ``make
+       further-benches`` (the sign-off's further bench runs far_tail and bound, without the probe)
    * - DR-69
      - The text said that an in-window message waits only in its first cycle, omitting the
        token's decision cycle and messages below head, and that the class is against the copy,
