@@ -795,6 +795,49 @@ package further_pkg;
       faults_report("reset phase", pulse_trials);
     endtask
 
+    // the core reset's copy in each rx domain rises at the second rising edge of its clock after
+    // core_rst_n rises, which no port shows, because the core domain drains the columns for longer
+    task release_edge(int port, output int seen);
+      seen = 0;
+      for (int e = 1; e <= 4 && seen == 0; e++) begin
+        if (port == 0)
+          @(posedge vif.rxclk_a);
+        else
+          @(posedge vif.rxclk_b);
+        #0.001;
+        if ((port == 0 && probe.rxa_core_rst_n) || (port == 1 && probe.rxb_core_rst_n))
+          seen = e;
+      end
+    endtask
+
+    task run_core_release();
+      if (!probed) begin
+        bench_fail("bench: core_release needs the design's reset nets, which only the FURTHER_PROBE build watches");
+        return;
+      end
+      for (int trial = 0; trial < 8; trial++) begin
+        int seen[2];
+        vif.core_rst_n = 0;
+        cycles(16);
+        if (trial % 2 == 0)
+          @(negedge vif.rxclk_a);
+        else
+          @(negedge vif.rxclk_b);
+        #(0.1 * real'(trial / 2));
+        vif.core_rst_n = 1;
+        fork
+          release_edge(0, seen[0]);
+          release_edge(1, seen[1]);
+        join
+        for (int port = 0; port < 2; port++)
+          if (seen[port] != 2)
+            bench_fail($sformatf("core release, trial %0d: the core reset's copy in rx domain %s rose at rx edge %0d, expected 2",
+                                 trial, port ? "B" : "A", seen[port]));
+        cycles(40);
+      end
+      pulse_trials = 8;
+    endtask
+
     task run_reset_pulse();
       int widths[4] = '{4, 5, 8, 20};
       pulse_setup();
@@ -846,6 +889,7 @@ package further_pkg;
         "short_datagram": run_short_datagram();
         "reset_phase": run_reset_phase();
         "reset_pulse": run_reset_pulse();
+        "core_release": run_core_release();
         default: bench_fail($sformatf("unknown run %s", test_name));
       endcase
       finish_test();

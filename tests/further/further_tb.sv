@@ -145,6 +145,8 @@ module further_tb;
   assign probe.port_b_rst_n = dut.port_b_rst_n;
   assign probe.rxa_rst_rx_n = dut.rxa_rst_rx_n;
   assign probe.rxb_rst_rx_n = dut.rxb_rst_rx_n;
+  assign probe.rxa_core_rst_n = dut.rxa_core_rst_n;
+  assign probe.rxb_core_rst_n = dut.rxb_core_rst_n;
   assign probe.token_a = dut.wa_valid & dut.wa_ready & dut.wa_eof;
   assign probe.token_b = dut.wb_valid & dut.wb_ready & dut.wb_eof;
 `endif

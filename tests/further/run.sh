@@ -19,7 +19,7 @@ build ports ""
 build probe -DFURTHER_PROBE
 
 status=0
-for run in ports:gap_info ports:second_copy ports:tcp_stream ports:short_datagram ports:reset_pulse probe:reset_phase; do
+for run in ports:gap_info ports:second_copy ports:tcp_stream ports:short_datagram ports:reset_pulse probe:reset_phase probe:core_release; do
   obj=${run%%:*}
   test=${run#*:}
   for period in 0.853333 0.9697; do
