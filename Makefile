@@ -87,7 +87,10 @@ POST_CTS_SETUP_MARGIN := 15
 HOLD_SLACK_MARGIN := 5
 PORT_HOLD_MARGIN := 30
 LANE_DELAY_CELL := BUFx2_ASAP7_75t_R
-LANE_TOLERANCE := 5
+# delay cells go in until each lane's data reaches its capture flops at least 8 ps after its clock: in shift the lanes
+# count from the clock at the same flops, and a lane that met its clock within a few ps kept no hold margin there at
+# FF once the tree's on-chip variation was taken
+LANE_TOLERANCE := -8
 LANE_MAX_CELLS := 8
 
 # routing
@@ -343,34 +346,62 @@ $(BUILD)/route/inputs.sha: $(GROUTE_DB) FORCE
 $(ROUTE_DB): $(BUILD)/route/inputs.sha
 	$(call run_stage,route,route)
 
-$(BUILD)/timing_route/summary.csv: $(ROUTE_DB) $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
-	$(call timing_reports,timing_route,$(ROUTE_DB),$(ROUTE_SPEF))
+# extraction of a routed DEF by the open tool, whose coupling capacitance and cut resistance the sign-off's timing
+# shares; the layout tool's own extraction found half the coupling capacitances and no cut resistance, and read a
+# port path of the window change 40 ps faster than the sign-off
+# layout_rc,folder,def
+define layout_rc
+	@mkdir -p $(BUILD)/$(1)
+	@echo "== $(1)"
+	@env EXTRACT_DEF=$(2) EXTRACT_SPEF=$(BUILD)/$(1)/$(DESIGN_NAME).spef \
+	    openroad -no_splash -exit -threads $(THREADS) $(FLOW_DIR)/extract.tcl > $(BUILD)/$(1)/extract.log 2>&1 \
+	    || { tail -5 $(BUILD)/$(1)/extract.log; exit 1; }
+endef
+
+ROUTE_RC_SPEF := $(BUILD)/route_rc/$(DESIGN_NAME).spef
+$(BUILD)/route_rc/inputs.sha: $(ROUTE_DB) FORCE
+	@$(STAMP) $@ $(BUILD)/route/$(DESIGN_NAME).def $(FLOW_DIR)/extract.tcl $(SET_RC_TCL) \
+	    --value "$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)"
+
+$(ROUTE_RC_SPEF): $(BUILD)/route_rc/inputs.sha
+	$(call layout_rc,route_rc,$(BUILD)/route/$(DESIGN_NAME).def)
+
+$(BUILD)/timing_route/summary.csv: $(ROUTE_RC_SPEF) $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+	$(call timing_reports,timing_route,$(ROUTE_DB),$(ROUTE_RC_SPEF))
 
 route: $(ROUTE_DB) $(BUILD)/timing_route/summary.csv
 
 # eco: setup and hold repair on the extracted routes, with only the touched nets routed again
-$(BUILD)/eco/inputs.sha: $(ROUTE_DB) FORCE
-	@$(STAMP) $@ $(ROUTE_DB) $(ROUTE_SPEF) $(FLOW_SDC) $(SHIFT_SDC_FILE) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/corners.tcl \
+$(BUILD)/eco/inputs.sha: $(ROUTE_RC_SPEF) FORCE
+	@$(STAMP) $@ $(ROUTE_DB) $(ROUTE_RC_SPEF) $(FLOW_SDC) $(SHIFT_SDC_FILE) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/corners.tcl \
 	    $(FLOW_DIR)/modes.tcl $(ROUTE_CHECKS_TCL) \
 	    --value "$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS)"
 
 $(ECO_DB): $(BUILD)/eco/inputs.sha
-	$(call run_stage,eco,eco)
+	$(call run_stage,eco,eco,ROUTE_SPEF=$(ROUTE_RC_SPEF))
 
-$(BUILD)/timing_eco/summary.csv: $(ECO_DB) $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
-	$(call timing_reports,timing_eco,$(ECO_DB),$(ECO_SPEF))
+ECO_RC_SPEF := $(BUILD)/eco_rc/$(DESIGN_NAME).spef
+$(BUILD)/eco_rc/inputs.sha: $(ECO_DB) FORCE
+	@$(STAMP) $@ $(BUILD)/eco/$(DESIGN_NAME).def $(FLOW_DIR)/extract.tcl $(SET_RC_TCL) \
+	    --value "$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)"
+
+$(ECO_RC_SPEF): $(BUILD)/eco_rc/inputs.sha
+	$(call layout_rc,eco_rc,$(BUILD)/eco/$(DESIGN_NAME).def)
+
+$(BUILD)/timing_eco/summary.csv: $(ECO_RC_SPEF) $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+	$(call timing_reports,timing_eco,$(ECO_DB),$(ECO_RC_SPEF))
 
 eco: $(ECO_DB) $(BUILD)/timing_eco/summary.csv
 
 # leakage recovery on the routed layout: threshold voltage swaps where slack allows
-$(BUILD)/recover/inputs.sha: $(ECO_DB) FORCE
-	@$(STAMP) $@ $(ECO_DB) $(ECO_SPEF) $(FLOW_SDC) $(SHIFT_SDC_FILE) $(FLOW_DIR)/recover.tcl $(FLOW_DIR)/corners.tcl \
+$(BUILD)/recover/inputs.sha: $(ECO_RC_SPEF) FORCE
+	@$(STAMP) $@ $(ECO_DB) $(ECO_RC_SPEF) $(FLOW_SDC) $(SHIFT_SDC_FILE) $(FLOW_DIR)/recover.tcl $(FLOW_DIR)/corners.tcl \
 	    $(FLOW_DIR)/modes.tcl $(SET_RC_TCL) \
 	    --value "$(RECOVER_SETUP_MARGIN) $(RECOVER_HOLD_MARGIN) $(DONT_USE_CELLS) $(CLOCK_WIRE_LAYER) $(REMOVE_CELLS_FOR_EQY)" \
 	    --value "$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIBS) $(TT_LIB_FILES)"
 
 $(RECOVER_DB): $(BUILD)/recover/inputs.sha
-	$(call run_stage,recover,recover)
+	$(call run_stage,recover,recover,ECO_SPEF=$(ECO_RC_SPEF))
 
 $(BUILD)/timing_recover/summary.csv: $(RECOVER_DB) $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
 	$(call timing_reports,timing_recover,$(RECOVER_DB),$(RECOVER_SPEF))
@@ -521,7 +552,7 @@ CHECK_TIMEOUT := 900
 
 # layout for the clock and lane reports: the eco or routed database with its extracted parasitics, else the clock tree
 LAYOUT_DB ?= $(firstword $(wildcard $(RECOVER_DB) $(ECO_DB) $(ROUTE_DB) $(CTS_DB)))
-LAYOUT_SPEF ?= $(if $(filter $(RECOVER_DB),$(LAYOUT_DB)),$(wildcard $(RECOVER_SPEF)),$(if $(filter $(ECO_DB),$(LAYOUT_DB)),$(wildcard $(ECO_SPEF)),$(if $(filter $(ROUTE_DB),$(LAYOUT_DB)),$(wildcard $(ROUTE_SPEF)))))
+LAYOUT_SPEF ?= $(if $(filter $(RECOVER_DB),$(LAYOUT_DB)),$(wildcard $(RECOVER_SPEF)),$(if $(filter $(ECO_DB),$(LAYOUT_DB)),$(wildcard $(ECO_RC_SPEF)),$(if $(filter $(ROUTE_DB),$(LAYOUT_DB)),$(wildcard $(ROUTE_RC_SPEF)))))
 MAX_INSERTION_PS := 350
 MAX_SKEW_PS := 80
 # release 2.0's goal for core_clk skew, reported by the check; the specification's limit above is its bar

@@ -7,7 +7,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# slack on the extracted routes
+# slack on the routes as the open tool extracts them, which the sign-off's timing shares
 read_spef $::env(ROUTE_SPEF)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -18,8 +18,7 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# the sign-off reads hold on register outputs up to 17 ps shorter than this extraction, so hold is repaired
-# to a wider margin here than before routing
+# hold is repaired to a wider margin here than before routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
