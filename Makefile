@@ -348,7 +348,7 @@ $(ROUTE_DB): $(BUILD)/route/inputs.sha
 
 # extraction of a routed DEF by the open tool, whose coupling capacitance and cut resistance the sign-off's timing
 # shares; the layout tool's own extraction found half the coupling capacitances and no cut resistance, and read a
-# port path of the window change 40 ps faster than the sign-off
+# host port path 40 ps faster than the sign-off
 # layout_rc,folder,def
 define layout_rc
 	@mkdir -p $(BUILD)/$(1)
