@@ -87,9 +87,9 @@ POST_CTS_SETUP_MARGIN := 15
 HOLD_SLACK_MARGIN := 5
 PORT_HOLD_MARGIN := 30
 LANE_DELAY_CELL := BUFx2_ASAP7_75t_R
-# delay cells go in until each lane's data reaches its capture flops at least 8 ps after its clock: in shift the lanes
-# count from the clock at the same flops, and a lane that met its clock within a few ps kept no hold margin there at
-# FF once the tree's on-chip variation was taken
+# delay cells go in until each lane's data reaches its capture flops at least 8 ps after its clock: in shift scan_clk
+# reaches those flops through the rx clock muxes later than the mean arrival that the lanes' budget counts from, and a
+# lane that met its clock within a few ps kept no hold margin there at FF
 LANE_TOLERANCE := -8
 LANE_MAX_CELLS := 8
 

@@ -35,25 +35,13 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # functional ports
 # the flops behind them shift too, so they are timed on the same terms as the scan ports
-set data_inputs [get_ports {host_in_valid host_in_data* host_in_last host_out_ready out_ready}]
+set data_inputs [get_ports {rxa_lane* rxb_lane* host_in_valid host_in_data* host_in_last host_out_ready out_ready}]
 set data_outputs [get_ports {host_in_ready host_out_valid host_out_data* host_out_last out_valid out_data* out_first \
     out_last out_len* out_seq* out_gap}]
 set_input_delay {*}$outside -max 2500 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 2500 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
-
-# pcs lanes
-# their capture flops lie on the rx trees, which scan_clk reaches through the rx clock muxes, so each lane counts
-# from the arrival at its own rising-edge capture flop, as the lanes are matched to their clock at those flops in
-# the functional mode
-foreach {port capture} {rxa u_rx_capture_a rxb u_rx_capture_b} {
-    for {set lane 0} {$lane < 18} {incr lane} {
-        set rx_flop [list -clock scan_clk -reference_pin [get_pins $capture.rise_q_${lane}_/CLK]]
-        set_input_delay {*}$rx_flop -max 2500 [get_ports ${port}_lane[$lane]]
-        set_input_delay {*}$rx_flop -min 0 [get_ports ${port}_lane[$lane]]
-    }
-}
 
 # resets
 # the tester holds every reset released while it shifts

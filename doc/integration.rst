@@ -298,15 +298,10 @@ pin.
      - 320 / 0 ps
      - the rx clock at its registers
    * - all
-     - every data and scan port in shift mode but the lanes
+     - every data and scan port in shift mode
      - 2500 / 0 ps
      - 2500 / 0 ps
      - scan_clk at the registers
-   * - west
-     - rxa_lane[17:0] and rxb_lane[17:0] in shift mode
-     - 2500 / 0 ps
-     - none
-     - scan_clk at the lane's rising-edge capture flop
 
 Every output is driven by a flop and every input enters a flop before any logic that reaches an
 output, so no path runs from an input to an output without a register. scan_mode and scan_en must be
