@@ -6,13 +6,14 @@ instances, each beside the PCS hard macros of its pair of 25GbE ports, which sit
 west edge. The function and the ports are given in the specification and the interface
 specification.
 
-Release 2.0 is a new layout for the 1.171875 GHz speed grade (core_clk at 853.333 ps), in the same
-outline, with the same pins, memories and port budgets. It serves the 1.03125 GHz grade as well,
+Release 2.1 is a new layout of the 1.171875 GHz speed grade (core_clk at 853.333 ps) with five faults
+of release 2.0's RTL mended and the rx resets synchronized into core_clk on clock edges, in the same
+outline, with the same pins, memories and port budgets as release 2.0. It serves the 1.03125 GHz grade as well,
 since the block's period is a longest period: a top may clock it at 969.7 ps or at 853.333 ps, with
 the same budgets at the ports in ns and the same views. The hand-off SDC clocks core_clk at 853.333 ps; at 969.7 ps every
 setup check on core_clk gains 116.4 ps and hold checks are unchanged. The reset bound of one core
-period is 853.333 ps in the release 2.0 constraints. The clock and lane figures below are release
-2.0's; the other tables give release 1.1's layout where they name it.
+period is 853.333 ps. The clock, lane and reset figures below are release 2.1's (layout of cccea27);
+the other tables give release 1.1's layout where they name it.
 
 Release 1.2 is release 1.1's layout with a change of the window made in metal and vias on spare
 cells (``make eco-handoff`` writes its views into ``build/release-1.2/handoff``). Its cells, places,
@@ -155,20 +156,20 @@ Clocks
    * - core_clk
      - NIC clock generator
      - 1.171875 GHz, or 1.03125 GHz
-     - 271.7 ps, skew 42.9 ps
-     - 215.0 / 141.4 ps
+     - 272.4 ps, skew 47.1 ps
+     - 212.4 / 141.3 ps
      - limits 350 ps and 80 ps, macros included
    * - rxclk_a
      - PCS port A
      - 781.25 MHz
-     - 121.6 ps
-     - 115.5 / 75.4 ps
+     - 85.8 ps
+     - 80.2 / 51.7 ps
      - data on both edges, limit 350 ps
    * - rxclk_b
      - PCS port B
      - 781.25 MHz
-     - 114.5 ps
-     - 104.5 / 67.4 ps
+     - 88.4 ps
+     - 83.0 / 52.3 ps
      - data on both edges, limit 350 ps
    * - scan_clk
      - test pin
@@ -178,7 +179,7 @@ Clocks
      - shift only
 
 Insertion and skew come from ``make check-clock``, and the mean arrivals from the hand-off sessions
-(``references.csv`` in each session's reports), both on release 2.0's layout (cc9d748). A mean arrival is the
+(``references.csv`` in each session's reports), both on release 2.1's layout (cccea27). A mean arrival is the
 arrival at the clock's reference register midway between early and late. The three functional clocks
 are asynchronous to each other, and the block has no generated clocks.
 
@@ -186,11 +187,11 @@ Each PCS port's clock and its 18 lanes must reach the block's pins matched, beca
 matches each lane to its clock only from its pins on. The constraints take the data of each lane as
 valid from 160 ps before to 160 ps after each clock edge at the pins, so any skew between a lane and
 its clock that the PCS or the top adds must come out of that window. Inside the block every lane's
-pin-to-capture delay lies within +/-50 ps of its clock's insertion, with the worst lane at -20.2 ps
-(rxa_lane[0], rising edge at FF), and the worst margin beyond the window is 55.5 ps of setup and
-101.2 ps of hold over SS and FF. The table of all 72 capture flops is ``moraine_mrg.lanes.rst`` in
-the hand-off (``make check-lanes``, release 2.0's layout of cc9d748; release 1.1's worst lane was
--21.5 ps).
+pin-to-capture delay lies within +/-50 ps of its clock's insertion, with the worst lane at +16.3 ps
+(rxa_lane[10], falling edge at SS), and the worst margin beyond the window is 59.3 ps of setup and
+115.8 ps of hold over SS and FF. Every lane's data reaches its flops after its clock. The table of all
+72 capture flops is ``moraine_mrg.lanes.rst`` in the hand-off (``make check-lanes``, release 2.1's
+layout of cccea27; release 2.0's worst lane was -20.2 ps).
 
 
 Resets
@@ -232,23 +233,22 @@ A PCS that stops its clock in reset must restart it that long before the reset i
 The top must bound each reset net from its source to the block's pin by a constraint of its own, in
 the same form as the block's (``set_max_delay -ignore_clock_latency``, no hold check), and take it
 from the chip's reset budget. The block's own part, from its pins to the synchronizers with their
-recovery time, uses at most 386.7 ps of its 969.7 ps at SS, on core_rst_n to the rxclk_a
-synchronizer (u_reset_sync_rxa.rst_n), whose slack is 583.0 ps (``reset_paths.csv`` of the hand-off
-sessions, layout of 4f68a7c). The path to the core_clk synchronizer, the worst on the layout of
-f3a9066, now has 675.6 ps. These sessions time the pins without a driving cell. With the
-BUFx4_ASAP7_75t_R driver of the block's constraints the worst path is the same and has 571.2 ps of
-slack (flow timing after the leakage recovery, asynchronous group at SS, layout of 4f68a7c).
+recovery time, uses at most 405.8 ps of its 853.333 ps at SS, on core_rst_n to the rxclk_b
+synchronizer (u_reset_sync_rxb.rst_n), whose slack is 447.5 ps (``reset_paths.csv`` of the hand-off
+sessions, release 2.1 layout). An rx reset pin has at least 591.7 ps to its synchronizers. These
+sessions time the pins without a driving cell. With the BUFx4_ASAP7_75t_R driver of the block's
+constraints the worst path has 440.6 ps of slack (flow timing after the leakage recovery, asynchronous
+group at SS, release 2.1 layout).
 
 The Liberty views hold the block's bound in another form. Each reset pin has a setup check against
 every clock whose synchronizer it reaches (core_rst_n against core_clk, rxclk_a and rxclk_b,
 rxa_rst_n against rxclk_a and core_clk, rxb_rst_n against rxclk_b and core_clk), and each check
-includes that clock's early insertion at the synchronizer, up to 196.5 ps for core_clk at SS and
-126.3 ps at FF. A top timed with the views therefore reads that much more slack on a reset pin than
+includes that clock's early insertion at the synchronizer, up to 206.3 ps for core_clk at SS and
+138.2 ps at FF (release 2.1 layout). A top timed with the views therefore reads that much more slack on a reset pin than
 the block has, and must not take the views' reset arcs as the bound of its reset nets. ``make
 check-views`` compares each of these checks with the block's own path less that insertion (run
-record Hand-off views, section Reset pins). On the layout of 4f68a7c the 14 checks of SS and FF
-agree with the block within 0.01 ps (``reset_paths.csv`` of the hand-off sessions against
-``view_resets.csv`` of the view check).
+record Hand-off views, section Reset pins). On the release 2.1 layout the view check passes with the 14
+checks of SS and FF among its port slacks.
 
 
 Ports and budgets

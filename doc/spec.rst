@@ -1506,7 +1506,9 @@ electrical rules, layout and IR drop. The project's own scripts cover what it do
 * each hand-off Liberty view read back at a top and its port slack held to the block's own within
   2 ps, the block being timed as the view models it, and the slack of the paths that the view leaves
   out held to a quarter of the clock uncertainty of each check (7.5 ps for setup, 2 ps for hold),
-  and the LEF's pins, obstructions and supply pins held to the floorplan.
+  and the LEF's pins, obstructions and supply pins held to the floorplan,
+* the further testbenches' runs that watch nets inside the design (the window's request ports, the
+  rx reset synchronizers' outputs), which the sign-off's flattened netlist lacks.
 
 The window rules are model-checked as described in the next section. The testbench asserts the
 20-cycle latency bound in all runs, reports the largest latency over the frames of the latency run

@@ -14,8 +14,9 @@ rules that stock blocks do not break, and the ECO row gives the worst hold of th
 mode at FF after repair.
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures of the last whole
-sign-off run, that of release 2.0 (``cc9d748``). ``layout-2.0.png`` and ``placement-2.0.png`` are
-release 2.0's final layout from the build of that run; ``layout.png`` and ``placement.png`` below are
+sign-off run, that of release 2.1 (``cccea27``). ``layout-2.1.png`` and ``placement-2.1.png`` are
+release 2.1's final layout from the build of that run, ``layout-2.0.png`` and ``placement-2.0.png``
+release 2.0's from the build of its recorded run; ``layout.png`` and ``placement.png`` below are
 release 1.1's. ``layout.png`` is the final layout of that run's commit, drawn by ``make layout``
 with the cells, the named macros, the keep-out, the clock tree down to its leaf buffers and the
 signal wires of M6 and M7, and ``placement.png`` the same layout's

@@ -276,3 +276,24 @@ machine. It no longer has the steps of release 1.2's patched copies::
 
 signoff-function now runs the further benches too (the bench at 969.7 ps and ``tests/replay_wait``) in
 its coverage and mutants, and flow-to-placement synthesizes for speed at the highest effort.
+
+Landing run of release 2.1
+--------------------------
+
+``bash .ci/run`` on a clean clone of ``cccea27`` in a new folder, with ``build`` linked to an empty folder
+and ``HOME`` empty, ran beside the release bars of release 2.1 on this machine. It has one step more,
+the further benches with design probes (``make further-benches``)::
+
+    == install: pass (0 s)
+    == flow-to-placement: pass (150 s)
+    == flow-checks: pass (39 s)
+    == floorplan-rules: pass (4 s)
+    == equivalence-bad: pass (199 s)
+    == signoff-early: pass (252 s)
+    == signoff-function: pass (602 s)
+    == further-benches: pass (118 s)
+    landing checks took 602 s
+    8 passed, 0 failed
+
+signoff-function now also runs the further bench ``tests/further`` at both periods in its bench,
+coverage and mutants.

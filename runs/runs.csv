@@ -57,3 +57,12 @@ release 2.0 replay wait (first form; 7 threads),recover,9.9,0,12.2,,,,speed-grad
 release 2.0 replay wait as reviewed (8 threads),recover,-0.3,-0.3,12.1,,,,speed-grade-2.0.rst
 release 2.0 SLVT clock gate cell,recover,-2.9,-2.9,12.0,,,,speed-grade-2.0.rst
 release 2.0 ECO repairs setup again after hold,recover,4.1,0,12.0,,,,speed-grade-2.0.rst
+release 2.1 mends at placement (before the reassembly change),placement,-43.5,-468.9,-3.5,,,,release-2.1.rst
+release 2.1 first layout (layout tool's extraction),recover,10.0,0,12.4,,,,release-2.1.rst
+sign-off slack of the first layout of release 2.1,sign-off,-13.2,,-1.1,,,,release-2.1.rst
+release 2.1 open-tool extraction and lanes from their flops in shift,recover,9.9,0,12.4,,,,release-2.1.rst
+sign-off slack of that layout,sign-off,10.5,,0.0,,,,release-2.1.rst
+release 2.1 lane delay cells 8 ps behind the clock (38a2221),recover,10.1,0,12.1,,,26883,release-2.1.rst
+sign-off slack of that layout,sign-off,10.5,,7.3,,,26883,release-2.1.rst
+release 2.1 lanes from the mean arrival in shift again (cccea27),recover,10.3,0,12.2,,,26876,release-2.1.rst
+whole sign-off of release 2.1 (cccea27),sign-off,10.4,,6.3,,0,26876,release-2.1.rst

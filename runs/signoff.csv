@@ -4,19 +4,19 @@ moraine_mrg,bench_drain_words_per_kcycle,1000
 moraine_mrg,bench_latency_max_cycles,17
 moraine_mrg,bench_latency_overload_frames,0
 moraine_mrg,bench_rx_lost_frames,0
-moraine_mrg,cell_area_um2,15047.6
+moraine_mrg,cell_area_um2,15035.2
 moraine_mrg,core_area_um2,47701.1
 moraine_mrg,die_area_um2,49726
 moraine_mrg,excepted_endpoints,200
 moraine_mrg,exceptions,13
-moraine_mrg,hold_slack_ns,0.011826
+moraine_mrg,hold_slack_ns,0.006274
 moraine_mrg,max_delays_ns,0.853333
 moraine_mrg,period_ns,0.853333
-moraine_mrg,power_mw,89.8224
-moraine_mrg,setup_slack_ns,0.004592
-moraine_mrg,synth_cells,84408
-moraine_mrg,timed_endpoints,75866
-moraine_mrg,wire_length_um,935305
+moraine_mrg,power_mw,89.4836
+moraine_mrg,setup_slack_ns,0.010371
+moraine_mrg,synth_cells,85332
+moraine_mrg,timed_endpoints,76052
+moraine_mrg,wire_length_um,945227
 moraine_mrg_eco,bench_cycles,18961
 moraine_mrg_eco,bench_drain_words_per_kcycle,1000
 moraine_mrg_eco,bench_latency_max_cycles,16
