@@ -27,13 +27,13 @@ model = ["model/sram/fakeram7_256x32.v"]
 scheme = "reset"
 from = ["rxa_rst_n", "rxb_rst_n"]
 modes = ["func"]
-reason = "rx reset pins, each into core_clk and into its own rx clock through a three-flop synchronizer whose first flop holds the pulse and whose last asserts and releases the port's reset on that clock's edges"
+reason = "rx reset pins, each into core_clk through reset_edge_sync, whose first flop the pin clears at once and which holds a pulse of any width, and whose last two assert and release the port's core-domain reset on core_clk edges for at least 9 cycles; and into its own rx clock through a two-flop sync_2ff, which asserts and releases the rx domain's reset on rxclk edges and can miss a pulse shorter than an rxclk cycle"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "core reset pin, asserted at once by a two-flop reset synchronizer in each domain, whose output clears every control register of that domain, and released after two edges"
+reason = "core reset pin, into core_clk and each rx clock through a two-flop reset_sync, which asserts its output at once and releases it at the second edge after the pin rises; the output clears every control register of its domain on that domain's edges, in an rx domain the port-reset flops through the sync_2ff that it clears"
 
 # receive FIFOs between each rx clock and core_clk; the layout names register bits as u_a.q_3_
 [[crossing]]
@@ -51,7 +51,7 @@ reason = "FIFO columns, read into rd_data only once the synchronized write point
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted after the floorplan and stitched after global placement"
+reason = "scan flops replace the synthesized flops in the floorplan stage, once the die, rows and macros are made, and the chains are stitched after global placement"
 
 # drivers and loads of every port, which the specification leaves to the block
 [[timing.port]]
@@ -132,7 +132,7 @@ plusargs = [
 
 # the gap event's info, second copies whose frame has passed, replay at line rate, datagrams cut short by
 # their frame and rx reset pulses, at both periods and at the block's ports; tests/further/run.sh also
-# runs reset_phase, which watches the design's reset nets
+# runs reset_phase and core_release, which watch the design's reset nets
 [[extra_bench]]
 top = "further_tb"
 files = ["model/mrg_model_pkg.sv", "tb/mrg_bench_if.sv", "tb/mrg_bench_pkg.sv", "tb/mrg_env_pkg.sv",
