@@ -297,3 +297,26 @@ the further benches with design probes (``make further-benches``)::
 
 signoff-function now also runs the further bench ``tests/further`` at both periods in its bench,
 coverage and mutants.
+
+Landing run of 3b98131
+----------------------
+
+``HOME= bash .ci/run`` on a clean clone of ``3b98131`` (release 2.1's layout inputs; the sign-off
+configuration's crossing and scan reasons and one comment changed), with an empty ``build`` folder in
+the clone, alone on this machine::
+
+    == install: pass (0 s)
+    == flow-to-placement: pass (113 s)
+    == flow-checks: pass (25 s)
+    == floorplan-rules: pass (4 s)
+    == equivalence-bad: pass (126 s)
+    == signoff-early: pass (190 s)
+    == signoff-function: pass (521 s)
+    == further-benches: pass (103 s)
+    landing checks took 521 s
+    8 passed, 0 failed
+
+An attempt before it ran under ``env -i``, which left out the machine's tool environment: synthesis
+could not read the platform's Liberty files, and the five flow steps failed while signoff-function
+and further-benches passed. That was the invocation, not the project; the run above used the
+machine's environment with only ``HOME`` emptied, as CI does.
